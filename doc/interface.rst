@@ -1,0 +1,133 @@
+Interface
+=========
+
+Ports
+-----
+
+===================  ====  =====  =========  ======  ==============================================
+port                 dir   width  clock      edge    use
+===================  ====  =====  =========  ======  ==============================================
+clk                  in    1                 south   core clock, 941 ps
+rst_n                in    1      clk        south   core reset, active low, synchronous
+sample_valid         in    1      clk        west    beat valid
+sample_data          in    128    clk        west    four sample times, each {YQ, YI, XQ, XI}, XI lowest
+sample_ready         out   1      clk        west    beat accepted when valid and ready are high
+estimate_data        out   20     clk        east    signed estimate in ps/nm
+estimate_valid       out   1      clk        east    high for one cycle when a search ends
+estimate_irq         out   1      clk        east    level interrupt, IRQ_STATUS and IRQ_ENABLE
+axi_phase            in    1      clk        north   high in the core cycle before each bus clock edge
+s_axi_aresetn        in    1      axi_clk    north   bus reset, active low, synchronous
+s_axi_awvalid        in    1      axi_clk    north
+s_axi_awready        out   1      axi_clk    north
+s_axi_awaddr         in    12     axi_clk    north
+s_axi_wvalid         in    1      axi_clk    north
+s_axi_wready         out   1      axi_clk    north
+s_axi_wdata          in    32     axi_clk    north
+s_axi_wstrb          in    4      axi_clk    north
+s_axi_bvalid         out   1      axi_clk    north
+s_axi_bready         in    1      axi_clk    north
+s_axi_bresp          out   2      axi_clk    north   OKAY (0) or SLVERR (2)
+s_axi_arvalid        in    1      axi_clk    north
+s_axi_arready        out   1      axi_clk    north
+s_axi_araddr         in    12     axi_clk    north
+s_axi_rvalid         out   1      axi_clk    north
+s_axi_rready         in    1      axi_clk    north
+s_axi_rdata          out   32     axi_clk    north
+s_axi_rresp          out   2      axi_clk    north   OKAY (0) or SLVERR (2)
+test_mode            in    1      clk        south   0 in functional mode
+scan_en              in    1      clk        south   0 in functional mode
+scan_in              in    16     clk        south   scan chain inputs
+scan_out             out   16     clk        south   scan chain outputs, low in the RTL
+===================  ====  =====  =========  ======  ==============================================
+
+The bus has no AWPROT or ARPROT. Addresses are byte addresses, and bits 1 and 0
+are ignored. ``axi_clk`` rises on every other rising edge of ``clk``, on the
+edges that follow a core cycle in which ``axi_phase`` was high, as the DSP's
+bus clock does. Bus inputs are sampled and bus outputs change on those edges.
+
+Registers
+---------
+
+================  ======  ====  ===========  ==========================================================
+register          offset  type  reset        fields
+================  ======  ====  ===========  ==========================================================
+ID                0x000   RO    0xCDE1_0004  [31:8] 0xCDE1_00, [7:0] lane count
+CONTROL           0x004   W     0            [0] CAPTURE, [1] SEARCH; reads as 0
+STATUS            0x008   RO    0            [0] busy, [1] capturing, [2] searching, [3] record valid
+IRQ_STATUS        0x00C   W1C   0            [0] DONE, set when a search ends
+IRQ_ENABLE        0x010   RW    0            [0] DONE enable
+GRID_START        0x020   RW    0            [19:0] signed first grid point, ps/nm
+GRID_STEP         0x024   RW    1000         [15:0] grid step, ps/nm
+GRID_COUNT        0x028   RW    51           [9:0] grid points
+TOLERANCE         0x02C   RW    100          [15:0] final bracket width, ps/nm
+BLOCKS            0x030   RW    3            [1:0] blocks averaged, less one
+RADIUS            0x034   RW    see model    [23:0] R
+CHIRP_SCALE       0x038   RW    see model    [31:0] turns per ps/nm, units of 2^-56
+ESTIMATE          0x040   RO    0            [19:0] signed estimate, sign-extended to 32 bits
+EVALUATIONS       0x044   RO    0            [15:0] hypotheses evaluated by the last search
+LAST_DISPERSION   0x048   RO    0            [19:0] dispersion of the last hypothesis, sign-extended
+LAST_COST_LO      0x050   RO    0            cost of the last hypothesis, bits 31 to 0
+LAST_COST_HI      0x054   RO    0            bits 63 to 32
+BEST_COST_LO      0x058   RO    0            cost of the estimate, bits 31 to 0
+BEST_COST_HI      0x05C   RO    0            bits 63 to 32
+MEM_ADDRESS       0x080   RW    0            [7:0] word, [11:8] memory (0 to 4 CAP0 to CAP4, 5 to 12 WS0 to WS7)
+MEM_DATA0 to 3    0x090   RO                 bits 32 j + 31 to 32 j of the addressed word, at 0x090 + 4 j
+TWIDDLE           0x800   RW                 entry e at 0x800 + 4 e (e = 0 to 511), [15:0] C, [31:16] S
+================  ======  ====  ===========  ==========================================================
+
+Unmapped addresses read as 0 with SLVERR and ignore writes with SLVERR. A
+write with WSTRB other than 1111 gets SLVERR and has no effect. The model
+states the default of RADIUS and CHIRP_SCALE (1550 nm, 64 GSa/s).
+
+Operation
+---------
+
+Software loads the twiddle table and the search registers, then writes
+CONTROL with CAPTURE and SEARCH set. ``sample_ready`` rises and the block
+accepts 1,280 beats, the whole record, then lowers it and starts the search.
+A write of SEARCH alone searches the record already held, which STATUS[3]
+marks valid. At the end ESTIMATE, BEST_COST and EVALUATIONS are loaded,
+``estimate_data`` takes the estimate, ``estimate_valid`` is high for one cycle
+and IRQ_STATUS.DONE is set. ``estimate_data`` holds its value until the next
+search ends or a core reset. After each hypothesis the working store holds its
+compensated output for the last block, which MEM_DATA reads back: point ``n``
+of polarization X is in WS0 or WS1 and of Y in WS4 or WS5 (half A), at the
+place that the specification's memory section gives.
+
+One hypothesis is evaluated alone by a grid of one point with a tolerance of at
+least twice the step.
+
+Requests that meet
+------------------
+
+=========================================================  =============================================================
+case                                                       outcome
+=========================================================  =============================================================
+read and write at one bus edge                             the write acts first, then the read, so a read of the written address returns the new value
+CONTROL while capturing or searching                       SLVERR, no effect
+write to 0x020 to 0x038 while capturing or searching       SLVERR, no effect
+MEM_DATA or TWIDDLE access while capturing or searching    SLVERR, reads return 0, no effect; other reads are allowed
+SEARCH without a valid record                              SLVERR, no effect
+TWIDDLE write of an even entry                             OKAY; the entry and its word address are staged, nothing is written
+TWIDDLE write of an odd entry of the staged word           OKAY; the word is written to TW0 to TW3 and the staging cleared
+TWIDDLE write of an odd entry of another word, or unstaged SLVERR, nothing written, staging kept
+a second even entry                                        replaces the staged one
+IRQ_STATUS clear on the edge on which a search ends        DONE stays set
+``sample_valid`` during core reset or while not capturing  the beat is ignored; ``sample_ready`` is low
+=========================================================  =============================================================
+
+Reset
+-----
+
+=================  ======================================================================================
+reset              effect
+=================  ======================================================================================
+``rst_n`` low       the slave holds its READY outputs low from the next bus edge; one bus cycle later capture,
+                   search, lanes and registers return to their defaults; the record and twiddle staging are
+                   cleared, and the estimate outputs go low; both end together on a bus edge
+``s_axi_aresetn``   the slave drops any transaction in progress and returns to idle; nothing in the core changes
+=================  ======================================================================================
+
+A transfer accepted before the slave's hold completes normally. While either
+reset holds the slave, AWREADY, WREADY and ARREADY are low. ``sample_ready``
+is low during core reset.

@@ -1,0 +1,292 @@
+Chromatic-dispersion estimator
+==============================
+
+``cd_estimator`` estimates the accumulated chromatic dispersion on one line
+port of a 32 GBd coherent receiver. It captures 5,120 dual-polarization sample
+times at two samples per symbol, then searches for the dispersion whose
+compensation leaves the output closest to constant modulus. The block is built
+flat in ASAP7 at 1.0625 GHz (941 ps) at the SS corner (0.63 V, 100 C), with 17
+SRAMs and about 50,000 standard cells. The ports and registers are specified in
+the interface specification, and the reference model in ``model/`` is the
+arithmetic's definition.
+
+Algorithm
+---------
+
+We capture a record of 5,120 sample times. Block ``b`` (0 to 3) is sample
+times ``1024 b`` to ``1024 b + 2047``, so neighbouring blocks overlap by 1,024
+samples.
+
+For one hypothesis ``D`` (ps/nm) and one block, each polarization is
+transformed by a 2,048-point FFT, multiplied by ``H(k) = exp(j 2 pi c k^2)``
+and transformed back. Here ``k`` is the signed bin index (-1,024 to 1,023) and
+``c`` is ``D`` times the chirp scale, in turns. The block's cost is the sum over
+output samples 512 to 1,535 (the kept half) of ``(P - R)^2``, where ``P`` is the
+joint power of both polarizations and ``R`` is the constant-modulus radius
+register. The costs of one to four blocks are summed for each hypothesis.
+
+The search evaluates a coarse grid, takes the lowest cost (equal costs resolve
+to the lower dispersion) and brackets it by one grid step on either side, even
+where that reaches beyond the grid's ends. A golden-section search then
+narrows the bracket until it is no wider than the tolerance register.
+
+Fixed-point arithmetic
+----------------------
+
+Every value is an integer. ``rnd(v, n)`` is ``(v + 2^(n-1)) >> n`` with an
+arithmetic shift (round half up), and ``sat16(v)`` clamps to -32,768 to 32,767.
+
+Samples
+  A captured sample is 8-bit two's complement. Forward stage 1 formats it to
+  16 bits as ``x << 7``.
+
+Twiddles
+  Software loads a quarter-wave table of 512 entries, the same into each lane's
+  twiddle SRAM. The expected entry ``i`` is ``C[i] = min(32767,
+  round(32768 cos(2 pi i / 2048)))`` and ``S[i] = round(32768 sin(2 pi i /
+  2048))``. For an exponent ``e`` (0 to 2,047) the lane forms ``(c, s)``, the
+  cosine and sine of ``2 pi e / 2048``, from entry ``i = e mod 512`` and the
+  quadrant ``q = e >> 9``:
+
+  ===  ==============
+  q    (c, s)
+  ===  ==============
+  0    (C[i], S[i])
+  1    (-S[i], C[i])
+  2    (-C[i], -S[i])
+  3    (S[i], -C[i])
+  ===  ==============
+
+  Every multiply is by ``W = c - j s``, that is by ``exp(-j 2 pi e / 2048)``.
+
+Butterfly
+  For inputs ``u`` and ``v`` (16-bit I and Q) the lane forms ``sum = u + v``
+  and ``dif = u - v`` (17 bits) and the product ``p = dif W``, whose parts are
+  ``dif_i c + dif_q s`` and ``dif_q c - dif_i s``.
+
+  ===========  ================  ================
+  stage        first output      second output
+  ===========  ================  ================
+  forward      ``rnd(sum, 1)``   ``sat16(rnd(p, 16))``
+  inverse      ``sat16(sum)``    ``sat16(rnd(p, 15))``
+  ===========  ================  ================
+
+  Each operation is applied to the I and Q parts separately.
+
+Chirp
+  ``c40 = ((D * scale + 2^15) >> 16) mod 2^40``, with ``D`` the 20-bit signed
+  dispersion and ``scale`` the 32-bit chirp scale register (units of 2^-56
+  turns per ps/nm), so ``c40`` is ``c`` in units of 2^-40 turns. For the point
+  at address ``n`` of the forward output, ``k = bitrev11(n)``, taken as signed
+  (``k - 2048`` from 1,024 up). Its phase is ``ph = (c40 * k^2) mod 2^40`` and
+  its exponent ``e = (-((ph + 2^28) >> 29)) mod 2048``. The output is
+  ``sat16(rnd(x W, 15))`` with ``W`` from ``e``.
+
+Cost
+  For each kept output sample, ``P = xi^2 + xq^2 + yi^2 + yq^2`` (33 bits) and
+  ``err = (P >> 10) - R``, with ``R`` the 24-bit radius register. The block
+  cost is the sum of ``err^2`` over the 1,024 kept samples, and the hypothesis
+  cost the sum over the blocks, in 64 bits.
+
+Search
+  Dispersions are 20-bit two's complement and wrap. The grid is ``start + i
+  step`` for ``i = 0`` to ``count - 1``. Let ``m`` be the grid's lowest cost
+  point. The bracket is ``a = m - step``, ``b = m + step``. With ``g(L) = (L *
+  25032 + 32768) >> 16`` (0.381966 in 16 fractional bits):
+
+  .. code-block:: text
+
+     if b - a <= tolerance: stop
+     x1 = a + g(b - a);  x2 = b - g(b - a);  evaluate f1, f2
+     repeat at most 32 times:
+       if f1 <= f2: b = x2; x2 = x1; f2 = f1; if b - a <= tolerance: stop; x1 = a + g(b - a); evaluate f1
+       else:        a = x1; x1 = x2; f1 = f2; if b - a <= tolerance: stop; x2 = b - g(b - a); evaluate f2
+
+  The estimate is the lowest-cost point among ``m`` (only while ``a <= m <=
+  b``) and, if the golden section ran, ``x1`` and ``x2``. Equal costs resolve
+  to the lower dispersion. Every other evaluated point inside the final
+  bracket is an end of it, and ends always cost more than an interior point,
+  so this is the best evaluated point inside the final bracket. A count of 0
+  runs as 1.
+
+Memories
+--------
+
+================  =================  ============  ==========================================
+store             macro              instances     word
+================  =================  ============  ==========================================
+capture           fakeram_256x128    CAP0 to CAP4  4 sample times, each {YQ, YI, XQ, XI} of 8 bits
+working           fakeram_256x128    WS0 to WS7    4 points, each {Q, I} of 16 bits
+twiddle           fakeram_256x64     TW0 to TW3    2 entries, each {S, C} of 16 bits
+================  =================  ============  ==========================================
+
+Sample time ``t`` of beat ``j`` lies in bits ``32 t + 31`` to ``32 t`` of the
+beat, XI lowest. Capture word ``w`` of ``CAPb`` holds sample times ``1024 b + 4
+w`` to ``1024 b + 4 w + 3``, and point ``j`` of a working or capture word lies in
+bits ``32 j + 31`` to ``32 j``. Twiddle entry ``2 w + h`` lies in bits ``32 h
++ 31`` to ``32 h`` of word ``w``.
+
+X points live in WS0 to WS3 and Y points in WS4 to WS7. Half A is WS0, WS1,
+WS4 and WS5, half B the rest. Within one polarization and half, point ``n`` lies
+in word ``w = n >> 2``, slot ``n mod 4``. The bank is the parity (XOR of all
+bits) of ``w`` and the SRAM address is ``w >> 1``. Bank 0 is the lower
+numbered SRAM of the pair (WS0, WS2, WS4, WS6). A butterfly's two words differ in
+exactly one bit of ``w``, so they always lie in different SRAMs.
+
+The macros have no write mask, so every write is a whole word. The kit's
+simulation model ORs a write into the array, so simulations use a corrected
+model.
+
+Schedule
+--------
+
+Passes alternate between polarizations (X1, Y1, X2, Y2 and so on). Pass 1 reads
+the capture store and writes half A, and each later pass reads the half that
+the polarization's previous pass wrote and writes the other.
+
+========  =====================  ===============  ==========================
+passes    step                   span             cycles a pass (4 lanes)
+========  =====================  ===============  ==========================
+1 to 11   forward stages         1,024 down to 1  256
+12        chirp                                   512
+13 to 23  inverse stages         1 up to 1,024    256
+========  =====================  ===============  ==========================
+
+Forward stage with span ``s`` pairs points ``n`` and ``n + s`` (``n mod 2s <
+s``) with exponent ``(n mod s) (1024 / s)``. Inverse stage with span ``s``
+pairs the same points with exponent ``(-s bitrev(n / 2s)) mod 2048``, the
+group reversed over ``log2(1024 / s)`` bits. The forward output lies in
+bit-reversed order, and the inverse output in natural order in half A.
+
+The cost is taken during Y's pass 23. Its butterflies on points ``n`` and ``n
++ 1024`` keep output ``n + 1024`` for ``n < 512`` and output ``n`` otherwise.
+X's pass 23 still writes X's half A during the first 8 cycles of Y's pass 23,
+so the cost's X reads are issued 8 cycles behind Y's reads, and Y's kept
+samples are delayed to match. The blocks of a hypothesis run back to back,
+since the next block's X pass 1 writes the half that the cost reads.
+
+The lane pipeline is 8 cycles from read address to write:
+
+=====  ====================================================================
+cycle  step
+=====  ====================================================================
+0      read addresses registered into the SRAMs, twiddle exponent formed
+1      read data permuted and registered, twiddle address issued
+2      pre-add and subtract, twiddle folded, half-selected and registered
+3-5    complex multiply
+6      round, scale and saturate
+7      write permutation and write data registered
+8      write into the other half
+=====  ====================================================================
+
+With 2 lanes each word pair takes two cycles, so every pass takes twice as
+long.
+
+Clocks, resets and modes
+------------------------
+
+========  ===========================================  ========  =================
+clock     source                                       period    sinks
+========  ===========================================  ========  =================
+clk       port ``clk``, south edge at the west end     941 ps    all but the bus slave
+axi_clk   ``clock_divider``, every other ``clk`` pulse  1,882 ps  ``axi_lite_slave``
+========  ===========================================  ========  =================
+
+The divider is a phase flop on ``clk`` and an ICG. The phase flop toggles every
+core cycle, and its output enables the ICG for the next ``clk`` edge. When
+``axi_phase`` is high at a ``clk`` edge, the flop goes to the value that
+disables the ICG, so the next pulse passes two edges later. The DSP raises
+``axi_phase`` in the core cycle before each rising edge of its bus clock, so
+``axi_clk`` rises on the same edges as the DSP's bus clock. The phase flop has
+no reset.
+
+Both resets are synchronous and active low, because ASAP7's scan flops have no
+asynchronous reset. ``rst_n`` belongs to ``clk`` and ``s_axi_aresetn`` to
+``axi_clk``.
+
+- ``rst_n`` is sampled at every ``clk`` edge, and a low sample is kept as a
+  request. At the next bus edge the slave drops AWREADY, WREADY and ARREADY.
+  The core's reset starts one bus cycle later, lasts at least one bus cycle and
+  for as long as ``rst_n`` is sampled low, and ends on a bus edge, together
+  with the hold on the slave. A write accepted before the hold acts.
+- Core reset returns capture, lanes, sequencer and cost accumulator to idle and
+  loads every register with its documented default. ``sample_ready`` is low and
+  the estimate outputs go low.
+- Bus reset alone returns the slave to idle and drops a transaction in
+  progress. The register file and a running search are not disturbed.
+- The register file is in the core domain. A bus request acts on exactly one
+  core edge, the one that the phase flop marks as a bus edge.
+- Every clock gate is open while its domain's reset is asserted.
+
+========  ========================================  ====================================
+mode      clocks                                    held by case analysis
+========  ========================================  ====================================
+func      ``clk`` 941 ps, ``axi_clk`` 1,882 ps      ``test_mode`` 0, ``scan_en`` 0
+shift     ``clk`` 10 ns                             ``test_mode`` 1, ``scan_en`` 1, ``rst_n`` 1
+========  ========================================  ====================================
+
+In shift mode ``scan_en`` opens every ICG, the divider's too, and
+``test_mode`` holds every SRAM's chip enable low. Every flop is a scan flop in
+16 chains of about equal length, stitched by placement. The SRAMs are not
+scanned.
+
+Units
+-----
+
+=====================  =======================================================================
+module                 contents
+=====================  =======================================================================
+``cd_estimator``       top: ports, the 17 SRAM wrappers (CAP0 to CAP4, WS0 to WS7, TW0 to TW3)
+                       and the choice of which unit drives each SRAM
+``capture``            sample port and capture-store writes
+``transform``          the pass engine: ``bank_address``, LANES ``butterfly_lane`` and
+                       ``cost_accumulator``, with the working store's data permutation
+``bank_address``       read and write addresses and enables for each pass, bank and slot
+                       permutation, twiddle exponents and chirp bin indices
+``butterfly_lane``     pre-add and subtract, complex multiply, rounding and saturation,
+                       twiddle fold and half-word select, chirp exponent
+``cost_accumulator``   joint power of four kept samples a cycle, error, square, sum over blocks
+``search_sequencer``   coarse grid, golden section, block loop, chirp coefficient
+``register_file``      registers, twiddle staging, indirect memory access, interrupt
+``axi_lite_slave``     bus protocol on ``axi_clk``
+``reset_control``      core reset on bus edges and the slave's hold
+``clock_divider``      phase flop and ICG for ``axi_clk``
+``clock_gate``         wrapper of the kit's ICG
+``sram_256x128``       wrapper of fakeram_256x128
+``sram_256x64``        wrapper of fakeram_256x64
+=====================  =======================================================================
+
+Only one unit drives an SRAM at a time. While idle the register file owns
+every SRAM; while capturing, ``capture`` owns CAP0 to CAP4; while searching,
+``transform`` owns all 17. ``test_mode`` forces every chip enable low.
+
+The ``transform`` boundary:
+
+=====================  ====  =================  ==============================================
+signal                 dir   width              use
+=====================  ====  =================  ==============================================
+clk                    in    1
+reset                  in    1                  core reset, active high, synchronous
+scan_en                in    1                  SE of the lane and cost clock gates
+start                  in    1                  pulse, starts one hypothesis when not busy
+block_last             in    2                  blocks less one
+chirp                  in    40                 ``c40`` of the hypothesis
+radius                 in    24                 R
+busy                   out   1                  high from ``start`` to ``done``
+done                   out   1                  one-cycle pulse; ``cost`` valid from then to the next start
+cost                   out   64                 hypothesis cost
+cap_enable             out   5                  capture-store chip enables
+cap_address            out   5 x 8
+cap_read_data          in    5 x 128
+ws_enable              out   8
+ws_write               out   8
+ws_address             out   8 x 8
+ws_write_data          out   8 x 128
+ws_read_data           in    8 x 128
+tw_enable              out   4
+tw_address             out   4 x 8
+tw_read_data           in    4 x 64
+=====================  =======================================================================
+
+SRAM read data is the macro's registered output, valid in the cycle after the
+address. Every array port is a packed array indexed by SRAM number.
