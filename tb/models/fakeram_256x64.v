@@ -9,12 +9,23 @@ module fakeram_256x64 (
 );
 
   reg [63:0] mem [0:255];
+  integer index;
 
+  // An unknown address or write enable spoils the whole array, and a cycle
+  // without chip enable leaves the read data unknown, as in the kit's model.
   always @(posedge clk) begin
     if (ce_in) begin
-      if (we_in)
+      if ((^we_in === 1'bx) || (^addr_in === 1'bx)) begin
+        for (index = 0; index < 256; index = index + 1)
+          mem[index] <= {64{1'bx}};
+      end
+      else if (we_in) begin
         mem[addr_in] <= wd_in;
+      end
       rd_out <= mem[addr_in];
+    end
+    else begin
+      rd_out <= {64{1'bx}};
     end
   end
 

@@ -1,0 +1,28 @@
+include = "signoff/cd_estimator.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/1_synth.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 16 chains by placement, after synthesis"
