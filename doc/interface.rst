@@ -57,12 +57,12 @@ STATUS            0x008   RO    0            [0] busy, [1] capturing, [2] search
 IRQ_STATUS        0x00C   W1C   0            [0] DONE, set when a search ends
 IRQ_ENABLE        0x010   RW    0            [0] DONE enable
 GRID_START        0x020   RW    0            [19:0] signed first grid point, ps/nm
-GRID_STEP         0x024   RW    1000         [15:0] grid step, ps/nm
-GRID_COUNT        0x028   RW    51           [9:0] grid points
+GRID_STEP         0x024   RW    500          [15:0] grid step, ps/nm
+GRID_COUNT        0x028   RW    101          [9:0] grid points
 TOLERANCE         0x02C   RW    100          [15:0] final bracket width, ps/nm
 BLOCKS            0x030   RW    3            [1:0] blocks averaged, less one
-RADIUS            0x034   RW    see model    [23:0] R
-CHIRP_SCALE       0x038   RW    see model    [31:0] turns per ps/nm, units of 2^-56
+RADIUS            0x034   RW    74441        [23:0] R
+CHIRP_SCALE       0x038   RW    281963244    [31:0] turns per ps/nm, units of 2^-56
 ESTIMATE          0x040   RO    0            [19:0] signed estimate, sign-extended to 32 bits
 EVALUATIONS       0x044   RO    0            [15:0] hypotheses evaluated by the last search
 LAST_DISPERSION   0x048   RO    0            [19:0] dispersion of the last hypothesis, sign-extended
@@ -76,8 +76,11 @@ TWIDDLE           0x800   RW                 entry e at 0x800 + 4 e (e = 0 to 51
 ================  ======  ====  ===========  ==========================================================
 
 Unmapped addresses read as 0 with SLVERR and ignore writes with SLVERR. A
-write with WSTRB other than 1111 gets SLVERR and has no effect. The model
-states the default of RADIUS and CHIRP_SCALE (1550 nm, 64 GSa/s).
+write with WSTRB other than 1111 gets SLVERR and has no effect. A write to a
+read-only register gets OKAY and is ignored, and so is a CONTROL write of 0.
+Bits outside a field read as 0, so GRID_START reads back as 20 bits without
+sign extension. MEM_ADDRESS memories 13 to 15 read as 0 with OKAY. The
+defaults of RADIUS and CHIRP_SCALE are the model's, for 1550 nm and 64 GSa/s.
 
 Operation
 ---------

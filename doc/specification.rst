@@ -104,10 +104,10 @@ Search
 
   The estimate is the lowest-cost point among ``m`` (only while ``a <= m <=
   b``) and, if the golden section ran, ``x1`` and ``x2``. Equal costs resolve
-  to the lower dispersion. Every other evaluated point inside the final
-  bracket is an end of it, and ends always cost more than an interior point,
-  so this is the best evaluated point inside the final bracket. A count of 0
-  runs as 1.
+  to the lower dispersion. The bracket's ends are not candidates. An end has
+  already lost to its interior neighbour when it became an end, so with a
+  single dip it costs more than the estimate, and only noise can make it
+  lower. A count of 0 runs as 1.
 
 Memories
 --------
