@@ -1,0 +1,141 @@
+# PLATFORM
+set platform $::env(FLOW_HOME)/platforms/asap7
+set results [expr {[info exists ::env(LAYOUT_RESULTS)] ? $::env(LAYOUT_RESULTS) : "build/flow"}]
+set netlist [expr {[info exists ::env(LAYOUT_NETLIST)] ? $::env(LAYOUT_NETLIST) : "$results/1_synth.v"}]
+set sdc_file [expr {[info exists ::env(LAYOUT_SDC)] ? $::env(LAYOUT_SDC) : "$results/1_synth.sdc"}]
+set top cd_estimator
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# LIBRARIES
+set vt_flavors {L R SL}
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set macro_masters {fakeram_256x128 fakeram_256x64}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICGx*DC*}
+
+# FLOORPLAN
+set utilization 0.52
+set aspect 1.4
+set core_margin 2.16
+set site asap7sc7p5t
+set macro_halo 1.0
+set macro_pair_gap 1.08
+set south_corridor 10.0
+set channel_width 8.0
+set region_nominal {capture 24 lane 76 east 20}
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_reach 30
+
+# PINS
+set pin_hor_layer M4
+set pin_ver_layer M5
+
+# ROUTING
+set signal_layers M1-M7
+set clock_layers M4-M7
+
+# SCAN
+set scan_chains 16
+set scan_balance 0.10
+
+# PLACEMENT
+set place_density 0.62
+
+# HELPERS
+proc flow_fail {message} {
+  puts "FLOW-FAIL: $message"
+  exit 1
+}
+
+proc read_libraries {} {
+  global platform vt_flavors tech_lef macro_masters
+  read_lef $tech_lef
+  foreach vt $vt_flavors {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+  }
+  foreach vt $vt_flavors {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*] 0]
+    }
+  }
+  foreach master $macro_masters {
+    read_liberty $platform/lib/NLDM/$master.lib
+  }
+}
+
+# An SDC line that matches nothing is only a warning in the timer, so the
+# output is captured and any warning ends the run.
+proc read_constraints {} {
+  global sdc_file
+  tee -variable sdc_log -quiet [list read_sdc $sdc_file]
+  puts $sdc_log
+  if {[regexp -nocase {warning|error} $sdc_log]} {
+    flow_fail "$sdc_file: a constraint matches nothing or does not run"
+  }
+}
+
+proc set_parasitics {} {
+  global platform signal_layers clock_layers
+  source $platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Unstitched SI pins count as unconstrained until the chains exist, so a
+# stage may name pins that it allows.
+proc check_constrained {{allowed {}}} {
+  tee -variable setup_log -quiet {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
+  set misses {}
+  foreach line [split $setup_log "\n"] {
+    set item [string trim $line]
+    if {$item eq "" || [regexp {^Warning: There are [0-9]+ unconstrained endpoints} $item]} {
+      continue
+    }
+    set known 0
+    foreach pattern $allowed {
+      if {[string match $pattern $item]} {
+        set known 1
+      }
+    }
+    if {!$known} {
+      lappend misses $item
+    }
+  }
+  if {[llength $misses]} {
+    puts [join [lrange $misses 0 40] "\n"]
+    flow_fail "check_setup: [llength $misses] unconstrained endpoints, unclocked registers or loops"
+  }
+}
+
+# Columns of the capture store and both working stores keep their widths, and
+# the three free channels share what is left of the core in the nominal ratio.
+proc compute_regions {core_lx core_ux} {
+  global region region_nominal channel_width macro_masters sram_width
+  set master [[ord::get_db] findMaster [lindex $macro_masters 0]]
+  set sram_width [expr {[$master getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set column [expr {$sram_width + $channel_width}]
+  set fixed [expr {3 * $column + 2 * (2 * $sram_width + $channel_width)}]
+  set nominal [expr {[dict get $region_nominal capture] + [dict get $region_nominal lane] + [dict get $region_nominal east]}]
+  set scale [expr {($core_ux - $core_lx - $fixed) / double($nominal)}]
+  set region(capture_width) [expr {[dict get $region_nominal capture] * $scale}]
+  set region(lane_width) [expr {[dict get $region_nominal lane] * $scale}]
+  set region(capture_x) [expr {$core_lx + $region(capture_width)}]
+  set region(store_x) [expr {$region(capture_x) + 3 * $column}]
+  set region(lane_x) [expr {$region(store_x) + 2 * $sram_width + $channel_width}]
+  set region(store_y_x) [expr {$region(lane_x) + $region(lane_width)}]
+  set region(east_x) [expr {$region(store_y_x) + 2 * $sram_width + $channel_width}]
+  set region(bus_lx) [expr {$region(capture_x) + 2 * $column - $channel_width}]
+  set region(bus_ux) [expr {$region(store_x) + $channel_width}]
+}
+
+proc write_stage {name} {
+  global results
+  write_db $results/$name.odb
+  write_def $results/$name.def
+}

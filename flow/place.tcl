@@ -1,0 +1,48 @@
+source [file dirname [info script]]/config.tcl
+source [file dirname [info script]]/scan.tcl
+set_thread_count $threads
+
+read_libraries
+read_db $results/3_pdn.odb
+read_constraints
+set_parasitics
+set_dont_use $dont_use
+file mkdir $results/reports
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+
+# PINS AND SCAN CHAINS
+source [file dirname [info script]]/pins.tcl
+scan_stitch $scan_chains $results/scan_chains.txt
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+detailed_placement
+improve_placement
+tee -variable legal_log -quiet {check_placement -verbose}
+puts $legal_log
+if {[regexp -nocase {violation|error|overlap} $legal_log]} {
+  flow_fail "check_placement finds illegal cells"
+}
+
+# TIMING AT SS
+estimate_parasitics -placement
+check_constrained
+set timing_report $results/reports/4_place_timing.rpt
+close [open $timing_report w]
+foreach command {
+  {report_worst_slack -max -digits 1}
+  {report_tns -digits 1}
+  {report_worst_slack -min -digits 1}
+  {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  {report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1}
+  {report_checks -path_delay min -group_path_count 2 -digits 1}
+} {
+  tee -file $timing_report -append $command
+}
+
+write_stage 4_place
+write_verilog -remove_cells [list $tap_master] $results/4_place.v
