@@ -44,7 +44,7 @@ Twiddles
   Software loads a quarter-wave table of 512 entries, the same into each lane's
   twiddle SRAM. The expected entry ``i`` is ``C[i] = min(32767,
   round(32768 cos(2 pi i / 2048)))`` and ``S[i] = round(32768 sin(2 pi i /
-  2048))``. For an exponent ``e`` (0 to 2,047) the lane forms ``(c, s)``, the
+  2048))``, both unsigned 16-bit values (``S[511]`` is 32,768). For an exponent ``e`` (0 to 2,047) the lane forms ``(c, s)``, the
   cosine and sine of ``2 pi e / 2048``, from entry ``i = e mod 512`` and the
   quadrant ``q = e >> 9``:
 
