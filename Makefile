@@ -1,0 +1,106 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+BUILD := build
+FLOW_DIR ?= $(BUILD)/flow
+REPORTS := $(FLOW_DIR)/reports
+LOGS := $(FLOW_DIR)/logs
+STAMPS ?= $(BUILD)/stamps
+
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+
+# DESIGN
+# Top and sources come from design.json; both can be given on the command
+# line for a unit alone (make synth TOP=transform RTL_FILES="...").
+DESIGN_FIELD = $(shell python3 -c 'import json, sys; value = json.load(open("design.json"))[sys.argv[1]]; print(" ".join(value) if isinstance(value, list) else value)' $(1) 2>/dev/null)
+TOP ?= $(call DESIGN_FIELD,top)
+RTL_FILES ?= $(call DESIGN_FIELD,files)
+
+include tools/tools.mk
+
+# The layout's stages and targets
+-include flow/layout.mk
+
+# CONTENT STAMPS
+# A stamp holds the hashes of a stage's inputs and settings, and is rewritten
+# only when they change, so a stage is redone only for a real change.
+define content_stamp
+$(STAMPS)/$(1).hash: FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+$(eval $(call content_stamp,synth,$(SYNTH_INPUTS),$(SYNTH_SETTINGS) $(TOOL_VERSIONS)))
+
+.PHONY: synth
+synth: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/1_synth.sdc
+
+# The netlist is replaced only when its content changes, so the layout is not
+# redone for a synthesis that gave the same netlist.
+$(FLOW_DIR)/1_synth.v: $(STAMPS)/synth.done ;
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.hash $(if $(wildcard $(FLOW_DIR)/1_synth.v),,FORCE)
+	@test -n "$(TOP)" -a -n "$(RTL_FILES)" || { echo "synth: no top or sources (design.json)"; exit 1; }
+	@mkdir -p $(REPORTS) $(LOGS)
+	rm -rf $(FLOW_DIR)/stages
+	$(call SYNTH_RUN,$(FLOW_DIR),$(REPORTS),$(FLOW_DIR)/1_synth.new.v) 2>&1 | tee $(LOGS)/1_synth.log
+	$(UNIT_COUNT) $(REPORTS)/synth_cells_by_module.txt | tee $(REPORTS)/synth_units.txt
+	$(VT_SHARE) $(FLOW_DIR)/1_synth.new.v | tee $(REPORTS)/synth_vt.txt
+	if cmp -s $(FLOW_DIR)/1_synth.new.v $(FLOW_DIR)/1_synth.v; then rm $(FLOW_DIR)/1_synth.new.v; \
+	else mv $(FLOW_DIR)/1_synth.new.v $(FLOW_DIR)/1_synth.v; fi
+	touch $@
+
+$(FLOW_DIR)/1_synth.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+
+# EQUIVALENCE
+# The layout names the netlist to prove (scan stitched, after global
+# placement). EQUIV_NETLIST=build/flow/1_synth.v proves the synthesized one.
+SYNTH_NETLIST := $(FLOW_DIR)/1_synth.v
+EQUIV_NETLIST ?= $(or $(LAYOUT_EQUIV_NETLIST),$(SYNTH_NETLIST))
+EQUIV_DIR ?= $(BUILD)/equiv
+EQUIV_TOOLS = tools/equiv.yaml tools/equiv_layout.yaml tools/equiv_job.py tools/drop_outputs.py tools/tools.mk
+
+$(eval $(call content_stamp,equiv_rtl,$(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_TOOLS),$(TOOL_VERSIONS)))
+$(eval $(call content_stamp,equiv_layout,$(SYNTH_NETLIST) $(EQUIV_NETLIST) $(EQUIV_TOOLS),$(EQUIV_NETLIST) $(TOOL_VERSIONS)))
+$(STAMPS)/equiv_rtl.hash: $(SYNTH_NETLIST)
+$(STAMPS)/equiv_layout.hash: $(SYNTH_NETLIST) $(EQUIV_NETLIST)
+
+.PHONY: equiv
+equiv: $(EQUIV_DIR)/rtl/passed $(if $(filter-out $(SYNTH_NETLIST),$(EQUIV_NETLIST)),$(EQUIV_DIR)/layout/passed)
+
+$(EQUIV_DIR)/rtl/passed: $(STAMPS)/equiv_rtl.hash
+	rm -f $@
+	$(call EQUIV_PREPARE_RTL,$(SYNTH_NETLIST),$(FLOW_DIR)/stages,$(@D))
+	$(call EQUIV_RUN,$(@D)) 2>&1 | tee $(@D)/run.log
+	echo "$(SYNTH_NETLIST)" > $@
+
+$(EQUIV_DIR)/layout/passed: $(STAMPS)/equiv_layout.hash
+	rm -f $@
+	$(call EQUIV_PREPARE_LAYOUT,$(SYNTH_NETLIST),$(EQUIV_NETLIST),$(@D))
+	$(call EQUIV_RUN,$(@D)) 2>&1 | tee $(@D)/run.log
+	echo "$(EQUIV_NETLIST)" > $@
+
+# LAYOUT
+.PHONY: layout
+layout: synth layout-stages
+
+# CHECKS
+SIGNOFF ?= signoff
+EARLY_INPUT ?= $(FLOW_DIR)/1_synth.v
+
+.PHONY: check check-early
+check: check-early equiv
+
+check-early: $(FLOW_DIR)/1_synth.v $(FUNC_SDC) $(SHIFT_SDC)
+	$(SIGNOFF) run signoff/cd_estimator.toml --early $(EARLY_INPUT) --out $(BUILD)/signoff/early
