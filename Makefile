@@ -24,6 +24,9 @@ include tools/tools.mk
 # The layout's stages and targets
 -include flow/layout.mk
 
+# The project's own checks
+include checks/checks.mk
+
 # CONTENT STAMPS
 # A stamp holds the hashes of a stage's inputs and settings, and is rewritten
 # only when they change, so a stage is redone only for a real change.
@@ -104,3 +107,23 @@ check: check-early equiv
 
 check-early: $(FLOW_DIR)/1_synth.v $(FUNC_SDC) $(SHIFT_SDC)
 	$(SIGNOFF) run signoff/cd_estimator.toml --early $(EARLY_INPUT) --out $(BUILD)/signoff/early
+
+# CONTINUOUS INTEGRATION
+# The function checks, the model's quick tests, the flow through placement with
+# its own checks, equivalence of the placed netlist, and the early sign-off.
+CI_OUT ?= $(BUILD)/ci
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-function ci-model ci-layout ci-early
+ci: ci-function ci-model ci-layout ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/cd_estimator.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function
+
+ci-model:
+	python3 model/test_model.py --quick
+
+ci-layout: layout layout-check layout-check-fails equiv
+
+ci-early: ci-layout
+	$(SIGNOFF) run signoff/cd_estimator.toml --early $(FLOW_DIR)/4_place.def --out $(CI_OUT)/early

@@ -177,7 +177,8 @@ def test_cases(figures):
         generator = os.path.join(HERE, "generate_cases.py")
         if os.system(f"{sys.executable} {generator} --out {scratch} > /dev/null") != 0:
             return False
-        compare = filecmp.dircmp(folder, scratch)
+        # The own checks' hand-written inputs share the folder.
+        compare = filecmp.dircmp(folder, scratch, ignore=["checks"])
         stale = compare.left_only + compare.right_only + compare.diff_files
         for name in compare.common_dirs:
             sub = compare.subdirs[name]

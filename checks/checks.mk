@@ -1,0 +1,126 @@
+# PROJECT CHECKS
+# Scan shift, four-state reset, hold-buffer area and SLVT share, each on the
+# latest stage of the layout unless its input is given on the command line.
+include tools/checks_tools.mk
+
+CHECKS_FLOW ?= $(or $(FLOW_DIR),build/flow)
+CHECKS_BUILD ?= build/checks
+CHECKS_CASES := tests/cases/checks
+checks_latest = $(lastword $(wildcard $(addprefix $(CHECKS_FLOW)/,$(1))))
+
+# INPUTS
+CHECK_NETLIST ?= $(call checks_latest,4_place.v 5_cts.v 6_final.v)
+CHECK_DEF ?= $(call checks_latest,4_place.def 5_cts.def 6_final.def)
+CHECK_TREE_DEF ?= $(call checks_latest,5_cts.def 6_final.def)
+CHECK_PLACED ?= $(CHECKS_FLOW)/4_place.def
+CHECK_CHAINS ?= $(CHECKS_FLOW)/scan_chains.txt
+CHECK_RTL ?= $(RTL_FILES)
+CHECK_CELL_MODELS ?= $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+CHECK_MEMORY_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+CHECK_RTL_MODELS := tb/models/ICGx2_ASAP7_75t_R.v $(CHECK_MEMORY_MODELS)
+CHECK_LEFS ?= $(LAYOUT_LEFS)
+CHECK_HOLD_MAX_PCT ?= 10
+CHECK_SLVT_MAX_PCT ?= $(or $(SLVT_MAX_PCT),35)
+
+# COMMANDS
+SCAN_SHIFT = python3 checks/scan_shift.py --chains $(CHECK_CHAINS) --models $(CHECK_CELL_MODELS) \
+  --memories $(CHECK_MEMORY_MODELS) --simulator '$(CHECK_SIM_NETLIST)'
+RESET_RTL = python3 checks/reset_check.py --simulator '$(CHECK_SIM_RTL)'
+RESET_NETLIST = python3 checks/reset_check.py --simulator '$(CHECK_SIM_NETLIST)' \
+  --sources $(CHECK_CELL_MODELS) $(CHECK_MEMORY_MODELS)
+HOLD_AREA = python3 checks/hold_area.py --max-pct $(CHECK_HOLD_MAX_PCT) --lef $(CHECK_LEFS)
+SLVT_SHARE = python3 checks/slvt_share.py --max-pct $(CHECK_SLVT_MAX_PCT)
+
+.PHONY: checks check-scan check-reset check-hold check-slvt
+
+# The hold check needs a layout after the clock tree and is left out before
+# one exists. Asked for by name, it fails without one.
+checks: check-scan check-reset check-slvt $(if $(CHECK_TREE_DEF),check-hold,checks-no-tree)
+
+check-scan: check-models
+	@test -n "$(CHECK_NETLIST)" || { echo "scan shift: no netlist in $(CHECKS_FLOW)"; exit 1; }
+	$(SCAN_SHIFT) --netlist $(CHECK_NETLIST) --work $(CHECKS_BUILD)/scan
+
+check-reset: check-models
+	@test -n "$(CHECK_NETLIST)" || { echo "reset: no netlist in $(CHECKS_FLOW)"; exit 1; }
+	$(RESET_RTL) --sources $(CHECK_RTL) $(CHECK_RTL_MODELS) --work $(CHECKS_BUILD)/reset_rtl
+	$(RESET_NETLIST) --netlist $(CHECK_NETLIST) --work $(CHECKS_BUILD)/reset_netlist
+
+check-hold:
+	@test -n "$(CHECK_TREE_DEF)" || { echo "hold area: no layout after the clock tree in $(CHECKS_FLOW)"; exit 1; }
+	$(HOLD_AREA) --before $(CHECK_PLACED) --after $(CHECK_TREE_DEF)
+
+check-slvt:
+	@test -n "$(CHECK_DEF)" || { echo "slvt share: no layout in $(CHECKS_FLOW)"; exit 1; }
+	$(SLVT_SHARE) $(CHECK_DEF)
+
+.PHONY: check-models checks-no-tree
+check-models:
+	@test -n "$(CHECK_CELL_MODELS)" || { echo "checks: no cell models in $(FLOW_HOME)/platforms/asap7/verilog/stdcell"; exit 1; }
+
+checks-no-tree:
+	@echo "hold area: not run, $(CHECKS_FLOW) has no layout after the clock tree yet"
+
+# BAD INPUTS
+# Each check must fail on its damaged input, and with the message that names
+# the damage: $(1) the command, $(2) that text, $(3) a log.
+define expect_failure
+	@mkdir -p $(dir $(3))
+	@if $(1) > $(3) 2>&1; then cat $(3); echo "$(3): the check passed on a bad input"; exit 1; fi
+	@tail -n 1 $(3)
+	@grep -qF -- "$(2)" $(3) || { cat $(3); echo "$(3): the check failed, but not with '$(2)'"; exit 1; }
+endef
+
+FAILS := $(CHECKS_BUILD)/fails
+
+.PHONY: checks-fail check-scan-fails check-reset-fails check-hold-fails check-slvt-fails check-inputs-fail
+checks-fail: check-scan-fails check-reset-fails check-hold-fails check-slvt-fails check-inputs-fail
+
+# the first flop of chain 3 shifts from scan_in[4]
+check-scan-fails: check-models
+	@mkdir -p $(FAILS)
+	python3 checks/break_chain.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --chain 3 \
+	  -o $(FAILS)/broken_chain.v
+	$(call expect_failure,$(SCAN_SHIFT) --netlist $(FAILS)/broken_chain.v --work $(FAILS)/scan,1 of 16 chains fail: chain 3,$(FAILS)/scan.txt)
+
+# capture loses the reset of its accepting flag, the register file that of
+# its gated staging word
+check-reset-fails:
+	@mkdir -p $(FAILS)/rtl_accepting $(FAILS)/rtl_staging
+	sed "0,/accepting <= 1'b0;/{/accepting <= 1'b0;/d}" rtl/capture.sv > $(FAILS)/rtl_accepting/capture.sv
+	! cmp -s rtl/capture.sv $(FAILS)/rtl_accepting/capture.sv
+	sed "/staged_word <= 8'd0;/d" rtl/register_file.sv > $(FAILS)/rtl_staging/register_file.sv
+	! cmp -s rtl/register_file.sv $(FAILS)/rtl_staging/register_file.sv
+	$(call expect_failure,$(RESET_RTL) --work $(FAILS)/reset_accepting \
+	  --sources $(patsubst rtl/capture.sv,$(FAILS)/rtl_accepting/capture.sv,$(CHECK_RTL)) $(CHECK_RTL_MODELS),sample_ready unknown,$(FAILS)/reset_accepting.txt)
+	$(call expect_failure,$(RESET_RTL) --work $(FAILS)/reset_staging \
+	  --sources $(patsubst rtl/register_file.sv,$(FAILS)/rtl_staging/register_file.sv,$(CHECK_RTL)) $(CHECK_RTL_MODELS),u_register_file.staged_word unknown,$(FAILS)/reset_staging.txt)
+
+# three hold buffers in a block of five cells
+check-hold-fails:
+	$(call expect_failure,$(HOLD_AREA) --before $(CHECKS_CASES)/hold_before.def --after $(CHECKS_CASES)/hold_after.def,above $(CHECK_HOLD_MAX_PCT)%,$(FAILS)/hold.txt)
+
+# every RVT cell of the netlist made SLVT
+check-slvt-fails:
+	@mkdir -p $(FAILS)
+	sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/' $(CHECK_NETLIST) > $(FAILS)/all_slvt.v
+	$(call expect_failure,$(SLVT_SHARE) $(FAILS)/all_slvt.v,above $(CHECK_SLVT_MAX_PCT)%,$(FAILS)/slvt.txt)
+
+# missing files, sections and lines that cannot be parsed
+check-inputs-fail:
+	@mkdir -p $(FAILS)
+	sed '/^9 /d' $(CHECK_CHAINS) > $(FAILS)/chains_short.txt
+	sed 's/^5 358 /5 358x /; s/^5 357 /5 357x /' $(CHECK_CHAINS) > $(FAILS)/chains_garbled.txt
+	sed '/^END COMPONENTS/d' $(CHECKS_CASES)/hold_after.def > $(FAILS)/no_components.def
+	sed 's/^    - hold2 .*/    - hold2/' $(CHECKS_CASES)/hold_after.def > $(FAILS)/garbled_component.def
+	$(call expect_failure,$(SCAN_SHIFT) --netlist $(CHECK_NETLIST) --chains $(FAILS)/chains_short.txt \
+	  --work $(FAILS)/scan_short,chains [9] missing,$(FAILS)/scan_short.txt)
+	$(call expect_failure,$(SCAN_SHIFT) --netlist $(CHECK_NETLIST) --chains $(FAILS)/chains_garbled.txt \
+	  --work $(FAILS)/scan_garbled,cannot parse,$(FAILS)/scan_garbled.txt)
+	$(call expect_failure,$(SCAN_SHIFT) --netlist $(FAILS)/absent.v --work $(FAILS)/scan_absent,cannot read,$(FAILS)/scan_absent.txt)
+	$(call expect_failure,$(RESET_RTL) --sources $(CHECK_RTL) $(FAILS)/absent.sv --work $(FAILS)/reset_absent,cannot read,$(FAILS)/reset_absent.txt)
+	$(call expect_failure,$(HOLD_AREA) --before $(CHECKS_CASES)/hold_before.def --after $(FAILS)/no_components.def,no COMPONENTS section,$(FAILS)/hold_section.txt)
+	$(call expect_failure,$(HOLD_AREA) --before $(CHECKS_CASES)/hold_before.def --after $(FAILS)/garbled_component.def,cannot parse component,$(FAILS)/hold_garbled.txt)
+	$(call expect_failure,$(HOLD_AREA) --before $(CHECK_PLACED) --after $(CHECK_PLACED),no net is marked USE CLOCK,$(FAILS)/hold_no_tree.txt)
+	$(call expect_failure,$(SLVT_SHARE) $(FAILS)/absent.def,cannot read,$(FAILS)/slvt_absent.txt)
+	$(call expect_failure,$(SLVT_SHARE) $(FAILS)/no_components.def,no COMPONENTS section,$(FAILS)/slvt_section.txt)
