@@ -65,3 +65,85 @@ runs/placement.png: $(LAYOUT_RESULTS)/4_place.odb flow/picture.tcl
 	convert $(LAYOUT_SCRATCH)/placement_full.png -resize 800x -colors 64 -strip PNG8:$@
 
 $(LAYOUT_RESULTS)/4_place.v $(LAYOUT_RESULTS)/4_place.def: $(LAYOUT_RESULTS)/4_place.odb ;
+
+# CLOCK TREE
+.PHONY: cts
+layout-stages: $(LAYOUT_RESULTS)/5_cts.odb
+cts: $(LAYOUT_RESULTS)/5_cts.odb
+
+$(LAYOUT_RESULTS)/5_cts.odb: $(LAYOUT_RESULTS)/4_place.odb $(LAYOUT_SDC) flow/cts.tcl flow/clock_tree.tcl
+	$(call layout_stage,cts,5_cts)
+
+$(LAYOUT_RESULTS)/5_cts.def: $(LAYOUT_RESULTS)/5_cts.odb ;
+
+# Arrival at every clock sink in three corners, then the report by group
+.PHONY: clock-report clock-report-fails
+CLOCK_SINKS = $(LAYOUT_RESULTS)/reports/5_cts_clock_sinks.tsv
+
+clock-report: $(CLOCK_SINKS)
+	python3 flow/clock_report.py $(CLOCK_SINKS) --output $(LAYOUT_RESULTS)/reports/5_cts_clock.rpt
+
+$(CLOCK_SINKS): $(LAYOUT_RESULTS)/5_cts.odb flow/clock_sinks.tcl flow/clock_tree.tcl
+	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_RESULTS)/reports
+	$(LAYOUT_ENV) $(PNR) -exit flow/clock_sinks.tcl > $(LAYOUT_LOGS)/5_cts_clock_sinks.log 2>&1 \
+	  || (grep -E 'FLOW-FAIL|ERROR|Error' $(LAYOUT_LOGS)/5_cts_clock_sinks.log | tail -20; exit 1)
+
+# The report must refuse a table that lost a column and one that lost an SRAM.
+clock-report-fails: $(CLOCK_SINKS)
+	@mkdir -p $(LAYOUT_SCRATCH)
+	cut -f1-4,6- $(CLOCK_SINKS) > $(LAYOUT_SCRATCH)/clock_no_ff.tsv
+	! python3 flow/clock_report.py $(LAYOUT_SCRATCH)/clock_no_ff.tsv
+	grep -v '^WS7\.u_ram/' $(CLOCK_SINKS) > $(LAYOUT_SCRATCH)/clock_no_sram.tsv
+	! python3 flow/clock_report.py $(LAYOUT_SCRATCH)/clock_no_sram.tsv
+
+# ROUTING AND FINISH
+.PHONY: route final gds layout-views routing-picture
+layout-stages: $(LAYOUT_RESULTS)/6_final.odb
+route: $(LAYOUT_RESULTS)/5_route.odb
+final: $(LAYOUT_RESULTS)/6_final.odb
+gds: $(LAYOUT_RESULTS)/6_final.gds
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_cts.odb $(LAYOUT_SDC) flow/route.tcl flow/clock_tree.tcl
+	$(call layout_stage,route,5_route)
+
+$(LAYOUT_RESULTS)/5_route.def: $(LAYOUT_RESULTS)/5_route.odb ;
+
+$(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb flow/finish.tcl
+	$(call layout_stage,finish,6_final)
+
+LAYOUT_VIEW_DIR = $(LAYOUT_RESULTS)/views
+$(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_VIEW_DIR)/$(TOP).spef \
+  $(LAYOUT_VIEW_DIR)/$(TOP).sdc $(LAYOUT_VIEW_DIR)/$(TOP).v: $(LAYOUT_RESULTS)/6_final.odb ;
+
+# GDS
+# The cells keep their own layouts as instances. The SRAMs have none and stay
+# empty cells, which the decks take as black boxes.
+LAYOUT_GDS_CELLS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_, \
+  L_220121a.gds R_220121a.gds SL_220121a.gds)
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.def flow/gds.py
+	@mkdir -p $(LAYOUT_LOGS)
+	python3 flow/gds.py --def $< --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --lef $(LAYOUT_LEFS) --gds $(LAYOUT_GDS_CELLS) --top $(TOP) --black-box 'fakeram_*' \
+	  -o $@ > $(LAYOUT_LOGS)/6_gds.log 2>&1 || (tail -5 $(LAYOUT_LOGS)/6_gds.log; exit 1)
+
+# VIEWS
+# Each Liberty view is written by a session of its own corner.
+LAYOUT_VIEWS = $(addprefix $(LAYOUT_VIEW_DIR)/$(TOP), _ss.lib _tt.lib _ff.lib .lef)
+layout-views: $(LAYOUT_VIEWS)
+
+$(LAYOUT_VIEW_DIR)/$(TOP)_%.lib: private LAYOUT_ENV += VIEW=$*
+$(LAYOUT_VIEW_DIR)/$(TOP)_%.lib: $(LAYOUT_RESULTS)/6_final.odb flow/views.tcl
+	$(call layout_stage,views,6_views_$*)
+
+$(LAYOUT_VIEW_DIR)/$(TOP).lef: private LAYOUT_ENV += VIEW=lef
+$(LAYOUT_VIEW_DIR)/$(TOP).lef: $(LAYOUT_RESULTS)/6_final.odb flow/views.tcl
+	$(call layout_stage,views,6_views_lef)
+
+# ROUTED PICTURE
+routing-picture: runs/routing.png
+runs/routing.png: $(LAYOUT_RESULTS)/6_final.def flow/picture.tcl
+	@mkdir -p $(LAYOUT_SCRATCH)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_RESULTS)/6_final.def \
+	  PICTURE_PNG=$(LAYOUT_SCRATCH)/routing_full.png \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_SCRATCH)/routing_picture.log 2>&1
+	convert $(LAYOUT_SCRATCH)/routing_full.png -resize 800x -colors 64 -strip PNG8:$@

@@ -1,0 +1,245 @@
+source [file dirname [info script]]/config.tcl
+source [file dirname [info script]]/clock_tree.tcl
+set_thread_count $threads
+
+read_corner_libraries {ss SS ff FF}
+read_db $results/4_place.odb
+
+set ::clock_tree_built 0
+read_constraints
+free_test_inputs
+set_parasitics
+set_dont_use $dont_use
+file mkdir $results/reports
+
+# Clock wires go on M5 and M6, far below the platform's 51 ohm/um.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_mid [microns [expr {([$core yMin] + [$core yMax]) / 2}]]
+set row_height 0.27
+set spine_y [expr {$core_mid - 2 * $row_height}]
+
+# SRAM CLOCK PINS
+# They are taken off the clock before the tree is built and hung on the
+# register tree after it, because the builder gives macros a tree of their own.
+set clock_root [[$block findBTerm clk] getNet]
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set term [$inst findITerm clk]
+    if {[$term getNet] ne $clock_root} {
+      flow_fail "[$inst getName]: clock pin not on clk"
+    }
+    $term disconnect
+    lappend sram_pins $term
+  }
+}
+puts "clock: [llength $sram_pins] SRAM clock pins taken off clk"
+
+# TRUNK
+# From the port north in the capture channel to the midline, then east
+# along it on M6, with its buffers in the channels between macro columns.
+set trunk_cell BUFx16f_ASAP7_75t_SL
+set channels [macro_channels 4.0]
+set trunk_x [expr {[lindex $channels 0 1] - 2.0}]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_y [microns [$port_box yMax]]
+set north_points [list \
+  [list $trunk_x [expr {$port_y + 4 * $row_height}]] \
+  [list $trunk_x $spine_y]]
+
+create_ndr -name clock_trunk -width *2 -spacing *2
+set input $clock_root
+set trunk_nets {}
+set trunk_buffers {}
+proc trunk_buffer {x y} {
+  global trunk_cell trunk_nets trunk_buffers input
+  set index [llength $trunk_nets]
+  set output [clock_net clock_trunk_$index]
+  lappend trunk_buffers [clock_buffer clock_trunk_buf_$index $trunk_cell $x $y $input $output]
+  lappend trunk_nets $output
+  set input $output
+}
+foreach point $north_points {
+  trunk_buffer {*}$point
+}
+
+# A spine buffer stands in a channel only where the last one is at least
+# spine_step away; other channels tap the spine net that passes them.
+set spine_step 40.0
+set taps [list [list $trunk_x $input]]
+set last_x $trunk_x
+foreach channel [lrange $channels 1 end] {
+  set x [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}]
+  if {$x - $last_x >= $spine_step} {
+    trunk_buffer $x $spine_y
+    set last_x $x
+  }
+  lappend taps [list $x $input]
+}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_net_routing -layers M5-M6 [lmap net $trunk_nets {$net getName}]
+
+proc nearest_tap {x} {
+  global taps
+  set best ""
+  foreach tap $taps {
+    set distance [expr {abs([lindex $tap 0] - $x)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set found $tap
+    }
+  }
+  return $found
+}
+
+# BRANCHES
+# Each tap drives one branch for its free registers and one for each clock
+# gate near it, so that branches can be evened out at their roots.
+set branch_cell BUFx8_ASAP7_75t_SL
+# Large clock gates are copied next to their registers, so that gated
+# registers hang at the same depth as free ones.
+set gate_copy_above 120
+set gate_cell_size 24.0
+set gate_copy_cell ICGx4_ASAP7_75t_SL
+set branches {}
+set build_nets {}
+foreach term [$clock_root getITerms] {
+  set inst [$term getInst]
+  if {[lsearch -exact $trunk_buffers $inst] >= 0} {
+    continue
+  }
+  lassign [inst_xy $inst] x y
+  lassign [nearest_tap $x] tap_x tap_net
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set key gate_[llength $branches]
+    set branch_net [clock_net clock_branch_$key]
+    set root [clock_buffer clock_branch_buf_$key $branch_cell $tap_x [expr {$spine_y + $row_height}] $tap_net $branch_net]
+    $term disconnect
+    $term connect $branch_net
+    set copies [list $inst]
+    if {[llength [[[$inst findITerm GCLK] getNet] getITerms]] > $gate_copy_above} {
+      set copies [clone_clock_gate $inst $gate_cell_size 8 $gate_copy_cell]
+      lappend build_nets [$branch_net getName]
+    }
+    foreach copy $copies {
+      lappend build_nets [[[$copy findITerm GCLK] getNet] getName]
+    }
+    dict set branches $key [list root $root kind gate name "[$inst getName] ([llength $copies])"]
+  } else {
+    set key tap_[lsearch -exact $taps [list $tap_x $tap_net]]
+    if {![dict exists $branches $key]} {
+      set branch_net [clock_net clock_branch_$key]
+      set root [clock_buffer clock_branch_buf_$key $branch_cell $tap_x [expr {$spine_y - $row_height}] $tap_net $branch_net]
+      lappend build_nets [$branch_net getName]
+      dict set branches $key [list root $root kind registers name $key]
+    }
+    set root [dict get $branches $key root]
+    $term disconnect
+    $term connect [[$root findITerm Y] getNet]
+  }
+}
+puts "clock: [llength $taps] taps, [dict size $branches] branches"
+
+# TREES BELOW THE BRANCHES
+set clock_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+clock_tree_synthesis -clk_nets $build_nets -buf_list $clock_cells -root_buf BUFx12f_ASAP7_75t_SL \
+  -max_slew 50 -no_timing
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+
+# SRAM CLOCK PINS ON THE REGISTER TREE
+# Each SRAM gets a branch of its own from the tap nearest its clock pin.
+set sram_cell BUFx6f_ASAP7_75t_SL
+foreach term $sram_pins {
+  set inst [$term getInst]
+  lassign [term_xy $term] x y
+  lassign [nearest_tap $x] tap_x tap_net
+  set side [expr {$x < $tap_x ? 1.0 : -1.0}]
+  set key sram_[lindex [split [$inst getName] .] 0]
+  set branch_net [clock_net clock_branch_$key]
+  set root [clock_buffer clock_branch_buf_$key $sram_cell [expr {$x + $side}] $y $tap_net $branch_net]
+  $term connect $branch_net
+  dict set branches $key [list root $root kind sram name [$inst getName]]
+}
+estimate_parasitics -placement
+
+# BALANCE
+# Early branches are padded at their roots until every branch's middle
+# meets the latest. SRAMs lead their registers, so that hold at their inputs
+# starts with slack.
+set pad_cell BUFx2_ASAP7_75t_L
+set sram_lead 40.0
+balance_branches $branches ss $pad_cell 20.0 $sram_lead 3
+report_branches $branches ss
+
+# The tree is kept as built by the repairs below
+set clock_cells_used [clock_network $clock_root]
+foreach inst $clock_cells_used {
+  set_dont_touch [$inst getName]
+}
+puts "clock: [llength $clock_cells_used] cells in the clock network"
+detailed_placement
+
+# TIMING AFTER THE TREE
+# Port budgets follow the tree's mean arrival, so the constraints are read
+# again now that it stands.
+set ::clock_tree_built 1
+read_constraints
+free_test_inputs
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+
+set before_hold {}
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
+repair_timing -hold -skip_pin_swap -hold_margin 5
+set hold_count 0
+set hold_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getName] eq $tap_master} {
+    continue
+  }
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {![dict exists $before_hold [$inst getName]]} {
+    incr hold_count
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+puts [format "clock: hold repair added %d cells, %.1f um2, %.2f%% of standard-cell area" \
+  $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}]]
+
+# LEGALIZATION
+detailed_placement
+tee -variable legal_log -quiet {check_placement -verbose}
+puts $legal_log
+if {[regexp -nocase {violation|error|overlap} $legal_log]} {
+  flow_fail "check_placement finds illegal cells"
+}
+
+# REPORTS
+estimate_parasitics -placement
+check_constrained
+set timing_report $results/reports/5_cts_timing.rpt
+close [open $timing_report w]
+foreach corner {ss ff} {
+  puts [format "clock: %s worst setup slack %.1f ps, worst hold slack %.1f ps" $corner \
+    [corner_slack $corner max] [corner_slack $corner min]]
+  foreach delay {max min} {
+    tee -file $timing_report -append "report_checks -path_delay $delay -scene $corner -group_path_count 3 -digits 1"
+  }
+}
+tee -file $timing_report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+write_stage 5_cts
