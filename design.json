@@ -47,7 +47,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=single",
+      "+test=four_blocks",
+      "+test=midway",
+      "+test=ends",
+      "+test=samples +seed=1",
+      "+test=samples +seed=2",
+      "+test=reset_core",
+      "+test=reset_bus",
+      "+test=conflicts",
+      "+test=twiddle"
     ]
   },
   "spec": "doc/specification.rst",

@@ -125,7 +125,8 @@ Reset
 =================  ======================================================================================
 reset              effect
 =================  ======================================================================================
-``rst_n`` low       the slave holds its READY outputs low from the next bus edge; one bus cycle later capture,
+``rst_n`` low       the slave holds its READY outputs low from the first bus edge at or after the low sample;
+                   one bus cycle later capture,
                    search, lanes and registers return to their defaults; the record and twiddle staging are
                    cleared, and the estimate outputs go low; both end together on a bus edge
 ``s_axi_aresetn``   the slave drops any transaction in progress and returns to idle; nothing in the core changes

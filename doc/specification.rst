@@ -205,7 +205,8 @@ asynchronous reset. ``rst_n`` belongs to ``clk`` and ``s_axi_aresetn`` to
 ``axi_clk``.
 
 - ``rst_n`` is sampled at every ``clk`` edge, and a low sample is kept as a
-  request. At the next bus edge the slave drops AWREADY, WREADY and ARREADY.
+  request. At the first bus edge at or after the low sample the slave drops
+  AWREADY, WREADY and ARREADY.
   The core's reset starts one bus cycle later, lasts at least one bus cycle and
   for as long as ``rst_n`` is sampled low, and ends on a bus edge, together
   with the hold on the slave. A write accepted before the hold acts.

@@ -1,0 +1,1791 @@
+`timescale 1ns / 1ps
+
+module cd_estimator_tb;
+
+  // REGISTER MAP
+
+  localparam logic [11:0] ID_ADDRESS              = 12'h000;
+  localparam logic [11:0] CONTROL_ADDRESS         = 12'h004;
+  localparam logic [11:0] STATUS_ADDRESS          = 12'h008;
+  localparam logic [11:0] IRQ_STATUS_ADDRESS      = 12'h00C;
+  localparam logic [11:0] IRQ_ENABLE_ADDRESS      = 12'h010;
+  localparam logic [11:0] GRID_START_ADDRESS      = 12'h020;
+  localparam logic [11:0] GRID_STEP_ADDRESS       = 12'h024;
+  localparam logic [11:0] GRID_COUNT_ADDRESS      = 12'h028;
+  localparam logic [11:0] TOLERANCE_ADDRESS       = 12'h02C;
+  localparam logic [11:0] BLOCKS_ADDRESS          = 12'h030;
+  localparam logic [11:0] RADIUS_ADDRESS          = 12'h034;
+  localparam logic [11:0] CHIRP_SCALE_ADDRESS     = 12'h038;
+  localparam logic [11:0] ESTIMATE_ADDRESS        = 12'h040;
+  localparam logic [11:0] EVALUATIONS_ADDRESS     = 12'h044;
+  localparam logic [11:0] LAST_DISPERSION_ADDRESS = 12'h048;
+  localparam logic [11:0] LAST_COST_LO_ADDRESS    = 12'h050;
+  localparam logic [11:0] LAST_COST_HI_ADDRESS    = 12'h054;
+  localparam logic [11:0] BEST_COST_LO_ADDRESS    = 12'h058;
+  localparam logic [11:0] BEST_COST_HI_ADDRESS    = 12'h05C;
+  localparam logic [11:0] MEM_ADDRESS_ADDRESS     = 12'h080;
+  localparam logic [11:0] MEM_DATA_ADDRESS        = 12'h090;
+  localparam logic [11:0] TWIDDLE_ADDRESS         = 12'h800;
+
+  localparam logic [1:0] OKAY = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+
+  localparam logic [31:0] CAPTURE = 32'd1;
+  localparam logic [31:0] SEARCH = 32'd2;
+
+  // documented defaults
+  localparam logic [31:0] DEFAULT_GRID_STEP = 32'd500;
+  localparam logic [31:0] DEFAULT_GRID_COUNT = 32'd101;
+  localparam logic [31:0] DEFAULT_TOLERANCE = 32'd100;
+  localparam logic [31:0] DEFAULT_BLOCKS = 32'd3;
+  localparam logic [31:0] DEFAULT_RADIUS = 32'd74441;         // 1550 nm, 64 GSa/s
+  localparam logic [31:0] DEFAULT_CHIRP_SCALE = 32'd281963244;
+
+  localparam int BEATS = 1280;
+  localparam int POINTS = 2048;
+  localparam int HYPOTHESIS_LIMIT = 12600;   // cycles for one hypothesis on one block at 4 lanes
+  localparam int BUS_LIMIT = 4000;           // bus cycles before a transfer counts as hung
+
+  // CLOCKS
+
+  logic clk = 1'b0;
+  logic bus_clk = 1'b0;
+  logic axi_phase = 1'b0;
+  longint edge_count = 0;                    // core rising edges so far; even ones are bus edges
+  real period_ns = 0.941;
+
+  initial begin
+    int period_ps;
+    realtime high_time;
+    realtime low_time;
+
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_time = (period_ps / 2) / 1000.0;
+    low_time = (period_ps - period_ps / 2) / 1000.0;
+
+    // The bus clock and axi_phase follow from the bench's own edge count, as the
+    // DSP's clock controller makes them, never from a clock inside the block.
+    // Every input changes at a falling edge of clk, so no input races a rising one.
+    forever begin
+      #(low_time);
+      edge_count = edge_count + 1;
+      clk = 1'b1;
+      bus_clk = (edge_count % 2 == 0);
+      #(high_time);
+      clk = 1'b0;
+      axi_phase = (edge_count % 2 == 1);
+    end
+  end
+
+  // DESIGN
+
+  logic         rst_n = 1'b0;
+  logic         sample_valid = 1'b0;
+  logic [127:0] sample_data = '0;
+  logic         sample_ready;
+  logic [19:0]  estimate_data;
+  logic         estimate_valid;
+  logic         estimate_irq;
+  logic         s_axi_aresetn = 1'b0;
+  logic         s_axi_awvalid = 1'b0;
+  logic         s_axi_awready;
+  logic [11:0]  s_axi_awaddr = '0;
+  logic         s_axi_wvalid = 1'b0;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata = '0;
+  logic [3:0]   s_axi_wstrb = '0;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready = 1'b0;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid = 1'b0;
+  logic         s_axi_arready;
+  logic [11:0]  s_axi_araddr = '0;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready = 1'b0;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic [15:0]  scan_out;
+
+  cd_estimator dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .sample_valid   (sample_valid),
+    .sample_data    (sample_data),
+    .sample_ready   (sample_ready),
+    .estimate_data  (estimate_data),
+    .estimate_valid (estimate_valid),
+    .estimate_irq   (estimate_irq),
+    .axi_phase      (axi_phase),
+    .s_axi_aresetn  (s_axi_aresetn),
+    .s_axi_awvalid  (s_axi_awvalid),
+    .s_axi_awready  (s_axi_awready),
+    .s_axi_awaddr   (s_axi_awaddr),
+    .s_axi_wvalid   (s_axi_wvalid),
+    .s_axi_wready   (s_axi_wready),
+    .s_axi_wdata    (s_axi_wdata),
+    .s_axi_wstrb    (s_axi_wstrb),
+    .s_axi_bvalid   (s_axi_bvalid),
+    .s_axi_bready   (s_axi_bready),
+    .s_axi_bresp    (s_axi_bresp),
+    .s_axi_arvalid  (s_axi_arvalid),
+    .s_axi_arready  (s_axi_arready),
+    .s_axi_araddr   (s_axi_araddr),
+    .s_axi_rvalid   (s_axi_rvalid),
+    .s_axi_rready   (s_axi_rready),
+    .s_axi_rdata    (s_axi_rdata),
+    .s_axi_rresp    (s_axi_rresp),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (16'h0000),
+    .scan_out       (scan_out)
+  );
+
+  // CHECKS AND RESULT
+
+  int checks = 0;
+  int failures = 0;
+  string test_name = "";
+
+  task automatic finish_bench();
+    $display("checks %0d, failures %0d, last edge %0d", checks, failures, edge_count);
+    if (failures == 0 && checks > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  function automatic void report_failure(string message);
+    failures = failures + 1;
+    if (failures <= 200)
+      $display("FAIL [edge %0d] %s", edge_count, message);
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    checks = checks + 1;
+    if (condition)
+      $display("ok   %s", message);
+    else
+      report_failure(message);
+  endfunction
+
+  // For checks made every cycle or every transfer: only a failure is printed.
+  function automatic void check_quiet(bit condition, string message);
+    checks = checks + 1;
+    if (!condition)
+      report_failure(message);
+  endfunction
+
+  task automatic stop_on_failure(string message);
+    report_failure(message);
+    finish_bench();
+  endtask
+
+  // RANDOM NUMBERS
+
+  logic [31:0] random_state = 32'h2545_F491;
+
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % limit);
+  endfunction
+
+  // WATCHDOG
+
+  longint watchdog_edges = 4000000;
+
+  always @(posedge clk)
+    if (edge_count > watchdog_edges)
+      stop_on_failure($sformatf("watchdog: run %s still going after %0d core cycles", test_name, watchdog_edges));
+
+  // SAMPLE SOURCE
+
+  localparam int SOURCE_IDLE = 0;
+  localparam int SOURCE_RECORD = 1;
+  localparam int SOURCE_GARBAGE = 2;
+
+  logic [127:0] beats [0:BEATS-1];
+  int     source_mode = SOURCE_GARBAGE;
+  int     source_index = 0;
+  int     source_valid_percent = 100;
+  int     source_long_gap_permille = 0;
+  int     source_gap_left = 0;
+  bit     source_hold_last = 1'b0;           // keeps the last beat back until cleared
+  longint last_beat_edge = 0;
+  longint garbage_tolerated_until = 0;       // a garbage beat accepted up to this edge is not an error
+  bit     monitors_on = 1'b0;
+
+  // Outside a capture the source offers random beats with sample_valid high, so any
+  // beat accepted then is a fault that the compare would otherwise miss. The
+  // beat driven at a falling edge meets sample_ready as the next rising edge
+  // samples it, so the handshake is known here.
+  always @(negedge clk) begin
+    bit record;
+    bit valid;
+
+    record = 1'b0;
+    valid = 1'b0;
+    if (source_mode == SOURCE_RECORD && source_index < BEATS) begin
+      if (source_gap_left > 0) begin
+        source_gap_left = source_gap_left - 1;
+      end else if (random_below(1000) < source_long_gap_permille) begin
+        source_gap_left = 20 + random_below(200);
+      end else if (source_index == BEATS - 1 && source_hold_last) begin
+        valid = 1'b0;
+      end else if (random_below(100) < source_valid_percent) begin
+        valid = 1'b1;
+        record = 1'b1;
+      end
+    end else if (source_mode != SOURCE_IDLE) begin
+      valid = 1'b1;
+    end
+    sample_valid = valid;
+    sample_data = record ? beats[source_index] : {random_word(), random_word(), random_word(), random_word()};
+
+    if (monitors_on && valid && sample_ready) begin
+      if (record) begin
+        source_index = source_index + 1;
+        last_beat_edge = edge_count + 1;
+      end
+      else
+        check_quiet(edge_count + 1 <= garbage_tolerated_until,
+                    $sformatf("beat accepted on edge %0d while the block should not capture (record beats taken %0d)",
+                              edge_count + 1, source_index));
+    end
+  end
+
+  task automatic start_source(int valid_percent, int long_gap_permille);
+    source_index = 0;
+    source_gap_left = 0;
+    source_valid_percent = valid_percent;
+    source_long_gap_permille = long_gap_permille;
+    source_mode = SOURCE_RECORD;
+  endtask
+
+  // OUTPUT MONITORS
+
+  // Outputs are looked at on the falling edge, where they hold what the last
+  // rising edge (edge_count) left for the next one.
+  int          valid_count = 0;
+  longint      last_valid_edge = 0;
+  bit          estimate_expected = 1'b0;
+  logic [19:0] expected_estimate = '0;
+  logic        previous_valid = 1'b0;
+  logic [19:0] previous_estimate = '0;
+  logic        previous_irq = 1'b0;
+  longint      irq_rise_edge = 0;
+  longint      irq_fall_edge = 0;
+  longint      reset_window_first = -1;      // edges after which a core reset may clear the outputs
+  longint      reset_window_last = -1;
+  logic [41:0] bus_outputs;
+  logic [41:0] previous_bus_outputs = '0;
+  longint      ready_low_first = -1;         // edges after which the core reset holds READY low
+  longint      core_reset_first = -1;        // edges after which core_reset is high
+  longint      core_reset_last = -1;
+  longint      bus_reset_first = -1;         // edges after which the bus reset holds the slave
+  longint      bus_reset_last = -1;
+
+  always @(negedge clk) begin
+    if (monitors_on) begin
+      if (estimate_valid) begin
+        valid_count = valid_count + 1;
+        last_valid_edge = edge_count;
+        check_quiet(!previous_valid, "estimate_valid high for more than one cycle");
+        check(estimate_expected, $sformatf("estimate_valid comes only when a search is due to end (estimate %0d)",
+                                           $signed(estimate_data)));
+        check(estimate_data == expected_estimate,
+              $sformatf("estimate_data with estimate_valid is %0d, expected %0d",
+                        $signed(estimate_data), $signed(expected_estimate)));
+        estimate_expected = 1'b0;
+      end
+      if (estimate_data != previous_estimate && !estimate_valid)
+        check_quiet(edge_count >= reset_window_first && edge_count <= reset_window_last && estimate_data == '0,
+                    $sformatf("estimate_data changed from %0d to %0d without estimate_valid",
+                              $signed(previous_estimate), $signed(estimate_data)));
+      if (estimate_irq && !previous_irq)
+        irq_rise_edge = edge_count;
+      if (!estimate_irq && previous_irq)
+        irq_fall_edge = edge_count;
+    end
+    previous_valid = estimate_valid;
+    previous_estimate = estimate_data;
+    previous_irq = estimate_irq;
+
+    // Each bus output must hold between bus edges; a bus clock one core cycle
+    // off moves every change onto the odd edges.
+    bus_outputs = {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid,
+                   s_axi_bvalid ? s_axi_bresp : 2'b00,
+                   s_axi_rvalid ? s_axi_rresp : 2'b00,
+                   s_axi_rvalid ? s_axi_rdata : 32'h0};
+    if (monitors_on && bus_outputs != previous_bus_outputs)
+      check_quiet(edge_count % 2 == 0,
+                  $sformatf("bus outputs changed on core edge %0d, which is not a bus edge", edge_count));
+    previous_bus_outputs = bus_outputs;
+
+    // resets in progress
+    if (monitors_on && edge_count >= ready_low_first && edge_count < core_reset_last)
+      check_quiet(!s_axi_awready && !s_axi_wready && !s_axi_arready,
+                  "AWREADY, WREADY and ARREADY low while the core reset holds the slave");
+    if (monitors_on && edge_count >= core_reset_first && edge_count < core_reset_last)
+      check_quiet(!sample_ready, "sample_ready low while the core reset is asserted");
+    if (monitors_on && edge_count > core_reset_first && edge_count < core_reset_last)
+      check_quiet(!estimate_valid && !estimate_irq && estimate_data == '0, "estimate outputs low in core reset");
+    if (monitors_on && edge_count >= bus_reset_first && edge_count <= bus_reset_last)
+      check_quiet(!s_axi_awready && !s_axi_wready && !s_axi_arready && !s_axi_bvalid && !s_axi_rvalid,
+                  "READY and response valids low during bus reset");
+  end
+
+  // BUS MASTER
+
+  // The master works in bus slots, the falling edges before bus edges: what it
+  // drives in a slot meets what the slave shows there at the next bus edge.
+  int ready_gap_percent = 0;                 // chance of holding BREADY or RREADY low for a slot
+
+  task automatic bus_slot();
+    do
+      @(negedge clk);
+    while (edge_count % 2 == 0);
+  endtask
+
+  task automatic bus_write_engine(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                  output logic [1:0] response, output longint accept_edge,
+                                  output longint issue_edge);
+    bit address_done;
+    bit data_done;
+    int waited;
+
+    bus_slot();
+    issue_edge = edge_count + 1;
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_bready = 1'b0;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    waited = 0;
+    accept_edge = 0;
+    forever begin
+      s_axi_awvalid = !address_done;
+      s_axi_wvalid = !data_done;
+      if (!address_done && s_axi_awready) begin
+        address_done = 1'b1;
+        accept_edge = edge_count + 1;
+      end
+      if (!data_done && s_axi_wready) begin
+        data_done = 1'b1;
+        accept_edge = edge_count + 1;
+      end
+      if (address_done && data_done)
+        break;
+      waited = waited + 1;
+      if (waited > BUS_LIMIT)
+        stop_on_failure($sformatf("write to 0x%03h not accepted", address));
+      bus_slot();
+    end
+
+    waited = 0;
+    forever begin
+      bus_slot();
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_bready = (random_below(100) >= ready_gap_percent);
+      if (s_axi_bvalid && s_axi_bready) begin
+        response = s_axi_bresp;
+        break;
+      end
+      waited = waited + 1;
+      if (waited > BUS_LIMIT)
+        stop_on_failure($sformatf("no write response for 0x%03h", address));
+    end
+  endtask
+
+  task automatic bus_read_engine(input logic [11:0] address, output logic [31:0] data,
+                                 output logic [1:0] response, output longint accept_edge,
+                                 output longint issue_edge);
+    int waited;
+
+    bus_slot();
+    issue_edge = edge_count + 1;
+    s_axi_araddr = address;
+    s_axi_rready = 1'b0;
+    waited = 0;
+    forever begin
+      s_axi_arvalid = 1'b1;
+      if (s_axi_arready) begin
+        accept_edge = edge_count + 1;
+        break;
+      end
+      waited = waited + 1;
+      if (waited > BUS_LIMIT)
+        stop_on_failure($sformatf("read of 0x%03h not accepted", address));
+      bus_slot();
+    end
+
+    waited = 0;
+    forever begin
+      bus_slot();
+      s_axi_arvalid = 1'b0;
+      s_axi_rready = (random_below(100) >= ready_gap_percent);
+      if (s_axi_rvalid && s_axi_rready) begin
+        data = s_axi_rdata;
+        response = s_axi_rresp;
+        break;
+      end
+      waited = waited + 1;
+      if (waited > BUS_LIMIT)
+        stop_on_failure($sformatf("no read data for 0x%03h", address));
+    end
+  endtask
+
+  // One process a channel runs the transfers, so that the simulator builds the
+  // channel's sequence once rather than at every call.
+  logic [11:0] write_request_address = '0;
+  logic [31:0] write_request_data = '0;
+  logic [3:0]  write_request_strobe = '0;
+  logic [1:0]  write_result_response = '0;
+  longint      write_result_edge = 0;
+  longint      write_issue_edge = 0;         // bus edge that first saw the last write
+  int          write_requests = 0;
+  int          write_completions = 0;
+  logic [11:0] read_request_address = '0;
+  logic [31:0] read_result_data = '0;
+  logic [1:0]  read_result_response = '0;
+  longint      read_result_edge = 0;
+  longint      read_issue_edge = 0;
+  int          read_requests = 0;
+  int          read_completions = 0;
+
+  initial forever begin
+    wait (write_requests != write_completions);
+    bus_write_engine(write_request_address, write_request_data, write_request_strobe, write_result_response,
+                     write_result_edge, write_issue_edge);
+    write_completions = write_completions + 1;
+  end
+
+  initial forever begin
+    wait (read_requests != read_completions);
+    bus_read_engine(read_request_address, read_result_data, read_result_response, read_result_edge,
+                    read_issue_edge);
+    read_completions = read_completions + 1;
+  end
+
+  task automatic bus_write_full(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                output logic [1:0] response, output longint accept_edge);
+    write_request_address = address;
+    write_request_data = data;
+    write_request_strobe = strobe;
+    write_requests = write_requests + 1;
+    wait (write_completions == write_requests);
+    response = write_result_response;
+    accept_edge = write_result_edge;
+  endtask
+
+  task automatic bus_read_full(input logic [11:0] address, output logic [31:0] data,
+                               output logic [1:0] response, output longint accept_edge);
+    read_request_address = address;
+    read_requests = read_requests + 1;
+    wait (read_completions == read_requests);
+    data = read_result_data;
+    response = read_result_response;
+    accept_edge = read_result_edge;
+  endtask
+
+  task automatic bus_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response);
+    longint accept_edge;
+    bus_write_full(address, data, 4'hF, response, accept_edge);
+  endtask
+
+  task automatic bus_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    longint accept_edge;
+    bus_read_full(address, data, response, accept_edge);
+  endtask
+
+  function automatic string response_name(logic [1:0] response);
+    return response == OKAY ? "OKAY" : response == SLVERR ? "SLVERR" : $sformatf("response %0d", response);
+  endfunction
+
+  task automatic write_expect(input logic [11:0] address, input logic [31:0] data, input logic [1:0] expected,
+                              input string name);
+    logic [1:0] response;
+    bus_write(address, data, response);
+    check(response == expected, $sformatf("write %s = 0x%08h gets %s (expected %s)", name, data,
+                                          response_name(response), response_name(expected)));
+  endtask
+
+  task automatic write_okay(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    bus_write(address, data, response);
+    check_quiet(response == OKAY, $sformatf("write 0x%03h = 0x%08h gets %s", address, data, response_name(response)));
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                             input logic [1:0] expected_response, input string name);
+    logic [31:0] data;
+    logic [1:0] response;
+    bus_read(address, data, response);
+    check(response == expected_response && (data & mask) == (expected & mask),
+          $sformatf("%s reads 0x%08h with %s (expected 0x%08h with %s)", name, data & mask,
+                    response_name(response), expected & mask, response_name(expected_response)));
+  endtask
+
+  task automatic read_okay(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    bus_read(address, data, response);
+    check_quiet(response == OKAY, $sformatf("read of 0x%03h gets %s", address, response_name(response)));
+  endtask
+
+  // RESETS
+
+  function automatic longint max_edge(longint first, longint second);
+    return first > second ? first : second;
+  endfunction
+
+  // Core reset timing: a low rst_n sample on edge n is taken by bus edge b (n,
+  // or n + 1 when n is not a bus edge), which holds READY low; core_reset is high
+  // from b + 2 and falls, with the hold, on the first bus edge at least b + 4
+  // whose bus cycle saw no low sample. The first transfer after it is accepted
+  // on the next bus edge.
+  longint core_reset_request_edge = 0;
+  longint core_reset_end = 0;
+  int     core_reset_number = 0;
+
+  task automatic core_reset(input bit first_low_odd, input int low_edges);
+    longint first_low;
+    longint last_low;
+
+    do
+      @(negedge clk);
+    while (((edge_count + 1) % 2 == 1) != first_low_odd);
+    first_low = edge_count + 1;
+    last_low = first_low + low_edges - 1;
+    core_reset_request_edge = (first_low % 2 == 0) ? first_low : first_low + 1;
+    core_reset_end = (last_low % 2 == 0) ? last_low + 2 : last_low + 3;
+    if (core_reset_end < core_reset_request_edge + 4)
+      core_reset_end = core_reset_request_edge + 4;
+    ready_low_first = core_reset_request_edge;
+    core_reset_first = core_reset_request_edge + 2;
+    core_reset_last = core_reset_end;
+    reset_window_first = core_reset_request_edge;
+    reset_window_last = core_reset_end;
+    garbage_tolerated_until = core_reset_request_edge + 3;
+    estimate_expected = 1'b0;
+    core_reset_number = core_reset_number + 1;
+    $display("core reset %0d: rst_n low from %s edge %0d for %0d core cycles, taken on bus edge %0d, ends on %0d",
+             core_reset_number, first_low_odd ? "odd" : "even", first_low, low_edges, core_reset_request_edge,
+             core_reset_end);
+
+    rst_n = 1'b0;
+    repeat (low_edges)
+      @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic check_after_core_reset();
+    while (edge_count < core_reset_end + 8)
+      @(negedge clk);
+    check(!estimate_valid && !estimate_irq && estimate_data == '0 && !sample_ready,
+          "estimate outputs and sample_ready low after the core reset");
+  endtask
+
+  // Bus reset for a number of bus edges, driven from a bus slot; it returns in
+  // the slot that raises s_axi_aresetn again, so a request can go with it.
+  task automatic bus_reset(input int low_bus_edges);
+    bus_slot();
+    bus_reset_first = edge_count + 1;
+    bus_reset_last = edge_count + 2 * low_bus_edges;
+    s_axi_aresetn = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    $display("bus reset: s_axi_aresetn low on bus edges %0d to %0d", bus_reset_first, bus_reset_last - 1);
+    repeat (low_bus_edges)
+      bus_slot();
+    s_axi_aresetn = 1'b1;
+  endtask
+
+  // INITIAL STATE
+
+  int lanes = 4;
+
+  task automatic start_bench();
+    logic [31:0] data;
+
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    repeat (24)
+      bus_slot();
+    rst_n = 1'b1;
+    s_axi_aresetn = 1'b1;
+    repeat (12)
+      bus_slot();
+    monitors_on = 1'b1;
+
+    read_okay(ID_ADDRESS, data);
+    lanes = int'(data[7:0]);
+    check(data[31:8] == 24'hCDE100 && (lanes == 2 || lanes == 4),
+          $sformatf("ID reads 0x%08h (0xCDE100 and a lane count of 2 or 4)", data));
+    if (lanes < 2)
+      lanes = 2;
+  endtask
+
+  function automatic int hypothesis_budget(int hypotheses, int blocks);
+    return (hypotheses * blocks * HYPOTHESIS_LIMIT * 4 / lanes) * 5 / 4 + 4000;
+  endfunction
+
+  // DEFAULTS
+
+  localparam int DEFAULT_COUNT = 20;
+  localparam logic [11:0] DEFAULT_ADDRESSES [0:DEFAULT_COUNT-1] = '{
+    ID_ADDRESS, CONTROL_ADDRESS, STATUS_ADDRESS, IRQ_STATUS_ADDRESS, IRQ_ENABLE_ADDRESS, GRID_START_ADDRESS,
+    GRID_STEP_ADDRESS, GRID_COUNT_ADDRESS, TOLERANCE_ADDRESS, BLOCKS_ADDRESS, RADIUS_ADDRESS, CHIRP_SCALE_ADDRESS,
+    ESTIMATE_ADDRESS, EVALUATIONS_ADDRESS, LAST_DISPERSION_ADDRESS, LAST_COST_LO_ADDRESS, LAST_COST_HI_ADDRESS,
+    BEST_COST_LO_ADDRESS, BEST_COST_HI_ADDRESS, MEM_ADDRESS_ADDRESS};
+  localparam logic [31:0] DEFAULT_VALUES [0:DEFAULT_COUNT-1] = '{
+    32'hCDE1_0000, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, DEFAULT_GRID_STEP, DEFAULT_GRID_COUNT, DEFAULT_TOLERANCE,
+    DEFAULT_BLOCKS, DEFAULT_RADIUS, DEFAULT_CHIRP_SCALE, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+
+  function automatic string register_name(logic [11:0] address);
+    case (address)
+      ID_ADDRESS:              return "ID";
+      CONTROL_ADDRESS:         return "CONTROL";
+      STATUS_ADDRESS:          return "STATUS";
+      IRQ_STATUS_ADDRESS:      return "IRQ_STATUS";
+      IRQ_ENABLE_ADDRESS:      return "IRQ_ENABLE";
+      GRID_START_ADDRESS:      return "GRID_START";
+      GRID_STEP_ADDRESS:       return "GRID_STEP";
+      GRID_COUNT_ADDRESS:      return "GRID_COUNT";
+      TOLERANCE_ADDRESS:       return "TOLERANCE";
+      BLOCKS_ADDRESS:          return "BLOCKS";
+      RADIUS_ADDRESS:          return "RADIUS";
+      CHIRP_SCALE_ADDRESS:     return "CHIRP_SCALE";
+      ESTIMATE_ADDRESS:        return "ESTIMATE";
+      EVALUATIONS_ADDRESS:     return "EVALUATIONS";
+      LAST_DISPERSION_ADDRESS: return "LAST_DISPERSION";
+      LAST_COST_LO_ADDRESS:    return "LAST_COST_LO";
+      LAST_COST_HI_ADDRESS:    return "LAST_COST_HI";
+      BEST_COST_LO_ADDRESS:    return "BEST_COST_LO";
+      BEST_COST_HI_ADDRESS:    return "BEST_COST_HI";
+      MEM_ADDRESS_ADDRESS:     return "MEM_ADDRESS";
+      default:                 return $sformatf("0x%03h", address);
+    endcase
+  endfunction
+
+  task automatic check_defaults(input string when);
+    int index;
+    logic [31:0] expected;
+    for (index = 0; index < DEFAULT_COUNT; index++) begin
+      expected = DEFAULT_VALUES[index];
+      if (DEFAULT_ADDRESSES[index] == ID_ADDRESS)
+        expected[7:0] = 8'(lanes);
+      read_expect(DEFAULT_ADDRESSES[index], expected, field_mask(DEFAULT_ADDRESSES[index]), OKAY,
+                  {register_name(DEFAULT_ADDRESSES[index]), " ", when});
+    end
+  endtask
+
+  // Bits outside a field read as 0, so every read is compared whole.
+  function automatic logic [31:0] field_mask(logic [11:0] address);
+    return 32'hFFFF_FFFF;
+  endfunction
+
+  // Values unlike every default, so that a register that misses the reset shows.
+  task automatic write_non_defaults();
+    write_okay(GRID_START_ADDRESS, 32'hF_A5A5);
+    write_okay(GRID_STEP_ADDRESS, 32'd777);
+    write_okay(GRID_COUNT_ADDRESS, 32'd7);
+    write_okay(TOLERANCE_ADDRESS, 32'd55);
+    write_okay(BLOCKS_ADDRESS, 32'd1);
+    write_okay(RADIUS_ADDRESS, 32'h5A_5A5A);
+    write_okay(CHIRP_SCALE_ADDRESS, 32'h0123_4567);
+    write_okay(IRQ_ENABLE_ADDRESS, 32'd1);
+    write_okay(MEM_ADDRESS_ADDRESS, 32'h5A3);
+  endtask
+
+  // CASE FILES
+
+  logic [47:0] setup_lines [0:31];
+  logic [63:0] expect_lines [0:15];
+  logic [31:0] output_points [0:2*POINTS-1];
+  logic [31:0] twiddle_words [0:511];
+  logic [83:0] trace_lines [0:127];
+  string       case_name = "";
+  int          case_blocks = 1;
+  int          case_evaluations = 1;
+  bit          case_has_output = 1'b0;
+
+  task automatic require_file(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      stop_on_failure({"cannot open ", path});
+    $fclose(handle);
+  endtask
+
+  task automatic load_twiddles();
+    require_file("tests/cases/twiddle.hex");
+    twiddle_words[511] = 32'hDEAD_BEEF;
+    $readmemh("tests/cases/twiddle.hex", twiddle_words);
+    if (twiddle_words[511] == 32'hDEAD_BEEF)
+      stop_on_failure("tests/cases/twiddle.hex holds fewer than 512 entries");
+  endtask
+
+  task automatic load_case(input string name);
+    string folder;
+    int line;
+
+    folder = {"tests/cases/", name, "/"};
+    require_file({folder, "beats.hex"});
+    require_file({folder, "setup.hex"});
+    require_file({folder, "expect.hex"});
+    require_file({folder, "trace.hex"});
+    for (line = 0; line < 32; line++)
+      setup_lines[line] = '1;
+    for (line = 0; line < 128; line++)
+      trace_lines[line] = '1;
+    beats[BEATS-1] = '1;
+    expect_lines[15] = '1;
+    $readmemh({folder, "beats.hex"}, beats);
+    $readmemh({folder, "setup.hex"}, setup_lines);
+    $readmemh({folder, "expect.hex"}, expect_lines);
+    $readmemh({folder, "trace.hex"}, trace_lines);
+    if (beats[BEATS-1] == '1 || expect_lines[15] == '1)
+      stop_on_failure({"short case files in ", folder});
+
+    case_name = name;
+    case_evaluations = int'(expect_lines[1]);
+    case_has_output = (expect_lines[5] == 64'd2048);
+    case_blocks = 0;
+    for (line = 0; line < 32 && setup_lines[line] != 48'hFFFF_FFFF_FFFF; line++)
+      if (setup_lines[line][43:32] == BLOCKS_ADDRESS)
+        case_blocks = int'(setup_lines[line][1:0]) + 1;
+    if (line == 32 || case_blocks == 0)
+      stop_on_failure({"setup.hex of ", name, " has no end line or no BLOCKS write"});
+    if (case_has_output) begin
+      require_file({folder, "output.hex"});
+      output_points[2*POINTS-1] = 32'hDEAD_BEEF;
+      $readmemh({folder, "output.hex"}, output_points);
+      if (output_points[2*POINTS-1] == 32'hDEAD_BEEF)
+        stop_on_failure({"short output.hex in ", folder});
+    end
+    $display("case %s: %0d hypotheses, %0d blocks, expected estimate %0d", name, case_evaluations, case_blocks,
+             $signed(expect_lines[0][19:0]));
+  endtask
+
+  task automatic apply_setup();
+    int line;
+    for (line = 0; setup_lines[line] != 48'hFFFF_FFFF_FFFF; line++)
+      write_expect(setup_lines[line][43:32], setup_lines[line][31:0], OKAY,
+                   $sformatf("setup 0x%03h", setup_lines[line][43:32]));
+  endtask
+
+  task automatic write_twiddle_table();
+    int entry;
+    for (entry = 0; entry < 512; entry++)
+      write_okay(TWIDDLE_ADDRESS + 12'(4 * entry), twiddle_words[entry]);
+  endtask
+
+  // SEARCH RESULTS
+
+  task automatic check_results(input string when);
+    logic [11:0] addresses [0:7];
+    logic [31:0] values [0:7];
+    int index;
+    addresses = '{STATUS_ADDRESS, ESTIMATE_ADDRESS, EVALUATIONS_ADDRESS, LAST_DISPERSION_ADDRESS,
+                  LAST_COST_LO_ADDRESS, LAST_COST_HI_ADDRESS, BEST_COST_LO_ADDRESS, BEST_COST_HI_ADDRESS};
+    values = '{32'h8, expect_lines[0][31:0], expect_lines[1][31:0], expect_lines[2][31:0], expect_lines[3][31:0],
+               expect_lines[3][63:32], expect_lines[4][31:0], expect_lines[4][63:32]};
+    for (index = 0; index < 8; index++)
+      read_expect(addresses[index], values[index], field_mask(addresses[index]), OKAY,
+                  {register_name(addresses[index]), " ", when});
+  endtask
+
+  function automatic bit parity8(logic [7:0] value);
+    return ^value;
+  endfunction
+
+  // Point n of one polarization lies in word n / 4, slot n mod 4; the word's
+  // parity picks the SRAM of the pair and the rest of it is the SRAM address.
+  task automatic compare_output();
+    int polarization;
+    int bank;
+    int address;
+    int slot;
+    int word;
+    int point;
+    int mismatches;
+    logic [31:0] data;
+    logic [31:0] expected;
+
+    mismatches = 0;
+    for (polarization = 0; polarization < 2; polarization++)
+      for (bank = 0; bank < 2; bank++)
+        for (address = 0; address < 256; address++) begin
+          write_okay(MEM_ADDRESS_ADDRESS, 32'((5 + 4 * polarization + bank) << 8 | address));
+          word = (address << 1) | (bank ^ int'(parity8(8'(address))));
+          for (slot = 0; slot < 4; slot++) begin
+            read_okay(MEM_DATA_ADDRESS + 12'(4 * slot), data);
+            point = 4 * word + slot;
+            expected = output_points[polarization * POINTS + point];
+            if (data != expected) begin
+              mismatches = mismatches + 1;
+              if (mismatches <= 8)
+                $display("     %s point %0d (WS%0d word %0d slot %0d) reads %08h, expected %08h",
+                         polarization == 0 ? "X" : "Y", point, 4 * polarization + bank, address, slot, data, expected);
+            end
+          end
+        end
+    check(mismatches == 0, $sformatf("compensated output of %s read through MEM_DATA: %0d of 4096 points differ",
+                                     case_name, mismatches));
+  endtask
+
+  // Reads the last hypothesis while a search runs; each new one must be the
+  // next line of the model's trace, so a search that turns off shows where.
+  task automatic follow_trace(input int valid_count_at_start);
+    logic [31:0] first_dispersion;
+    logic [31:0] second_dispersion;
+    logic [31:0] cost_low;
+    logic [31:0] cost_high;
+    logic [63:0] cost;
+    logic [83:0] shown;
+    int next_line;
+    int strays;
+
+    read_okay(LAST_DISPERSION_ADDRESS, first_dispersion);
+    read_okay(LAST_COST_LO_ADDRESS, cost_low);
+    read_okay(LAST_COST_HI_ADDRESS, cost_high);
+    shown = {first_dispersion[19:0], cost_high, cost_low};
+    next_line = 0;
+    strays = 0;
+    while (valid_count == valid_count_at_start) begin
+      repeat (400) bus_slot();
+      if (valid_count != valid_count_at_start)
+        break;
+      read_okay(LAST_DISPERSION_ADDRESS, first_dispersion);
+      read_okay(LAST_COST_LO_ADDRESS, cost_low);
+      read_okay(LAST_COST_HI_ADDRESS, cost_high);
+      read_okay(LAST_DISPERSION_ADDRESS, second_dispersion);
+      cost = {cost_high, cost_low};
+      if (first_dispersion == second_dispersion && {first_dispersion[19:0], cost} != shown
+          && valid_count == valid_count_at_start) begin
+        shown = {first_dispersion[19:0], cost};
+        if (next_line < case_evaluations && trace_lines[next_line] == shown) begin
+          next_line = next_line + 1;
+          $display("     hypothesis %0d: %0d ps/nm, cost %0d, as in the trace", next_line,
+                   $signed(first_dispersion), cost);
+        end else begin
+          strays = strays + 1;
+          $display("     hypothesis %0d ps/nm with cost %0d is not trace line %0d", $signed(first_dispersion), cost,
+                   next_line + 1);
+        end
+      end
+    end
+    check(strays == 0 && next_line >= case_evaluations - 1,
+          $sformatf("LAST_DISPERSION and LAST_COST followed trace lines 1 to %0d of %0d during the search (%0d strays)",
+                    next_line, case_evaluations, strays));
+  endtask
+
+  // Runs one case from its setup to the interrupt and checks every result.
+  longint search_start_edge = 0;
+  longint search_irq_edge = 0;
+
+  task automatic run_case(input string name, input logic [31:0] control, input bit compare,
+                          input bit follow, input int valid_percent, input int long_gap_permille);
+    logic [1:0] response;
+    int count_before;
+    longint deadline;
+
+    load_case(name);
+    apply_setup();
+    write_expect(IRQ_ENABLE_ADDRESS, 32'd1, OKAY, "IRQ_ENABLE");
+    expected_estimate = expect_lines[0][19:0];
+    estimate_expected = 1'b1;
+    count_before = valid_count;
+    if (control[0])
+      start_source(valid_percent, long_gap_permille);
+
+    bus_write_full(CONTROL_ADDRESS, control, 4'hF, response, search_start_edge);
+    check(response == OKAY, $sformatf("CONTROL = %0d starts %s (%s)", control, name, response_name(response)));
+
+    if (follow)
+      follow_trace(count_before);
+    deadline = edge_count + hypothesis_budget(case_evaluations, case_blocks) + (control[0] ? 60 * BEATS : 0);
+    while (!estimate_irq && edge_count < deadline)
+      @(negedge clk);
+    @(negedge clk);
+    search_irq_edge = irq_rise_edge;
+    check(estimate_irq, $sformatf("estimate_irq rises at the end of %s (%0d core cycles after the start)",
+                                  name, search_irq_edge - search_start_edge));
+    if (!estimate_irq)
+      finish_bench();
+    repeat (6) @(negedge clk);
+    check(valid_count == count_before + 1, $sformatf("one estimate_valid pulse for %s (seen %0d)",
+                                                     name, valid_count - count_before));
+    if (control[0])
+      check(source_index == BEATS, $sformatf("capture took %0d beats", source_index));
+    check(estimate_data == expect_lines[0][19:0], $sformatf("estimate_data holds %0d after the search",
+                                                            $signed(estimate_data)));
+
+    check_results(name);
+    read_expect(IRQ_STATUS_ADDRESS, 32'h1, 32'hFFFF_FFFF, OKAY, "IRQ_STATUS.DONE set");
+    write_okay(IRQ_STATUS_ADDRESS, 32'h1);
+    repeat (8) @(negedge clk);
+    check(!estimate_irq, "estimate_irq falls after the IRQ_STATUS clear");
+    read_expect(IRQ_STATUS_ADDRESS, 32'h0, 32'hFFFF_FFFF, OKAY, "IRQ_STATUS after the clear");
+    if (compare && case_has_output)
+      compare_output();
+  endtask
+
+  // TESTS
+
+  task automatic test_workload();
+    longint cycles;
+    load_twiddles();
+    write_twiddle_table();
+    run_case("workload", CAPTURE | SEARCH, 1'b1, 1'b1, 100, 0);
+    cycles = (search_irq_edge - search_start_edge) / (case_evaluations * case_blocks);
+    $display("FIGURE hypothesis_cycles %0d", cycles);
+    $display("FIGURE lanes %0d", lanes);
+    check(cycles <= HYPOTHESIS_LIMIT * 4 / lanes,
+          $sformatf("%0d cycles a hypothesis-block from start to interrupt, capture included (limit %0d)",
+                    cycles, HYPOTHESIS_LIMIT * 4 / lanes));
+  endtask
+
+  task automatic test_case(input string name);
+    load_twiddles();
+    write_twiddle_table();
+    run_case(name, CAPTURE | SEARCH, 1'b1, 1'b1, 100, 0);
+  endtask
+
+  task automatic test_ends();
+    load_twiddles();
+    write_twiddle_table();
+    run_case("low_end", CAPTURE | SEARCH, 1'b1, 1'b1, 100, 0);
+    run_case("high_end", CAPTURE | SEARCH, 1'b1, 1'b1, 100, 0);
+  endtask
+
+  // Reads one register back to back until a read is accepted after the core
+  // reset number given: that read is the first access once the reset ends.
+  task automatic read_across_reset(input int number, input logic [11:0] address, input logic [31:0] expected,
+                                   input string name);
+    logic [31:0] data;
+    logic [1:0] response;
+    longint accept_edge;
+
+    while (core_reset_number < number)
+      @(negedge clk);
+    do
+      bus_read_full(address, data, response, accept_edge);
+    while (accept_edge <= core_reset_request_edge);
+    check(accept_edge == max_edge(read_issue_edge, core_reset_end + 2),
+          $sformatf("first access after the core reset offered on bus edge %0d, accepted on %0d (the reset ends on %0d)",
+                    read_issue_edge, accept_edge, core_reset_end));
+    check(response == OKAY && data == expected,
+          $sformatf("first access after the core reset: %s reads 0x%08h with %s (default 0x%08h)", name, data,
+                    response_name(response), expected));
+  endtask
+
+  // Beats with random gaps and long pauses, beats offered before the capture and
+  // all through a core reset in mid-capture, and the interrupt left disabled.
+  task automatic test_samples();
+    load_twiddles();
+    write_twiddle_table();
+    load_case("short");
+
+    apply_setup();
+    start_source(60, 8);
+    write_expect(CONTROL_ADDRESS, CAPTURE | SEARCH, OKAY, "CONTROL = CAPTURE | SEARCH");
+    while (source_index < 300)
+      @(negedge clk);
+    garbage_tolerated_until = edge_count + 1000;
+    source_mode = SOURCE_GARBAGE;
+    fork
+      core_reset(1'b0, 12);
+      read_across_reset(core_reset_number + 1, GRID_COUNT_ADDRESS, DEFAULT_GRID_COUNT, "GRID_COUNT");
+    join
+    check_after_core_reset();
+    read_expect(STATUS_ADDRESS, 32'h0, 32'hFFFF_FFFF, OKAY, "STATUS after a core reset with beats offered");
+    repeat (100) @(negedge clk);
+
+    // full record with gaps, interrupt disabled
+    apply_setup();
+    expected_estimate = expect_lines[0][19:0];
+    estimate_expected = 1'b1;
+    start_source(55, 10);
+    ready_gap_percent = 30;
+    write_expect(CONTROL_ADDRESS, CAPTURE | SEARCH, OKAY, "CONTROL = CAPTURE | SEARCH");
+    begin
+      longint deadline;
+      int count_before;
+      count_before = valid_count;
+      deadline = edge_count + hypothesis_budget(case_evaluations, case_blocks) + 60 * BEATS;
+      while (valid_count == count_before && edge_count < deadline) begin
+        @(negedge clk);
+        check_quiet(!estimate_irq, "estimate_irq low while IRQ_ENABLE is 0");
+      end
+      check(valid_count == count_before + 1, "estimate_valid after a capture with random gaps");
+    end
+    check(source_index == BEATS, $sformatf("capture took %0d beats", source_index));
+    repeat (20) @(negedge clk);
+    check(!estimate_irq, "estimate_irq stays low with IRQ_ENABLE 0");
+    check_results("after a capture with random gaps");
+    read_expect(IRQ_STATUS_ADDRESS, 32'h1, 32'hFFFF_FFFF, OKAY, "IRQ_STATUS.DONE set with IRQ_ENABLE 0");
+    write_okay(IRQ_ENABLE_ADDRESS, 32'h1);
+    repeat (8) @(negedge clk);
+    check(estimate_irq, "estimate_irq rises when IRQ_ENABLE is set over a pending DONE");
+    write_okay(IRQ_STATUS_ADDRESS, 32'h0);
+    repeat (8) @(negedge clk);
+    check(estimate_irq, "writing 0 to IRQ_STATUS leaves DONE set");
+    write_okay(IRQ_STATUS_ADDRESS, 32'h1);
+    repeat (8) @(negedge clk);
+    check(!estimate_irq, "estimate_irq falls after the IRQ_STATUS clear");
+    ready_gap_percent = 0;
+  endtask
+
+  // Core reset in mid-capture with sample_valid low, then a full capture and
+  // search with bus resets in mid-transfer, a core reset in mid-search and one
+  // after a completed search.
+  task automatic test_reset_core();
+    bit address_pending;
+    bit data_pending;
+    logic [1:0] response;
+    logic [31:0] data;
+    longint accept_edge;
+    int count_before;
+    longint deadline;
+
+    load_twiddles();
+    write_twiddle_table();
+    load_case("single");
+    apply_setup();
+    expected_estimate = expect_lines[0][19:0];
+    start_source(60, 8);
+    write_expect(CONTROL_ADDRESS, CAPTURE | SEARCH, OKAY, "CONTROL = CAPTURE | SEARCH");
+    while (source_index < 700)
+      @(negedge clk);
+    source_mode = SOURCE_IDLE;
+    repeat (16) @(negedge clk);
+    read_expect(STATUS_ADDRESS, 32'h3, 32'hFFFF_FFFF, OKAY, "STATUS while capturing (busy, capturing)");
+    fork
+      core_reset(1'b1, 7);
+      read_across_reset(core_reset_number + 1, GRID_STEP_ADDRESS, DEFAULT_GRID_STEP, "GRID_STEP");
+    join
+    check_after_core_reset();
+    check_defaults("after a core reset in mid-capture with sample_valid low");
+
+    apply_setup();
+    write_okay(IRQ_ENABLE_ADDRESS, 32'h1);
+    expected_estimate = expect_lines[0][19:0];
+    estimate_expected = 1'b1;
+    count_before = valid_count;
+    start_source(100, 0);
+    write_expect(CONTROL_ADDRESS, CAPTURE | SEARCH, OKAY, "CONTROL = CAPTURE | SEARCH");
+    while (source_index < BEATS)
+      @(negedge clk);
+    repeat (3000) @(negedge clk);
+
+    // read left waiting on RREADY, then the bus reset
+    bus_slot();
+    s_axi_araddr = ESTIMATE_ADDRESS;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b0;
+    while (!s_axi_arready)
+      bus_slot();
+    bus_slot();
+    s_axi_arvalid = 1'b0;
+    while (!s_axi_rvalid)
+      bus_slot();
+    bus_reset(3);
+    s_axi_araddr = STATUS_ADDRESS;
+    s_axi_arvalid = 1'b1;
+    while (!s_axi_arready)
+      bus_slot();
+    accept_edge = edge_count + 1;
+    check(accept_edge == bus_reset_last + 3,
+          $sformatf("read offered as the bus reset ends is accepted on bus edge %0d (reset first sampled high on %0d)",
+                    accept_edge, bus_reset_last + 1));
+    bus_slot();
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b1;
+    while (!s_axi_rvalid)
+      bus_slot();
+    check(s_axi_rresp == OKAY && s_axi_rdata[3:0] == 4'b1101,
+          $sformatf("first read after the bus reset: STATUS 0x%01h with %s (searching, record valid)",
+                    s_axi_rdata[3:0], response_name(s_axi_rresp)));
+    bus_slot();
+    s_axi_rready = 1'b0;
+
+    // write left waiting on BREADY, then the bus reset
+    s_axi_awaddr = IRQ_ENABLE_ADDRESS;
+    s_axi_wdata = 32'h1;
+    s_axi_wstrb = 4'hF;
+    s_axi_bready = 1'b0;
+    address_pending = 1'b1;
+    data_pending = 1'b1;
+    while (address_pending || data_pending) begin
+      s_axi_awvalid = address_pending;
+      s_axi_wvalid = data_pending;
+      if (s_axi_awready)
+        address_pending = 1'b0;
+      if (s_axi_wready)
+        data_pending = 1'b0;
+      bus_slot();
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    while (!s_axi_bvalid)
+      bus_slot();
+    bus_reset(1);
+    bus_slot();
+    check(!s_axi_bvalid, "write response dropped by the bus reset");
+
+    // write address without its data, then the bus reset; the write must not act
+    s_axi_awaddr = IRQ_ENABLE_ADDRESS;
+    s_axi_wdata = 32'h0;
+    address_pending = 1'b1;
+    repeat (3) begin
+      s_axi_awvalid = address_pending;
+      if (s_axi_awready)
+        address_pending = 1'b0;
+      bus_slot();
+    end
+    s_axi_awvalid = 1'b0;
+    bus_reset(2);
+    read_expect(IRQ_ENABLE_ADDRESS, 32'h1, 32'hFFFF_FFFF, OKAY, "IRQ_ENABLE after a write address dropped by bus reset");
+    read_expect(STATUS_ADDRESS, 32'hD, 32'hFFFF_FFFF, OKAY, "STATUS after the bus resets (search undisturbed)");
+
+    deadline = edge_count + hypothesis_budget(case_evaluations, case_blocks);
+    while (!estimate_irq && edge_count < deadline)
+      @(negedge clk);
+    check(estimate_irq, "the search ends with the interrupt after three bus resets");
+    repeat (6) @(negedge clk);
+    check(valid_count == count_before + 1, "one estimate_valid pulse after the bus resets");
+    check_results("after bus resets in mid-search");
+    write_okay(IRQ_STATUS_ADDRESS, 32'h1);
+
+    // core reset in mid-search, with reads going on
+    expected_estimate = expect_lines[0][19:0];
+    estimate_expected = 1'b1;
+    count_before = valid_count;
+    write_expect(CONTROL_ADDRESS, SEARCH, OKAY, "CONTROL = SEARCH on the held record");
+    repeat (5000) @(negedge clk);
+    fork
+      core_reset(1'b0, 6);
+      read_across_reset(core_reset_number + 1, LAST_COST_LO_ADDRESS, 32'h0, "LAST_COST_LO");
+    join
+    check_after_core_reset();
+    check_defaults("after a core reset in mid-search");
+    repeat (hypothesis_budget(1, 1)) @(negedge clk);
+    check(valid_count == count_before, "no estimate_valid after a core reset in mid-search");
+    write_expect(CONTROL_ADDRESS, SEARCH, SLVERR, "SEARCH after a core reset in mid-search (no record)");
+
+    // lanes and sequencer must start clean
+    run_case("short", CAPTURE | SEARCH, 1'b0, 1'b0, 100, 0);
+
+    // a completed search, then a core reset: every result returns to its default
+    write_okay(IRQ_ENABLE_ADDRESS, 32'h1);
+    write_okay(MEM_ADDRESS_ADDRESS, 32'h6FF);
+    fork
+      core_reset(1'b1, 3);
+      read_across_reset(core_reset_number + 1, ESTIMATE_ADDRESS, 32'h0, "ESTIMATE");
+    join
+    check_after_core_reset();
+    check_defaults("after a core reset that follows a search");
+    write_expect(CONTROL_ADDRESS, SEARCH, SLVERR, "SEARCH after a core reset (the record is cleared)");
+  endtask
+
+  // Core reset on odd and even edges during back-to-back bus traffic.
+  int      traffic_count;
+  logic [11:0] traffic_address [0:255];
+  logic [31:0] traffic_data [0:255];
+  logic [1:0]  traffic_response [0:255];
+  longint      traffic_edge [0:255];
+  longint      traffic_issue [0:255];
+  bit          traffic_is_read [0:255];
+  logic [31:0] twiddle_model [0:511];
+  bit          stop_traffic;
+  int          hold_edge_writes = 0;         // writes accepted on the bus edge that takes the reset request
+  int          refused_after_reset = 0;      // odd entries refused because the reset cleared their partner
+
+  task automatic edge_reset_case(input int scenario, input bit first_low_odd, input int low_edges);
+    int base;
+    int index;
+    int entry;
+    int even_entry;
+    logic [31:0] staged_value;
+    bit staged_before_reset;
+    bit staged;
+    int after;
+    logic [31:0] data;
+
+    write_non_defaults();
+    base = 64 * scenario;
+    traffic_count = 0;
+    stop_traffic = 1'b0;
+    fork
+      begin
+        int serial;
+        serial = 0;
+        while (!stop_traffic && traffic_count < 250) begin
+          logic [1:0] response;
+          longint accept_edge;
+          logic [31:0] value;
+          logic [11:0] address;
+          int slot;
+          value = {8'(scenario), 8'(serial), 16'(random_word())};
+          address = TWIDDLE_ADDRESS + 12'(4 * (base + serial % 64));
+          bus_write_full(address, value, 4'hF, response, accept_edge);
+          slot = traffic_count;
+          traffic_count = traffic_count + 1;
+          traffic_address[slot] = address;
+          traffic_data[slot] = value;
+          traffic_response[slot] = response;
+          traffic_edge[slot] = accept_edge;
+          traffic_issue[slot] = write_issue_edge;
+          traffic_is_read[slot] = 1'b0;
+          serial = serial + 1;
+        end
+      end
+      begin
+        while (!stop_traffic && traffic_count < 250) begin
+          logic [1:0] response;
+          longint accept_edge;
+          logic [31:0] value;
+          int slot;
+          bus_read_full(GRID_COUNT_ADDRESS, value, response, accept_edge);
+          slot = traffic_count;
+          traffic_count = traffic_count + 1;
+          traffic_address[slot] = GRID_COUNT_ADDRESS;
+          traffic_data[slot] = value;
+          traffic_response[slot] = response;
+          traffic_edge[slot] = accept_edge;
+          traffic_issue[slot] = read_issue_edge;
+          traffic_is_read[slot] = 1'b1;
+        end
+      end
+      begin
+        repeat (13 + scenario) @(negedge clk);
+        core_reset(first_low_odd, low_edges);
+        while (edge_count < core_reset_end + 40)
+          @(negedge clk);
+        stop_traffic = 1'b1;
+      end
+    join
+
+    // accepted transfers against the reset's timing
+    after = 0;
+    for (index = 0; index < traffic_count; index++) begin
+      check_quiet(traffic_edge[index] <= core_reset_request_edge || traffic_edge[index] > core_reset_end,
+                  $sformatf("transfer accepted at bus edge %0d during the core reset", traffic_edge[index]));
+      if (traffic_edge[index] > core_reset_request_edge) begin
+        check_quiet(traffic_edge[index] == max_edge(traffic_issue[index], core_reset_end + 2),
+                    $sformatf("transfer offered on bus edge %0d accepted on %0d (the reset ends on %0d)",
+                              traffic_issue[index], traffic_edge[index], core_reset_end));
+        if (traffic_edge[index] == core_reset_end + 2)
+          after = after + 1;
+      end
+      if (traffic_is_read[index]) begin
+        if (traffic_edge[index] > core_reset_end)
+          check_quiet(traffic_response[index] == OKAY && traffic_data[index] == DEFAULT_GRID_COUNT,
+                      $sformatf("GRID_COUNT read accepted at %0d after the reset gives %0d (%s)", traffic_edge[index],
+                                traffic_data[index], response_name(traffic_response[index])));
+        else
+          check_quiet(traffic_response[index] == OKAY &&
+                      (traffic_data[index] == 32'd7 || traffic_data[index] == DEFAULT_GRID_COUNT),
+                      $sformatf("GRID_COUNT read accepted at %0d before the reset gives %0d (%s)", traffic_edge[index],
+                                traffic_data[index], response_name(traffic_response[index])));
+      end
+    end
+    check(after > 0, $sformatf("%0d transfers waited through the core reset and were accepted on bus edge %0d, the first after it",
+                               after, core_reset_end + 2));
+
+    // every odd write with OKAY must have reached the table with its staged partner
+    staged = 1'b0;
+    staged_value = '0;
+    staged_before_reset = 1'b0;
+    even_entry = 0;
+    for (index = 0; index < traffic_count; index++) begin
+      if (traffic_is_read[index])
+        continue;
+      entry = int'((traffic_address[index] - TWIDDLE_ADDRESS) >> 2);
+      if (entry % 2 == 0) begin
+        check_quiet(traffic_response[index] == OKAY, $sformatf("even TWIDDLE entry %0d gets %s", entry,
+                                                               response_name(traffic_response[index])));
+        staged = 1'b1;
+        staged_value = traffic_data[index];
+        if (traffic_edge[index] == core_reset_request_edge)
+          hold_edge_writes = hold_edge_writes + 1;
+        even_entry = entry;
+        staged_before_reset = traffic_edge[index] <= core_reset_request_edge;
+      end else if (staged && even_entry == entry - 1 && staged_before_reset &&
+                   traffic_edge[index] > core_reset_end) begin
+        check_quiet(traffic_response[index] == SLVERR,
+                    $sformatf("odd TWIDDLE entry %0d after a core reset that cleared its staged partner gets %s",
+                              entry, response_name(traffic_response[index])));
+        refused_after_reset = refused_after_reset + 1;
+        staged = 1'b0;
+      end else begin
+        check_quiet(traffic_response[index] == OKAY, $sformatf("odd TWIDDLE entry %0d gets %s", entry,
+                                                               response_name(traffic_response[index])));
+        if (traffic_edge[index] == core_reset_request_edge)
+          hold_edge_writes = hold_edge_writes + 1;
+        if (traffic_response[index] == OKAY) begin
+          twiddle_model[entry - 1] = staged_value;
+          twiddle_model[entry] = traffic_data[index];
+        end
+        staged = 1'b0;
+      end
+    end
+    begin
+      int mismatches;
+      mismatches = 0;
+      for (entry = base; entry < base + 64; entry++) begin
+        read_okay(TWIDDLE_ADDRESS + 12'(4 * entry), data);
+        if (data != twiddle_model[entry]) begin
+          mismatches = mismatches + 1;
+          $display("     TWIDDLE entry %0d reads %08h, expected %08h", entry, data, twiddle_model[entry]);
+        end
+      end
+      check(mismatches == 0, $sformatf("no write lost with OKAY across the reset (%0d transfers, %0d entries differ)",
+                                       traffic_count, mismatches));
+    end
+    check_defaults($sformatf("after core reset %0d", scenario));
+  endtask
+
+  task automatic test_reset_bus();
+    logic [31:0] dispersion;
+    logic [31:0] cost_low;
+    longint search_edge;
+    longint first_done_edge;
+    longint deadline;
+    int entry;
+
+    load_twiddles();
+    write_twiddle_table();
+    for (entry = 0; entry < 512; entry++)
+      twiddle_model[entry] = twiddle_words[entry];
+    edge_reset_case(0, 1'b1, 6);
+    edge_reset_case(1, 1'b0, 6);
+    edge_reset_case(2, 1'b1, 1);
+    edge_reset_case(3, 1'b0, 1);
+    edge_reset_case(4, 1'b1, 2);
+    edge_reset_case(5, 1'b0, 3);
+    check(hold_edge_writes > 0 && refused_after_reset > 0,
+          $sformatf("%0d writes accepted on the bus edge that took a reset request, %0d odd entries refused after a reset",
+                    hold_edge_writes, refused_after_reset));
+
+    // A search on the defaults: the grid starts at 0 and steps by 500 with four
+    // blocks a hypothesis. Two hypotheses are enough to show that, and a core
+    // reset then ends the search to save time.
+    write_twiddle_table();
+    load_case("single");
+    start_source(100, 0);
+    write_expect(CONTROL_ADDRESS, CAPTURE | SEARCH, OKAY, "CONTROL = CAPTURE | SEARCH on the defaults");
+    while (source_index < BEATS)
+      @(negedge clk);
+    search_edge = edge_count;
+    read_expect(STATUS_ADDRESS, 32'hD, 32'hFFFF_FFFF, OKAY, "STATUS searching on the defaults");
+    deadline = edge_count + hypothesis_budget(1, 4);
+    cost_low = '0;
+    while (cost_low == '0 && edge_count < deadline) begin
+      repeat (100) bus_slot();
+      read_okay(LAST_COST_LO_ADDRESS, cost_low);
+    end
+    first_done_edge = edge_count;
+    read_okay(LAST_DISPERSION_ADDRESS, dispersion);
+    check(cost_low != '0 && dispersion == 32'd0,
+          $sformatf("first default hypothesis at %0d ps/nm, done after %0d cycles", $signed(dispersion),
+                    first_done_edge - search_edge));
+    check(first_done_edge - search_edge > 4 * 12288 * 4 / lanes * 9 / 10,
+          "the first default hypothesis takes four blocks");
+    deadline = edge_count + hypothesis_budget(1, 4);
+    while (dispersion == 32'd0 && edge_count < deadline) begin
+      repeat (100) bus_slot();
+      read_okay(LAST_DISPERSION_ADDRESS, dispersion);
+    end
+    check(dispersion == DEFAULT_GRID_STEP, $sformatf("second default hypothesis at %0d ps/nm", $signed(dispersion)));
+    read_expect(STATUS_ADDRESS, 32'hD, 32'hFFFF_FFFF, OKAY, "STATUS still searching after two default hypotheses");
+    check(valid_count == 0, "no estimate_valid during the default search");
+    fork
+      core_reset(1'b1, 4);
+      read_across_reset(core_reset_number + 1, STATUS_ADDRESS, 32'h0, "STATUS");
+    join
+    check_after_core_reset();
+    check_defaults("after the core reset that ends the default search");
+  endtask
+
+  // Requests that meet: conflicts during capture and search, and the interrupt
+  // clear on the edge on which a search ends.
+  task automatic conflict_accesses(input string phase);
+    logic [31:0] data;
+    logic [1:0] response;
+    int index;
+    logic [11:0] parameter_addresses [0:6];
+
+    parameter_addresses = '{GRID_START_ADDRESS, GRID_STEP_ADDRESS, GRID_COUNT_ADDRESS, TOLERANCE_ADDRESS,
+                            BLOCKS_ADDRESS, RADIUS_ADDRESS, CHIRP_SCALE_ADDRESS};
+    write_expect(CONTROL_ADDRESS, SEARCH, SLVERR, {"CONTROL = SEARCH ", phase});
+    write_expect(CONTROL_ADDRESS, CAPTURE | SEARCH, SLVERR, {"CONTROL = CAPTURE | SEARCH ", phase});
+    for (index = 0; index < 7; index++)
+      write_expect(parameter_addresses[index], 32'h0000_0101, SLVERR,
+                   $sformatf("parameter 0x%03h %s", parameter_addresses[index], phase));
+    for (index = 0; index < 7; index++) begin
+      logic [31:0] expected;
+      int line;
+      expected = '0;
+      for (line = 0; setup_lines[line] != 48'hFFFF_FFFF_FFFF; line++)
+        if (setup_lines[line][43:32] == parameter_addresses[index])
+          expected = setup_lines[line][31:0];
+      read_expect(parameter_addresses[index], expected, field_mask(parameter_addresses[index]), OKAY,
+                  $sformatf("parameter 0x%03h unchanged %s", parameter_addresses[index], phase));
+    end
+    read_expect(MEM_DATA_ADDRESS, 32'h0, 32'hFFFF_FFFF, SLVERR, {"MEM_DATA0 ", phase});
+    read_expect(MEM_DATA_ADDRESS + 12'hC, 32'h0, 32'hFFFF_FFFF, SLVERR, {"MEM_DATA3 ", phase});
+    write_expect(MEM_DATA_ADDRESS + 12'h4, 32'h1234_5678, SLVERR, {"MEM_DATA1 ", phase});
+    read_expect(TWIDDLE_ADDRESS + 12'd40, 32'h0, 32'hFFFF_FFFF, SLVERR, {"TWIDDLE entry 10 ", phase});
+    write_expect(TWIDDLE_ADDRESS + 12'd40, 32'h0BAD_0BAD, SLVERR, {"TWIDDLE entry 10 ", phase});
+    write_expect(TWIDDLE_ADDRESS + 12'd44, 32'h0BAD_0BAD, SLVERR, {"TWIDDLE entry 11 ", phase});
+    read_expect(ID_ADDRESS, {24'hCDE100, 8'(lanes)}, 32'hFFFF_FFFF, OKAY, {"ID ", phase});
+    read_expect(IRQ_ENABLE_ADDRESS, 32'h1, 32'h1, OKAY, {"IRQ_ENABLE ", phase});
+    read_okay(ESTIMATE_ADDRESS, data);
+    read_okay(EVALUATIONS_ADDRESS, data);
+    read_okay(LAST_DISPERSION_ADDRESS, data);
+    read_okay(BEST_COST_HI_ADDRESS, data);
+    write_expect(IRQ_ENABLE_ADDRESS, 32'h1, OKAY, {"IRQ_ENABLE ", phase});
+  endtask
+
+  task automatic test_conflicts();
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [1:0] read_response;
+    longint write_edge;
+    longint read_edge;
+    longint start_edge;
+    longint end_delay;
+    longint clear_delay;
+    longint accept_delay;
+    longint issue_edge;
+    longint target_edge;
+    int offset;
+    int same_edge;
+    int count_before;
+    longint deadline;
+    logic [11:0] unmapped [0:9];
+    int index;
+
+    load_twiddles();
+    write_twiddle_table();
+    load_case("single");
+
+    // idle, with no record
+    write_expect(CONTROL_ADDRESS, SEARCH, SLVERR, "CONTROL = SEARCH without a record");
+    repeat (200) @(negedge clk);
+    read_expect(STATUS_ADDRESS, 32'h0, 32'hFFFF_FFFF, OKAY, "STATUS after SEARCH without a record");
+
+    unmapped = '{12'h014, 12'h01C, 12'h03C, 12'h04C, 12'h060, 12'h07C, 12'h084, 12'h0A0, 12'h400, 12'h7FC};
+    for (index = 0; index < 10; index++) begin
+      read_expect(unmapped[index], 32'h0, 32'hFFFF_FFFF, SLVERR, $sformatf("unmapped 0x%03h", unmapped[index]));
+      write_expect(unmapped[index], 32'hFFFF_FFFF, SLVERR, $sformatf("unmapped 0x%03h", unmapped[index]));
+    end
+    read_expect(CHIRP_SCALE_ADDRESS, DEFAULT_CHIRP_SCALE, 32'hFFFF_FFFF, OKAY, "CHIRP_SCALE after unmapped writes");
+    read_expect(MEM_ADDRESS_ADDRESS, 32'h0, 32'hFFF, OKAY, "MEM_ADDRESS after unmapped writes");
+    read_expect(BEST_COST_LO_ADDRESS, 32'h0, 32'hFFFF_FFFF, OKAY, "BEST_COST_LO after unmapped writes");
+
+    bus_write_full(GRID_START_ADDRESS, 32'h1234, 4'h3, response, write_edge);
+    check(response == SLVERR, $sformatf("GRID_START with WSTRB 0011 gets %s", response_name(response)));
+    bus_write_full(GRID_STEP_ADDRESS, 32'h4321, 4'hE, response, write_edge);
+    check(response == SLVERR, $sformatf("GRID_STEP with WSTRB 1110 gets %s", response_name(response)));
+    bus_write_full(TOLERANCE_ADDRESS, 32'h4321, 4'h0, response, write_edge);
+    check(response == SLVERR, $sformatf("TOLERANCE with WSTRB 0000 gets %s", response_name(response)));
+    bus_write_full(CONTROL_ADDRESS, CAPTURE, 4'h1, response, write_edge);
+    check(response == SLVERR, $sformatf("CONTROL = CAPTURE with WSTRB 0001 gets %s", response_name(response)));
+    repeat (40) @(negedge clk);
+    read_expect(STATUS_ADDRESS, 32'h0, 32'hFFFF_FFFF, OKAY, "STATUS after a partial CONTROL write (no capture)");
+    read_expect(GRID_START_ADDRESS, 32'h0, 32'hF_FFFF, OKAY, "GRID_START after a partial write");
+    read_expect(GRID_STEP_ADDRESS, DEFAULT_GRID_STEP, 32'hFFFF, OKAY, "GRID_STEP after a partial write");
+    read_expect(TOLERANCE_ADDRESS, DEFAULT_TOLERANCE, 32'hFFFF, OKAY, "TOLERANCE after a partial write");
+    write_expect(ID_ADDRESS, 32'h0, OKAY, "ID (read-only, ignored)");
+    write_expect(ESTIMATE_ADDRESS, 32'h1234, OKAY, "ESTIMATE (read-only, ignored)");
+    read_expect(ESTIMATE_ADDRESS, 32'h0, 32'hFFFF_FFFF, OKAY, "ESTIMATE after a write");
+    write_expect(MEM_ADDRESS_ADDRESS, 32'hD05, OKAY, "MEM_ADDRESS = memory 13");
+    read_expect(MEM_DATA_ADDRESS, 32'h0, 32'hFFFF_FFFF, OKAY, "MEM_DATA0 of memory 13");
+    write_okay(MEM_ADDRESS_ADDRESS, 32'h0);
+    read_expect(ID_ADDRESS, {24'hCDE100, 8'(lanes)}, 32'hFFFF_FFFF, OKAY, "ID after a write");
+    write_okay(CONTROL_ADDRESS, 32'h0);
+    read_expect(CONTROL_ADDRESS, 32'h0, 32'hFFFF_FFFF, OKAY, "CONTROL reads as 0");
+
+    // byte address bits 1 and 0 are ignored
+    write_expect(GRID_COUNT_ADDRESS + 12'd3, 32'd9, OKAY, "GRID_COUNT at byte address 0x02B");
+    read_expect(GRID_COUNT_ADDRESS + 12'd2, 32'd9, 32'h3FF, OKAY, "GRID_COUNT at byte address 0x02A");
+
+    // write and read of one register at one bus edge
+    same_edge = 0;
+    for (offset = 0; offset < 4; offset++) begin
+      logic [31:0] old_value;
+      old_value = 32'd2000 + 32'(offset);
+      write_okay(GRID_STEP_ADDRESS, old_value);
+      fork
+        bus_write_full(GRID_STEP_ADDRESS, old_value + 32'd100, 4'hF, response, write_edge);
+        begin
+          repeat (offset) bus_slot();
+          bus_read_full(GRID_STEP_ADDRESS, data, read_response, read_edge);
+        end
+      join
+      if (read_edge == write_edge)
+        same_edge = same_edge + 1;
+      check(read_response == OKAY &&
+            data[15:0] == ((read_edge >= write_edge) ? old_value[15:0] + 16'd100 : old_value[15:0]),
+            $sformatf("GRID_STEP read accepted at %0d, write at %0d: reads %0d", read_edge, write_edge, data[15:0]));
+    end
+    check(same_edge > 0, $sformatf("a write and a read met at one bus edge %0d times", same_edge));
+
+    // conflicts during capture
+    apply_setup();
+    write_okay(IRQ_ENABLE_ADDRESS, 32'h1);
+    start_source(30, 0);
+    write_expect(CONTROL_ADDRESS, CAPTURE, OKAY, "CONTROL = CAPTURE alone");
+    read_expect(STATUS_ADDRESS, 32'h3, 32'hFFFF_FFFF, OKAY, "STATUS while capturing");
+    conflict_accesses("while capturing");
+    check(source_index < BEATS, $sformatf("conflict accesses ran inside the capture (%0d beats so far)", source_index));
+    while (source_index < BEATS)
+      @(negedge clk);
+    repeat (20) @(negedge clk);
+    read_expect(STATUS_ADDRESS, 32'h8, 32'hFFFF_FFFF, OKAY, "STATUS after CAPTURE alone (idle, record valid)");
+    check(valid_count == 0, "CAPTURE alone starts no search");
+
+    // conflicts during search
+    expected_estimate = expect_lines[0][19:0];
+    estimate_expected = 1'b1;
+    count_before = valid_count;
+    bus_write_full(CONTROL_ADDRESS, SEARCH, 4'hF, response, start_edge);
+    check(response == OKAY, $sformatf("CONTROL = SEARCH on the held record gets %s", response_name(response)));
+    read_expect(STATUS_ADDRESS, 32'hD, 32'hFFFF_FFFF, OKAY, "STATUS while searching");
+    conflict_accesses("while searching");
+    deadline = edge_count + hypothesis_budget(case_evaluations, case_blocks);
+    while (!estimate_irq && edge_count < deadline)
+      @(negedge clk);
+    check(estimate_irq, "the search ends with the interrupt despite the conflicts");
+    @(negedge clk);
+    check(last_valid_edge - start_edge <= HYPOTHESIS_LIMIT * 4 / lanes * case_blocks * case_evaluations,
+          $sformatf("SEARCH to estimate_valid in %0d cycles for %0d hypothesis-blocks", last_valid_edge - start_edge,
+                    case_blocks * case_evaluations));
+    repeat (6) @(negedge clk);
+    check(valid_count == count_before + 1, "one estimate_valid for the search and none for the refused starts");
+    check_results("after conflicting accesses");
+    for (index = 10; index < 12; index++)
+      read_expect(TWIDDLE_ADDRESS + 12'(4 * index), twiddle_words[index], 32'hFFFF_FFFF, OKAY,
+                  $sformatf("TWIDDLE entry %0d after refused writes", index));
+
+    // latency of a clear, from its acceptance to the fall of estimate_irq
+    bus_slot();
+    issue_edge = edge_count;
+    bus_write_full(IRQ_STATUS_ADDRESS, 32'h1, 4'hF, response, write_edge);
+    accept_delay = write_edge - issue_edge;
+    while (estimate_irq)
+      @(negedge clk);
+    @(negedge clk);
+    clear_delay = irq_fall_edge - write_edge;
+
+    // With CAPTURE | SEARCH the search starts after the capture's last write, so
+    // the last beat fixes the edge on which the search ends. A first run measures
+    // that delay, and a second one times its last beat so that the end falls on a
+    // bus edge, where the clear is aimed.
+    expected_estimate = expect_lines[0][19:0];
+    estimate_expected = 1'b1;
+    source_hold_last = 1'b1;
+    start_source(100, 0);
+    write_expect(CONTROL_ADDRESS, CAPTURE | SEARCH, OKAY, "CONTROL = CAPTURE | SEARCH with the last beat held");
+    while (source_index < BEATS - 1)
+      @(negedge clk);
+    repeat (10) @(posedge clk);
+    source_hold_last = 1'b0;
+    deadline = edge_count + hypothesis_budget(case_evaluations, case_blocks);
+    while (!estimate_irq && edge_count < deadline)
+      @(negedge clk);
+    @(negedge clk);
+    end_delay = irq_rise_edge - last_beat_edge;
+    check(estimate_irq, $sformatf("estimate_irq rises %0d cycles after the last beat", end_delay));
+    write_okay(IRQ_STATUS_ADDRESS, 32'h1);
+
+    expected_estimate = expect_lines[0][19:0];
+    estimate_expected = 1'b1;
+    source_hold_last = 1'b1;
+    start_source(100, 0);
+    write_expect(CONTROL_ADDRESS, CAPTURE | SEARCH, OKAY, "CONTROL = CAPTURE | SEARCH with the last beat aimed");
+    while (source_index < BEATS - 1)
+      @(negedge clk);
+    do
+      @(posedge clk);
+    while ((edge_count + 1 + end_delay - clear_delay) % 2 != 0);
+    source_hold_last = 1'b0;
+    target_edge = edge_count + 1 + end_delay - clear_delay;
+    $display("search ends %0d cycles after its last beat; a clear shows %0d cycles after acceptance; aiming at bus edge %0d",
+             end_delay, clear_delay, target_edge);
+    while (edge_count < target_edge - accept_delay)
+      bus_slot();
+    bus_write_full(IRQ_STATUS_ADDRESS, 32'h1, 4'hF, response, write_edge);
+    check(write_edge == target_edge, $sformatf("clear accepted at bus edge %0d, aimed at %0d", write_edge,
+                                               target_edge));
+    deadline = edge_count + hypothesis_budget(case_evaluations, case_blocks);
+    while (!estimate_irq && edge_count < deadline)
+      @(negedge clk);
+    @(negedge clk);
+    check(irq_rise_edge == target_edge + clear_delay,
+          $sformatf("search ended on the aimed edge (estimate_irq after %0d, expected %0d)", irq_rise_edge,
+                    target_edge + clear_delay));
+    repeat (20) @(negedge clk);
+    check(estimate_irq, "estimate_irq stays high after a clear on the edge on which the search ends");
+    read_expect(IRQ_STATUS_ADDRESS, 32'h1, 32'hFFFF_FFFF, OKAY, "IRQ_STATUS.DONE stays set after that clear");
+    check_results("after the repeated search");
+    write_okay(IRQ_STATUS_ADDRESS, 32'h1);
+    repeat (8) @(negedge clk);
+    check(!estimate_irq, "a later clear takes estimate_irq low");
+  endtask
+
+  // Twiddle staging: pairs, refused odd entries and lone even entries.
+  task automatic twiddle_write(input int entry, input logic [31:0] value, input logic [3:0] strobe,
+                               input logic [1:0] expected, input string note);
+    logic [1:0] response;
+    longint accept_edge;
+    bus_write_full(TWIDDLE_ADDRESS + 12'(4 * entry), value, strobe, response, accept_edge);
+    check(response == expected, $sformatf("TWIDDLE entry %0d = %08h (%s) gets %s", entry, value, note,
+                                          response_name(response)));
+  endtask
+
+  task automatic twiddle_expect(input int entry, input logic [31:0] expected, input string note);
+    read_expect(TWIDDLE_ADDRESS + 12'(4 * entry), expected, 32'hFFFF_FFFF, OKAY,
+                $sformatf("TWIDDLE entry %0d %s", entry, note));
+  endtask
+
+  task automatic test_twiddle();
+    int entry;
+    int mismatches;
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [1:0] read_response;
+    longint write_edge;
+    longint read_edge;
+
+    load_twiddles();
+    write_twiddle_table();
+    mismatches = 0;
+    for (entry = 0; entry < 512; entry++) begin
+      read_okay(TWIDDLE_ADDRESS + 12'(4 * entry), data);
+      if (data != twiddle_words[entry]) begin
+        mismatches = mismatches + 1;
+        if (mismatches <= 8)
+          $display("     TWIDDLE entry %0d reads %08h, expected %08h", entry, data, twiddle_words[entry]);
+      end
+    end
+    check(mismatches == 0, $sformatf("twiddle table read back: %0d of 512 entries differ", mismatches));
+
+    twiddle_write(6, 32'h1111_0006, 4'hF, OKAY, "even of a matched pair");
+    twiddle_write(7, 32'h1111_0007, 4'hF, OKAY, "odd of a matched pair");
+    twiddle_expect(6, 32'h1111_0006, "after a matched pair");
+    twiddle_expect(7, 32'h1111_0007, "after a matched pair");
+
+    twiddle_write(10, 32'h2222_000A, 4'hF, OKAY, "even, staged for word 5");
+    twiddle_write(13, 32'h2222_000D, 4'hF, SLVERR, "odd of word 6 while word 5 is staged");
+    twiddle_expect(12, twiddle_words[12], "unchanged after a mismatched odd write");
+    twiddle_expect(13, twiddle_words[13], "unchanged after a mismatched odd write");
+    twiddle_expect(10, twiddle_words[10], "unchanged while staged");
+    twiddle_write(11, 32'h2222_000B, 4'hF, OKAY, "odd of the staged word, staging kept");
+    twiddle_expect(10, 32'h2222_000A, "after the staging was kept");
+    twiddle_expect(11, 32'h2222_000B, "after the staging was kept");
+
+    twiddle_write(0, 32'h3333_0000, 4'hF, OKAY, "lone even");
+    twiddle_expect(0, twiddle_words[0], "still old after a lone even write");
+    twiddle_write(2, 32'h3333_0002, 4'hF, OKAY, "second even, replaces the staged one");
+    twiddle_write(3, 32'h3333_0003, 4'hF, OKAY, "odd of the second even");
+    twiddle_expect(0, twiddle_words[0], "old after its staging was replaced");
+    twiddle_expect(1, twiddle_words[1], "old after its staging was replaced");
+    twiddle_expect(2, 32'h3333_0002, "after the replacing pair");
+    twiddle_expect(3, 32'h3333_0003, "after the replacing pair");
+    twiddle_write(1, 32'h3333_0001, 4'hF, SLVERR, "odd with nothing staged");
+    twiddle_expect(1, twiddle_words[1], "unchanged after an unstaged odd write");
+
+    twiddle_write(20, 32'h4444_0014, 4'hF, OKAY, "even, staged for word 10");
+    twiddle_write(22, 32'h4444_0016, 4'h3, SLVERR, "even with WSTRB 0011");
+    twiddle_write(21, 32'h4444_0015, 4'hE, SLVERR, "odd with WSTRB 1110");
+    twiddle_expect(20, twiddle_words[20], "unchanged after partial writes");
+    twiddle_expect(21, twiddle_words[21], "unchanged after partial writes");
+    twiddle_write(21, 32'h4444_1015, 4'hF, OKAY, "odd, staging untouched by partial writes");
+    twiddle_expect(20, 32'h4444_0014, "after partial writes left the staging");
+    twiddle_expect(21, 32'h4444_1015, "after partial writes left the staging");
+    twiddle_expect(22, twiddle_words[22], "unchanged by a partial write");
+
+    // write of an odd entry and read of it at one bus edge
+    twiddle_write(50, 32'h5555_0032, 4'hF, OKAY, "even before a write and read that meet");
+    fork
+      bus_write_full(TWIDDLE_ADDRESS + 12'd204, 32'h5555_0033, 4'hF, response, write_edge);
+      bus_read_full(TWIDDLE_ADDRESS + 12'd204, data, read_response, read_edge);
+    join
+    check(response == OKAY && read_response == OKAY &&
+          data == ((read_edge >= write_edge) ? 32'h5555_0033 : twiddle_words[51]),
+          $sformatf("TWIDDLE entry 51 read accepted at %0d with its write at %0d reads %08h", read_edge, write_edge,
+                    data));
+    twiddle_expect(50, 32'h5555_0032, "after the pair that met a read");
+
+    // staging is cleared by core reset, even with the bus idle
+    twiddle_write(30, 32'h6666_001E, 4'hF, OKAY, "even staged before a core reset");
+    core_reset(1'b0, 4);
+    check_after_core_reset();
+    twiddle_write(31, 32'h6666_001F, 4'hF, SLVERR, "odd after a core reset cleared the staging");
+    twiddle_expect(30, twiddle_words[30], "unchanged after the core reset");
+    twiddle_expect(31, twiddle_words[31], "unchanged after the core reset");
+    twiddle_write(4, 32'h7777_0004, 4'hF, OKAY, "even after the core reset");
+    twiddle_write(5, 32'h7777_0005, 4'hF, OKAY, "odd after the core reset");
+    twiddle_expect(4, 32'h7777_0004, "after a pair following the core reset");
+    twiddle_expect(5, 32'h7777_0005, "after a pair following the core reset");
+    twiddle_write(40, 32'h8888_0028, 4'hF, OKAY, "even, then a core reset on an odd edge");
+    core_reset(1'b1, 1);
+    check_after_core_reset();
+    twiddle_write(41, 32'h8888_0029, 4'hF, SLVERR, "odd after a one-cycle core reset");
+    twiddle_expect(40, twiddle_words[40], "unchanged after the one-cycle core reset");
+  endtask
+
+  // RUN SELECTION
+
+  task automatic set_watchdog(input longint cycles);
+    watchdog_edges = edge_count + cycles * 4 / lanes;
+  endtask
+
+  initial begin
+    int seed;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+    if (random_state == '0)
+      random_state = 32'h1;
+    $display("run %s, core clock period %0.3f ns", test_name, period_ns);
+
+    // watchdogs in core cycles at 4 lanes, with room for the bus traffic
+    start_bench();
+    case (test_name)
+      "workload":    begin set_watchdog(300000);  test_workload(); end
+      "single":      begin set_watchdog(100000);  test_case("single"); end
+      "four_blocks": begin set_watchdog(400000);  test_case("four_blocks"); end
+      "midway":      begin set_watchdog(250000);  test_case("midway"); end
+      "ends":        begin set_watchdog(400000);  test_ends(); end
+      "samples":     begin set_watchdog(100000);  test_samples(); end
+      "reset_core":  begin set_watchdog(200000);  test_reset_core(); end
+      "reset_bus":   begin set_watchdog(250000);  test_reset_bus(); end
+      "conflicts":   begin set_watchdog(150000);  test_conflicts(); end
+      "twiddle":     begin set_watchdog(60000);   test_twiddle(); end
+      default:       report_failure({"unknown run ", test_name});
+    endcase
+    repeat (20) @(negedge clk);
+    finish_bench();
+  end
+
+endmodule
