@@ -291,3 +291,124 @@ tw_read_data           in    4 x 64
 
 SRAM read data is the macro's registered output, valid in the cycle after the
 address. Every array port is a packed array indexed by SRAM number.
+
+Sizes and margins
+-----------------
+
+The cycle count of one hypothesis on one block is fixed by the schedule. Each
+polarization makes 22 butterfly passes of 256 cycles and one chirp pass of
+512, so the two take 2 x (22 x 256 + 512) = 12,288 cycles. The last pass's
+drain and the cost's 8-cycle offset add 15, so ``transform`` takes 12,303
+cycles from ``start`` to ``done``, and the sequencer adds 24 to 50 between
+hypotheses. The limit is 12,600 at 4 lanes (50,400 lane-cycles). A default
+search is 101 grid points and 8 golden-section points on four blocks, about
+5.3 million cycles (5.0 ms at 1.0625 GHz).
+
+=============================================  ============  ==============
+figure                                         limit         design
+=============================================  ============  ==============
+pass latency, read address to write            10 cycles     8 (9 with 2 lanes)
+hypothesis on one block, start to done         12,330        12,303
+hypothesis on one block, bench (with capture)  12,600        12,441
+insertion delay to flops and SRAM clock pins   350 ps        302 ps at SS
+insertion delay to bus sinks                   420 ps        275 ps at SS
+skew over core sinks with SRAMs                80 ps         67 ps at SS
+SRAM input hold, 10% derated                   55 ps         met by late launch
+hold buffers                                   10% of area   1.0%
+SLVT share                                     35%           16%
+=============================================  ============  ==============
+
+The clock figures come from the first clock tree, and the hold-buffer and
+SLVT figures from the same stage. Figures that rest on the SRAMs' timing use
+the macros' typical view only, so they are estimates.
+
+We counted cells at the first synthesis of the full RTL (SS, LVT, RVT and
+SLVT). With 4 lanes the block has 39,792 cells, and with 2 it would have about
+27,000 (each lane is about 4,550 cells, and the cost accumulator halves), so we
+build 4 lanes, the nearer to 50,000. Clock-tree, repair and hold cells add
+to the count after placement.
+
+======================  ======  ======  ==========
+unit                    copies  cells   area (um2)
+======================  ======  ======  ==========
+top (memory owners)     1       931     48.8
+axi_lite_slave          1       246     45.5
+capture                 1       355     66.2
+register_file           1       1,913   296.6
+search_sequencer        1       3,800   541.8
+SRAM wrappers           17      177     20.0
+transform glue          1       3,718   542.4
+bank_address            1       1,132   192.2
+butterfly_lane          4       18,205  2,574.3
+cost_accumulator        1       9,315   1,230.1
+total                           39,792  5,558.0
+======================  ======  ======  ==========
+
+Floorplan
+---------
+
+We count the starting utilization as standard cells (after synthesis, each
+flop at the size of its scan twin) plus macros over the core, as the
+placement figure of sign-off does. The 17 macros are 21,067 um2 and the cells
+6,051 um2, so 52% gives a core of 52,151 um2, 271.08 x 192.51 um at 1.4 to 1.
+The die adds a margin of 2.16 um, for 275.40 x 196.83 um. The reading that
+counts cells over the room the macros leave gives a core too small for
+thirteen upright 84 um macros with pin channels. The outline is computed by
+the floorplan script from the netlist's area, and is fixed at RTL freeze.
+
+The macros stand upright with their pins on the west or east face on M4, two
+tall macros to a column. Lower macros are R0 or MY and upper ones MX or R180,
+so every SRAM clock pin lies within 3 um of the horizontal midline. Columns
+that face the same way are 8 um apart so that their pins escape on M5 and M6.
+A 10 um corridor runs along the south edge. From west to east:
+
+================  ==========================================================
+region            contents
+================  ==========================================================
+capture channel   sample pins, ``capture``
+capture store     CAP0 to CAP4 in three columns facing east, each followed by
+                  an 8 um channel; bus slave, register file and sequencer
+                  above CAP4, under the north pins
+working store X   WS0 to WS3 in two columns facing east
+lane channel      TW0 and TW1 facing west and TW2 and TW3 facing east, back to
+                  back at mid-height; lanes on either side, ``bank_address``
+                  south and ``cost_accumulator`` north
+working store Y   WS4 to WS7 in two columns facing west
+east channel      estimate pins, repair and hold buffers
+================  ==========================================================
+
+Pins are placed by group: ``clk`` and ``rst_n`` on the south edge at the west
+end, the sample port on the west edge, the estimate port on the east edge
+near the midline, the bus and ``axi_phase`` on the north edge above the bus
+logic, and the test ports on the south edge.
+
+Clock tree
+----------
+
+The trunk runs from the ``clk`` pin north in the capture channel to the
+midline, then east along it as a spine on M6 at double width and spacing. Its
+buffers stand in the channels between macro columns, since no cell can sit on
+a macro, and each channel taps the spine through branch roots for its free
+registers, each clock gate and each SRAM. The lane, cost and capture gates are
+copied next to their registers, so that gated registers hang at the same depth
+as free ones. The SRAM clock pins are taken off the net before the tree is
+built and hang on the register tree after, each behind a buffer fed from the
+nearest tap, aimed 40 ps ahead of the registers so that the registers that
+launch into an SRAM start with hold slack. The divider's ICG stands beside the
+bus slave at the leaf level. Clock buffers are SLVT.
+
+The first tree of this shape measured 0.77 ps/um at SS (302 ps over 391 um of
+tree), which leaves 48 ps to the 350 ps limit. That is more than the 30 ps the
+design review asked for, so the lane channel and the working stores stay at
+the die's centre.
+
+Power grid
+----------
+
+Standard-cell rails run on M1 with M2 followpins. M5 straps at 5.4 um pitch
+cross the core and, over the macros, a 2.7 um pitch of M5 joins the SRAMs' M4
+supply stripes. M6 (10.8 um pitch) and M7 (21.6 um) carry the supply up to a
+dense M8 and M9 mesh at 10.8 um pitch with 1.6 um straps, whose M9 straps are
+the block's supply pins. Signals use M1 to M7. The static drop limit is 3% on
+each rail, with 6 mW for each 256x128 and 3.5 mW for each 256x64 macro added
+to the simulated power (both estimates).
