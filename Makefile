@@ -108,6 +108,19 @@ check: check-early equiv
 check-early: $(FLOW_DIR)/1_synth.v $(FUNC_SDC) $(SHIFT_SDC)
 	$(SIGNOFF) run signoff/cd_estimator.toml --early $(EARLY_INPUT) --out $(BUILD)/signoff/early
 
+# SIGN-OFF
+# Every stage to the GDS and the views, the project's own checks, then the
+# whole run. SIGNOFF_CHECKS names the checks' target; left empty, the run
+# says that they were skipped. Fewer cores keep the run's memory down.
+SIGNOFF_CHECKS ?= checks
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
+
+.PHONY: signoff
+signoff: layout $(FLOW_DIR)/6_final.gds layout-views
+	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS),@echo "signoff: the project's own checks were skipped (SIGNOFF_CHECKS is empty)")
+	$(SIGNOFF) run signoff/cd_estimator.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+
 # CONTINUOUS INTEGRATION
 # The function checks, the model's quick tests, the flow through placement with
 # its own checks, equivalence of the placed netlist, and the early sign-off.
@@ -123,7 +136,8 @@ ci-function:
 ci-model:
 	python3 model/test_model.py --quick
 
-ci-layout: layout layout-check layout-check-fails equiv
+# CI stops at placement: the stages after it run in make signoff.
+ci-layout: synth place layout-check layout-check-fails equiv
 
 ci-early: ci-layout
 	$(SIGNOFF) run signoff/cd_estimator.toml --early $(FLOW_DIR)/4_place.def --out $(CI_OUT)/early
