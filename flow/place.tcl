@@ -16,6 +16,17 @@ global_placement -timing_driven -routability_driven -density $place_density -pad
 source [file dirname [info script]]/pins.tcl
 scan_stitch $scan_chains $results/scan_chains.txt
 
+# PORT BUFFERS
+# Each switching port drives or is driven by one buffer of its own. The
+# functional case analysis hides test_mode and scan_en from buffer_ports, so
+# they get theirs by hand.
+buffer_ports -inputs -outputs
+foreach port {test_mode scan_en} {
+  set port_net [get_nets -of_objects [get_ports $port]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $port_net \
+    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
