@@ -23,8 +23,10 @@ scan_stitch $scan_chains $results/scan_chains.txt
 buffer_ports -inputs -outputs
 foreach port {test_mode scan_en} {
   set port_net [get_nets -of_objects [get_ports $port]]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $port_net \
-    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+  set port_buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $port_net \
+    -buffer_name ${port}_port_buffer -net_name ${port}_buffered]
+  # Repair takes a buffer on a net held constant for a spare one
+  set_dont_touch $port_buffer
 }
 
 # REPAIR AND LEGALIZATION
