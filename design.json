@@ -57,7 +57,8 @@
       "+test=reset_core",
       "+test=reset_bus",
       "+test=conflicts",
-      "+test=twiddle"
+      "+test=twiddle",
+      "+test=golden"
     ]
   },
   "spec": "doc/specification.rst",

@@ -77,10 +77,50 @@ Results are read back through the bus and compared with ``expect.hex``
 whole, since bits outside a field read as 0. Where a case has
 ``output.hex``, the bench reads the compensated output of both
 polarizations through MEM_ADDRESS and MEM_DATA (WS0 and WS1 for X, WS4 and
-WS5 for Y, 1,024 words) and compares all 4,096 points. While a search runs,
+WS5 for Y, 1,024 words) and compares all 4,096 points. It then reads half B
+(WS2, WS3, WS6 and WS7), which still holds the inputs of pass 23. That pass
+pairs points ``n`` and ``n + 1024`` with exponent 0, and twiddle entry 0 is
+{0, 32767}, so each I or Q part gives ``u + v`` and ``rnd(32767 (u - v), 15)``.
+The bench recovers ``u`` and ``v`` from the two outputs, taking the difference
+with the parity of the sum, and skips a part whose output saturated (none do
+in the present cases). No case file is needed for half B. While a search runs,
 the bench reads LAST_DISPERSION and LAST_COST every 800 core cycles, and
 every new pair must be the next line of ``trace.hex``. Every check prints a
 line, and the run ends with ``BENCH PASS`` when no check failed.
+
+The cases rarely exercise the final compare, since the golden section
+normally ends with ``x1`` equal to ``x2`` and costs seldom tie at different
+dispersions. The run ``golden`` makes both happen on the record of case
+``short``. With CHIRP_SCALE at 32,768, ``c40`` is ``(D + 1) >> 1``, so
+dispersions ``2j - 1`` and ``2j`` cost the same. The bench measures the costs of
+``c40`` 200,013 and 200,014 by two searches of one grid point, checks that
+the second is lower, and predicts each later search from the specification's
+pseudocode on those costs, in the bench itself. A search that needs a cost it
+has not measured fails, and so does the run if a new record of ``short`` no
+longer has its cost fall there, in which case another pair must be chosen.
+The two searches, both with one grid point, are:
+
+- start 400,027, step 4, tolerance 5. The search stops after one round with
+  ``x1 = x2 = 400,028`` at the grid point's cost, and the tie goes to the grid
+  point, 400,027. Bit 4 of 400,028 is set, so a compare that loses that bit of
+  ``x2`` chooses wrongly.
+- start 400,026, step 3, tolerance 0. The bracket sticks at 400,026 to 400,027
+  with the upper end cheaper, so the search meets its bound of 32 rounds with
+  ``x1`` and ``x2`` apart (35 hypotheses), and the final compare must take
+  ``x2``.
+
+The run then sets CHIRP_SCALE to 0, which gives every dispersion ``c40 = 0``
+and one cost, measures it, and searches twice more, so that only the order of
+signed dispersions decides:
+
+- start 0, step 4, tolerance 5. The estimate is ``x1 = -1``, below the grid
+  point.
+- start 524,284, step 4, three grid points, tolerance 5. The grid crosses the
+  wrap, so the lowest grid point is the second (-524,288), and it stays the
+  estimate against ``x1 = x2 = 524,287``.
+
+Every search checks ESTIMATE, EVALUATIONS, LAST_DISPERSION, LAST_COST,
+BEST_COST and ``estimate_data`` against the prediction.
 
 Runs
 ~~~~
@@ -91,24 +131,24 @@ random generator. Each run loads the twiddle table first.
 ===============  ==========================================================  ============================  =====
 run              checks                                                      review cases                  s
 ===============  ==========================================================  ============================  =====
-``workload``     Case ``workload`` (13 hypotheses) from CAPTURE and SEARCH   R3 (cost), R1 (output)        0.48
+``workload``     Case ``workload`` (13 hypotheses) from CAPTURE and SEARCH   R3 (cost), R1 (output)        0.62
                  to the interrupt, with every result, the trace and the
                  output. Prints ``FIGURE hypothesis_cycles`` (start write
                  to interrupt over hypotheses times blocks, capture
                  included) and ``FIGURE lanes``, and fails above 12,600
                  cycles at 4 lanes.
-``single``       Case ``single``, one hypothesis: LAST_COST and the whole    R1, R3                        0.24
+``single``       Case ``single``, one hypothesis: LAST_COST and the whole    R1, R3                        0.36
                  compensated output bit for bit.
-``four_blocks``  Case ``four_blocks``, four blocks a hypothesis.             R3                            0.91
-``midway``       Case ``midway``, truth between two grid points.             R2                            0.57
-``ends``         Cases ``low_end`` and ``high_end`` in turn, with their      grid minimum at the grid's    0.78
+``four_blocks``  Case ``four_blocks``, four blocks a hypothesis.             R3                            0.52
+``midway``       Case ``midway``, truth between two grid points.             R2                            0.46
+``ends``         Cases ``low_end`` and ``high_end`` in turn, with their      grid minimum at the grid's    1.32
                  outputs.                                                    first or last point
-``samples``      Seeds 1 and 2 (0.05 and 0.08 s). Beats before the           R6 (capture gate)             0.13
+``samples``      Seeds 1 and 2 (0.04 and 0.05 s). Beats before the           R6 (capture gate)             0.09
                  capture, a core reset in mid-capture with beats offered
                  through it, then case ``short`` with random gaps, pauses
                  and BREADY and RREADY gaps, the interrupt disabled,
                  enabled over a pending DONE and cleared.
-``reset_core``   Core reset in mid-capture with ``sample_valid`` low, then   R6, R7                        0.21
+``reset_core``   Core reset in mid-capture with ``sample_valid`` low, then   R6, R7                        0.11
                  a full capture and search of ``single`` with three bus
                  resets in mid-transfer (read waiting on RREADY, write
                  waiting on BREADY, AW without W) and the search
@@ -116,7 +156,7 @@ run              checks                                                      rev
                  cleared, SEARCH refused); case ``short`` after it; core
                  reset after a completed search. Every register reads its
                  default after each reset.
-``reset_bus``    Six core resets during back-to-back TWIDDLE writes and      R4, R7, the one-cycle         0.45
+``reset_bus``    Six core resets during back-to-back TWIDDLE writes and      R4, R7, the one-cycle         0.35
                  GRID_COUNT reads, first sampled on odd and even core        ``rst_n`` pulse on an odd
                  edges, for 6, 6, 1, 1, 2 and 3 cycles. No transfer          or an even core edge
                  accepted in the hold, every odd entry with OKAY in the
@@ -126,7 +166,7 @@ run              checks                                                      rev
                  first hypothesis at 0 ps/nm over four blocks, the second
                  at 500 ps/nm, after which a core reset ends the search to
                  save about 5 million cycles.
-``conflicts``    SEARCH without a record, unmapped addresses, partial        twiddle writes, memory        0.16
+``conflicts``    SEARCH without a record, unmapped addresses, partial        twiddle writes, memory        0.17
                  strobes, writes to read-only registers, byte addresses,     reads, a second start and
                  a write and a read of one register at one bus edge;         parameter writes in a
                  CONTROL, parameter, MEM_DATA and TWIDDLE accesses during    search; an IRQ_STATUS
@@ -134,10 +174,16 @@ run              checks                                                      rev
                  estimate still right) with status reads allowed; an         a search ends
                  IRQ_STATUS clear aimed at the edge on which a search ends
                  (DONE stays set).
-``twiddle``      Table read back, a matched pair, a mismatched odd entry,    R8, R6 (staging gate)         0.04
-                 a lone even entry, a second even entry, partial strobes,
-                 a write and a read of one entry at one bus edge, and the
-                 staging cleared by core resets of four and one cycles.
+``twiddle``      Table read back, a matched pair and a second odd entry      R8, R6 (staging gate)         0.02
+                 after it (SLVERR), a mismatched odd entry, a lone even
+                 entry, a second even entry, partial strobes, a write and a
+                 read of one entry at one bus edge, and the staging cleared
+                 by core resets of four, one and two cycles, the last with
+                 word 0 staged, the staged word's reset value.
+``golden``       Capture alone, then on the held record three cost           ties at different             1.18
+                 measurements and four searches: a tie between ``x2`` and    dispersions in the grid and
+                 the grid point, a search that meets the bound of 32         the final compare; the bound
+                 rounds, and equal costs around 0 and across the wrap.       of 32 rounds; the wrap
 ===============  ==========================================================  ============================  =====
 
 The clear in ``conflicts`` is aimed as follows. With CAPTURE and SEARCH the
@@ -148,14 +194,38 @@ clear's own delay from acceptance to ``estimate_irq`` is measured beforehand.
 A search started by SEARCH alone ends on an odd core edge with this RTL, so
 no bus request can meet it there.
 
-The eleven runs took 4.2 s together on the RTL (Verilator 5.046, built with
-``--binary --timing`` as the sign-off command builds the bench, in about
-three minutes), with ``workload`` giving 12,441 cycles a
-hypothesis-block at 4 lanes (12,334 cycles from a SEARCH write to
-``estimate_valid`` for one hypothesis on one block).
-The gate-level runs, coverage and mutants were not run here.
+The twelve runs took 5.2 s together on the RTL in the sign-off command's
+bench check (Verilator 5.046, built in about three minutes), with
+``workload`` giving 12,441 cycles a hypothesis-block at 4 lanes (12,334
+cycles from a SEARCH write to ``estimate_valid`` for one hypothesis on one
+block). The half B reads add about 0.1 s to each case with an output, and
+``golden`` runs 49 hypotheses.
+
+In the same run coverage passed, and the mutant check caught 29 of 30 in the
+draw over all modules and 16 of 20 in control logic. The survivors change
+nothing that the documents fix at the ports:
+
+- ``read_block`` taken one pipeline stage early differs only in a cycle
+  whose older record is not a valid capture read, so no lane result, write
+  or cost uses it.
+- The grid index's reset value is loaded again by every start before it is
+  read.
+- A memory read's holding register loaded on every edge still holds the
+  word loaded on edge R + 5 when RDATA is registered on R + 6, since the
+  read's select and slice do not change between them.
+- The final compare's flag not set in the FINAL state repeats a compare of
+  ``x1`` with itself or leaves out the compare of ``x1``, which gives the
+  same estimate whenever ``x1`` equals ``x2``. Only the search's length
+  changes, by two cycles, and no document fixes it. With ``x1`` and ``x2``
+  apart (the 32-round bound) the grid point can only be inside the bracket
+  when it is one of them.
+- The chirp coefficient loaded during a core reset is loaded again before
+  the next transform uses it.
+
+The gate-level runs were not run here.
 
 The runs for ``bench.plusargs`` are ``+test=workload``, ``+test=single``,
 ``+test=four_blocks``, ``+test=midway``, ``+test=ends``, ``+test=samples
 +seed=1``, ``+test=samples +seed=2``, ``+test=reset_core``,
-``+test=reset_bus``, ``+test=conflicts`` and ``+test=twiddle``.
+``+test=reset_bus``, ``+test=conflicts``, ``+test=twiddle`` and
+``+test=golden``.

@@ -845,6 +845,99 @@ module cd_estimator_tb;
         end
     check(mismatches == 0, $sformatf("compensated output of %s read through MEM_DATA: %0d of 4096 points differ",
                                      case_name, mismatches));
+    compare_half_b();
+  endtask
+
+  // HALF B
+  // Pass 23 is the inverse stage of span 1024, whose exponent is 0 for every
+  // pair, so half B still holds its inputs u = point n and v = point n + 1024.
+  // With S[0] = 0 the outputs are sat16(u + v) and sat16(rnd((u - v) C[0], 15))
+  // for each of I and Q, and u - v has the parity of u + v, which leaves one
+  // answer. A part whose output saturated is not compared.
+  function automatic bit split_part(input logic [15:0] sum_part, input logic [15:0] product_part,
+                                    input longint cosine, output logic [15:0] upper, output logic [15:0] lower);
+    longint sum;
+    longint product;
+    longint difference;
+    longint candidate;
+    int found;
+
+    sum = longint'($signed(sum_part));
+    product = longint'($signed(product_part));
+    upper = '0;
+    lower = '0;
+    if (sum == 32767 || sum == -32768 || product == 32767 || product == -32768)
+      return 1'b0;
+    found = 0;
+    difference = 0;
+    for (candidate = product - 2; candidate <= product + 2; candidate++)
+      if (((candidate - sum) & 1) == 0 && ((candidate * cosine + 16384) >>> 15) == product) begin
+        found = found + 1;
+        difference = candidate;
+      end
+    if (found != 1)
+      return 1'b0;
+    upper = 16'((sum + difference) / 2);
+    lower = 16'((sum - difference) / 2);
+    return 1'b1;
+  endfunction
+
+  task automatic compare_half_b();
+    int polarization;
+    int bank;
+    int address;
+    int slot;
+    int word;
+    int point;
+    int pair;
+    int part;
+    int mismatches;
+    int skipped;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] compared;
+    logic [15:0] upper;
+    logic [15:0] lower;
+    logic [31:0] sums;
+    logic [31:0] products;
+
+    check(twiddle_words[0] == 32'h0000_7FFF,
+          $sformatf("twiddle entry 0 is %08h, C[0] = 32767 and S[0] = 0, as the half B check assumes", twiddle_words[0]));
+    mismatches = 0;
+    skipped = 0;
+    for (polarization = 0; polarization < 2; polarization++)
+      for (bank = 0; bank < 2; bank++)
+        for (address = 0; address < 256; address++) begin
+          write_okay(MEM_ADDRESS_ADDRESS, 32'((7 + 4 * polarization + bank) << 8 | address));
+          word = (address << 1) | (bank ^ int'(parity8(8'(address))));
+          for (slot = 0; slot < 4; slot++) begin
+            read_okay(MEM_DATA_ADDRESS + 12'(4 * slot), data);
+            point = 4 * word + slot;
+            pair = point % 1024;
+            sums = output_points[polarization * POINTS + pair];
+            products = output_points[polarization * POINTS + pair + 1024];
+            expected = '0;
+            compared = '0;
+            for (part = 0; part < 2; part++)
+              if (split_part(sums[16 * part +: 16], products[16 * part +: 16], longint'(twiddle_words[0][15:0]),
+                             upper, lower)) begin
+                expected[16 * part +: 16] = (point < 1024) ? upper : lower;
+                compared[16 * part +: 16] = 16'hFFFF;
+              end
+              else
+                skipped = skipped + 1;
+            if ((data & compared) != expected) begin
+              mismatches = mismatches + 1;
+              if (mismatches <= 8)
+                $display("     %s half B point %0d (WS%0d word %0d slot %0d) reads %08h, expected %08h under %08h",
+                         polarization == 0 ? "X" : "Y", point, 4 * polarization + bank + 2, address, slot,
+                         data, expected, compared);
+            end
+          end
+        end
+    check(mismatches == 0 && skipped < 400,
+          $sformatf("half B of %s read through MEM_DATA: %0d of 4096 points differ from the inputs of pass 23, %0d of 8192 parts saturated and skipped",
+                    case_name, mismatches, skipped));
   endtask
 
   // Reads the last hypothesis while a search runs; each new one must be the
@@ -1691,6 +1784,9 @@ module cd_estimator_tb;
     twiddle_write(7, 32'h1111_0007, 4'hF, OKAY, "odd of a matched pair");
     twiddle_expect(6, 32'h1111_0006, "after a matched pair");
     twiddle_expect(7, 32'h1111_0007, "after a matched pair");
+    twiddle_write(7, 32'h1111_1007, 4'hF, SLVERR, "odd again once its pair is written");
+    twiddle_expect(6, 32'h1111_0006, "unchanged by a second odd write");
+    twiddle_expect(7, 32'h1111_0007, "unchanged by a second odd write");
 
     twiddle_write(10, 32'h2222_000A, 4'hF, OKAY, "even, staged for word 5");
     twiddle_write(13, 32'h2222_000D, 4'hF, SLVERR, "odd of word 6 while word 5 is staged");
@@ -1750,6 +1846,259 @@ module cd_estimator_tb;
     check_after_core_reset();
     twiddle_write(41, 32'h8888_0029, 4'hF, SLVERR, "odd after a one-cycle core reset");
     twiddle_expect(40, twiddle_words[40], "unchanged after the one-cycle core reset");
+
+    // Word 0 is also the staging register's reset value, so only a cleared
+    // valid flag refuses this odd entry.
+    twiddle_write(0, 32'h9999_0000, 4'hF, OKAY, "even of word 0, then a core reset");
+    core_reset(1'b0, 2);
+    check_after_core_reset();
+    twiddle_write(1, 32'h9999_0001, 4'hF, SLVERR, "odd of word 0 after a core reset");
+    twiddle_expect(0, twiddle_words[0], "unchanged after the core reset");
+    twiddle_expect(1, twiddle_words[1], "unchanged after the core reset");
+  endtask
+
+  // GOLDEN SECTION ON MEASURED COSTS
+  // A search of one grid point and a wide tolerance measures the cost of one
+  // chirp coefficient. The search pseudocode of the specification, run here on
+  // those costs, then gives every result of a search whose dispersions all map
+  // to measured coefficients. CHIRP_SCALE 32768 makes c40 = (D + 1) >> 1, so
+  // D = 2j - 1 and 2j cost the same and ties between dispersions occur.
+  localparam logic [31:0] PAIR_SCALE = 32'd32768;
+  localparam logic [19:0] PAIR_INDEX = 20'd200014;  // record short: cost falls from pair j - 1 to j
+
+  logic [31:0] search_scale = PAIR_SCALE;
+  logic [39:0] measured_chirp [0:7];
+  logic [63:0] measured_cost [0:7];
+  int          measured_count = 0;
+  int          unmeasured = 0;
+
+  function automatic logic [39:0] chirp_of(input logic [19:0] dispersion, input logic [31:0] scale);
+    longint product;
+    product = longint'($signed(dispersion)) * longint'({32'd0, scale});
+    return 40'((product + 32768) >>> 16);
+  endfunction
+
+  function automatic logic [63:0] cost_of(input logic [19:0] dispersion, input logic [31:0] scale);
+    int index;
+    for (index = 0; index < measured_count; index++)
+      if (measured_chirp[index] == chirp_of(dispersion, scale))
+        return measured_cost[index];
+    unmeasured = unmeasured + 1;
+    return '1;
+  endfunction
+
+  function automatic bit ranks_lower(input logic [63:0] cost, input logic [19:0] dispersion,
+                                     input logic [63:0] other_cost, input logic [19:0] other_dispersion);
+    return cost < other_cost || (cost == other_cost && $signed(dispersion) < $signed(other_dispersion));
+  endfunction
+
+  function automatic logic [19:0] golden_step(input logic [19:0] width);
+    return 20'((longint'(width) * 25032 + 32768) >> 16);
+  endfunction
+
+  typedef struct {
+    logic [19:0] estimate;
+    int          evaluations;
+    logic [19:0] last_dispersion;
+    logic [63:0] last_cost;
+    logic [63:0] best_cost;
+    int          rounds;
+  } search_outcome;
+
+  function automatic search_outcome model_search(input logic [19:0] start, input logic [15:0] step,
+                                                 input logic [9:0] count_field, input logic [15:0] tolerance,
+                                                 input logic [31:0] scale);
+    search_outcome outcome;
+    int count;
+    int index;
+    logic [19:0] point;
+    logic [19:0] middle;
+    logic [19:0] low;
+    logic [19:0] high;
+    logic [19:0] x1;
+    logic [19:0] x2;
+    logic [63:0] cost;
+    logic [63:0] middle_cost;
+    logic [63:0] f1;
+    logic [63:0] f2;
+    bit golden;
+
+    count = (count_field == 0) ? 1 : int'(count_field);
+    outcome.evaluations = 0;
+    outcome.rounds = 0;
+    middle = start;
+    middle_cost = '1;
+    for (index = 0; index < count; index++) begin
+      point = start + 20'(index * int'(step));
+      cost = cost_of(point, scale);
+      outcome.evaluations++;
+      outcome.last_dispersion = point;
+      outcome.last_cost = cost;
+      if (index == 0 || ranks_lower(cost, point, middle_cost, middle)) begin
+        middle = point;
+        middle_cost = cost;
+      end
+    end
+
+    // golden section
+    low = middle - 20'(step);
+    high = middle + 20'(step);
+    golden = (high - low) > 20'(tolerance);
+    x1 = middle;
+    x2 = middle;
+    f1 = middle_cost;
+    f2 = middle_cost;
+    if (golden) begin
+      x1 = low + golden_step(high - low);
+      x2 = high - golden_step(high - low);
+      f1 = cost_of(x1, scale);
+      f2 = cost_of(x2, scale);
+      outcome.evaluations += 2;
+      outcome.last_dispersion = x2;
+      outcome.last_cost = f2;
+      while (outcome.rounds < 32) begin
+        outcome.rounds++;
+        if (f1 <= f2) begin
+          high = x2;
+          x2 = x1;
+          f2 = f1;
+          if (high - low <= 20'(tolerance))
+            break;
+          x1 = low + golden_step(high - low);
+          f1 = cost_of(x1, scale);
+          outcome.last_dispersion = x1;
+          outcome.last_cost = f1;
+        end
+        else begin
+          low = x1;
+          x1 = x2;
+          f1 = f2;
+          if (high - low <= 20'(tolerance))
+            break;
+          x2 = high - golden_step(high - low);
+          f2 = cost_of(x2, scale);
+          outcome.last_dispersion = x2;
+          outcome.last_cost = f2;
+        end
+        outcome.evaluations++;
+      end
+    end
+
+    // estimate
+    outcome.estimate = x1;
+    outcome.best_cost = f1;
+    if (golden && ranks_lower(f2, x2, f1, x1)) begin
+      outcome.estimate = x2;
+      outcome.best_cost = f2;
+    end
+    if (middle - low <= high - low && (!golden || ranks_lower(middle_cost, middle, outcome.best_cost,
+                                                             outcome.estimate))) begin
+      outcome.estimate = middle;
+      outcome.best_cost = middle_cost;
+    end
+    return outcome;
+  endfunction
+
+  task automatic search_held_record(input logic [19:0] start, input logic [15:0] step, input logic [9:0] count,
+                                    input logic [15:0] tolerance, input search_outcome expected, input bit costs_known,
+                                    input string name);
+    int count_before;
+    longint deadline;
+
+    write_okay(GRID_START_ADDRESS, {12'd0, start});
+    write_okay(GRID_STEP_ADDRESS, {16'd0, step});
+    write_okay(GRID_COUNT_ADDRESS, {22'd0, count});
+    write_okay(TOLERANCE_ADDRESS, {16'd0, tolerance});
+    expected_estimate = expected.estimate;
+    estimate_expected = 1'b1;
+    count_before = valid_count;
+    write_expect(CONTROL_ADDRESS, SEARCH, OKAY, {"CONTROL = SEARCH for ", name});
+    deadline = edge_count + hypothesis_budget(expected.evaluations, 1);
+    while (valid_count == count_before && edge_count < deadline)
+      @(negedge clk);
+    if (valid_count != count_before + 1)
+      stop_on_failure({"no estimate_valid at the end of ", name});
+    read_expect(ESTIMATE_ADDRESS, {{12{expected.estimate[19]}}, expected.estimate}, 32'hFFFF_FFFF, OKAY,
+                {"ESTIMATE after ", name});
+    read_expect(EVALUATIONS_ADDRESS, 32'(expected.evaluations), 32'hFFFF_FFFF, OKAY, {"EVALUATIONS after ", name});
+    read_expect(LAST_DISPERSION_ADDRESS, {{12{expected.last_dispersion[19]}}, expected.last_dispersion},
+                32'hFFFF_FFFF, OKAY, {"LAST_DISPERSION after ", name});
+    if (!costs_known)
+      return;
+    read_expect(LAST_COST_LO_ADDRESS, expected.last_cost[31:0], 32'hFFFF_FFFF, OKAY, {"LAST_COST_LO after ", name});
+    read_expect(LAST_COST_HI_ADDRESS, expected.last_cost[63:32], 32'hFFFF_FFFF, OKAY, {"LAST_COST_HI after ", name});
+    read_expect(BEST_COST_LO_ADDRESS, expected.best_cost[31:0], 32'hFFFF_FFFF, OKAY, {"BEST_COST_LO after ", name});
+    read_expect(BEST_COST_HI_ADDRESS, expected.best_cost[63:32], 32'hFFFF_FFFF, OKAY, {"BEST_COST_HI after ", name});
+  endtask
+
+  task automatic measure_cost(input logic [19:0] dispersion);
+    search_outcome expected;
+    logic [31:0] cost_low;
+    logic [31:0] cost_high;
+
+    expected.estimate = dispersion;
+    expected.evaluations = 1;
+    expected.last_dispersion = dispersion;
+    search_held_record(dispersion, 16'd1, 10'd1, 16'd2, expected, 1'b0,
+                       $sformatf("the measurement at %0d ps/nm", $signed(dispersion)));
+    read_okay(BEST_COST_LO_ADDRESS, cost_low);
+    read_okay(BEST_COST_HI_ADDRESS, cost_high);
+    measured_chirp[measured_count] = chirp_of(dispersion, search_scale);
+    measured_cost[measured_count] = {cost_high, cost_low};
+    measured_count = measured_count + 1;
+    $display("     c40 %0d costs %0d", chirp_of(dispersion, search_scale), {cost_high, cost_low});
+  endtask
+
+  task automatic golden_case(input logic [19:0] start, input logic [15:0] step, input logic [9:0] count,
+                             input logic [15:0] tolerance, input string name);
+    search_outcome expected;
+
+    unmeasured = 0;
+    expected = model_search(start, step, count, tolerance, search_scale);
+    check(unmeasured == 0, $sformatf("%s needs only measured costs (%0d missing)", name, unmeasured));
+    $display("     %s: %0d hypotheses, %0d rounds, estimate %0d", name, expected.evaluations, expected.rounds,
+             $signed(expected.estimate));
+    search_held_record(start, step, count, tolerance, expected, 1'b1, name);
+  endtask
+
+  // The first search stops with x1 = x2 above the grid point and at its cost,
+  // so the tie must go to the lower grid point. In the second the bracket
+  // sticks at one ps/nm, the search meets its bound of 32 rounds with x1 and
+  // x2 apart, and the final compare has to take x2 from them.
+  task automatic test_golden();
+    logic [31:0] status;
+    longint deadline;
+
+    load_twiddles();
+    write_twiddle_table();
+    load_case("short");
+    apply_setup();
+    write_okay(BLOCKS_ADDRESS, 32'd0);
+    write_okay(CHIRP_SCALE_ADDRESS, PAIR_SCALE);
+    start_source(100, 0);
+    write_expect(CONTROL_ADDRESS, CAPTURE, OKAY, "CONTROL = CAPTURE alone");
+    deadline = edge_count + 60 * BEATS;
+    status = '0;
+    while (status != 32'h8 && edge_count < deadline)
+      read_okay(STATUS_ADDRESS, status);
+    check(status == 32'h8 && source_index == BEATS,
+          $sformatf("capture alone ends with STATUS 0x%0h after %0d beats", status, source_index));
+
+    measure_cost(2 * PAIR_INDEX - 20'd2);
+    measure_cost(2 * PAIR_INDEX);
+    check(measured_cost[0] > measured_cost[1],
+          $sformatf("cost falls from c40 %0d to %0d, as both searches need", PAIR_INDEX - 1, PAIR_INDEX));
+    golden_case(2 * PAIR_INDEX - 20'd1, 16'd4, 10'd1, 16'd5, "a tie between x2 and the grid point");
+    golden_case(2 * PAIR_INDEX - 20'd2, 16'd3, 10'd1, 16'd0, "a search that meets the round bound");
+
+    // With CHIRP_SCALE 0 every dispersion has c40 = 0 and the same cost, so
+    // only the order of signed dispersions decides, across 0 and across the
+    // wrap from 524,287 to -524,288.
+    search_scale = 32'd0;
+    write_okay(CHIRP_SCALE_ADDRESS, search_scale);
+    measure_cost(20'd0);
+    golden_case(20'd0, 16'd4, 10'd1, 16'd5, "equal costs around 0");
+    golden_case(20'h7_FFFC, 16'd4, 10'd3, 16'd5, "equal costs across the wrap");
   endtask
 
   // RUN SELECTION
@@ -1772,16 +2121,17 @@ module cd_estimator_tb;
     // watchdogs in core cycles at 4 lanes, with room for the bus traffic
     start_bench();
     case (test_name)
-      "workload":    begin set_watchdog(300000);  test_workload(); end
-      "single":      begin set_watchdog(100000);  test_case("single"); end
+      "workload":    begin set_watchdog(350000);  test_workload(); end
+      "single":      begin set_watchdog(200000);  test_case("single"); end
       "four_blocks": begin set_watchdog(400000);  test_case("four_blocks"); end
-      "midway":      begin set_watchdog(250000);  test_case("midway"); end
-      "ends":        begin set_watchdog(400000);  test_ends(); end
+      "midway":      begin set_watchdog(300000);  test_case("midway"); end
+      "ends":        begin set_watchdog(500000);  test_ends(); end
       "samples":     begin set_watchdog(100000);  test_samples(); end
       "reset_core":  begin set_watchdog(200000);  test_reset_core(); end
       "reset_bus":   begin set_watchdog(250000);  test_reset_bus(); end
       "conflicts":   begin set_watchdog(150000);  test_conflicts(); end
       "twiddle":     begin set_watchdog(60000);   test_twiddle(); end
+      "golden":      begin set_watchdog(850000);  test_golden(); end
       default:       report_failure({"unknown run ", test_name});
     endcase
     repeat (20) @(negedge clk);
