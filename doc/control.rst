@@ -28,12 +28,12 @@ A write needs both AW and W, in either order and on any bus edges. With the
 later of the two accepted on bus edge ``W``, the register file acts on the
 next bus edge (core edge ``W + 2``), and BVALID is high from that edge with
 the response decided on it. A read accepted on bus edge ``R`` is decoded on
-core edge ``R + 3``, after any write that acts on ``R + 2``, so a read and a
+core edge ``R + 3`` , after any write that acts on ``R + 2``, so a read and a
 write accepted on the same bus edge return the written value. RVALID rises
 on ``R + 6``, three bus cycles after the read was accepted, for every address.
 
 =========  =========================================================
-core edge  read accepted on bus edge ``R``
+core edge  read acc epted on bus edge ``R``
 =========  =========================================================
 R + 2      request taken (bus edge)
 R + 3      address decoded, register sampled, memory read issued
@@ -85,27 +85,27 @@ bus cycle just ended, and otherwise falls together with ``bus_hold``.
 One low sample on a core edge ``n`` that is not a bus edge (bus edges
 ``n + 1``, ``n + 3`` and ``n + 5``):
 
-===================  =====  =====  =====  =====  =====  =====
-core edge            n      n + 1  n + 2  n + 3  n + 4  n + 5
-===================  =====  =====  =====  =====  =====  =====
-bus edge             no     yes    no     yes    no     yes
-``rst_n`` sampled    0      1      1      1      1      1
-``bus_hold`` after   0      1      1      1      1      0
-``core_reset`` after 0      0      0      1      1      0
-core flops reset                                 yes    yes
-===================  =====  =====  =====  =====  =====  =====
+====================  =====  =====  =====  =====  =====  =====
+core edge             n      n + 1  n + 2  n + 3  n + 4  n + 5
+====================  =====  =====  =====  =====  =====  =====
+bus edge              no     yes    no     yes    no     yes
+``rst_n`` sampled     0      1      1      1      1      1
+``bus_hold`` after    0      1      1      1      1      0
+``core_reset`` after  0      0      0      1      1      0
+core flops reset                                  yes    yes
+====================  =====  =====  =====  =====  =====  =====
 
 One low sample on a bus edge ``n`` (bus edges ``n``, ``n + 2`` and ``n + 4``):
 
-===================  =====  =====  =====  =====  =====
-core edge            n      n + 1  n + 2  n + 3  n + 4
-===================  =====  =====  =====  =====  =====
-bus edge             yes    no     yes    no     yes
-``rst_n`` sampled    0      1      1      1      1
-``bus_hold`` after   1      1      1      1      0
-``core_reset`` after 0      0      1      1      0
-core flops reset                          yes    yes
-===================  =====  =====  =====  =====  =====
+====================  =====  =====  =====  =====  =====
+core edge             n      n + 1  n + 2  n + 3  n + 4
+====================  =====  =====  =====  =====  =====
+bus edge              yes    no     yes    no     yes
+``rst_n`` sampled     0      1      1      1      1
+``bus_hold`` after    1      1      1      1      0
+``core_reset`` after  0      0      1      1      0
+core flops reset                           yes    yes
+====================  =====  =====  =====  =====  =====
 
 The last transfer that can be accepted is the one on the bus edge that
 raises ``bus_hold``, since the slave still drove READY high before it. A
@@ -128,7 +128,7 @@ Bus reset
 
 ``s_axi_aresetn`` is a synchronous reset of the slave alone, sampled on bus
 edges. The slave returns to idle, its READY outputs are low from the first
-bus edge that samples the reset low until the first edge that samples it
+bus edge that sampl es the reset low until the first edge that samples it
 high, and a held request or waiting response is dropped. A write whose AW
 and W were both held before the reset's first edge acts on that edge in the
 register file and gets no response. The core, the twiddle staging and a

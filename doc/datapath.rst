@@ -1,3 +1,6 @@
+Datapath
+========
+
 Lane pipeline and pass engine
 -----------------------------
 

@@ -13,10 +13,10 @@ Findings
 ====  ==========  ==========================================================  ===============================================  ===========================================
 id    severity    failing case                                                fix                                              covered by
 ====  ==========  ==========================================================  ===============================================  ===========================================
-R1    serious     The DIF butterfly on bit-reversed input with the forward    Inverse twiddles indexed by the bit-reversed     model test ``r1_transforms``; bench run
-                  twiddles conjugated gives every span-1 twiddle 1, so no     group (specification, Schedule).                 ``single`` (compensated output, bit-exact)
+R1    serious     The DIF butterfly on bit-reversed input with the forward    Inverse twiddles indexed by the bit-reversed     model tests ``R1 forward``, ``R1 inverse``;
+                  twiddles conjugated gives every span-1 twiddle 1, so no     group (specification, Schedule).                 bench run ``single`` (bit-exact output)
                   inverse transform (relative error 1.28 at 2,048 points).
-R2    serious     With 2,500 ps/nm steps, a truth at 26,250 leaves both       Grid step 1,000 ps/nm or finer (see S5).         model test ``r2_miss_rate``; bench run
+R2    serious     With 2,500 ps/nm steps, a truth at 26,250 leaves both       Grid step 1,000 ps/nm or finer (see S5).         model test ``R2 miss rate``; bench run
                   neighbours on the plateau, and noise picks the bracket.                                                      ``midway``
 R3    serious     X's last pass still writes X's final half while the cost's  X reads issued 8 cycles behind Y's, Y's kept     assertion in the working-store control in
                   first X reads arrive, so one SRAM gets a read and a write.  samples delayed to match.                        every bench run; bench run ``single``
@@ -42,14 +42,15 @@ id    severity    failing case                                                fi
 S1    serious     Twiddle writes, memory reads, a second start or parameter   During capture and search these get SLVERR and   bench run ``conflicts``
                   writes during a search collide with the lanes or make       have no effect; status reads stay allowed.
                   costs incomparable, all with OKAY.
-S2    moderate    A coarse minimum at the grid's first or last point has no   The bracket is the minimum plus and minus one    model test ``grid_ends``; bench run
-                  neighbour, so the bracket was undefined.                    step, even beyond the grid's ends.               ``ends``
+S2    moderate    A coarse minimum at the grid's first or last point has no   The bracket is the minimum plus and minus one    model test ``grid ends``; bench runs
+                  neighbour, so the bracket was undefined.                    step, even beyond the grid's ends.               ``ends`` (cases ``low_end``, ``high_end``)
 S3    serious     Read one way, the phase flop enables the ICG one core       After an ``axi_phase`` cycle the flop disables   every bench run (the bus clock is the
                   cycle early, and ``axi_clk`` is half a bus period off the   the ICG, so the next pulse passes two edges      bench's own, from the DSP's definition)
                   DSP's bus clock.                                            later.
 S4    serious     A one-cycle ``rst_n`` low on an odd core edge is never      A low sample is kept as a request until the      bench run ``reset_bus``
                   seen on a bus edge, and on an even one the hold and the     hold has acted and the core's reset has lasted
                   core reset release together with no reset at all.           a full bus cycle.
-S5    moderate    With one block, a truth midway between 1,000 ps/nm grid     Decided by the model's midway study (see the     model test ``grid_step``
-                  points may leave too little of the dip to win.              specification, Search defaults).
+S5    moderate    With one block, a truth midway between 1,000 ps/nm grid     Default grid 500 ps/nm and 101 points: the       model test ``grid step study``
+                  points may leave too little of the dip to win (2.5 to 4 %   1,000 ps/nm grid missed 2.5 to 4 % of midway
+                  of midway records missed in the model).                     records on one block, the 500 ps/nm grid none.
 ====  ==========  ==========================================================  ===============================================  ===========================================

@@ -103,34 +103,35 @@ least twice the step.
 Requests that meet
 ------------------
 
-=========================================================  =============================================================
-case                                                       outcome
-=========================================================  =============================================================
-read and write at one bus edge                             the write acts first, then the read, so a read of the written address returns the new value
-CONTROL while capturing or searching                       SLVERR, no effect
-write to 0x020 to 0x038 while capturing or searching       SLVERR, no effect
-MEM_DATA or TWIDDLE access while capturing or searching    SLVERR, reads return 0, no effect; other reads are allowed
-SEARCH without a valid record                              SLVERR, no effect
-TWIDDLE write of an even entry                             OKAY; the entry and its word address are staged, nothing is written
-TWIDDLE write of an odd entry of the staged word           OKAY; the word is written to TW0 to TW3 and the staging cleared
-TWIDDLE write of an odd entry of another word, or unstaged SLVERR, nothing written, staging kept
-a second even entry                                        replaces the staged one
-IRQ_STATUS clear on the edge on which a search ends        DONE stays set
-``sample_valid`` during core reset or while not capturing  the beat is ignored; ``sample_ready`` is low
-=========================================================  =============================================================
+==========================================================  =============================================================
+case                                                        outcome
+==========================================================  =============================================================
+read and write at one bus edge                              the write acts first, then the read, so a read of the written address returns the new value
+CONTROL while capturing or searching                        SLVERR, no effect
+write to 0x020 to 0x038 while capturing or searching        SLVERR, no effect
+MEM_DATA or TWIDDLE access while capturing or searching     SLVERR, reads return 0, no effect; other reads are allowed
+SEARCH without a valid record                               SLVERR, no effect
+TWIDDLE write of an even entry                              OKAY; the entry and its word address are staged, nothing is written
+TWIDDLE write of an odd entry of the staged word            OKAY; the word is written to TW0 to TW3 and the staging cleared
+TWIDDLE write of an odd entry of another word, or unstaged  SLVERR, nothing written, staging kept
+a second even entry                                         replaces the staged one
+IRQ_STATUS clear on the edge on which a search ends         DONE stays set
+``sample_valid`` during core reset or while not capturing   the beat is ignored; ``sample_ready`` is low
+==========================================================  =============================================================
 
 Reset
 -----
 
-=================  ======================================================================================
-reset              effect
-=================  ======================================================================================
-``rst_n`` low       the slave holds its READY outputs low from the first bus edge at or after the low sample;
-                   one bus cycle later capture,
-                   search, lanes and registers return to their defaults; the record and twiddle staging are
-                   cleared, and the estimate outputs go low; both end together on a bus edge
-``s_axi_aresetn``   the slave drops any transaction in progress and returns to idle; nothing in the core changes
-=================  ======================================================================================
+=====================  ==========================================================================
+reset                  effect
+=====================  ==========================================================================
+``rst_n`` low          The slave holds its READY outputs low from the first bus edge at or after
+                       the low sample. One bus cycle later capture, search, lanes and registers
+                       return to their defaults, the record and the twiddle staging are cleared,
+                       and the estimate outputs go low. Both end together on a bus edge.
+``s_axi_aresetn`` low  The slave drops any transaction in progress and returns to idle. Nothing
+                       in the core changes.
+=====================  ==========================================================================
 
 A transfer accepted before the slave's hold completes normally. While either
 reset holds the slave, AWREADY, WREADY and ARREADY are low. ``sample_ready``

@@ -1,3 +1,6 @@
+Reference model
+===============
+
 Search defaults
 ---------------
 

@@ -185,12 +185,12 @@ long.
 Clocks, resets and modes
 ------------------------
 
-========  ===========================================  ========  =================
-clock     source                                       period    sinks
-========  ===========================================  ========  =================
-clk       port ``clk``, south edge at the west end     941 ps    all but the bus slave
+========  ============================================  ========  =====================
+clock     source                                        period    sinks
+========  ============================================  ========  =====================
+clk       port ``clk``, south edge at the west end      941 ps    all but the bus slave
 axi_clk   ``clock_divider``, every other ``clk`` pulse  1,882 ps  ``axi_lite_slave``
-========  ===========================================  ========  =================
+========  ============================================  ========  =====================
 
 The divider is a phase flop on ``clk`` and an ICG. The phase flop toggles every
 core cycle, and its output enables the ICG for the next ``clk`` edge. When

@@ -1,0 +1,22 @@
+Runs
+====
+
+Every run that decided something, in order. Slacks are at SS for setup and
+at the worst corner for hold, in ps. Area is the standard-cell area without
+fill and taps. The record of each run is in the file named in the last
+column.
+
+=====  ========  ================  ======  ======  ======  ========  =====  ==========  =================
+run    commit    stage reached     WNS     TNS     hold    overflow  DRC    area (um2)  record
+=====  ========  ================  ======  ======  ======  ========  =====  ==========  =================
+1      92a0769   synthesis         +3      0       -10     --        --     5,558       synthesis.rst
+2      92a0769   placement         +9.0    0       +12.9   --        --     7,516       placement.rst
+3      4a9ea1a   clock tree        +21.0   0       +5.5    --        --     6,546       clock_tree.rst
+4      4a9ea1a   routed, sign-off  +26.0   0       +4.0    0         1      6,564       routing.rst
+5      1272d59   placement, ports  -16.3   --      +22.9   --        --     --          routing.rst
+=====  ========  ================  ======  ======  ======  ========  =====  ==========  =================
+
+Run 1 is the synthesis tool's estimate of the layout, and its hold figure is
+before any repair. Runs 2, 3 and 5 time ideal (2, 5) or estimated (3) wires.
+Run 4 is the first whole sign-off, on extracted parasitics, with its DRC
+count from the kit's deck.
