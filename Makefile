@@ -115,17 +115,20 @@ check-early: $(FLOW_DIR)/1_synth.v $(FUNC_SDC) $(SHIFT_SDC)
 SIGNOFF_CHECKS ?= checks
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
+# SIGNOFF_RECORD=--record writes the run's main figures to runs/signoff.csv
+SIGNOFF_RECORD ?=
 
 .PHONY: signoff
 signoff: layout $(FLOW_DIR)/6_final.gds layout-views
 	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS),@echo "signoff: the project's own checks were skipped (SIGNOFF_CHECKS is empty)")
-	$(SIGNOFF) run signoff/cd_estimator.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/cd_estimator.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD)
 
 # CONTINUOUS INTEGRATION
 # The function checks, the model's quick tests, the flow through placement with
 # its own checks, equivalence of the placed netlist, and the early sign-off.
 CI_OUT ?= $(BUILD)/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench
+# Coverage and mutants join from RTL freeze on.
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-model ci-layout ci-early
 ci: ci-function ci-model ci-layout ci-early

@@ -1,0 +1,137 @@
+source [file dirname [info script]]/config.tcl
+source [file dirname [info script]]/clock_tree.tcl
+set_thread_count $threads
+
+# CORNERS
+# Setup is repaired at SS and hold at SS and FF.
+read_corner_libraries {ss SS ff FF}
+read_db $results/5_cts.odb
+
+# The kit's FF library of RVT simple cells lacks some XOR and XNOR arcs, and
+# the timer warns of that when it first links the corners. That happens here,
+# so that the check of the SDC sees the SDC's own messages alone.
+report_checks -format end > /dev/null
+
+# Port budgets count from the mean clock arrival once the tree is built.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_parasitics
+# Signal wires start on M2, as in the platform's own flow. Router jogs on M1
+# over a cell's pin widened the M1 around its V0 and broke V0.M1.AUX.3 in the
+# kit's deck.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use $dont_use
+check_constrained
+# As at the tree, scan_en and test_mode stay free, so that shift paths get
+# hold repair too. Sign-off holds them in each mode.
+free_test_inputs
+file mkdir $results/reports
+
+# LAYER ADJUSTMENTS
+# With a flat 0.2 the south corridor under WS2 and the gcells along its pin
+# edge overflow on the horizontal layers, so M4 and M6 take the detours.
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.00
+set_global_routing_layer_adjustment M7 0.20
+
+# GLOBAL ROUTE
+# The router accepts an edge over its adjusted capacity where tracks are
+# free, so the overflow it reports is read from its log. The first route only
+# prices the wires for repair.
+proc overflow_edges {args} {
+  tee -variable route_log -quiet [list global_route -verbose -allow_congestion {*}$args]
+  puts $route_log
+  if {[regexp {GRT-9010\] ([0-9]+) gcell edges} $route_log -> edges]} {
+    return $edges
+  }
+  return 0
+}
+set congestion_report $results/reports/5_route_congestion.rpt
+overflow_edges -congestion_iterations 100 -congestion_report_file $congestion_report
+
+# REPAIR AT GLOBAL ROUTE
+proc report_corners {file title} {
+  tee -file $file -append [list puts "== $title"]
+  foreach corner {ss ff} {
+    foreach check {max min} {
+      tee -file $file -append [list puts "$corner $check"]
+      tee -file $file -append [list report_checks -path_delay $check -corner $corner -format slack_only -digits 1]
+    }
+  }
+  tee -file $file -append {report_tns -digits 1}
+}
+
+set timing_report $results/reports/5_route_timing.rpt
+close [open $timing_report w]
+estimate_parasitics -global_routing
+report_corners $timing_report "global route, before repair"
+
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 5
+detailed_placement
+
+# ROUTE FOR DETAILED ROUTING
+# The last few overflowing edges lie at the mouth of the south corridor under
+# WS2 and move from draw to draw, so the route is drawn again with another
+# seed until none is left.
+set seed 0
+while {[set edges [overflow_edges -congestion_iterations 100 -congestion_report_file $congestion_report]] > 0} {
+  puts "global route: seed $seed leaves overflow on $edges gcell edges"
+  if {[incr seed] > 8} {
+    flow_fail "global route ends with overflow under every seed ($congestion_report)"
+  }
+  set_global_routing_random -seed $seed
+}
+puts "global route: seed $seed, no overflow"
+estimate_parasitics -global_routing
+report_corners $timing_report "global route, after repair"
+
+# ANTENNAS
+# The ASAP7 technology LEF has no antenna rules, so the check counts nothing.
+set antenna_count [check_antennas -report_file $results/reports/5_route_antenna.rpt]
+puts "antenna violations at global route: $antenna_count"
+
+# FILLERS
+# The rows are filled ahead of detailed routing, so that the router works
+# around the M1 obstructions of the decap cells. Decaps up to x10 keep the
+# count of fill instances about ten times below that of plain fillers. The
+# filler takes the threshold flavour of its neighbours, so all three are
+# offered.
+set fill_masters {}
+foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach vt $vt_flavors {
+    lappend fill_masters ${kind}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_masters
+global_connect
+
+# DETAILED ROUTE
+detailed_route -output_drc $results/reports/5_route_drc.rpt -verbose 1
+set markers [finish_route]
+if {$markers > 0} {
+  flow_fail "detailed route leaves $markers markers ($results/reports/5_route_drc.rpt)"
+}
+set faults [check_wiring]
+if {$faults > 0} {
+  flow_fail "check_wiring finds $faults opens or dead ends"
+}
+
+# The database is written before extraction, which drops the router's patches.
+write_stage 5_route
+
+# TIMING AFTER ROUTE
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_corners $timing_report "detailed route, extracted"
+foreach command {
+  {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  {report_checks -path_delay max -corner ss -group_path_count 3 -digits 1}
+  {report_checks -path_delay min -corner ff -group_path_count 3 -digits 1}
+} {
+  tee -file $timing_report -append $command
+}
