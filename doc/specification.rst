@@ -412,3 +412,19 @@ dense M8 and M9 mesh at 10.8 um pitch with 1.6 um straps, whose M9 straps are
 the block's supply pins. Signals use M1 to M7. The static drop limit is 3% on
 each rail, with 6 mW for each 256x128 and 3.5 mW for each 256x64 macro added
 to the simulated power (both estimates).
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit bd9555f, the last to change ``rtl/``. The
+first whole sign-off in both modes, on a routed layout of that RTL, met
+every timing, clock, power and drop target, so no result called for an RTL
+change: the worst setup slack was +26 ps at SS and the worst hold +4 ps, and
+the only failures lay in the flow (port buffers, one via), the constraints'
+allow list and the bench's mutants. From the freeze on, an RTL change needs a
+reason from a report, a review or a failing test, written in its commit, and
+CI runs coverage and mutants on every landing.
+
+The outline is fixed from the floorplan of the frozen RTL: 5,975 um2 of
+standard cells after scan and 21,067 um2 of macros at 52% give a core of
+270.70 x 192.24 um (52,040 um2, 1.4 to 1) and a die of 275.02 x 196.56 um.

@@ -176,15 +176,32 @@ ran the project's checks and the whole sign-off on it::
   setup_slack_ns=0.023668 hold_slack_ns=0.005837 power_mw=160.62
   SIGNOFF FAIL cd_estimator (not signed off): 28 passed; failed: record
 
-Only the record is left, which needs a run with ``--record`` once the layout
-is final.
+The same layout was then signed off with ``make signoff
+SIGNOFF_RECORD=--record``, which wrote the main figures to
+``runs/signoff.csv``::
 
-Draft rows for the pending list
--------------------------------
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       13 of 13 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  drc          3 of 3 items passed (112 of 560 windows)
+  PASS  mutants      2 of 2 items passed (29 of 30, 16 of 20)
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS cd_estimator: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-::
+The worst paths of that run::
 
-  cd_estimator:record    no row in runs/signoff.csv yet; 28 checks pass, to be recorded with --record once the layout is final
+  setup/func/SS   0.023668 ns, u_transform.u_cost_accumulator.error[3] to square[45]
+  hold/func/FF    0.005837 ns (worst hold over corners and modes)
+  hold/func/SS    0.012307 ns, cost accumulator error[63] to the bus slave's s_axi_rdata[22]/SI
+  output_setup    0.13092 ns, u_search_sequencer.estimate[3] to estimate_data[3]
+  clock           latency 279 ps, skew 40 ps over registers, port skew 21 ps
+  ir              VDD 2.22% (at most 3), power 160.6 mW at TT on the workload
+
+The own checks ran first in the same ``make signoff``: all 16 chains shift,
+no control output is unknown after reset on the RTL or on ``6_final.v``, SLVT
+is 17.5% of the cells, hold buffers are 1.74% of the standard-cell area, and
+the clock report on the finished layout gives 234 to 292 ps of core insertion
+at SS with 58 ps of skew, SRAMs included.
 
 Open points
 -----------
