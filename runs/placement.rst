@@ -1,8 +1,8 @@
 Placement
 =========
 
-We placed the synthesized netlist (39,833 cells and 5,760 registers as
-synthesized) with the flow in ``flow/``, using ``make layout``. The
+We placed the synthesized netlist of an earlier RTL (39,833 cells and 5,760
+registers as synthesized; the frozen RTL has 39,792 and 5,722) with the flow in ``flow/``, using ``make layout``. The
 floorplan, grid and placement databases are in ``build/flow`` as
 ``2_floorplan``, ``3_pdn`` and ``4_place`` (``.odb`` and ``.def``). The flow
 also writes the scan-stitched netlist ``4_place.v`` and the chain list
@@ -27,7 +27,7 @@ cells after scan            6,051.2 um2
 macros                      21,067.2 um2
 utilization at floorplan    52.0%
 utilization after place     53.3% (cells, taps)
-scan flops                  5,760 in 16 chains of 360
+scan flops                  5,760 in 16 chains of 360 (5,722 in chains of 357 and 358 on the frozen RTL)
 ==========================  ======================
 
 The SRAM pairs are centred on the midline, so every clock pin lies within
