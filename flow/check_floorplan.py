@@ -27,7 +27,7 @@ def read_settings(path):
             match = re.match(r"^set (\w+) (\S.*)$", line.strip())
             if match:
                 settings[match.group(1)] = match.group(2).strip("{}")
-    for key in ("utilization", "aspect", "macro_halo", "south_corridor", "scan_chains", "scan_balance", "signal_layers"):
+    for key in ("die_width", "die_height", "utilization", "aspect", "macro_halo", "south_corridor", "scan_chains", "scan_balance", "signal_layers"):
         if key not in settings:
             raise CheckError(f"{path}: no setting {key}")
     return settings
@@ -191,6 +191,9 @@ class Checker:
 def check_outline(check, design, floorplan, settings, lef):
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
+    fixed = float(settings["die_width"]), float(settings["die_height"])
+    check.expect(abs(width - fixed[0]) < 0.001 and abs(height - fixed[1]) < 0.001,
+                 f"die {width:.3f} x {height:.3f} um, not the fixed {fixed[0]:.3f} x {fixed[1]:.3f} um")
     aspect = float(settings["aspect"])
     check.expect(abs(width / height - aspect) <= 0.02, f"aspect {width / height:.3f}, not {aspect} +/- 0.02")
 

@@ -13,9 +13,14 @@ set macro_masters {fakeram_256x128 fakeram_256x64}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICGx*DC*}
 
 # FLOORPLAN
+# The outline was fixed at RTL freeze, where 52% starting utilization at 1.4:1
+# gave it, and the DSP reserves it. Utilization and aspect are checked, not
+# used to size the die.
+set die_width 275.022
+set die_height 196.560
+set core_margin 2.16
 set utilization 0.52
 set aspect 1.4
-set core_margin 2.16
 set site asap7sc7p5t
 set macro_halo 1.0
 set macro_pair_gap 1.08

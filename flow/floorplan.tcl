@@ -29,8 +29,6 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The die keeps the aspect ratio, and the core inside the margin holds the
-# area at the starting utilization.
 foreach lib [$db getLibs] {
   if {[set site_master [$lib findSite $site]] ne "NULL"} {
     break
@@ -38,14 +36,13 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {[$site_master getWidth] / double($dbu)}]
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set b [expr {-2.0 * $core_margin * ($aspect + 1)}]
-set c [expr {4.0 * $core_margin * $core_margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
-set core_width [expr {round(($aspect * $die_height - 2 * $core_margin) / $site_width) * $site_width}]
-set core_height [expr {round(($die_height - 2 * $core_margin) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    flow_fail "core size $size um is not a whole number of $step um steps"
+  }
+}
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

@@ -45,7 +45,8 @@ layout-check: $(LAYOUT_RESULTS)/4_place.odb
 	  --floorplan $(LAYOUT_RESULTS)/2_floorplan.def --settings flow/config.tcl \
 	  --interface doc/interface.rst --lef $(LAYOUT_LEFS)
 
-# The check must refuse a layout whose first capture SRAM faces the wrong way.
+# The check must refuse a layout whose first capture SRAM faces the wrong way,
+# and one whose die has moved off the fixed outline.
 layout-check-fails: $(LAYOUT_RESULTS)/4_place.odb
 	@mkdir -p $(LAYOUT_SCRATCH)
 	sed -E 's/^( *- CAP0\.u_ram fakeram_256x128 .*\)) FN ;/\1 N ;/' $(LAYOUT_RESULTS)/4_place.def \
@@ -54,6 +55,12 @@ layout-check-fails: $(LAYOUT_RESULTS)/4_place.odb
 	! python3 flow/check_floorplan.py --def $(LAYOUT_SCRATCH)/flipped.def \
 	  --floorplan $(LAYOUT_RESULTS)/2_floorplan.def --settings flow/config.tcl \
 	  --interface doc/interface.rst --lef $(LAYOUT_LEFS)
+	sed -E 's/^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \) ;/DIEAREA ( 0 0 ) ( \1 196000 ) ;/' $(LAYOUT_RESULTS)/4_place.def \
+	  > $(LAYOUT_SCRATCH)/shrunk.def
+	! python3 flow/check_floorplan.py --def $(LAYOUT_SCRATCH)/shrunk.def \
+	  --floorplan $(LAYOUT_RESULTS)/2_floorplan.def --settings flow/config.tcl \
+	  --interface doc/interface.rst --lef $(LAYOUT_LEFS) | tee $(LAYOUT_SCRATCH)/shrunk.log
+	grep -q 'not the fixed' $(LAYOUT_SCRATCH)/shrunk.log
 
 # The viewer skips cells under a pixel, so the picture is drawn large and scaled.
 layout-picture: runs/placement.png

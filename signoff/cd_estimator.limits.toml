@@ -80,3 +80,9 @@ load_ff = 10
 figure = "hypothesis_lane_cycles"
 value = "bench_hypothesis_cycles * bench_lanes"
 max = 50400
+
+# Outline fixed at RTL freeze: die 275.02 x 196.56 um (1.4:1), core 270.70 x 192.24 um at 52% starting utilization of cells after scan and macros
+[[goal]]
+figure = "die_area_um2"
+min = 54000
+max = 54100
