@@ -309,7 +309,7 @@ def layer_range(text):
 
 def check_layers(check, design, settings):
     allowed = layer_range(settings["signal_layers"])
-    check.expect(allowed == {f"M{index}" for index in range(1, 8)}, f"signal layers are {settings['signal_layers']}, not M1-M7")
+    check.expect(allowed <= {f"M{index}" for index in range(1, 8)}, f"signal layers {settings['signal_layers']} reach beyond M1-M7")
     stray = design["routed_layers"] - allowed
     check.expect(not stray, f"signal wires on {sorted(stray)}")
     for (net, use), layers in design["special_layers"].items():

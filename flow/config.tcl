@@ -38,7 +38,10 @@ set pin_hor_layer M4
 set pin_ver_layer M5
 
 # ROUTING
-set signal_layers M1-M7
+# Signal wires start on M2, as in the platform's own flow. Router jogs on M1
+# over a cell's pin widened the M1 around its V0 and broke V0.M1.AUX.3 in the
+# kit's deck.
+set signal_layers M2-M7
 set clock_layers M4-M7
 
 # SCAN

@@ -17,10 +17,6 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_parasitics
-# Signal wires start on M2, as in the platform's own flow. Router jogs on M1
-# over a cell's pin widened the M1 around its V0 and broke V0.M1.AUX.3 in the
-# kit's deck.
-set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $dont_use
 check_constrained
 # As at the tree, scan_en and test_mode stay free, so that shift paths get
