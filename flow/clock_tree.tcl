@@ -185,7 +185,7 @@ proc pad_branch {key root count cell} {
     incr first
   }
   for {set index $first} {$index < $first + $count} {incr index} {
-    set output [clock_net clock_pad_${key}_$index]
+    set output [clock_net clock_pad_net_${key}_$index]
     clock_buffer clock_pad_${key}_$index $cell $x [expr {$y + 0.27 * ($index % 4 - 2)}] $input $output
     set input $output
   }

@@ -69,21 +69,16 @@ if {$gaps > 0} {
 }
 
 # NAME CLASHES
-# A Verilog reader refuses a net that has the name of an instance, which the
-# tree's pad buffers and their nets share, so such a net is renamed.
-set renamed 0
+# A Verilog reader refuses a net that has the name of an instance.
+set clashes {}
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    set new ${name}_net
-    while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
-      append new _
-    }
-    $net rename $new
-    incr renamed
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    lappend clashes [$net getName]
   }
 }
-puts "finish: $renamed nets renamed off instance names"
+if {[llength $clashes]} {
+  flow_fail "[llength $clashes] nets share an instance's name: [lrange $clashes 0 9]"
+}
 
 # ROUTER CHECK
 # The check's count is read from its log, since the command returns none.
