@@ -382,3 +382,69 @@ proc clone_clock_gate {gate cell_size least master} {
   }
   return $copies
 }
+
+# HOLD BY ENDPOINT GROUP
+# Worst hold slack of SRAM inputs, lane registers, bus registers, other
+# registers, scan inputs and outputs at the loaded corner, one line a group
+proc hold_groups {title {file ""}} {
+  global macro_masters
+  set groups {sram {} lane {} bus {} register {} scan {} output {}}
+  foreach inst [get_cells -hierarchical *] {
+    if {[get_property $inst ref_name] in $macro_masters} {
+      foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        if {![sta::is_clock $pin]} {
+          dict lappend groups sram $pin
+        }
+      }
+    }
+  }
+  set bus_registers [all_registers -clock axi_clk -cells]
+  set bus_names {}
+  foreach cell $bus_registers {
+    dict set bus_names [get_full_name $cell] 1
+  }
+  foreach pin [all_registers -data_pins] {
+    set name [get_full_name $pin]
+    set port [lindex [split $name /] end]
+    set cell [join [lrange [split $name /] 0 end-1] /]
+    if {$port eq "SI"} {
+      dict lappend groups scan $pin
+    } elseif {$port ne "D"} {
+      continue
+    } elseif {[dict exists $bus_names $cell]} {
+      dict lappend groups bus $pin
+    } elseif {[string match u_transform.g_lane* $cell]} {
+      dict lappend groups lane $pin
+    } else {
+      dict lappend groups register $pin
+    }
+  }
+  dict set groups output [all_outputs]
+  set lines [list "== $title"]
+  dict for {group pins} $groups {
+    set worst ""
+    set worst_pin ""
+    set count 0
+    foreach pin $pins {
+      set slack [get_property $pin slack_min]
+      if {$slack eq "" || abs($slack) > 1e29} {
+        continue
+      }
+      incr count
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    if {$worst eq ""} {
+      flow_fail "hold group $group has no timed endpoint"
+    }
+    lappend lines [format "%-9s %6d endpoints  worst %7.1f ps  %s" $group $count $worst $worst_pin]
+  }
+  puts [join $lines "\n"]
+  if {$file ne ""} {
+    set handle [open $file a]
+    puts $handle [join $lines "\n"]
+    close $handle
+  }
+}

@@ -142,6 +142,31 @@ proc compute_regions {core_lx core_ux} {
   set region(bus_ux) [expr {$region(store_x) + $channel_width}]
 }
 
+# With a flat 0.2 the south corridor under WS2 and the gcells along its pin
+# edge overflow on the horizontal layers, so M4 and M6 take the detours.
+proc global_route_adjustments {} {
+  set_global_routing_layer_adjustment M2 0.30
+  set_global_routing_layer_adjustment M3 0.30
+  set_global_routing_layer_adjustment M4 0.10
+  set_global_routing_layer_adjustment M5 0.20
+  set_global_routing_layer_adjustment M6 0.00
+  set_global_routing_layer_adjustment M7 0.20
+}
+
+# Decaps up to x10 keep the count of fill instances about ten times below that
+# of plain fillers. The filler takes the threshold flavour of its neighbours,
+# so all three are offered.
+proc fill_masters {} {
+  global vt_flavors
+  set masters {}
+  foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    foreach vt $vt_flavors {
+      lappend masters ${kind}_ASAP7_75t_$vt
+    }
+  }
+  return $masters
+}
+
 proc write_stage {name} {
   global results
   write_db $results/$name.odb

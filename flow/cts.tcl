@@ -197,29 +197,6 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
 
-set before_hold {}
-foreach inst [$block getInsts] {
-  dict set before_hold [$inst getName] 1
-}
-repair_timing -hold -skip_pin_swap -hold_margin 5
-set hold_count 0
-set hold_area 0.0
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getName] eq $tap_master} {
-    continue
-  }
-  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  set cell_area [expr {$cell_area + $area}]
-  if {![dict exists $before_hold [$inst getName]]} {
-    incr hold_count
-    set hold_area [expr {$hold_area + $area}]
-  }
-}
-puts [format "clock: hold repair added %d cells, %.1f um2, %.2f%% of standard-cell area" \
-  $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}]]
-
 # LEGALIZATION
 detailed_placement
 tee -variable legal_log -quiet {check_placement -verbose}
@@ -242,4 +219,4 @@ foreach corner {ss ff} {
 }
 tee -file $timing_report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
-write_stage 5_cts
+write_stage 5_1_tree

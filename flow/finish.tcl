@@ -2,7 +2,7 @@ source [file dirname [info script]]/config.tcl
 set_thread_count $threads
 
 read_libraries
-read_db $results/5_route.odb
+read_db $results/5_eco.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -78,8 +78,20 @@ $(LAYOUT_RESULTS)/4_place.v $(LAYOUT_RESULTS)/4_place.def: $(LAYOUT_RESULTS)/4_p
 layout-stages: $(LAYOUT_RESULTS)/5_cts.odb
 cts: $(LAYOUT_RESULTS)/5_cts.odb
 
-$(LAYOUT_RESULTS)/5_cts.odb: $(LAYOUT_RESULTS)/4_place.odb $(LAYOUT_SDC) flow/cts.tcl flow/clock_tree.tcl
-	$(call layout_stage,cts,5_cts)
+# The tree, then hold repair one corner a session: FF, TT, and SS last, which
+# also mends setup.
+define layout_hold
+	$(LAYOUT_ENV) HOLD_CORNER=$(1) HOLD_INPUT=$(2) HOLD_OUTPUT=$(3) $(PNR) -exit flow/hold.tcl \
+	  > $(LAYOUT_LOGS)/5_hold_$(1).log 2>&1 \
+	  || (grep -E 'FLOW-FAIL|ERROR|Error' $(LAYOUT_LOGS)/5_hold_$(1).log | tail -20; exit 1)
+endef
+
+$(LAYOUT_RESULTS)/5_cts.odb: $(LAYOUT_RESULTS)/4_place.odb $(LAYOUT_SDC) flow/cts.tcl flow/clock_tree.tcl \
+    flow/hold.tcl
+	$(call layout_stage,cts,5_1_tree)
+	$(call layout_hold,ff,5_1_tree,5_2_hold_ff)
+	$(call layout_hold,tt,5_2_hold_ff,5_2_hold_tt)
+	$(call layout_hold,ss,5_2_hold_tt,5_cts)
 
 $(LAYOUT_RESULTS)/5_cts.def: $(LAYOUT_RESULTS)/5_cts.odb ;
 
@@ -127,7 +139,23 @@ $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_cts.odb $(LAYOUT_SDC) flow/ro
 
 $(LAYOUT_RESULTS)/5_route.def: $(LAYOUT_RESULTS)/5_route.odb ;
 
-$(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb flow/finish.tcl
+# HOLD ECO
+# The routed layout is timed from its extraction one corner a session, and a
+# corner that misses the hold target gets hold cells and an incremental route.
+define layout_eco
+	$(LAYOUT_ENV) ECO_CORNER=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(PNR) -exit flow/eco_hold.tcl \
+	  > $(LAYOUT_LOGS)/5_eco_$(1).log 2>&1 \
+	  || (grep -E 'FLOW-FAIL|ERROR|Error' $(LAYOUT_LOGS)/5_eco_$(1).log | tail -20; exit 1)
+endef
+
+.PHONY: eco
+eco: $(LAYOUT_RESULTS)/5_eco.odb
+$(LAYOUT_RESULTS)/5_eco.odb: $(LAYOUT_RESULTS)/5_route.odb flow/eco_hold.tcl flow/clock_tree.tcl
+	$(call layout_eco,ff,5_route,5_eco_ff)
+	$(call layout_eco,tt,5_eco_ff,5_eco_tt)
+	$(call layout_eco,ss,5_eco_tt,5_eco)
+
+$(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_eco.odb flow/finish.tcl
 	$(call layout_stage,finish,6_final)
 
 LAYOUT_VIEW_DIR = $(LAYOUT_RESULTS)/views

@@ -3,7 +3,8 @@ source [file dirname [info script]]/clock_tree.tcl
 set_thread_count $threads
 
 # CORNERS
-# Setup is repaired at SS and hold at SS and FF.
+# Setup is repaired at SS. Hold was repaired one corner a session after the
+# tree, and the ECO after routing mends what the wires took.
 read_corner_libraries {ss SS ff FF}
 read_db $results/5_cts.odb
 
@@ -24,30 +25,26 @@ check_constrained
 free_test_inputs
 file mkdir $results/reports
 
-# LAYER ADJUSTMENTS
-# With a flat 0.2 the south corridor under WS2 and the gcells along its pin
-# edge overflow on the horizontal layers, so M4 and M6 take the detours.
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4 0.10
-set_global_routing_layer_adjustment M5 0.20
-set_global_routing_layer_adjustment M6 0.00
-set_global_routing_layer_adjustment M7 0.20
+global_route_adjustments
 
 # GLOBAL ROUTE
 # The router accepts an edge over its adjusted capacity where tracks are
-# free, so the overflow it reports is read from its log. The first route only
-# prices the wires for repair.
-proc overflow_edges {args} {
+# free, so the overflow it reports is read from its log, and any overflow
+# ends the stage. The first route prices the wires for repair.
+proc global_route_checked {title args} {
   tee -variable route_log -quiet [list global_route -verbose -allow_congestion {*}$args]
   puts $route_log
-  if {[regexp {GRT-9010\] ([0-9]+) gcell edges} $route_log -> edges]} {
-    return $edges
-  }
-  return 0
+  set edges 0
+  regexp {GRT-9010\] ([0-9]+) gcell edges} $route_log -> edges
+  set tightest "no tightest area reported"
+  regexp {GRT-9011\] Tightest area ([^\n]*)} $route_log -> tightest
+  puts "global route, $title: overflow on $edges gcell edges, tightest area $tightest"
+  return $edges
 }
 set congestion_report $results/reports/5_route_congestion.rpt
-overflow_edges -congestion_iterations 100 -congestion_report_file $congestion_report
+if {[set edges [global_route_checked "first draw" -congestion_iterations 100 -congestion_report_file $congestion_report]]} {
+  flow_fail "the first global route leaves overflow on $edges gcell edges ($congestion_report)"
+}
 
 # REPAIR AT GLOBAL ROUTE
 proc report_corners {file title} {
@@ -68,22 +65,13 @@ report_corners $timing_report "global route, before repair"
 
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 5
 detailed_placement
 
 # ROUTE FOR DETAILED ROUTING
-# The last few overflowing edges lie at the mouth of the south corridor under
-# WS2 and move from draw to draw, so the route is drawn again with another
-# seed until none is left.
-set seed 0
-while {[set edges [overflow_edges -congestion_iterations 100 -congestion_report_file $congestion_report]] > 0} {
-  puts "global route: seed $seed leaves overflow on $edges gcell edges"
-  if {[incr seed] > 8} {
-    flow_fail "global route ends with overflow under every seed ($congestion_report)"
-  }
-  set_global_routing_random -seed $seed
+if {[set edges [global_route_checked "after repair" -congestion_iterations 100 -congestion_report_file $congestion_report]]} {
+  flow_fail "global route after repair leaves overflow on $edges gcell edges ($congestion_report)"
 }
-puts "global route: seed $seed, no overflow"
+
 estimate_parasitics -global_routing
 report_corners $timing_report "global route, after repair"
 
@@ -94,17 +82,8 @@ puts "antenna violations at global route: $antenna_count"
 
 # FILLERS
 # The rows are filled ahead of detailed routing, so that the router works
-# around the M1 obstructions of the decap cells. Decaps up to x10 keep the
-# count of fill instances about ten times below that of plain fillers. The
-# filler takes the threshold flavour of its neighbours, so all three are
-# offered.
-set fill_masters {}
-foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  foreach vt $vt_flavors {
-    lappend fill_masters ${kind}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill_masters
+# around the M1 obstructions of the decap cells.
+filler_placement [fill_masters]
 global_connect
 
 # DETAILED ROUTE
@@ -122,7 +101,10 @@ if {$faults > 0} {
 write_stage 5_route
 
 # TIMING AFTER ROUTE
+# The parasitics go to the hold ECO, which must not extract again before it
+# writes its database.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+write_spef $results/5_route.spef
 report_corners $timing_report "detailed route, extracted"
 foreach command {
   {report_check_types -max_slew -max_capacitance -max_fanout -violators}

@@ -1,0 +1,116 @@
+source [file dirname [info script]]/config.tcl
+source [file dirname [info script]]/clock_tree.tcl
+set_thread_count $threads
+
+# ONE CORNER
+# As after the tree, each corner is mended in a session of its own, so that
+# the divided bus clock keeps this corner's latency.
+set corner [string tolower $::env(ECO_CORNER)]
+if {$corner ni {ss tt ff}} {
+  flow_fail "ECO_CORNER is $corner, not ss, tt or ff"
+}
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+read_corner_libraries [list $corner [string toupper $corner]]
+read_db $results/$input.odb
+set_parasitics
+read_spef $results/$input.spef
+set ::clock_tree_built 1
+read_constraints
+free_test_inputs
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set report $results/reports/5_eco_$corner.rpt
+close [open $report w]
+hold_groups "$corner routed, before the ECO" $report
+
+# A corner whose worst hold meets the target passes the layout on unchanged.
+set target [dict get {ff 14 tt 14 ss 14} $corner]
+set worst [corner_slack $corner min]
+if {$worst >= $target} {
+  puts [format "eco: %s worst hold slack %.1f ps meets %d ps, no change" $corner $worst $target]
+  file copy -force $results/$input.odb $results/$output.odb
+  file copy -force $results/$input.def $results/$output.def
+  file copy -force $results/$input.spef $results/$output.spef
+  exit
+}
+
+# REPAIR
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+remove_fillers
+global_route_adjustments
+global_route -start_incremental
+set guard [dict get {ff 320 tt 260 ss 0} $corner]
+repair_timing -hold -skip_pin_swap -hold_margin [expr {$target + 4}] -setup_margin $guard
+
+# Cells that the repair left as they were are locked, so that only new and
+# resized ones move.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend touched $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 1]
+  }
+}
+set nets {}
+foreach inst $touched {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $touched] cells new or resized, [dict size $nets] nets to route again"
+global_route -end_incremental
+
+# ROUTE
+filler_placement [fill_masters]
+global_connect
+detailed_route -output_drc $results/reports/5_eco_${corner}_drc.rpt -verbose 1
+set markers [finish_route]
+if {$markers > 0} {
+  flow_fail "the ECO's detailed route leaves $markers markers"
+}
+set faults [check_wiring]
+if {$faults > 0} {
+  flow_fail "check_wiring finds $faults opens or dead ends after the ECO"
+}
+tee -variable legal_log -quiet {check_placement -verbose}
+if {[regexp -nocase {violation|error|overlap} $legal_log]} {
+  puts $legal_log
+  flow_fail "check_placement finds illegal cells after the ECO"
+}
+
+# The database is written before extraction, which drops the router's patches.
+write_stage $output
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+write_spef $results/$output.spef
+read_spef $results/$output.spef
+hold_groups "$corner routed, after the ECO" $report
+set line [format "eco: %s worst setup slack %.1f ps, worst hold slack %.1f ps" $corner \
+  [corner_slack $corner max] [corner_slack $corner min]]
+puts $line
+set handle [open $report a]
+puts $handle $line
+close $handle
