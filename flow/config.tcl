@@ -26,6 +26,7 @@ set macro_halo 1.0
 set macro_pair_gap 1.08
 set south_corridor 10.0
 set channel_width 8.0
+set pin_edge_room 3.0
 set region_nominal {capture 24 lane 76 east 20}
 
 # TAPS

@@ -37,7 +37,9 @@ foreach inst [$block getInsts] {
   }
 }
 foreach blockage [$block getBlockages] {
-  lappend keepouts [$blockage getBBox]
+  if {[$blockage getMaxDensity] == 0 && ![$blockage isSoft]} {
+    lappend keepouts [$blockage getBBox]
+  }
 }
 foreach keepout $keepouts {
   dict for {y row} $rows {

@@ -189,6 +189,29 @@ foreach row [$block getRows] {
 }
 puts "taps: $added added in short rows"
 
+# ROUTING ROOM
+# The working stores' read data leaves the half of their pin edges next to
+# the corridors and crosses the corridor and the next store to reach the
+# lanes, and over a macro only M6 runs across. Soft blockages keep cells off
+# the stores' pin edges and out of both corridors from the capture column to
+# the lanes, so that pin access and the wires past them find tracks. They are
+# made after the taps, since row cutting would take them as keep-outs, and
+# are soft, since the legality check refuses cells under a partial blockage.
+foreach entry $boxes {
+  lassign $entry name lx ly ux uy
+  if {![regexp {^WS[0-3]\.} $name]} {
+    continue
+  }
+  set edge_x [expr {$ux / double($dbu) + $macro_halo}]
+  create_blockage -region [list $edge_x [expr {$ly / double($dbu)}] \
+    [expr {$edge_x + $pin_edge_room}] [expr {$uy / double($dbu)}]] -soft
+}
+foreach {low high} [list $core_ly [expr {$core_ly + $south_corridor}] \
+    [expr {$core_uy - $south_corridor}] $core_uy] {
+  create_blockage -region [list [expr {$region(store_x) - $channel_width}] $low \
+    [expr {$region(lane_x) + $pin_edge_room + $macro_halo}] $high] -soft
+}
+
 # SCAN FLOPS
 scan_swap
 

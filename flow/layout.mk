@@ -139,6 +139,25 @@ $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_cts.odb $(LAYOUT_SDC) flow/ro
 
 $(LAYOUT_RESULTS)/5_route.def: $(LAYOUT_RESULTS)/5_route.odb ;
 
+# The route after repair drawn again under two other seeds, for the record
+.PHONY: route-seeds
+route-seeds: $(LAYOUT_RESULTS)/5_cts.odb
+	@mkdir -p $(LAYOUT_LOGS)
+	$(LAYOUT_ENV) ROUTE_SEEDS="1 2" $(PNR) -exit flow/route.tcl > $(LAYOUT_LOGS)/5_route_seeds.log 2>&1 \
+	  || (grep -E 'FLOW-FAIL|ERROR|Error' $(LAYOUT_LOGS)/5_route_seeds.log | tail -20; exit 1)
+	grep -H . $(LAYOUT_RESULTS)/reports/5_route_seeds.rpt
+	! grep -Ev ': 0 overflowing' $(LAYOUT_RESULTS)/reports/5_route_seeds.rpt
+
+# Nets through each gcell over its tracks, at the fullest layer, from the
+# route guides of the draw that detailed routing takes
+.PHONY: congestion-picture
+congestion-picture: runs/congestion.png
+runs/congestion.png: $(LAYOUT_RESULTS)/5_route.odb flow/congestion_map.py
+	python3 flow/congestion_map.py --guides $(LAYOUT_RESULTS)/reports/5_route.guide \
+	  --def $(LAYOUT_RESULTS)/5_cts.def --tech-lef $(word 1,$(LAYOUT_LEFS)) \
+	  --macro-lef $(filter %fakeram_256x128.lef %fakeram_256x64.lef,$(LAYOUT_LEFS)) \
+	  --pixels-per-um 2 -o $@
+
 # HOLD ECO
 # The routed layout is timed from its extraction one corner a session, and a
 # corner that misses the hold target gets hold cells and an incremental route.

@@ -35,7 +35,7 @@ repair_design
 repair_timing -setup -skip_pin_swap
 detailed_placement
 improve_placement
-tee -variable legal_log -quiet {check_placement -verbose}
+tee -variable legal_log -quiet {check_placement -verbose -report_file_name $results/reports/4_place_legal.rpt}
 puts $legal_log
 if {[regexp -nocase {violation|error|overlap} $legal_log]} {
   flow_fail "check_placement finds illegal cells"

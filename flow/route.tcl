@@ -68,10 +68,26 @@ repair_timing -setup -skip_pin_swap
 detailed_placement
 
 # ROUTE FOR DETAILED ROUTING
-if {[set edges [global_route_checked "after repair" -congestion_iterations 100 -congestion_report_file $congestion_report]]} {
+if {[set edges [global_route_checked "after repair" -congestion_iterations 100 -congestion_report_file $congestion_report \
+    -guide_file $results/reports/5_route.guide]]} {
   flow_fail "global route after repair leaves overflow on $edges gcell edges ($congestion_report)"
 }
 
+# SEED STUDY
+# With ROUTE_SEEDS set, the route is drawn again under each seed, to show
+# that no overflow hangs on the draw, and the stage ends there.
+if {[info exists ::env(ROUTE_SEEDS)]} {
+  set study $results/reports/5_route_seeds.rpt
+  set handle [open $study w]
+  puts $handle "seed 0 (the flow's): $edges overflowing gcell edges"
+  foreach seed $::env(ROUTE_SEEDS) {
+    set_global_routing_random -seed $seed
+    set edges [global_route_checked "seed $seed" -congestion_iterations 100]
+    puts $handle "seed $seed: $edges overflowing gcell edges"
+  }
+  close $handle
+  exit
+}
 estimate_parasitics -global_routing
 report_corners $timing_report "global route, after repair"
 
