@@ -23,6 +23,7 @@ include tools/tools.mk
 
 # The layout's stages and targets
 -include flow/layout.mk
+-include flow/handoff.mk
 
 # The project's own checks
 include checks/checks.mk

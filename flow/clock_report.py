@@ -95,6 +95,10 @@ def report(sinks, limits):
         worst_bus = max(sink[key] for sink in bus)
         lines.append(f"{corner}: core insertion {low:.1f} to {high:.1f} ps, skew {width:.1f} ps "
                      f"(SRAMs included); bus insertion at most {worst_bus:.1f} ps")
+        registers = [sink[key] for sink in core if sink["group"] not in dict(SRAM_GROUPS)]
+        bus_mean = sum(sink[key] for sink in bus) / len(bus)
+        lines.append(f"{corner}: balance the clk pin against {sum(registers) / len(registers):.1f} ps, "
+                     f"the mean arrival at {len(registers)} core registers; bus registers {bus_mean:.1f} ps")
         if high > limits.insertion:
             late = max(core, key=lambda sink: sink[key])
             misses.append(f"{corner}: insertion {high:.1f} ps over {limits.insertion:g} at {late['pin']}")

@@ -1,0 +1,141 @@
+# HAND-OFF
+# Every view that the DSP takes, in one folder with a manifest. The routed
+# GDS, netlist and SPEF are copied from the layout; the LEF, the Liberty views
+# (one corner a session), the mode SDCs and the clock report are written from
+# the finished database.
+HANDOFF_DIR ?= $(LAYOUT_RESULTS)/handoff
+HANDOFF_WORK ?= $(LAYOUT_SCRATCH)/handoff
+HANDOFF_RUN ?= $(LAYOUT_RESULTS)
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP), .gds .v .spef .lef \
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) _clock.rpt)
+STA ?= sta
+
+.PHONY: handoff handoff-views handoff-check handoff-fails
+
+handoff: handoff-check
+	python3 checks/handoff/manifest.py --folder $(HANDOFF_DIR) --run '$(HANDOFF_RUN)' \
+	  --layout $(LAYOUT_RESULTS)/6_final.def --signoff $(BUILD)/signoff/$(TOP)/report.json \
+	  --checked 'make handoff-check: LEF, Liberty at $(HANDOFF_CORNERS), two-instance wrapper' \
+	  --view '$(TOP).gds|flow/gds.py|$(LAYOUT_LOGS)/6_gds.log' \
+	  --view '$(TOP).v|flow/finish.tcl, without fill, decap and taps|$(LAYOUT_LOGS)/6_final.log' \
+	  --view '$(TOP).spef|flow/finish.tcl, extracted with the platform rules|$(LAYOUT_LOGS)/6_final.log' \
+	  --view '$(TOP).lef|flow/views.tcl VIEW=lef|$(LAYOUT_LOGS)/handoff_lef.log' \
+	  $(foreach mode,$(HANDOFF_MODES),--view '$(TOP)_$(mode).sdc|flow/views.tcl VIEW=$(mode)|$(LAYOUT_LOGS)/handoff_$(mode).log') \
+	  $(foreach corner,$(HANDOFF_CORNERS),--view '$(TOP)_$(corner).lib|flow/views.tcl VIEW=$(corner)|$(LAYOUT_LOGS)/handoff_$(corner).log') \
+	  --view '$(TOP)_clock.rpt|flow/clock_sinks.tcl, flow/clock_report.py|$(LAYOUT_LOGS)/handoff_clock_sinks.log'
+
+handoff-views: $(HANDOFF_VIEWS)
+
+# COPIES OF THE LAYOUT
+$(HANDOFF_DIR)/$(TOP).gds: $(LAYOUT_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).spef: $(LAYOUT_VIEW_DIR)/$(TOP).spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The netlist must hold no fill, decap or tap cell.
+$(HANDOFF_DIR)/$(TOP).v: $(LAYOUT_VIEW_DIR)/$(TOP).v
+	@mkdir -p $(@D)
+	! grep -En '^\s*(DECAPx|FILLER|TAPCELL)\S* ' $<
+	cp $< $@
+
+# WRITTEN VIEWS
+$(HANDOFF_DIR)/$(TOP).lef: private LAYOUT_ENV += VIEW=lef VIEW_DIR=$(HANDOFF_DIR) VIEW_WORK=$(HANDOFF_WORK)
+$(HANDOFF_DIR)/$(TOP).lef: $(LAYOUT_RESULTS)/6_final.odb flow/views.tcl
+	$(call layout_stage,views,handoff_lef)
+
+$(HANDOFF_DIR)/$(TOP)_func.sdc: private LAYOUT_ENV += VIEW=func LAYOUT_SDC=$(FUNC_SDC)
+$(HANDOFF_DIR)/$(TOP)_func.sdc: $(FUNC_SDC)
+$(HANDOFF_DIR)/$(TOP)_shift.sdc: private LAYOUT_ENV += VIEW=shift LAYOUT_SDC=$(SHIFT_SDC)
+$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(SHIFT_SDC)
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc): private LAYOUT_ENV += \
+  VIEW_DIR=$(HANDOFF_DIR) VIEW_WORK=$(HANDOFF_WORK)
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc): $(HANDOFF_DIR)/$(TOP)_%.sdc: \
+    $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_VIEW_DIR)/$(TOP).spef flow/views.tcl
+	$(call layout_stage,views,handoff_$*)
+
+# Each Liberty view comes from the functional SDC less its set_driving_cell
+# lines, which the session leaves beside it for the check.
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_WORK)/$(TOP)_no_driver_%.sdc: private LAYOUT_ENV += \
+  VIEW=$* VIEW_DIR=$(HANDOFF_DIR) VIEW_WORK=$(HANDOFF_WORK) LAYOUT_SDC=$(FUNC_SDC)
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_WORK)/$(TOP)_no_driver_%.sdc: $(LAYOUT_RESULTS)/6_final.odb \
+    $(LAYOUT_VIEW_DIR)/$(TOP).spef $(FUNC_SDC) flow/views.tcl
+	$(call layout_stage,views,handoff_$*)
+
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(TOP)_no_driver_$(corner).sdc)
+
+# The clock report times the finished layout on its extracted parasitics.
+$(HANDOFF_WORK)/clock_sinks.tsv: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_VIEW_DIR)/$(TOP).spef \
+    flow/clock_sinks.tcl flow/clock_tree.tcl
+	@mkdir -p $(@D) $(LAYOUT_LOGS)
+	$(LAYOUT_ENV) CLOCK_STAGE=6_final CLOCK_SPEF=$(LAYOUT_VIEW_DIR)/$(TOP).spef CLOCK_SINKS=$@ \
+	  $(PNR) -exit flow/clock_sinks.tcl > $(LAYOUT_LOGS)/handoff_clock_sinks.log 2>&1 \
+	  || (grep -E 'FLOW-FAIL|ERROR|Error' $(LAYOUT_LOGS)/handoff_clock_sinks.log | tail -20; exit 1)
+
+$(HANDOFF_DIR)/$(TOP)_clock.rpt: $(HANDOFF_WORK)/clock_sinks.tsv flow/clock_report.py
+	@mkdir -p $(@D)
+	python3 flow/clock_report.py $< --output $@
+
+# CHECKS OF THE VIEWS
+# Liberty arcs may differ from the routed netlist's timing by 8 ps, under 1%
+# of the clock period and a seventh of the smallest output hold slack of the
+# functional sign-off (58 ps at FF). The views come from the same netlist,
+# parasitics and libraries, so what is left is the model's own error, up to
+# 6 ps at SS on estimate_*. Arcs known to stray further are listed, with
+# bounds, in checks/handoff/liberty_deviations.tsv.
+HANDOFF_ARC_TOLERANCE ?= 8
+HANDOFF_LOAD_FF ?= 10
+HANDOFF_CHECK_LEF = python3 checks/handoff/check_lef.py --def $(LAYOUT_RESULTS)/6_final.def \
+  --interface doc/interface.rst --settings flow/config.tcl
+# $(1) the view, $(2) the corner, $(3) the port timing
+HANDOFF_CHECK_LIBERTY = python3 checks/handoff/liberty_ports.py $(1) $(3) --load $(HANDOFF_LOAD_FF) \
+  --sdc $(HANDOFF_WORK)/$(TOP)_no_driver_$(2).sdc --tolerance $(HANDOFF_ARC_TOLERANCE) \
+  --deviations checks/handoff/liberty_deviations.tsv --corner $(2)
+# $(1) the folder of the LEF and the Liberty views, $(2) the log's name
+HANDOFF_CHECK_PAIR = PAIR_VIEWS=$(1) $(PNR) -exit checks/handoff/pair_layout.tcl > $(HANDOFF_WORK)/$(2)_layout.log 2>&1 \
+  && PAIR_VIEWS=$(1) $(STA) -no_init -exit checks/handoff/pair_timing.tcl > $(HANDOFF_WORK)/$(2)_timing.log 2>&1
+
+handoff-check: $(HANDOFF_VIEWS) $(LAYOUT_RESULTS)/6_final.def $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/port_timing_$(corner).tsv)
+	$(HANDOFF_CHECK_LEF) $(HANDOFF_DIR)/$(TOP).lef
+	$(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_CHECK_LIBERTY,$(HANDOFF_DIR)/$(TOP)_$(corner).lib,$(corner),$(HANDOFF_WORK)/port_timing_$(corner).tsv) \
+	  --report $(HANDOFF_WORK)/liberty_$(corner).rpt;)
+	$(call HANDOFF_CHECK_PAIR,$(HANDOFF_DIR),pair) \
+	  || (grep -h 'PAIR-FAIL\|Error' $(HANDOFF_WORK)/pair_*.log; exit 1)
+	grep -H '^pair:' $(HANDOFF_WORK)/pair_layout.log $(HANDOFF_WORK)/pair_timing.log
+
+# Port timing of the routed netlist with its SPEF, one corner a session
+$(HANDOFF_WORK)/port_timing_%.tsv: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef \
+    $(HANDOFF_WORK)/$(TOP)_no_driver_%.sdc checks/handoff/port_timing.tcl
+	@mkdir -p $(@D)
+	CORNER=$* PORT_TIMING=$@ PORT_NETLIST=$(HANDOFF_DIR)/$(TOP).v PORT_SPEF=$(HANDOFF_DIR)/$(TOP).spef \
+	  PORT_SDC=$(HANDOFF_WORK)/$(TOP)_no_driver_$*.sdc PORT_WORK=$(HANDOFF_WORK) THREADS=$(THREADS) \
+	  $(PNR) -exit checks/handoff/port_timing.tcl > $(HANDOFF_WORK)/port_timing_$*.log 2>&1 \
+	  || (grep -E 'FLOW-FAIL|ERROR|Error' $(HANDOFF_WORK)/port_timing_$*.log | tail -20; exit 1)
+
+# Each check must refuse a bad view for its own reason: a LEF whose clock
+# pin left its layer, the FF Liberty view against the SS timing, and an
+# abstract without its M9 blockage, which the LEF check refuses and across
+# which the DSP's grid in the wrapper runs its own straps.
+HANDOFF_BAD = $(HANDOFF_WORK)/bad
+handoff-fails: $(HANDOFF_VIEWS) $(LAYOUT_RESULTS)/6_final.def $(HANDOFF_WORK)/port_timing_ss.tsv
+	@mkdir -p $(HANDOFF_BAD)/no_m9_blockage
+	awk '/^  PIN clk$$/ {pin = 1} pin && /LAYER M5/ {sub(/M5/, "M4"); pin = 0} {print}' \
+	  $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_BAD)/clock_on_m4.lef
+	! $(HANDOFF_CHECK_LEF) $(HANDOFF_BAD)/clock_on_m4.lef | tee $(HANDOFF_BAD)/clock_on_m4.log
+	grep -q '^MISS: clk: on south edge in M4, pin table says south in M5' $(HANDOFF_BAD)/clock_on_m4.log
+	! $(call HANDOFF_CHECK_LIBERTY,$(HANDOFF_DIR)/$(TOP)_ff.lib,ss,$(HANDOFF_WORK)/port_timing_ss.tsv) \
+	  > $(HANDOFF_BAD)/ff_view_at_ss.log
+	grep -E '^liberty_ports: clock_to_output_max worst -[0-9]{3}\.' $(HANDOFF_BAD)/ff_view_at_ss.log
+	tail -1 $(HANDOFF_BAD)/ff_view_at_ss.log
+	awk '/^  OBS/ {obs = 1} obs && /LAYER M9 ;/ {skip = 2} skip {skip--; next} {print}' \
+	  $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_BAD)/no_m9_blockage/$(TOP).lef
+	! $(HANDOFF_CHECK_LEF) $(HANDOFF_BAD)/no_m9_blockage/$(TOP).lef | tee $(HANDOFF_BAD)/no_m9_blockage.log
+	grep -q '^MISS: M9: carries the block' $(HANDOFF_BAD)/no_m9_blockage.log
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) $(HANDOFF_BAD)/no_m9_blockage/
+	! ($(call HANDOFF_CHECK_PAIR,$(HANDOFF_BAD)/no_m9_blockage,bad_pair))
+	grep -h 'PAIR-FAIL' $(HANDOFF_WORK)/bad_pair_layout.log
+	grep -q "PAIR-FAIL: the DSP's M9 strap of V[DS][DS] crosses u_line" $(HANDOFF_WORK)/bad_pair_layout.log
