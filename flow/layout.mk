@@ -107,16 +107,18 @@ $(CLOCK_SINKS): $(LAYOUT_RESULTS)/5_cts.odb flow/clock_sinks.tcl flow/clock_tree
 	$(LAYOUT_ENV) $(PNR) -exit flow/clock_sinks.tcl > $(LAYOUT_LOGS)/5_cts_clock_sinks.log 2>&1 \
 	  || (grep -E 'FLOW-FAIL|ERROR|Error' $(LAYOUT_LOGS)/5_cts_clock_sinks.log | tail -20; exit 1)
 
-# The same report on the finished layout, for make signoff
+# The same report on the finished layout and its extracted parasitics, for
+# make signoff
 .PHONY: clock-report-final
 CLOCK_SINKS_FINAL = $(LAYOUT_RESULTS)/reports/6_final_clock_sinks.tsv
 
 clock-report-final: $(CLOCK_SINKS_FINAL)
 	python3 flow/clock_report.py $(CLOCK_SINKS_FINAL) --output $(LAYOUT_RESULTS)/reports/6_final_clock.rpt
 
-$(CLOCK_SINKS_FINAL): $(LAYOUT_RESULTS)/6_final.odb flow/clock_sinks.tcl flow/clock_tree.tcl
+$(CLOCK_SINKS_FINAL): $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/views/$(TOP).spef flow/clock_sinks.tcl flow/clock_tree.tcl
 	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_RESULTS)/reports
-	$(LAYOUT_ENV) CLOCK_STAGE=6_final $(PNR) -exit flow/clock_sinks.tcl > $(LAYOUT_LOGS)/6_final_clock_sinks.log 2>&1 \
+	$(LAYOUT_ENV) CLOCK_STAGE=6_final CLOCK_SPEF=$(LAYOUT_VIEW_DIR)/$(TOP).spef \
+	  $(PNR) -exit flow/clock_sinks.tcl > $(LAYOUT_LOGS)/6_final_clock_sinks.log 2>&1 \
 	  || (grep -E 'FLOW-FAIL|ERROR|Error' $(LAYOUT_LOGS)/6_final_clock_sinks.log | tail -20; exit 1)
 
 # The report must refuse a table that lost a column and one that lost an SRAM.
