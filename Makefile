@@ -114,7 +114,7 @@ check-early: $(FLOW_DIR)/1_synth.v $(FUNC_SDC) $(SHIFT_SDC)
 # whole run. SIGNOFF_CHECKS names the checks' target; left empty, the run
 # says that they were skipped. Fewer cores keep the run's memory down.
 SIGNOFF_CHECKS ?= checks layout-check clock-report-final route-seeds
-SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 # SIGNOFF_RECORD=--record writes the run's main figures to runs/signoff.csv
 SIGNOFF_RECORD ?=
