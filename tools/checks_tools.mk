@@ -1,9 +1,11 @@
 # SIMULATION FOR THE PROJECT'S CHECKS
-# The scripts in checks/ fill in {files} (a list of sources), {top} and
-# {plusargs}. The RTL runs with the reset bench's probes of internal state.
-# Netlists run from X with the kit's cell models, their timing blocks off.
+# The checks fill in {files} (a list of sources), {top} and {plusargs}. The
+# RTL runs with the benches' probes of internal state, and the main bench
+# also without them, as sign-off builds it. Netlists run from X with the
+# kit's cell models, their timing blocks off.
 CHECK_THREADS ?= 2
 CHECK_SIMULATOR ?= poppy
 CHECK_SIM_OPTIONS = --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed 1
 CHECK_SIM_RTL = $(CHECK_SIMULATOR) sim $(CHECK_SIM_OPTIONS) -DRESET_PROBES -f {files} --top {top} {plusargs}
+CHECK_SIM_BENCH = $(CHECK_SIMULATOR) sim $(CHECK_SIM_OPTIONS) -f {files} --top {top} {plusargs}
 CHECK_SIM_NETLIST = $(CHECK_SIMULATOR) sim $(CHECK_SIM_OPTIONS) -nospecify -f {files} --top {top} {plusargs}
