@@ -1,6 +1,7 @@
 # PROJECT CHECKS
 # Scan shift, four-state reset, hold-buffer area and SLVT share, each on the
-# latest stage of the layout unless its input is given on the command line.
+# latest stage of the layout unless its input is given on the command line,
+# and the bench's runs on the RTL with its probe of the bus hold flop.
 include tools/checks_tools.mk
 
 CHECKS_FLOW ?= $(or $(FLOW_DIR),build/flow)
@@ -21,6 +22,9 @@ CHECK_RTL_MODELS := tb/models/ICGx2_ASAP7_75t_R.v $(CHECK_MEMORY_MODELS)
 CHECK_LEFS ?= $(LAYOUT_LEFS)
 CHECK_HOLD_MAX_PCT ?= 10
 CHECK_SLVT_MAX_PCT ?= $(or $(SLVT_MAX_PCT),35)
+BENCH_FIELD = $(shell python3 -c 'import json, sys; value = json.load(open("design.json"))["bench"][sys.argv[1]]; print(" ".join(value) if isinstance(value, list) else value)' $(1) 2>/dev/null)
+CHECK_BENCH_TOP ?= $(call BENCH_FIELD,top)
+CHECK_BENCH_FILES ?= $(call BENCH_FIELD,files)
 
 # COMMANDS
 SCAN_SHIFT = python3 checks/scan_shift.py --chains $(CHECK_CHAINS) --models $(CHECK_CELL_MODELS) \
@@ -30,12 +34,14 @@ RESET_NETLIST = python3 checks/reset_check.py --simulator '$(CHECK_SIM_NETLIST)'
   --sources $(CHECK_CELL_MODELS) $(CHECK_MEMORY_MODELS)
 HOLD_AREA = python3 checks/hold_area.py --max-pct $(CHECK_HOLD_MAX_PCT) --lef $(CHECK_LEFS)
 SLVT_SHARE = python3 checks/slvt_share.py --max-pct $(CHECK_SLVT_MAX_PCT)
+# $(1) the simulator command, $(2) the source list, $(3) the plusargs
+bench_command = $(subst {files},$(2),$(subst {top},$(CHECK_BENCH_TOP),$(subst {plusargs},$(3),$(1))))
 
-.PHONY: checks check-scan check-reset check-hold check-slvt
+.PHONY: checks check-scan check-reset check-hold check-slvt check-bus-hold
 
 # The hold check needs a layout after the clock tree and is left out before
 # one exists. Asked for by name, it fails without one.
-checks: check-scan check-reset check-slvt $(if $(CHECK_TREE_DEF),check-hold,checks-no-tree)
+checks: check-scan check-reset check-slvt check-bus-hold $(if $(CHECK_TREE_DEF),check-hold,checks-no-tree)
 
 check-scan: check-models
 	@test -n "$(CHECK_NETLIST)" || { echo "scan shift: no netlist in $(CHECKS_FLOW)"; exit 1; }
@@ -53,6 +59,25 @@ check-hold:
 check-slvt:
 	@test -n "$(CHECK_DEF)" || { echo "slvt share: no layout in $(CHECKS_FLOW)"; exit 1; }
 	$(SLVT_SHARE) $(CHECK_DEF)
+
+# Every run of the bench, as design.json lists them, with RESET_PROBES. Each
+# must end with BENCH PASS and report the hold flop's changes.
+check-bus-hold:
+	@test -n "$(CHECK_BENCH_TOP)" -a -n "$(CHECK_BENCH_FILES)" || { echo "bus hold: no bench in design.json"; exit 1; }
+	@mkdir -p $(CHECKS_BUILD)/bus_hold
+	printf '%s\n' $(abspath $(CHECK_RTL) $(CHECK_RTL_MODELS) $(CHECK_BENCH_FILES)) > $(CHECKS_BUILD)/bus_hold/sources.f
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(CHECKS_BUILD)/bus_hold/runs.txt
+	@test -s $(CHECKS_BUILD)/bus_hold/runs.txt || { echo "bus hold: design.json lists no runs"; exit 1; }
+	@while read -r plusargs; do \
+	  log=$(CHECKS_BUILD)/bus_hold/$$(echo "$$plusargs" | tr -c 'a-z0-9\n' '_').log; \
+	  if ! $(call bench_command,$(CHECK_SIM_RTL),$(CHECKS_BUILD)/bus_hold/sources.f,$$plusargs) < /dev/null > $$log 2>&1; then \
+	    tail -n 20 $$log; echo "bus hold: $$plusargs failed (log $$log)"; exit 1; fi; \
+	  tail -n 1 $$log | grep -qx 'BENCH PASS' || { echo "bus hold: $$plusargs did not end with BENCH PASS (log $$log)"; exit 1; }; \
+	  summary=$$(grep -o 'hold flop changed [0-9]* times, 0 of them' $$log) || \
+	    { echo "bus hold: $$plusargs gave no hold flop summary (log $$log)"; exit 1; }; \
+	  echo "bus hold: $$plusargs passed, $${summary%, 0 of them}"; \
+	done < $(CHECKS_BUILD)/bus_hold/runs.txt
 
 .PHONY: check-models checks-no-tree
 check-models:
@@ -73,8 +98,10 @@ endef
 
 FAILS := $(CHECKS_BUILD)/fails
 
-.PHONY: checks-fail check-scan-fails check-reset-fails check-hold-fails check-slvt-fails check-inputs-fail
-checks-fail: check-scan-fails check-reset-fails check-hold-fails check-slvt-fails check-inputs-fail
+.PHONY: checks-fail check-scan-fails check-reset-fails check-hold-fails check-slvt-fails check-inputs-fail \
+  check-bus-hold-fails
+checks-fail: check-scan-fails check-reset-fails check-hold-fails check-slvt-fails check-inputs-fail \
+  check-bus-hold-fails
 
 # the first flop of chain 3 shifts from scan_in[4]
 check-scan-fails: check-models
@@ -99,6 +126,17 @@ check-reset-fails:
 # three hold buffers in a block of five cells
 check-hold-fails:
 	$(call expect_failure,$(HOLD_AREA) --before $(CHECKS_CASES)/hold_before.def --after $(CHECKS_CASES)/hold_after.def,above $(CHECK_HOLD_MAX_PCT)%,$(FAILS)/hold.txt)
+
+# the hold flop loads on every core edge, so the hold ends one core cycle
+# into the reset; the probe and the port view must both name it
+check-bus-hold-fails:
+	@mkdir -p $(FAILS)/bus_hold
+	! cmp -s rtl/reset_control.sv $(CHECKS_CASES)/reset_control_every_edge.sv
+	printf '%s\n' $(abspath $(patsubst rtl/reset_control.sv,$(CHECKS_CASES)/reset_control_every_edge.sv,$(CHECK_RTL)) \
+	  $(CHECK_RTL_MODELS) $(CHECK_BENCH_FILES)) > $(FAILS)/bus_hold/sources.f
+	grep -q 'reset_control_every_edge' $(FAILS)/bus_hold/sources.f
+	$(call expect_failure,$(call bench_command,$(CHECK_SIM_RTL),$(FAILS)/bus_hold/sources.f,+test=twiddle),which the bus clock gate did not pass,$(FAILS)/bus_hold_probe.txt)
+	$(call expect_failure,$(call bench_command,$(CHECK_SIM_BENCH),$(FAILS)/bus_hold/sources.f,+test=twiddle),at the ports after core edge,$(FAILS)/bus_hold_ports.txt)
 
 # every RVT cell of the netlist made SLVT
 check-slvt-fails:

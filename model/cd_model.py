@@ -294,6 +294,12 @@ class SearchResult:
     trace: list = field(default_factory=list)
     x_out: np.ndarray = None
     y_out: np.ndarray = None
+    grid_points: int = 0
+    golden_points: int = 0
+    rounds: int = 0
+    bounded: bool = False
+    final_compares: int = 0
+    cycles: int = None
 
 
 def golden_step(width):
@@ -328,12 +334,15 @@ def run_search(evaluate_hypotheses, registers):
 
     # Golden section
     golden = width(low, high) > tolerance
+    rounds = 0
+    bounded = False
     if golden:
         length = width(low, high)
         x1 = wrap20(low + golden_step(length))
         x2 = wrap20(high - golden_step(length))
         f1, f2 = run([x1, x2])
         for _ in range(GOLDEN_BOUND):
+            rounds += 1
             if f1 <= f2:
                 high, x2, f2 = x2, x1, f1
                 if width(low, high) <= tolerance:
@@ -346,10 +355,13 @@ def run_search(evaluate_hypotheses, registers):
                     break
                 x2 = wrap20(high - golden_step(width(low, high)))
                 (f2,) = run([x2])
+        else:
+            bounded = True
 
     # Estimate
     candidates = []
-    if width(low, middle) <= width(low, high):
+    inside = width(low, middle) <= width(low, high)
+    if inside:
         candidates.append((best_cost, middle))
     if golden:
         candidates += [(f1, x1), (f2, x2)]
@@ -362,7 +374,40 @@ def run_search(evaluate_hypotheses, registers):
         last_cost=trace[-1][1],
         best_cost=estimate_cost,
         trace=trace,
+        grid_points=count,
+        golden_points=len(trace) - count,
+        rounds=rounds,
+        bounded=bounded,
+        final_compares=(2 if inside else 1) if golden else 0,
     )
+
+
+# SEARCH LENGTH
+# Core cycles at 4 lanes, from the search's start at the ports to the edge
+# that raises estimate_valid, counted over the sequencer's states.
+BLOCK_CYCLES = 12288            # 2 x (22 x 256 + 512)
+TRANSFORM_TAIL = 15             # last pass's drain and the cost's offset
+HYPOTHESIS_STEPS = 25           # evaluate, chirp multiply, launch, wait, compare, decide
+GOLDEN_STEP_CYCLES = 22         # multiply, step and point
+ROUND_CYCLES = 4                # loop, compare, decide and width
+FINAL_COMPARE_CYCLES = 2
+SEARCH_STEPS = 6                # start, bracket, first width, final and finish
+
+
+def transform_cycles(blocks):
+    """Cycles of one hypothesis in the transform, from start to done."""
+    return BLOCK_CYCLES * blocks + TRANSFORM_TAIL
+
+
+def search_cycles(result, blocks):
+    """Length of a search in core cycles, from its SearchResult and the block count (1 to 4)."""
+    golden_steps = max(result.golden_points - 1, 0)
+    return (SEARCH_STEPS
+            + result.evaluations * (transform_cycles(blocks) + HYPOTHESIS_STEPS)
+            + golden_steps * GOLDEN_STEP_CYCLES
+            + result.rounds * ROUND_CYCLES
+            + int(result.bounded)
+            + result.final_compares * FINAL_COMPARE_CYCLES)
 
 
 def search(record, registers, table=None):
@@ -370,8 +415,9 @@ def search(record, registers, table=None):
 
     registers maps GRID_START, GRID_STEP, GRID_COUNT, TOLERANCE, BLOCKS,
     RADIUS and CHIRP_SCALE to their register values (BLOCKS is blocks less
-    one). The result carries every evaluation in order (trace) and the last
-    hypothesis's outputs for its last block (x_out, y_out, natural order).
+    one). The result carries every evaluation in order (trace), the last
+    hypothesis's outputs for its last block (x_out, y_out, natural order) and
+    the search's length in core cycles (cycles).
     """
     blocks = (registers["BLOCKS"] & 3) + 1
     radius = registers["RADIUS"] & 0xFFFFFF
@@ -388,4 +434,5 @@ def search(record, registers, table=None):
     result = run_search(evaluate_hypotheses, registers)
     result.x_out = last["output"][0]
     result.y_out = last["output"][1]
+    result.cycles = search_cycles(result, blocks)
     return result

@@ -193,6 +193,7 @@ def test_cases(figures):
         signed = [value - (1 << 64) if value >> 63 else value for value in expect]
         ok &= signed[:5] == [result.estimate, result.evaluations, result.last_dispersion,
                              result.last_cost, result.best_cost]
+        ok &= expect[6] == result.cycles
         ok &= [(model.wrap20(int(line[:5], 16)), int(line[5:], 16)) for line in lines("trace.hex")] == result.trace
         if expect[5]:
             words = [int(line, 16) for line in lines("output.hex")]
@@ -203,6 +204,163 @@ def test_cases(figures):
     figures.append(f"case files: {checked} cases read back and matched, "
                    f"{len(stale)} files differ from a fresh generation {stale[:4]}")
     return ok and checked == len(cases.CASES)
+
+
+# SEARCH LENGTH
+
+# Cycles of each sequencer state (search_sequencer.sv). WAIT lasts the
+# transform's cycles and one, and the search starts two cycles after its
+# SEARCH write or its last beat.
+STATE_CYCLES = {
+    "EVALUATE": 1, "CHIRP": 20, "LAUNCH": 1, "COMPARE": 1, "DECIDE": 1, "BRACKET": 1, "WIDTH": 1,
+    "GOLDEN_MULTIPLY": 20, "GOLDEN_STEP": 1, "GOLDEN_POINT": 1, "LOOP": 1, "LOOP_COMPARE": 1,
+    "LOOP_DECIDE": 1, "FINAL": 1, "FINAL_COMPARE": 1, "FINAL_DECIDE": 1, "FINISH": 1,
+}
+START_CYCLES = 2
+
+
+def sequencer_walk(cost_of, registers, blocks):
+    """Step through the sequencer's states as the RTL does: (trace, estimate, cycles)."""
+    mask = model.MASK20
+    start = registers["GRID_START"] & mask
+    step = registers["GRID_STEP"] & 0xFFFF
+    count = registers["GRID_COUNT"] & 0x3FF
+    tolerance = registers["TOLERANCE"] & 0xFFFF
+
+    def better(cost, dispersion, other_cost, other_dispersion):
+        return cost < other_cost or (cost == other_cost
+                                     and model.wrap20(dispersion) < model.wrap20(other_dispersion))
+
+    trace = []
+    cycles = START_CYCLES
+    state, point = "EVALUATE", "grid"
+    grid_index, grid_point, dispersion = 0, start, start
+    middle = middle_cost = low = high = x1 = x2 = f1 = f2 = width = step_size = last_cost = 0
+    golden_first = golden_ran = golden_lower = middle_inside = final_second = False
+    iterations = 0
+    while state != "DONE":
+        cycles += model.transform_cycles(blocks) + 1 if state == "WAIT" else STATE_CYCLES[state]
+        if state == "EVALUATE":
+            state = "CHIRP"
+        elif state == "CHIRP":
+            state = "LAUNCH"
+        elif state == "LAUNCH":
+            state = "WAIT"
+        elif state == "WAIT":
+            last_cost = cost_of(model.wrap20(dispersion))
+            trace.append((model.wrap20(dispersion), last_cost))
+            state = "COMPARE"
+        elif state == "COMPARE":
+            state = "DECIDE"
+        elif state == "DECIDE":
+            state = "LOOP"
+            if point == "grid":
+                if grid_index == 0 or better(last_cost, dispersion, middle_cost, middle):
+                    middle, middle_cost = dispersion, last_cost
+                grid_index += 1
+                grid_point = dispersion = (grid_point + step) & mask
+                state = "BRACKET" if grid_index >= count else "EVALUATE"
+            elif point == "first x1":
+                f1, dispersion, point, state = last_cost, x2, "first x2", "EVALUATE"
+            elif point in ("first x2", "x2"):
+                f2 = last_cost
+            else:
+                f1 = last_cost
+        elif state == "BRACKET":
+            low, high = (middle - step) & mask, (middle + step) & mask
+            golden_first, state = True, "WIDTH"
+        elif state == "WIDTH":
+            width = (high - low) & mask
+            middle_inside = ((middle - low) & mask) <= width
+            state = "FINAL" if width <= tolerance else "GOLDEN_MULTIPLY"
+        elif state == "GOLDEN_MULTIPLY":
+            state = "GOLDEN_STEP"
+        elif state == "GOLDEN_STEP":
+            step_size, state = model.golden_step(width) & mask, "GOLDEN_POINT"
+        elif state == "GOLDEN_POINT":
+            state = "EVALUATE"
+            if golden_first:
+                golden_first, golden_ran = False, True
+                x1, x2 = (low + step_size) & mask, (high - step_size) & mask
+                dispersion, point = x1, "first x1"
+            elif golden_lower:
+                x1 = dispersion = (low + step_size) & mask
+                point = "x1"
+            else:
+                x2 = dispersion = (high - step_size) & mask
+                point = "x2"
+        elif state == "LOOP":
+            state = "FINAL" if iterations == 32 else "LOOP_COMPARE"
+        elif state == "LOOP_COMPARE":
+            state = "LOOP_DECIDE"
+        elif state == "LOOP_DECIDE":
+            iterations += 1
+            golden_lower = f1 <= f2
+            if golden_lower:
+                high, x2, f2 = x2, x1, f1
+            else:
+                low, x1, f1 = x1, x2, f2
+            state = "WIDTH"
+        elif state == "FINAL":
+            final_second = not middle_inside
+            if not middle_inside:
+                middle, middle_cost = x1, f1
+            state = "FINAL_COMPARE" if golden_ran else "FINISH"
+        elif state == "FINAL_COMPARE":
+            state = "FINAL_DECIDE"
+        elif state == "FINAL_DECIDE":
+            dispersion_now, cost_now = (x2, f2) if final_second else (x1, f1)
+            if better(cost_now, dispersion_now, middle_cost, middle):
+                middle, middle_cost = dispersion_now, cost_now
+            state = "FINISH" if final_second else "FINAL_COMPARE"
+            final_second = True
+        elif state == "FINISH":
+            state = "DONE"
+    return trace, model.wrap20(middle), cycles
+
+
+def test_search_length(figures):
+    rng = np.random.default_rng(61)
+    ok = True
+    single = model.run_search(lambda dispersions: [5] * len(dispersions),
+                              {"GRID_START": 0, "GRID_STEP": 10, "GRID_COUNT": 1, "TOLERANCE": 20})
+    ok &= model.search_cycles(single, 1) == 12334
+
+    searches = differ = bounded = golden = outside = 0
+    for number in range(400):
+        registers = {
+            "GRID_START": int(rng.integers(0, 1 << 20)),
+            "GRID_STEP": int(rng.choice([0, 1, 3, 500, 1000, int(rng.integers(0, 1 << 16))])),
+            "GRID_COUNT": int(rng.integers(0, 7)),
+            "TOLERANCE": int(rng.choice([0, 5, 100, 300, 2000, int(rng.integers(0, 1 << 16))])),
+        }
+        blocks = int(rng.integers(1, 5))
+        kind = number % 3
+        centre = int(rng.integers(-(1 << 19), 1 << 19))
+        table = {}
+
+        def cost_of(dispersion):
+            if kind == 0:
+                return (dispersion - centre) ** 2
+            if kind == 1:
+                return table.setdefault(dispersion, int(rng.integers(0, 4)))
+            return 7
+
+        result = model.run_search(lambda dispersions: [cost_of(D) for D in dispersions], registers)
+        trace, estimate, cycles = sequencer_walk(cost_of, registers, blocks)
+        same = (trace == result.trace and estimate == result.estimate
+                and cycles == model.search_cycles(result, blocks))
+        differ += not same
+        searches += 1
+        bounded += result.bounded
+        golden += result.golden_points > 0
+        outside += result.final_compares == 1
+    ok &= differ == 0 and bounded > 0 and outside > 0
+    figures.append(f"search length: one hypothesis on one block {model.search_cycles(single, 1)} cycles; "
+                   f"{searches} random searches ({golden} with a golden section, {bounded} at the round bound, "
+                   f"{outside} with the grid point outside the bracket) walked through the sequencer's states, "
+                   f"{differ} differ from the model's trace, estimate or length")
+    return ok
 
 
 def test_timing(figures):
@@ -376,6 +534,7 @@ def main():
         ("formats", test_formats),
         ("search rules", test_search_rules),
         ("case files", test_cases),
+        ("search length", test_search_length),
         ("timing", test_timing),
         ("quick searches", test_quick_searches),
     ]

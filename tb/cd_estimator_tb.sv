@@ -278,6 +278,9 @@ module cd_estimator_tb;
   longint      last_valid_edge = 0;
   bit          estimate_expected = 1'b0;
   logic [19:0] expected_estimate = '0;
+  longint      expected_cycles = -1;         // length of the search under way, -1 while none is armed
+  bit          cycles_from_capture = 1'b0;   // the search starts at the last beat, not at its write
+  longint      search_write_edge = -1;       // bus edge that accepted the SEARCH write
   logic        previous_valid = 1'b0;
   logic [19:0] previous_estimate = '0;
   logic        previous_irq = 1'b0;
@@ -348,6 +351,9 @@ module cd_estimator_tb;
   // The master works in bus slots, the falling edges before bus edges: what it
   // drives in a slot meets what the slave shows there at the next bus edge.
   int ready_gap_percent = 0;                 // chance of holding BREADY or RREADY low for a slot
+  bit address_waiting = 1'b0;                // offered and not yet seen accepted
+  bit data_waiting = 1'b0;
+  bit read_waiting = 1'b0;
 
   task automatic bus_slot();
     do
@@ -370,6 +376,8 @@ module cd_estimator_tb;
     s_axi_bready = 1'b0;
     address_done = 1'b0;
     data_done = 1'b0;
+    address_waiting = 1'b1;
+    data_waiting = 1'b1;
     waited = 0;
     accept_edge = 0;
     forever begin
@@ -377,10 +385,12 @@ module cd_estimator_tb;
       s_axi_wvalid = !data_done;
       if (!address_done && s_axi_awready) begin
         address_done = 1'b1;
+        address_waiting = 1'b0;
         accept_edge = edge_count + 1;
       end
       if (!data_done && s_axi_wready) begin
         data_done = 1'b1;
+        data_waiting = 1'b0;
         accept_edge = edge_count + 1;
       end
       if (address_done && data_done)
@@ -416,10 +426,12 @@ module cd_estimator_tb;
     issue_edge = edge_count + 1;
     s_axi_araddr = address;
     s_axi_rready = 1'b0;
+    read_waiting = 1'b1;
     waited = 0;
     forever begin
       s_axi_arvalid = 1'b1;
       if (s_axi_arready) begin
+        read_waiting = 1'b0;
         accept_edge = edge_count + 1;
         break;
       end
@@ -577,6 +589,7 @@ module cd_estimator_tb;
     reset_window_last = core_reset_end;
     garbage_tolerated_until = core_reset_request_edge + 3;
     estimate_expected = 1'b0;
+    expected_cycles = -1;
     core_reset_number = core_reset_number + 1;
     $display("core reset %0d: rst_n low from %s edge %0d for %0d core cycles, taken on bus edge %0d, ends on %0d",
              core_reset_number, first_low_odd ? "odd" : "even", first_low, low_edges, core_reset_request_edge,
@@ -613,6 +626,123 @@ module cd_estimator_tb;
     s_axi_aresetn = 1'b1;
   endtask
 
+  // BUS HOLD
+  // The func constraints give the paths from the hold flop into the bus
+  // domain two core cycles, which holds only while the flop changes on bus
+  // edges. The hold clears AWREADY, WREADY and ARREADY, so a READY high shows
+  // it released. A READY low on a channel that is otherwise free (slave out
+  // of bus reset, nothing accepted on the channel, no response waiting) shows
+  // it set. Seen in two core cycles in a row, it may differ only across a bus
+  // edge. The view uses the ports alone, so it runs on netlists as on the RTL.
+  localparam int HOLD_UNSEEN = 0;
+  localparam int HOLD_RELEASED = 1;
+  localparam int HOLD_SET = 2;
+
+  bit     hold_watch = 1'b0;
+  bit     manual_transfers = 1'b0;           // transfers driven by hand, which the view does not follow
+  int     active_bus_edges = 0;              // bus edges in a row with s_axi_aresetn high
+  int     hold_view = HOLD_UNSEEN;
+  int     hold_seen_cycles = 0;
+  int     hold_releases = 0;
+  int     hold_sets = 0;
+  int     hold_faults = 0;
+
+  function automatic int hold_at_ports();
+    bit write_free;
+    bit address_free;
+    bit data_free;
+    bit read_free;
+
+    if (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1)
+      return HOLD_RELEASED;
+    if (active_bus_edges == 0 || manual_transfers)
+      return HOLD_UNSEEN;
+    write_free = write_requests == write_completions;
+    address_free = s_axi_bvalid === 1'b0 && (write_free || address_waiting) && s_axi_awready === 1'b0;
+    data_free = s_axi_bvalid === 1'b0 && (write_free || data_waiting) && s_axi_wready === 1'b0;
+    read_free = s_axi_rvalid === 1'b0 && (read_requests == read_completions || read_waiting) && s_axi_arready === 1'b0;
+    return (address_free || data_free || read_free) ? HOLD_SET : HOLD_UNSEEN;
+  endfunction
+
+  always @(negedge clk) begin
+    int seen;
+    string change;
+
+    if (edge_count % 2 == 0)
+      active_bus_edges = (s_axi_aresetn === 1'b1) ? active_bus_edges + 1 : 0;
+    seen = hold_watch ? hold_at_ports() : HOLD_UNSEEN;
+    if (seen != HOLD_UNSEEN)
+      hold_seen_cycles = hold_seen_cycles + 1;
+    if (seen != HOLD_UNSEEN && hold_view != HOLD_UNSEEN && seen != hold_view) begin
+      checks = checks + 1;
+      if (seen == HOLD_RELEASED) begin
+        hold_releases = hold_releases + 1;
+        change = "released";
+      end else begin
+        hold_sets = hold_sets + 1;
+        change = "set";
+      end
+      if (edge_count % 2 != 0) begin
+        hold_faults = hold_faults + 1;
+        report_failure($sformatf("bus hold %s at the ports after core edge %0d, which is not a bus edge", change,
+                                 edge_count));
+        $error("bus hold %s at the ports after core edge %0d, which is not a bus edge", change, edge_count);
+      end
+    end
+    hold_view = seen;
+  end
+
+`ifdef RESET_PROBES
+  // The project's own RTL runs define RESET_PROBES and watch the hold flop
+  // itself against the pulses of the divider's gate. The sign-off bench may
+  // not reach inside the design and the netlists name the flop otherwise, so
+  // this part is left out there and the port view above stands alone.
+  bit   gate_passed = 1'b0;
+  logic hold_flop_before;
+  int   hold_flop_changes = 0;
+  int   hold_flop_faults = 0;
+
+  always @(posedge dut.axi_clk)
+    gate_passed = 1'b1;
+
+  always @(negedge clk) begin
+    if (hold_watch) begin
+      if (gate_passed && edge_count % 2 != 0) begin
+        report_failure($sformatf("the bus clock gate passed core edge %0d, which is not a bus edge", edge_count));
+        $error("the bus clock gate passed core edge %0d, which is not a bus edge", edge_count);
+      end
+      if (!gate_passed && edge_count % 2 == 0) begin
+        report_failure($sformatf("the bus clock gate did not pass core edge %0d, a bus edge", edge_count));
+        $error("the bus clock gate did not pass core edge %0d, a bus edge", edge_count);
+      end
+      if (dut.u_reset_control.bus_hold !== hold_flop_before) begin
+        checks = checks + 1;
+        hold_flop_changes = hold_flop_changes + 1;
+        if (!gate_passed) begin
+          hold_flop_faults = hold_flop_faults + 1;
+          report_failure($sformatf("bus_hold changed to %b on core edge %0d, which the bus clock gate did not pass",
+                                   dut.u_reset_control.bus_hold, edge_count));
+          $error("bus_hold changed to %b on core edge %0d, which the bus clock gate did not pass",
+                 dut.u_reset_control.bus_hold, edge_count);
+        end
+      end
+    end
+    hold_flop_before = dut.u_reset_control.bus_hold;
+    gate_passed = 1'b0;
+  end
+`endif
+
+  task automatic check_bus_hold();
+    check(hold_releases > 1 && hold_sets > 0 && hold_faults == 0,
+          $sformatf("bus hold seen at the ports in %0d core cycles, released %0d and set %0d times, %0d of them off a bus edge",
+                    hold_seen_cycles, hold_releases, hold_sets, hold_faults));
+`ifdef RESET_PROBES
+    check(hold_flop_changes > 0 && hold_flop_faults == 0,
+          $sformatf("hold flop changed %0d times, %0d of them on core edges that the bus clock gate did not pass",
+                    hold_flop_changes, hold_flop_faults));
+`endif
+  endtask
+
   // INITIAL STATE
 
   int lanes = 4;
@@ -624,8 +754,21 @@ module cd_estimator_tb;
     s_axi_aresetn = 1'b0;
     repeat (24)
       bus_slot();
-    rst_n = 1'b1;
+
+    // The slave leaves its reset first, and a one-cycle rst_n pulse on an
+    // odd edge follows with the bus idle, so that every run sees the hold set
+    // and released at the ports.
     s_axi_aresetn = 1'b1;
+    repeat (4)
+      bus_slot();
+    hold_watch = 1'b1;
+    rst_n = 1'b1;
+    repeat (8)
+      bus_slot();
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
     repeat (12)
       bus_slot();
     monitors_on = 1'b1;
@@ -641,6 +784,62 @@ module cd_estimator_tb;
   function automatic int hypothesis_budget(int hypotheses, int blocks);
     return (hypotheses * blocks * HYPOTHESIS_LIMIT * 4 / lanes) * 5 / 4 + 4000;
   endfunction
+
+  // SEARCH LENGTH
+  // Every search that ends must take exactly the core cycles that the
+  // model gives, counted from the bus edge that accepts its SEARCH write, or
+  // from the edge that accepts the last beat of a CAPTURE | SEARCH, to the edge
+  // that raises estimate_valid. The figures hold for 4 lanes.
+  logic previous_length_valid = 1'b0;
+
+  task automatic expect_search_cycles(input longint cycles, input bit from_capture);
+    expected_cycles = cycles;
+    cycles_from_capture = from_capture;
+    search_write_edge = -1;
+  endtask
+
+  // search length at 4 lanes
+  function automatic longint search_length(input int evaluations, input int grid_points, input int blocks,
+                                           input int rounds, input bit bounded, input int final_compares);
+    int golden_steps;
+    golden_steps = (evaluations - grid_points > 0) ? evaluations - grid_points - 1 : 0;
+    return 6 + longint'(evaluations) * (12288 * blocks + 40) + 22 * golden_steps + 4 * rounds + int'(bounded)
+           + 2 * final_compares;
+  endfunction
+
+  always @(negedge clk) begin
+    if (monitors_on && estimate_valid && !previous_length_valid) begin
+      longint origin;
+      longint measured;
+      string  start;
+
+      origin = search_write_edge;
+      start = "its SEARCH write";
+      if (cycles_from_capture) begin
+        origin = last_beat_edge;
+        start = "its last beat";
+      end
+      measured = edge_count - origin;
+      checks = checks + 1;
+      if (expected_cycles < 0 || origin < 0) begin
+        report_failure("estimate_valid ends a search whose length the bench does not know");
+        $error("estimate_valid on core edge %0d ends a search whose length the bench does not know", edge_count);
+      end else if (lanes != 4) begin
+        report_failure($sformatf("search lengths are known for 4 lanes only, and ID reports %0d", lanes));
+        $error("search lengths are known for 4 lanes only, and ID reports %0d", lanes);
+      end else if (measured != expected_cycles) begin
+        report_failure($sformatf("search took %0d core cycles from %s on edge %0d to estimate_valid, expected %0d",
+                                 measured, start, origin, expected_cycles));
+        $error("search took %0d core cycles from %s on edge %0d to estimate_valid, expected %0d", measured, start,
+               origin, expected_cycles);
+      end else begin
+        $display("ok   search of %0d core cycles from %s on edge %0d to estimate_valid, as the model gives",
+                 measured, start, origin);
+      end
+      expected_cycles = -1;
+    end
+    previous_length_valid = estimate_valid;
+  end
 
   // DEFAULTS
 
@@ -721,6 +920,7 @@ module cd_estimator_tb;
   int          case_blocks = 1;
   int          case_evaluations = 1;
   bit          case_has_output = 1'b0;
+  longint      case_cycles = 0;              // search length at 4 lanes
 
   task automatic require_file(input string path);
     int handle;
@@ -763,6 +963,9 @@ module cd_estimator_tb;
     case_name = name;
     case_evaluations = int'(expect_lines[1]);
     case_has_output = (expect_lines[5] == 64'd2048);
+    case_cycles = longint'(expect_lines[6]);
+    if (case_cycles == 0)
+      stop_on_failure({"expect.hex of ", name, " gives no search length"});
     case_blocks = 0;
     for (line = 0; line < 32 && setup_lines[line] != 48'hFFFF_FFFF_FFFF; line++)
       if (setup_lines[line][43:32] == BLOCKS_ADDRESS)
@@ -776,8 +979,8 @@ module cd_estimator_tb;
       if (output_points[2*POINTS-1] == 32'hDEAD_BEEF)
         stop_on_failure({"short output.hex in ", folder});
     end
-    $display("case %s: %0d hypotheses, %0d blocks, expected estimate %0d", name, case_evaluations, case_blocks,
-             $signed(expect_lines[0][19:0]));
+    $display("case %s: %0d hypotheses, %0d blocks, expected estimate %0d after %0d core cycles", name,
+             case_evaluations, case_blocks, $signed(expect_lines[0][19:0]), case_cycles);
   endtask
 
   task automatic apply_setup();
@@ -1001,11 +1204,13 @@ module cd_estimator_tb;
     write_expect(IRQ_ENABLE_ADDRESS, 32'd1, OKAY, "IRQ_ENABLE");
     expected_estimate = expect_lines[0][19:0];
     estimate_expected = 1'b1;
+    expect_search_cycles(case_cycles, control[0]);
     count_before = valid_count;
     if (control[0])
       start_source(valid_percent, long_gap_permille);
 
     bus_write_full(CONTROL_ADDRESS, control, 4'hF, response, search_start_edge);
+    search_write_edge = search_start_edge;
     check(response == OKAY, $sformatf("CONTROL = %0d starts %s (%s)", control, name, response_name(response)));
 
     if (follow)
@@ -1112,6 +1317,7 @@ module cd_estimator_tb;
     apply_setup();
     expected_estimate = expect_lines[0][19:0];
     estimate_expected = 1'b1;
+    expect_search_cycles(case_cycles, 1'b1);
     start_source(55, 10);
     ready_gap_percent = 30;
     write_expect(CONTROL_ADDRESS, CAPTURE | SEARCH, OKAY, "CONTROL = CAPTURE | SEARCH");
@@ -1178,6 +1384,7 @@ module cd_estimator_tb;
     write_okay(IRQ_ENABLE_ADDRESS, 32'h1);
     expected_estimate = expect_lines[0][19:0];
     estimate_expected = 1'b1;
+    expect_search_cycles(case_cycles, 1'b1);
     count_before = valid_count;
     start_source(100, 0);
     write_expect(CONTROL_ADDRESS, CAPTURE | SEARCH, OKAY, "CONTROL = CAPTURE | SEARCH");
@@ -1186,6 +1393,7 @@ module cd_estimator_tb;
     repeat (3000) @(negedge clk);
 
     // read left waiting on RREADY, then the bus reset
+    manual_transfers = 1'b1;
     bus_slot();
     s_axi_araddr = ESTIMATE_ADDRESS;
     s_axi_arvalid = 1'b1;
@@ -1252,6 +1460,7 @@ module cd_estimator_tb;
     end
     s_axi_awvalid = 1'b0;
     bus_reset(2);
+    manual_transfers = 1'b0;
     read_expect(IRQ_ENABLE_ADDRESS, 32'h1, 32'hFFFF_FFFF, OKAY, "IRQ_ENABLE after a write address dropped by bus reset");
     read_expect(STATUS_ADDRESS, 32'hD, 32'hFFFF_FFFF, OKAY, "STATUS after the bus resets (search undisturbed)");
 
@@ -1657,8 +1866,10 @@ module cd_estimator_tb;
     // conflicts during search
     expected_estimate = expect_lines[0][19:0];
     estimate_expected = 1'b1;
+    expect_search_cycles(case_cycles, 1'b0);
     count_before = valid_count;
     bus_write_full(CONTROL_ADDRESS, SEARCH, 4'hF, response, start_edge);
+    search_write_edge = start_edge;
     check(response == OKAY, $sformatf("CONTROL = SEARCH on the held record gets %s", response_name(response)));
     read_expect(STATUS_ADDRESS, 32'hD, 32'hFFFF_FFFF, OKAY, "STATUS while searching");
     conflict_accesses("while searching");
@@ -1693,6 +1904,7 @@ module cd_estimator_tb;
     // bus edge, where the clear is aimed.
     expected_estimate = expect_lines[0][19:0];
     estimate_expected = 1'b1;
+    expect_search_cycles(case_cycles, 1'b1);
     source_hold_last = 1'b1;
     start_source(100, 0);
     write_expect(CONTROL_ADDRESS, CAPTURE | SEARCH, OKAY, "CONTROL = CAPTURE | SEARCH with the last beat held");
@@ -1710,6 +1922,7 @@ module cd_estimator_tb;
 
     expected_estimate = expect_lines[0][19:0];
     estimate_expected = 1'b1;
+    expect_search_cycles(case_cycles, 1'b1);
     source_hold_last = 1'b1;
     start_source(100, 0);
     write_expect(CONTROL_ADDRESS, CAPTURE | SEARCH, OKAY, "CONTROL = CAPTURE | SEARCH with the last beat aimed");
@@ -1903,6 +2116,7 @@ module cd_estimator_tb;
     logic [63:0] last_cost;
     logic [63:0] best_cost;
     int          rounds;
+    longint      cycles;
   } search_outcome;
 
   function automatic search_outcome model_search(input logic [19:0] start, input logic [15:0] step,
@@ -1922,6 +2136,8 @@ module cd_estimator_tb;
     logic [63:0] f1;
     logic [63:0] f2;
     bit golden;
+    bit bounded;
+    bit middle_inside;
 
     count = (count_field == 0) ? 1 : int'(count_field);
     outcome.evaluations = 0;
@@ -1948,6 +2164,7 @@ module cd_estimator_tb;
     x2 = middle;
     f1 = middle_cost;
     f2 = middle_cost;
+    bounded = 1'b0;
     if (golden) begin
       x1 = low + golden_step(high - low);
       x2 = high - golden_step(high - low);
@@ -1956,14 +2173,17 @@ module cd_estimator_tb;
       outcome.evaluations += 2;
       outcome.last_dispersion = x2;
       outcome.last_cost = f2;
+      bounded = 1'b1;
       while (outcome.rounds < 32) begin
         outcome.rounds++;
         if (f1 <= f2) begin
           high = x2;
           x2 = x1;
           f2 = f1;
-          if (high - low <= 20'(tolerance))
+          if (high - low <= 20'(tolerance)) begin
+            bounded = 1'b0;
             break;
+          end
           x1 = low + golden_step(high - low);
           f1 = cost_of(x1, scale);
           outcome.last_dispersion = x1;
@@ -1973,8 +2193,10 @@ module cd_estimator_tb;
           low = x1;
           x1 = x2;
           f1 = f2;
-          if (high - low <= 20'(tolerance))
+          if (high - low <= 20'(tolerance)) begin
+            bounded = 1'b0;
             break;
+          end
           x2 = high - golden_step(high - low);
           f2 = cost_of(x2, scale);
           outcome.last_dispersion = x2;
@@ -1991,11 +2213,13 @@ module cd_estimator_tb;
       outcome.estimate = x2;
       outcome.best_cost = f2;
     end
-    if (middle - low <= high - low && (!golden || ranks_lower(middle_cost, middle, outcome.best_cost,
-                                                             outcome.estimate))) begin
+    middle_inside = middle - low <= high - low;
+    if (middle_inside && (!golden || ranks_lower(middle_cost, middle, outcome.best_cost, outcome.estimate))) begin
       outcome.estimate = middle;
       outcome.best_cost = middle_cost;
     end
+    outcome.cycles = search_length(outcome.evaluations, count, 1, outcome.rounds, bounded,
+                                   golden ? (middle_inside ? 2 : 1) : 0);
     return outcome;
   endfunction
 
@@ -2004,6 +2228,7 @@ module cd_estimator_tb;
                                     input string name);
     int count_before;
     longint deadline;
+    logic [1:0] response;
 
     write_okay(GRID_START_ADDRESS, {12'd0, start});
     write_okay(GRID_STEP_ADDRESS, {16'd0, step});
@@ -2011,8 +2236,10 @@ module cd_estimator_tb;
     write_okay(TOLERANCE_ADDRESS, {16'd0, tolerance});
     expected_estimate = expected.estimate;
     estimate_expected = 1'b1;
+    expect_search_cycles(expected.cycles, 1'b0);
     count_before = valid_count;
-    write_expect(CONTROL_ADDRESS, SEARCH, OKAY, {"CONTROL = SEARCH for ", name});
+    bus_write_full(CONTROL_ADDRESS, SEARCH, 4'hF, response, search_write_edge);
+    check(response == OKAY, $sformatf("CONTROL = SEARCH for %s gets %s", name, response_name(response)));
     deadline = edge_count + hypothesis_budget(expected.evaluations, 1);
     while (valid_count == count_before && edge_count < deadline)
       @(negedge clk);
@@ -2039,6 +2266,7 @@ module cd_estimator_tb;
     expected.estimate = dispersion;
     expected.evaluations = 1;
     expected.last_dispersion = dispersion;
+    expected.cycles = search_length(1, 1, 1, 0, 1'b0, 0);
     search_held_record(dispersion, 16'd1, 10'd1, 16'd2, expected, 1'b0,
                        $sformatf("the measurement at %0d ps/nm", $signed(dispersion)));
     read_okay(BEST_COST_LO_ADDRESS, cost_low);
@@ -2056,8 +2284,8 @@ module cd_estimator_tb;
     unmeasured = 0;
     expected = model_search(start, step, count, tolerance, search_scale);
     check(unmeasured == 0, $sformatf("%s needs only measured costs (%0d missing)", name, unmeasured));
-    $display("     %s: %0d hypotheses, %0d rounds, estimate %0d", name, expected.evaluations, expected.rounds,
-             $signed(expected.estimate));
+    $display("     %s: %0d hypotheses, %0d rounds, estimate %0d after %0d core cycles", name, expected.evaluations,
+             expected.rounds, $signed(expected.estimate), expected.cycles);
     search_held_record(start, step, count, tolerance, expected, 1'b1, name);
   endtask
 
@@ -2135,6 +2363,7 @@ module cd_estimator_tb;
       default:       report_failure({"unknown run ", test_name});
     endcase
     repeat (20) @(negedge clk);
+    check_bus_hold();
     finish_bench();
   end
 
