@@ -297,12 +297,51 @@ Sizes and margins
 
 The cycle count of one hypothesis on one block is fixed by the schedule. Each
 polarization makes 22 butterfly passes of 256 cycles and one chirp pass of
-512, so the two take 2 x (22 x 256 + 512) = 12,288 cycles. The last pass's
-drain and the cost's 8-cycle offset add 15, so ``transform`` takes 12,303
-cycles from ``start`` to ``done``, and the sequencer adds 24 to 50 between
-hypotheses. The limit is 12,600 at 4 lanes (50,400 lane-cycles). A default
-search is 101 grid points and 8 golden-section points on four blocks, about
-5.3 million cycles (5.0 ms at 1.0625 GHz).
+512, so the two take 2 x (22 x 256 + 512) = 12,288 cycles. The blocks of a
+hypothesis follow each other without a gap, and the last pass's drain and
+the cost's 8-cycle offset add 15 once, so ``transform`` takes 12,288 B + 15
+cycles from ``start`` to ``done`` for B blocks (12,303 for one). The limit is
+12,600 a hypothesis-block at 4 lanes (50,400 lane-cycles).
+
+The length of a whole search is exact at 4 lanes. We count it in core cycles
+from the edge that starts the search at the ports to the edge that raises
+``estimate_valid``. A SEARCH write starts it on the bus edge that accepts the
+write (the later of its AW and W handshakes), and CAPTURE | SEARCH on the
+edge that accepts the 1,280th beat. Either way the sequencer leaves IDLE two
+edges later. The length is
+
+.. code-block:: text
+
+   N = 6 + H (12,288 B + 40) + 22 S + 4 R + Q + 2 C
+
+where H is the number of hypotheses (EVALUATIONS) and B the number of
+blocks. S is the number of golden steps computed, which is the golden-section
+hypotheses less one, or 0 when no golden section runs. R is the number of
+rounds (compares of ``f1`` with ``f2``), and Q is 1 when the bound of 32
+rounds ends the search, else 0. C is the number of final compares: 0 without
+a golden section, 2 while the grid minimum is inside the final bracket and 1
+when it is not. The terms come from the sequencer's states:
+
+=============  =======================================================  =============  =====
+step           sequencer states (cycles)                                cycles         times
+=============  =======================================================  =============  =====
+start          from the start edge until IDLE is left                   2              1
+hypothesis     EVALUATE (1), CHIRP (20, the chirp multiply),            12,288 B + 40  H
+               LAUNCH (1), WAIT (``transform`` and 1), COMPARE (1),
+               DECIDE (1)
+end            BRACKET, the first WIDTH, FINAL and FINISH (1 each)      4              1
+golden step    GOLDEN_MULTIPLY (20), GOLDEN_STEP (1), GOLDEN_POINT (1)  22             S
+round          LOOP, LOOP_COMPARE, LOOP_DECIDE and WIDTH (1 each)       4              R
+bound          the LOOP that finds 32 rounds done                       1              Q
+final compare  FINAL_COMPARE and FINAL_DECIDE (1 each)                  2              C
+=============  =======================================================  =============  =====
+
+One hypothesis on one block thus takes 12,334 cycles, and 13 hypotheses on
+one block with 7 golden steps, 7 rounds and the grid minimum outside the
+final bracket take 160,454. A default search on four blocks is
+101 grid points and 6 golden-section points (5 rounds), 5,263,682 cycles
+with the grid minimum outside the final bracket and 2 more with it inside,
+which is 4.95 ms at 1.0625 GHz.
 
 =============================================  ============  ==============
 figure                                         limit         design

@@ -20,8 +20,8 @@ file              contents
                   ``DDDDDDDD`` (address and data); the last line is ``FFFFFFFFFFFF``
 ``expect.hex``    16 lines of 16 hex digits: ESTIMATE (sign-extended to 64 bits),
                   EVALUATIONS, LAST_DISPERSION (sign-extended), LAST_COST, BEST_COST, then
-                  the number of output points stored in ``output.hex`` (0 or 2,048), and 0
-                  for the rest
+                  the number of output points stored in ``output.hex`` (0 or 2,048), the
+                  search's length in core cycles at 4 lanes, and 0 for the rest
 ``output.hex``    only where ``expect.hex`` says so: the compensated output of the last
                   hypothesis's last block, 4,096 lines of 8 hex digits ({Q, I}), X points 0
                   to 2,047 then Y points 0 to 2,047
@@ -47,7 +47,10 @@ without a race. A monitor fails the run if any bus output changes after a
 core edge that is not a bus edge, which is what a block whose bus clock is
 one core cycle off does from its first transfer on. Every run thus covers the
 second reading's case of a phase flop that enables the gate one core cycle
-early.
+early. At the start of every run the bench releases ``s_axi_aresetn`` four
+bus cycles before ``rst_n``. With the bus still idle it then holds ``rst_n``
+low for one cycle, sampled on an odd core edge, so that every run shows the
+hold set and released on the READY outputs.
 
 The bench has these parts:
 
@@ -69,6 +72,38 @@ The bench has these parts:
   gives, and checks that READY, ``sample_ready`` and the estimate outputs
   are low while the hold and the reset last. Every transfer that waited
   through the reset must be accepted on the bus edge after the reset ends.
+- The hold monitor checks what the multicycle path from
+  ``u_reset_control.bus_hold`` into the bus domain rests on, that the hold
+  flop changes only on core edges that are bus edges. The hold clears
+  AWREADY, WREADY and ARREADY, so a READY high shows it released, and a
+  READY low on a channel that is otherwise free (slave out of bus reset,
+  nothing accepted on the channel, no response waiting) shows it set.
+  Wherever the hold is seen in two core cycles in a row, a change between
+  them must follow an even edge of the bench's bus clock, or the run fails
+  with ``$error`` and "bus hold released (or set) at the ports after core
+  edge N, which is not a bus edge". The monitor reads ports only, so it runs
+  unchanged on netlists. It is on from the end of the first core reset, and
+  a run in which it saw fewer than two releases and one set fails. Its other READY terms are flops on
+  ``axi_clk``, so after the first reset it fails only where the bus-output
+  monitor fails too, and its use there is to name the hold.
+- Built with ``RESET_PROBES``, the bench also watches the flop itself
+  (``dut.u_reset_control.bus_hold``) against the pulses of the divider's
+  gate (``dut.axi_clk``). Each change of the flop must fall on a core edge
+  that the gate passed ("bus_hold changed to V on core edge N, which the bus
+  clock gate did not pass"), and the gate must pass exactly the bench's even
+  edges. The sign-off bench may not reach inside the design, and the
+  netlists name the flop otherwise, so the sign-off command's builds, RTL and
+  gate level alike, leave this part out and rely on the port view alone.
+  ``make check-bus-hold`` runs the twelve runs with it in our simulator.
+- The length monitor compares the length of every search that ends with the
+  model's, exactly. As the specification's Sizes and margins counts it, the
+  length runs from the bus edge that accepts the SEARCH write, or the edge
+  that accepts the last beat of a CAPTURE | SEARCH, to the edge that raises
+  ``estimate_valid``. Case runs take the length from ``expect.hex``, and
+  ``golden`` computes it with its own prediction. A mismatch fails the run
+  with ``$error``, and so does a search whose length the bench does not know
+  or a lane count other than 4. A search that a core reset ends has no
+  length.
 - Each run has a watchdog in core cycles, scaled by the lane count that ID
   reports, and each transfer fails after 4,000 bus cycles without a
   handshake.
@@ -131,24 +166,24 @@ random generator. Each run loads the twiddle table first.
 ===============  ==========================================================  ============================  =====
 run              checks                                                      review cases                  s
 ===============  ==========================================================  ============================  =====
-``workload``     Case ``workload`` (13 hypotheses) from CAPTURE and SEARCH   R3 (cost), R1 (output)        0.62
+``workload``     Case ``workload`` (13 hypotheses) from CAPTURE and SEARCH   R3 (cost), R1 (output)        0.56
                  to the interrupt, with every result, the trace and the
                  output. Prints ``FIGURE hypothesis_cycles`` (start write
                  to interrupt over hypotheses times blocks, capture
                  included) and ``FIGURE lanes``, and fails above 12,600
                  cycles at 4 lanes.
-``single``       Case ``single``, one hypothesis: LAST_COST and the whole    R1, R3                        0.36
+``single``       Case ``single``, one hypothesis: LAST_COST and the whole    R1, R3                        0.45
                  compensated output bit for bit.
-``four_blocks``  Case ``four_blocks``, four blocks a hypothesis.             R3                            0.52
-``midway``       Case ``midway``, truth between two grid points.             R2                            0.46
-``ends``         Cases ``low_end`` and ``high_end`` in turn, with their      grid minimum at the grid's    1.32
+``four_blocks``  Case ``four_blocks``, four blocks a hypothesis.             R3                            0.69
+``midway``       Case ``midway``, truth between two grid points.             R2                            0.48
+``ends``         Cases ``low_end`` and ``high_end`` in turn, with their      grid minimum at the grid's    0.85
                  outputs.                                                    first or last point
-``samples``      Seeds 1 and 2 (0.04 and 0.05 s). Beats before the           R6 (capture gate)             0.09
+``samples``      Seeds 1 and 2 (0.09 s each). Beats before the               R6 (capture gate)             0.18
                  capture, a core reset in mid-capture with beats offered
                  through it, then case ``short`` with random gaps, pauses
                  and BREADY and RREADY gaps, the interrupt disabled,
                  enabled over a pending DONE and cleared.
-``reset_core``   Core reset in mid-capture with ``sample_valid`` low, then   R6, R7                        0.11
+``reset_core``   Core reset in mid-capture with ``sample_valid`` low, then   R6, R7                        0.16
                  a full capture and search of ``single`` with three bus
                  resets in mid-transfer (read waiting on RREADY, write
                  waiting on BREADY, AW without W) and the search
@@ -156,7 +191,7 @@ run              checks                                                      rev
                  cleared, SEARCH refused); case ``short`` after it; core
                  reset after a completed search. Every register reads its
                  default after each reset.
-``reset_bus``    Six core resets during back-to-back TWIDDLE writes and      R4, R7, the one-cycle         0.35
+``reset_bus``    Six core resets during back-to-back TWIDDLE writes and      R4, R7, the one-cycle         0.33
                  GRID_COUNT reads, first sampled on odd and even core        ``rst_n`` pulse on an odd
                  edges, for 6, 6, 1, 1, 2 and 3 cycles. No transfer          or an even core edge
                  accepted in the hold, every odd entry with OKAY in the
@@ -166,7 +201,7 @@ run              checks                                                      rev
                  first hypothesis at 0 ps/nm over four blocks, the second
                  at 500 ps/nm, after which a core reset ends the search to
                  save about 5 million cycles.
-``conflicts``    SEARCH without a record, unmapped addresses, partial        twiddle writes, memory        0.17
+``conflicts``    SEARCH without a record, unmapped addresses, partial        twiddle writes, memory        0.15
                  strobes, writes to read-only registers, byte addresses,     reads, a second start and
                  a write and a read of one register at one bus edge;         parameter writes in a
                  CONTROL, parameter, MEM_DATA and TWIDDLE accesses during    search; an IRQ_STATUS
@@ -174,13 +209,13 @@ run              checks                                                      rev
                  estimate still right) with status reads allowed; an         a search ends
                  IRQ_STATUS clear aimed at the edge on which a search ends
                  (DONE stays set).
-``twiddle``      Table read back, a matched pair and a second odd entry      R8, R6 (staging gate)         0.02
+``twiddle``      Table read back, a matched pair and a second odd entry      R8, R6 (staging gate)         0.04
                  after it (SLVERR), a mismatched odd entry, a lone even
                  entry, a second even entry, partial strobes, a write and a
                  read of one entry at one bus edge, and the staging cleared
                  by core resets of four, one and two cycles, the last with
                  word 0 staged, the staged word's reset value.
-``golden``       Capture alone, then on the held record three cost           ties at different             1.18
+``golden``       Capture alone, then on the held record three cost           ties at different             1.42
                  measurements and four searches: a tie between ``x2`` and    dispersions in the grid and
                  the grid point, a search that meets the bound of 32         the final compare; the bound
                  rounds, and equal costs around 0 and across the wrap.       of 32 rounds; the wrap
@@ -191,18 +226,67 @@ search starts after the capture's last write, so the bench measures the
 delay from the last beat to ``estimate_irq`` in one search, and in a second
 one holds the last beat back until the search will end on a bus edge. The
 clear's own delay from acceptance to ``estimate_irq`` is measured beforehand.
-A search started by SEARCH alone ends on an odd core edge with this RTL, so
-no bus request can meet it there.
+A search started by SEARCH alone sets DONE on an odd core edge with this
+RTL, since its length is even unless the bound of 32 rounds ends it, so no
+bus request can meet the end of the case's search.
 
-The twelve runs took 5.2 s together on the RTL in the sign-off command's
-bench check (Verilator 5.046, built in about three minutes), with
-``workload`` giving 12,441 cycles a hypothesis-block at 4 lanes (12,334
-cycles from a SEARCH write to ``estimate_valid`` for one hypothesis on one
-block). The half B reads add about 0.1 s to each case with an output, and
-``golden`` runs 49 hypotheses.
+The runs for ``bench.plusargs`` are ``+test=workload``, ``+test=single``,
+``+test=four_blocks``, ``+test=midway``, ``+test=ends``, ``+test=samples
++seed=1``, ``+test=samples +seed=2``, ``+test=reset_core``,
+``+test=reset_bus``, ``+test=conflicts``, ``+test=twiddle`` and
+``+test=golden``.
 
-In the same run coverage passed, and the mutant check caught 29 of 30 in the
-draw over all modules and 16 of 20 in control logic. The survivors change
+Bus hold checks
+~~~~~~~~~~~~~~~
+
+``make check-bus-hold`` runs the twelve runs of ``bench.plusargs`` in our
+simulator on the RTL with ``RESET_PROBES``, and passes when each ends with
+BENCH PASS and reports the hold flop's changes. The flop changed 3 times in
+each run without a later core reset (the first reset's release and the
+start pulse), 5 times in ``samples``, 9 in ``reset_core`` and ``twiddle``
+and 17 in ``reset_bus``, every time on an edge that the gate passed. The
+port view saw every one of these changes except in ``reset_bus``, where it
+saw 9 releases and 2 sets of the 17, since the traffic there keeps most
+channels busy.
+
+``make check-bus-hold-fails``, a part of ``make checks-fail``, builds the
+bench around ``tests/cases/checks/reset_control_every_edge.sv``, whose hold
+flop loads on every core edge, in place of the reset control. It passes
+only if run ``twiddle`` then fails with the probe's message and, built
+without ``RESET_PROBES``, with the port view's. The hold ends one core
+cycle into the first reset:
+
+.. code-block:: text
+
+   FAIL [edge 57] bus hold released at the ports after core edge 57, which is not a bus edge
+   FAIL [edge 57] bus_hold changed to 0 on core edge 57, which the bus clock gate did not pass
+
+The sign-off command's Verilator build of the bench, tried on that file in
+``twiddle``, ``workload`` and ``golden``, stops at the first of these lines.
+Every run starts with the same reset, and all twelve fail on that file in
+our simulator, in both forms. So do all twelve on a reset control whose
+hold is set on the edge of an odd low sample, one core cycle early, which
+we tried by hand.
+
+Run record
+~~~~~~~~~~
+
+The twelve runs took 5.3 s together on the RTL in the sign-off command's
+bench check (signoff 1.6d, Verilator 5.046), about what they took before the
+hold and length monitors (5.2 s). The time varies with the load of the
+shared machine, and two loaded runs, one before the monitors and one with
+them, took 7.0 and 7.1 s. ``workload`` gives 12,441 cycles a
+hypothesis-block at 4 lanes, capture included, and its search alone takes
+160,454 cycles from the last beat. The half B reads add about 0.1 s to each
+case with an output, and ``golden`` runs 49 hypotheses.
+
+In the same run coverage passed (840 of 842 lines, 360 of 361 branches), and
+the mutant check caught 29 of 30 in the draw over all modules (96.7%) and 17
+of 20 in control logic (85%). The draw over all modules had one mutant set
+aside by rule and redrawn, and the control draw one set aside and one
+proved equivalent, both redrawn. The final compare's flag not set in the
+FINAL state, a survivor before, is now caught by the length monitor:
+``midway``'s search took 111,066 cycles against 111,064. The survivors change
 nothing that the documents fix at the ports:
 
 - ``read_block`` taken one pipeline stage early differs only in a cycle
@@ -213,19 +297,9 @@ nothing that the documents fix at the ports:
 - A memory read's holding register loaded on every edge still holds the
   word loaded on edge R + 5 when RDATA is registered on R + 6, since the
   read's select and slice do not change between them.
-- The final compare's flag not set in the FINAL state repeats a compare of
-  ``x1`` with itself or leaves out the compare of ``x1``, which gives the
-  same estimate whenever ``x1`` equals ``x2``. Only the search's length
-  changes, by two cycles, and no document fixes it. With ``x1`` and ``x2``
-  apart (the 32-round bound) the grid point can only be inside the bracket
-  when it is one of them.
 - The chirp coefficient loaded during a core reset is loaded again before
   the next transform uses it.
 
-The gate-level runs were not run here.
-
-The runs for ``bench.plusargs`` are ``+test=workload``, ``+test=single``,
-``+test=four_blocks``, ``+test=midway``, ``+test=ends``, ``+test=samples
-+seed=1``, ``+test=samples +seed=2``, ``+test=reset_core``,
-``+test=reset_bus``, ``+test=conflicts``, ``+test=twiddle`` and
-``+test=golden``.
+The sign-off command's gate-level runs were not run here. In our simulator
+the twelve runs pass on the synthesized netlist, from X with the kit's cell
+models, so the port view and the length monitor also hold at gate level.
