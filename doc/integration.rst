@@ -1,59 +1,251 @@
 Integration notes
 =================
 
-``cd_estimator`` is a flat hard block with its supply pins on M9 and its
-signal pins on the die's edges. The DSP instantiates two, one for each line
-port, and each needs the connections below.
+``cd_estimator`` is a flat hard block of 275.022 x 196.56 um with its signal
+pins on the die's edges, on M4 and M5, and its supply pins on M9. The DSP
+places two, one for each line port, and clocks both from its core clock. These
+notes give what the DSP needs to place, clock, constrain and supply them, and
+where the views fall short.
 
-Clock entry
------------
+Views
+-----
 
-- ``clk`` enters at the south edge, at the west end, and drives every sink but
-  the bus slave through the block's own tree. The DSP's tree must balance to
-  the ``clk`` pin only, since the block's insertion delay (at most 350 ps to
-  flops and SRAM clock pins, 420 ps to bus sinks) is inside the Liberty view.
-- ``axi_clk`` is not a port. The block divides ``clk`` by two with an ICG, and
-  the DSP keeps it in phase with its own 531.25 MHz bus clock through
-  ``axi_phase``, which must be high in the core cycle before each rising edge
-  of the bus clock. A bus whose clock is one core cycle off sees every
-  handshake on the wrong edge.
-- No clock is asynchronous to another, so the block has no synchronizers.
+``make handoff`` writes every view from the finished layout into
+``handoff/`` beside it (``build/flow/handoff`` by default), checks them and
+writes ``manifest.txt``, which gives each view's hash, the commit, the layout
+run and the sign-off run that judged the same DEF.
+
+==========================  ====================================================================
+view                        contents
+==========================  ====================================================================
+``cd_estimator.gds``        routed layout, cells as instances, SRAMs as empty cells
+``cd_estimator.v``          routed netlist without fill, decap and tap cells
+``cd_estimator.spef``       parasitics of the routed netlist, one set for every corner
+``cd_estimator.lef``        abstract: pins, supply pins on M9, every metal blocked over the die
+``cd_estimator_ss.lib``     timing model at SS, and the same for TT and FF
+``cd_estimator_func.sdc``   the block's own constraints in functional mode, port delays resolved
+``cd_estimator_shift.sdc``  the same in shift mode
+``cd_estimator_clock.rpt``  clock arrival by sink group at SS, TT and FF
+==========================  ====================================================================
+
+Each Liberty view is written by a session that has only its corner loaded,
+from the functional SDC without its ``set_driving_cell`` lines, so that no
+view carries the slow corner's clock-to-output or a driver's delay in its
+arcs. ``make handoff-check`` runs three checks, which ``make handoff`` runs
+first:
+
+- the LEF's pins, edges and layers against the routed DEF and the pin table of
+  the Interface document, and the supply pins against the M9 straps;
+- each Liberty view's clock-to-output, setup and hold arcs against the routed
+  netlist with its SPEF at the same corner, with ideal clock and data edges at
+  the ports and 10 fF on each output, within 8 ps;
+- a wrapper with two instances, read with the LEF and all three views into the
+  layout tool and the timing tool, which must link, place both instances, time
+  every endpoint and find an arc for every pin. In the layout tool a grid of
+  the DSP's kind must land its vias on every M9 strap of both instances.
+
+Placement
+---------
+
+The two instances may stand in any of the four orientations below, side by
+side or apart. A rotated block is not allowed, because it would turn its M4
+pins and M9 straps across their layers' direction.
+
+===========  =============  ========  =========  ========  ===================  ===================
+DEF          OpenROAD       sample    estimate   bus       ``clk`` corner       pin grid, x, y (nm)
+===========  =============  ========  =========  ========  ===================  ===================
+``N``        ``R0``         west      east       north     south edge, west     12, 12
+``FN``       ``MY``         east      west       north     south edge, east     18, 12
+``FS``       ``MX``         west      east       south     north edge, west     12, 36
+``S``        ``R180``       east      west       south     north edge, east     18, 36
+===========  =============  ========  =========  ========  ===================  ===================
+
+Pin centres lie on a 48 nm grid, offset from the instance's origin as the
+last column gives, so a mirrored instance is placed off the upright
+instances' origin grid by the difference to keep its pins on the DSP's M4 and
+M5 tracks.
+The wrapper check places one instance ``R0`` and one ``MY`` and finds the
+clock pin and the sample port on the edges above. The test and reset pins go
+with ``clk``'s edge.
+
+Pins
+----
+
+Positions are along the edge from the block's origin, upright.
+
+=======  =====  =========================================================  ==============
+edge     layer  ports                                                      span (um)
+=======  =====  =========================================================  ==============
+south    M5     ``clk``, ``rst_n``                                         24.8 to 24.9
+south    M5     ``scan_in``, one by each chain's first flop                26.9 to 270.8
+south    M5     ``scan_out``, ``scan_en``                                  92.8 to 94.9
+south    M5     ``test_mode``                                              146.6
+west     M4     ``sample_valid``, ``sample_data``, ``sample_ready``        91.8 to 121.8
+east     M4     ``estimate_data``, ``estimate_valid``, ``estimate_irq``    78.3 to 118.2
+north    M5     ``s_axi_*``, ``axi_phase``                                 66.3 to 107.1
+north    M9     ``VSS`` and ``VDD``, 25 straps each over the whole height  3.36 to 267.36
+=======  =====  =========================================================  ==============
+
+The ports' widths, directions and uses are those of the Interface document,
+section Ports.
+
+Clock
+-----
+
+``clk`` enters at the clock corner and reaches every sink through the
+block's own tree. The bus slave's registers hang behind the divider's clock
+gate. The DSP balances its tree so that each instance's ``clk`` pin leads the
+DSP's own registers by the mean arrival at the block's core registers, the
+first row of the figures. The port budgets count from that same mean, so with
+the pin balanced this way each budget below is the DSP's share of the cycle.
+
+Before its tree is built, the DSP times the blocks under an ideal clock, and
+the timer then takes each block's insertion out of its arcs, as it does for
+the DSP's own registers. A tree builder that reads the views' clock-tree
+paths balances against them instead of the mean, which lies between them.
+
+``axi_clk`` is not a port. The block divides ``clk`` by two and keeps in phase
+with the DSP's 531.25 MHz bus clock through ``axi_phase``, which must be high
+in the core cycle before each rising edge of the bus clock, so that the bus
+edges of both fall on the same ``clk`` edges. A bus clock one core cycle off
+sees every handshake on the wrong edge. The views time the bus pins against
+``clk``, so the DSP gives paths between its bus clock and the blocks' bus
+pins a two-cycle setup and a one-cycle hold multicycle, as the wrapper's SDC
+does:
+
+.. code-block:: tcl
+
+   set_multicycle_path -setup 2 -end -from [get_clocks bus_clk] -to [get_clocks clk]
+   set_multicycle_path -hold 1 -end -from [get_clocks bus_clk] -to [get_clocks clk]
+   set_multicycle_path -setup 2 -start -from [get_clocks clk] -to [get_clocks bus_clk]
+   set_multicycle_path -hold 1 -start -from [get_clocks clk] -to [get_clocks bus_clk]
+
+No clock of the block is asynchronous to another, and the block has no
+synchronizer.
 
 Resets
 ------
 
-- ``rst_n`` is synchronous to ``clk`` and active low. One low sample is
-  enough: the block keeps it as a request and resets the core for at least one
-  bus cycle, starting one bus cycle after it has dropped the bus's READY
-  outputs.
-- ``s_axi_aresetn`` is synchronous to the bus clock and resets only the bus
-  slave. A search in progress continues.
-- The SRAMs keep their contents through both resets, so the twiddle table
-  survives a reset. The captured record does not count as valid after a core
-  reset.
+Both resets are synchronous and active low. The SRAMs keep their contents
+through both, so the twiddle table survives a reset.
+
+=================  ========  ===================================================================
+reset              clock     what it does alone
+=================  ========  ===================================================================
+``rst_n``          ``clk``   One low sample is enough. The slave holds its READY outputs low from
+                             the first bus edge at or after it, and one bus cycle later the core
+                             resets for at least one bus cycle: capture, search, lanes and
+                             registers return to their defaults, the record is cleared and the
+                             estimate outputs go low.
+``s_axi_aresetn``  bus       The slave drops a transaction in progress and returns to idle. A
+                             search goes on, and the registers keep their values.
+=================  ========  ===================================================================
 
 Port budgets
 ------------
 
-==================  ======  ==========  ==========================================
-ports               edge    clock       budget outside the block
-==================  ======  ==========  ==========================================
-``sample_*``        west    ``clk``     380 ps in and out
-``estimate_*``      east    ``clk``     470 ps out
-``s_axi_*``         north   bus clock   850 ps in and out, of 1,882 ps
-``axi_phase``       north   ``clk``     470 ps in
-test and reset      south   ``clk``     470 ps in functional mode, 3 ns in shift
-==================  ======  ==========  ==========================================
+These are the functional SDC's delays outside the block, which the DSP must
+meet from the mean clock arrival at the block's registers. Every input is
+budgeted as driven by a ``BUFx4_ASAP7_75t_R`` and every output as loaded by
+10 fF. Minimum delays are 0.
 
-Port delays count from the mean clock arrival at the block's registers, so the
-DSP budgets its side against the block's Liberty view, which includes the
-insertion delay.
+===============================================  ======  ========  ==============
+ports                                            edge    clock     budget (ps)
+===============================================  ======  ========  ==============
+``sample_valid``, ``sample_data``                west    ``clk``   380 in
+``sample_ready``                                 west    ``clk``   380 out
+``estimate_*``                                   east    ``clk``   470 out
+``s_axi_*``                                      north   bus       850 in and out
+``axi_phase``, ``rst_n``                         north,  ``clk``   470 in
+                                                 south
+``test_mode``, ``scan_en``, ``scan_in``          south   ``clk``   470 in
+``scan_out``                                     south   ``clk``   470 out
+every port in shift mode (10 ns clock)                   ``clk``   3,000 in and out
+===============================================  ======  ========  ==============
 
-Test
-----
+The budget of 850 ps on the bus is out of the bus clock's 1,882 ps.
 
-In shift mode (``test_mode`` and ``scan_en`` high, ``rst_n`` high) the 16
-chains run from ``scan_in[i]`` to ``scan_out[i]`` at 100 MHz, and the bus
-flops shift on every ``clk`` pulse. The chains invert, because ASAP7's scan
-flop has only an inverted output. ``test_mode`` holds every SRAM's chip enable
-low, so a shift leaves the memories unchanged.
+Supply
+------
+
+``VDD`` and ``VSS`` are 25 straps each on M9, 1.6 um wide at a 10.8 um pitch
+and alternating, from 2.151 um to 194.409 um in y. They sit on a mesh of M8
+and M9 over M7 to M5 straps and the M1 and M2 rails. The LEF blocks M9 over
+the whole die with the pins inside the blockage. The DSP lands vias from its
+Pad straps on the pins, and its own M9 straps stop at the block's edge. The
+wrapper check built such a grid, with Pad straps 2 um wide at a 12 um pitch
+across both instances, and every strap of both got its vias. Without the M9
+blockage the DSP's M9 straps crossed the block.
+
+The static drop in the figures was found with every M9 strap held at the
+ideal supply, so the DSP's grid from its bumps to the straps takes what is
+left of the 3% limit on each rail, and must reach every strap. The power is
+that of the sign-off's workload at TT, with the SRAMs' power from the
+specification's estimates.
+
+Figures
+-------
+
+Rows marked sign-off come from run 6 of the runs table, the whole sign-off
+of commit 43bff88, which gave SIGNOFF PASS. Rows marked hand-off come from
+the views that the hand-off wrote from the same layout (the manifest matches
+its DEF to that sign-off) and from their checks.
+
+==================================================  ==============  ==============  ==============  ===============
+figure                                              SS              TT              FF              source
+==================================================  ==============  ==============  ==============  ===============
+mean arrival at the core registers, balance to it   278.8 ps        216.8 ps        184.0 ps        hand-off, run 6
+mean arrival at the bus registers                   270.3 ps        204.4 ps        168.4 ps        hand-off, run 6
+insertion to core sinks with SRAMs, min to max      238.3 to 292.6  177.6 to 229.3  142.3 to 196.8  hand-off, run 6
+insertion to bus sinks, min to max                  268.8 to 271.7  203.0 to 205.6  167.0 to 169.5  hand-off, run 6
+skew over core sinks with SRAMs                     54.3 ps         51.8 ps         54.4 ps         hand-off, run 6
+views' clock-tree path, min and max (rise, 0 slew)  223.5, 288.7    168.5, 227.8    135.7, 196.0    hand-off, run 6
+view against layout, clock-to-output (known aside)  6.1 ps          4.0 ps          3.2 ps          hand-off, run 6
+view against layout, setup and hold at the inputs   1.8 ps          1.9 ps          1.9 ps          hand-off, run 6
+mean arrival, ``clk`` and ``axi_clk``               278.6, 274.1    217.1, 207.4    184.5, 170.9    sign-off, run 6
+worst setup and hold slack inside the block         +23.7, +12.3    +224.7, +9.6    +268.4, +5.8    sign-off, run 6
+==================================================  ==============  ==============  ==============  ===============
+
+=================================================  ==================================  ==========================
+figure                                             value                               source
+=================================================  ==================================  ==========================
+power on the workload at TT                        160.6 mW (39.2 uJ in 244.3 us)      sign-off, run 6
+of which SRAMs, estimate                           143.8 mW                            sign-off, run 6
+registers, logic, clock tree                       6.3, 6.5, 4.0 mW                    sign-off, run 6
+leakage                                            2.3 mW                              sign-off, run 6
+static drop, ``VDD``                               2.22% (15.5 mV), at TW1             sign-off, run 6
+static drop, ``VSS``                               1.70% (11.9 mV), at TW1             sign-off, run 6
+left for the DSP's grid, ``VDD`` and ``VSS``       0.78% and 1.30% of the 3%           from the two above
+=================================================  ==================================  ==========================
+
+The sign-off's mean arrivals are its own, on its own extraction, and the
+clock report's come from the layout tool's SPEF. They agree within 0.5 ps on
+``clk`` and differ by up to 4 ps on ``axi_clk``.
+
+Caveats of the views
+--------------------
+
+- The SRAMs have a typical view only, which serves every corner, with twice
+  the cells' derate. Every figure that rests on their timing or power is an
+  estimate.
+- One set of extraction rules serves every corner, so the SPEF and every view
+  have the same wire capacitance at SS, TT and FF.
+- The views are of functional mode: ``test_mode`` and ``scan_en`` are held at
+  0 while they are written, so those two pins have no arc, and shift mode is
+  timed flat with the shift SDC (the netlist and SPEF of each instance read
+  with ``read_spef -path``).
+- The Liberty views leave out path exceptions with ``-through`` or ``-to``,
+  which here are the two multicycle paths from the reset hold flop into the
+  bus domain. They touch no port, so no arc is too tight because of them.
+- Clock-to-output arcs are nominal, and the DSP's cell derates apply to them as
+  to its own cells. Setup and hold arcs already carry the block's derates, and
+  the timer applies no derate to checks.
+- The early clock-to-output of ``s_axi_arready``, ``s_axi_awready`` and
+  ``s_axi_wready`` comes out late by up to 112 ps at SS, 80 at TT and 62 at
+  FF, because the view keeps only the arcs that ``clk`` launches for an
+  output that both clocks launch. Their hold at the DSP is optimistic by that
+  much, and should be timed flat.
+- The arcs of ``scan_in`` and ``scan_out`` stray from the layout's by up to
+  76 ps, for a cause not yet found. They carry no functional path.
+- The hand-off check lists the last two as known deviations with bounds, and
+  fails if they grow or any other arc strays by more than 8 ps.
