@@ -1,17 +1,17 @@
 name,figure,value
 cd_estimator,bench_hypothesis_cycles,12441
 cd_estimator,bench_lanes,4
-cd_estimator,cell_area_um2,6591.43
+cd_estimator,cell_area_um2,7004.9
 cd_estimator,core_area_um2,52039.8
 cd_estimator,die_area_um2,54058.3
 cd_estimator,excepted_endpoints,124
 cd_estimator,exceptions,7
-cd_estimator,hold_slack_ns,0.005837
+cd_estimator,hold_slack_ns,0.016413
 cd_estimator,hypothesis_lane_cycles,49764
 cd_estimator,multicycles,3
 cd_estimator,period_ns,0.941
-cd_estimator,power_mw,160.615
-cd_estimator,setup_slack_ns,0.023668
+cd_estimator,power_mw,161.555
+cd_estimator,setup_slack_ns,0.032975
 cd_estimator,synth_cells,39792
-cd_estimator,timed_endpoints,27367
-cd_estimator,wire_length_um,629108
+cd_estimator,timed_endpoints,27345
+cd_estimator,wire_length_um,629382

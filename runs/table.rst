@@ -15,9 +15,11 @@ run    commit    stage reached     WNS     TNS     hold    overflow  DRC    area
 4      4a9ea1a   routed, sign-off  +26.0   0       +4.0    0         1      6,564       routing.rst
 5      1272d59   placement, ports  -16.3   --      +22.9   --        --     --          routing.rst
 6      43bff88   routed, sign-off  +23.7   0       +5.8    0         0      6,591       routing.rst
+7      da082b2   routed, sign-off  +33.0   0       +16.4   0         0      7,005       closure.rst
 =====  ========  ================  ======  ======  ======  ========  =====  ==========  =================
 
 Run 1 is the synthesis tool's estimate of the layout, and its hold figure is
 before any repair. Runs 2, 3 and 5 time ideal (2, 5) or estimated (3) wires.
-Runs 4 and 6 are whole sign-offs in both modes, on extracted parasitics,
-with the DRC count from the kit's deck. Run 6 gave SIGNOFF PASS.
+Runs 4, 6 and 7 are whole sign-offs in both modes, on extracted parasitics,
+with the DRC count from the kit's deck. Runs 6 and 7 gave SIGNOFF PASS, and
+run 7 was made from a clean checkout with an empty build folder.
