@@ -186,41 +186,41 @@ specification's estimates.
 Figures
 -------
 
-Rows marked sign-off come from run 6 of the runs table, the whole sign-off
-of commit 43bff88, which gave SIGNOFF PASS. Rows marked hand-off come from
-the views that the hand-off wrote from the same layout (the manifest matches
-its DEF to that sign-off) and from their checks.
+Rows marked sign-off come from run 7 of the runs table, the whole sign-off
+of commit da082b2 from a clean checkout, which gave SIGNOFF PASS. Rows
+marked hand-off come from the views that ``make handoff`` wrote from the same
+layout (the manifest matches its DEF to that sign-off) and from their checks.
 
 ==================================================  ==============  ==============  ==============  ===============
 figure                                              SS              TT              FF              source
 ==================================================  ==============  ==============  ==============  ===============
-mean arrival at the core registers, balance to it   278.8 ps        216.8 ps        184.0 ps        hand-off, run 6
-mean arrival at the bus registers                   270.3 ps        204.4 ps        168.4 ps        hand-off, run 6
-insertion to core sinks with SRAMs, min to max      238.3 to 292.6  177.6 to 229.3  142.3 to 196.8  hand-off, run 6
-insertion to bus sinks, min to max                  268.8 to 271.7  203.0 to 205.6  167.0 to 169.5  hand-off, run 6
-skew over core sinks with SRAMs                     54.3 ps         51.8 ps         54.4 ps         hand-off, run 6
-views' clock-tree path, min and max (rise, 0 slew)  223.5, 288.7    168.5, 227.8    135.7, 196.0    hand-off, run 6
-view against layout, clock-to-output (known aside)  6.1 ps          4.0 ps          3.2 ps          hand-off, run 6
-view against layout, setup and hold at the inputs   1.8 ps          1.9 ps          1.9 ps          hand-off, run 6
-mean arrival, ``clk`` and ``axi_clk``               278.6, 274.1    217.1, 207.4    184.5, 170.9    sign-off, run 6
-worst setup and hold slack inside the block         +23.7, +12.3    +224.7, +9.6    +268.4, +5.8    sign-off, run 6
+mean arrival at the core registers, balance to it   288.8 ps        222.7 ps        187.2 ps        hand-off, run 7
+mean arrival at the bus registers                   280.6 ps        211.4 ps        173.1 ps        hand-off, run 7
+insertion to core sinks with SRAMs, min to max      244.1 to 310.2  183.9 to 239.7  148.8 to 202.3  hand-off, run 7
+insertion to bus sinks, min to max                  279.5 to 281.7  210.3 to 212.4  172.2 to 174.1  hand-off, run 7
+skew over core sinks with SRAMs                     66.2 ps         55.8 ps         53.5 ps         hand-off, run 7
+views' clock-tree path, min and max (rise, 0 slew)  229.2, 306.6    174.5, 238.1    141.8, 201.2    hand-off, run 7
+view against layout, clock-to-output (known aside)  4.5 ps          3.2 ps          2.4 ps          hand-off, run 7
+view against layout, setup and hold at the inputs   1.4 ps          1.5 ps          1.5 ps          hand-off, run 7
+mean arrival, ``clk`` and ``axi_clk``               289.5, 281.2    223.5, 212.0    188.1, 173.8    sign-off, run 7
+worst setup and hold slack inside the block         +33.0, +45.3    +214.5, +30.2   +258.4, +16.4   sign-off, run 7
 ==================================================  ==============  ==============  ==============  ===============
 
 =================================================  ==================================  ==========================
 figure                                             value                               source
 =================================================  ==================================  ==========================
-power on the workload at TT                        160.6 mW (39.2 uJ in 244.3 us)      sign-off, run 6
-of which SRAMs, estimate                           143.8 mW                            sign-off, run 6
-registers, logic, clock tree                       6.3, 6.5, 4.0 mW                    sign-off, run 6
-leakage                                            2.3 mW                              sign-off, run 6
-static drop, ``VDD``                               2.22% (15.5 mV), at TW1             sign-off, run 6
-static drop, ``VSS``                               1.70% (11.9 mV), at TW1             sign-off, run 6
-left for the DSP's grid, ``VDD`` and ``VSS``       0.78% and 1.30% of the 3%           from the two above
+power on the workload at TT                        161.6 mW (39.5 uJ in 244.4 us)      sign-off, run 7
+of which SRAMs, estimate                           143.8 mW                            sign-off, run 7
+registers, logic, clock tree                       6.3, 7.4, 4.1 mW                    sign-off, run 7
+leakage                                            2.4 mW                              sign-off, run 7
+static drop, ``VDD``                               2.23% (15.6 mV), at TW0             sign-off, run 7
+static drop, ``VSS``                               1.70% (11.9 mV), at TW1             sign-off, run 7
+left for the DSP's grid, ``VDD`` and ``VSS``       0.77% and 1.30% of the 3%           from the two above
 =================================================  ==================================  ==========================
 
 The sign-off's mean arrivals are its own, on its own extraction, and the
-clock report's come from the layout tool's SPEF. They agree within 0.5 ps on
-``clk`` and differ by up to 4 ps on ``axi_clk``.
+clock report's come from the layout tool's SPEF. They agree within 1 ps on
+both clocks at every corner.
 
 Caveats of the views
 --------------------

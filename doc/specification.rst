@@ -349,16 +349,17 @@ figure                                         limit         design
 pass latency, read address to write            10 cycles     8 (9 with 2 lanes)
 hypothesis on one block, start to done         12,330        12,303
 hypothesis on one block, bench (with capture)  12,600        12,441
-insertion delay to flops and SRAM clock pins   350 ps        302 ps at SS
-insertion delay to bus sinks                   420 ps        275 ps at SS
-skew over core sinks with SRAMs                80 ps         67 ps at SS
+insertion delay to flops and SRAM clock pins   350 ps        310 ps at SS
+insertion delay to bus sinks                   420 ps        282 ps at SS
+skew over core sinks with SRAMs                80 ps         66 ps at SS
 SRAM input hold, 10% derated                   55 ps         met by late launch
-hold buffers                                   10% of area   1.0%
-SLVT share                                     35%           16%
+hold buffers                                   10% of area   5.1%
+SLVT share                                     35%           26.4%
 =============================================  ============  ==============
 
-The clock figures come from the first clock tree, and the hold-buffer and
-SLVT figures from the same stage. Figures that rest on the SRAMs' timing use
+The clock, hold-buffer and SLVT figures come from the finished layout of
+run 7 in the runs table, the clock figures on its extracted parasitics.
+Figures that rest on the SRAMs' timing use
 the macros' typical view only, so they are estimates.
 
 We counted cells at the first synthesis of the full RTL (SS, LVT, RVT and
