@@ -124,6 +124,24 @@ signoff: layout $(FLOW_DIR)/6_final.gds layout-views
 	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS),@echo "signoff: the project's own checks were skipped (SIGNOFF_CHECKS is empty)")
 	$(SIGNOFF) run signoff/cd_estimator.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD)
 
+# Worst hold by endpoint group, mode and corner, from the sign-off's tables;
+# it fails on a group under 10 ps, and must fail on a table with one.
+HOLD_GROUPS_BAD = $(BUILD)/layout/hold_groups_bad
+.PHONY: hold-groups hold-groups-fails
+hold-groups:
+	python3 flow/hold_groups.py $(SIGNOFF_OUT)
+
+hold-groups-fails:
+	rm -rf $(HOLD_GROUPS_BAD)
+	for table in $(SIGNOFF_OUT)/timing/*/*/sta.tsv; do \
+	  copy=$(HOLD_GROUPS_BAD)/$${table#$(SIGNOFF_OUT)/}; mkdir -p $$(dirname $$copy); \
+	  grep -P '^slack\tmin' $$table > $$copy; done
+	awk -F'\t' -v OFS='\t' '$$6 ~ /\/SI$$/ && !done {$$5 = "0.0051"; done = 1} {print}' \
+	  $(HOLD_GROUPS_BAD)/timing/func/FF/sta.tsv > $(HOLD_GROUPS_BAD)/edited.tsv
+	mv $(HOLD_GROUPS_BAD)/edited.tsv $(HOLD_GROUPS_BAD)/timing/func/FF/sta.tsv
+	! python3 flow/hold_groups.py $(HOLD_GROUPS_BAD) > $(HOLD_GROUPS_BAD)/run.log
+	grep -H 'MISS: func FF scan 5.1 ps' $(HOLD_GROUPS_BAD)/run.log
+
 # CONTINUOUS INTEGRATION
 # The function checks, the model's quick tests, the flow through placement with
 # its own checks, equivalence of the placed netlist, and the early sign-off.
