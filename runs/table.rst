@@ -16,10 +16,12 @@ run    commit    stage reached     WNS     TNS     hold    overflow  DRC    area
 5      1272d59   placement, ports  -16.3   --      +22.9   --        --     --          routing.rst
 6      43bff88   routed, sign-off  +23.7   0       +5.8    0         0      6,591       routing.rst
 7      da082b2   routed, sign-off  +33.0   0       +16.4   0         0      7,005       closure.rst
+8      a7c9547   release           +33.0   0       +16.4   0         0      7,005       release.rst
 =====  ========  ================  ======  ======  ======  ========  =====  ==========  =================
 
 Run 1 is the synthesis tool's estimate of the layout, and its hold figure is
 before any repair. Runs 2, 3 and 5 time ideal (2, 5) or estimated (3) wires.
 Runs 4, 6 and 7 are whole sign-offs in both modes, on extracted parasitics,
 with the DRC count from the kit's deck. Runs 6 and 7 gave SIGNOFF PASS, and
-run 7 was made from a clean checkout with an empty build folder.
+run 7 was made from a clean checkout with an empty build folder. Run 8 is
+the release run on run 7's layout, with the release bars.

@@ -1,0 +1,37 @@
+Release 1.0
+===========
+
+Release 1.0 is commit a7c9547, the closure's layout (run 7) with its records
+and documents. Run 8 is ``make signoff SIGNOFF_RECORD=--release`` in a clean
+clone of that commit, which applies the release bars and compares the run's
+figures with ``runs/signoff.csv``. It gave SIGNOFF PASS with 29 checks passed
+and nothing open, in 44 minutes on four cores. ``make handoff
+handoff-fails`` followed in the same clone and passed, and its manifest
+names the commit and the sign-off run that judged the same DEF.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1216 s
+   PASS  drc          3 of 3 items passed, 2407 s
+           note: the deck ran on 112 of the die's 560 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 2558 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cd_estimator: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The layout is the one run 7 judged, bit for bit (``6_final.def`` and the
+SPEF have the same hashes), so every figure of run 7 holds for the release.
+From the hand-off manifest:
+
+.. code-block:: text
+
+   commit     a7c9547f4fa923a2b0d81711ea62cbc18668099b
+   run        build/flow, layout 6_final.def sha256 451029775244
+   sign-off   build/signoff/cd_estimator, SIGNOFF PASS, on this DEF as build/flow/6_final.def
+   checked    make handoff-check: LEF, Liberty at ss tt ff, two-instance wrapper
+
+The hand-off checks gave 296 LEF pins with no miss, 1,156 Liberty arcs a
+corner within 8 ps outside the two listed deviations (READY outputs' early
+clock-to-output, scan ports), and a two-instance wrapper with every endpoint
+constrained in both tools. Not run for the release: flat timing of the DSP's
+two instances, and the DRC deck's other 448 windows.
