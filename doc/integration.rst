@@ -222,6 +222,15 @@ The sign-off's mean arrivals are its own, on its own extraction, and the
 clock report's come from the layout tool's SPEF. They agree within 1 ps on
 both clocks at every corner.
 
+Flat timing of the wrapper's two instances (``make flat-timing``, record
+"Flat timing of the DSP's two instances" in the runs) gives the same slack
+inside each block as the block alone in the same tool, to 0.1 ps: setup
++28.5 ps at SS, hold +45.9, +30.5 and +19.8 ps at SS, TT and FF. Against the
+sign-off figures above that is -4.5 ps of setup and +0.6, +0.3 and +3.4 ps
+of hold, which the block alone shows too and which come from the two
+extractions. Only port paths lose slack flat, up to 8.9 ps of setup from
+inputs that drive both blocks from one wrapper buffer.
+
 Caveats of the views
 --------------------
 

@@ -139,3 +139,63 @@ handoff-fails: $(HANDOFF_VIEWS) $(LAYOUT_RESULTS)/6_final.def $(HANDOFF_WORK)/po
 	! ($(call HANDOFF_CHECK_PAIR,$(HANDOFF_BAD)/no_m9_blockage,bad_pair))
 	grep -h 'PAIR-FAIL' $(HANDOFF_WORK)/bad_pair_layout.log
 	grep -q "PAIR-FAIL: the DSP's M9 strap of V[DS][DS] crosses u_line" $(HANDOFF_WORK)/bad_pair_layout.log
+
+# FLAT TIMING
+# The wrapper with both instances as routed netlists, each with its own SPEF,
+# under the wrapper's flat SDC, one corner a session. The block alone is timed
+# the same way, so that a difference is the wrapper's and not the extraction's
+# or the timer's. Hold inside a block must keep 10 ps, the margin the block
+# was closed with for this run.
+FLAT_DIR ?= $(LAYOUT_RESULTS)/flat_timing
+FLAT_WORK ?= $(HANDOFF_WORK)/flat
+FLAT_THREADS ?= 6
+FLAT_HOLD_FLOOR ?= 10
+FLAT_WRAPPER := checks/handoff/pair/cd_estimator_pair.v
+FLAT_SDC := checks/handoff/pair/cd_estimator_pair_flat.sdc
+# The block's own sign-off (run 7), setup and hold inside it in ps
+FLAT_SIGNOFF := ss:33.0:45.3 tt:214.5:30.2 ff:258.4:16.4
+FLAT_PAIR_SPEFS = u_line0=$(HANDOFF_DIR)/$(TOP).spef u_line1=$(HANDOFF_DIR)/$(TOP).spef
+# The views are not prerequisites: their rules reach back to synthesis, and
+# this run must never rebuild the layout it times.
+FLAT_VIEWS = test -s $(HANDOFF_DIR)/$(TOP).v -a -s $(HANDOFF_DIR)/$(TOP).spef \
+  || { echo "FLAT-FAIL: no netlist or SPEF in $(HANDOFF_DIR): run make handoff first"; exit 1; }
+# $(1) the corner, $(2) the wrapper or nothing, $(3) the SDC, $(4) the SPEFs, $(5) the table, $(6) the log
+FLAT_RUN = FLAT_CORNER=$(1) FLAT_NETLIST=$(HANDOFF_DIR)/$(TOP).v FLAT_WRAPPER=$(2) FLAT_SDC=$(3) \
+  FLAT_SPEFS='$(4)' FLAT_REPORT=$(5) FLAT_WORK=$(FLAT_WORK)/$(basename $(notdir $(5))) \
+  FLAT_HOLD_FLOOR=$(FLAT_HOLD_FLOOR) THREADS=$(FLAT_THREADS) \
+  $(STA) -no_init -exit checks/handoff/flat_timing.tcl > $(6) 2>&1
+
+.PHONY: flat-timing flat-timing-fails
+
+flat-timing: $(foreach corner,$(HANDOFF_CORNERS),$(FLAT_DIR)/pair_$(corner).tsv $(FLAT_DIR)/block_$(corner).tsv)
+	python3 checks/handoff/flat_summary.py --folder $(FLAT_DIR) --signoff $(FLAT_SIGNOFF) \
+	  --output $(FLAT_DIR)/flat_timing.rpt
+
+$(FLAT_DIR)/pair_%.tsv: $(FLAT_WRAPPER) $(FLAT_SDC) checks/handoff/flat_timing.tcl
+	@$(FLAT_VIEWS)
+	@mkdir -p $(@D)
+	$(call FLAT_RUN,$*,$(FLAT_WRAPPER),$(FLAT_SDC),$(FLAT_PAIR_SPEFS),$@,$(FLAT_DIR)/pair_$*.log) \
+	  || (grep -E 'FLAT-FAIL|Error' $(FLAT_DIR)/pair_$*.log | tail -20; exit 1)
+	grep '^flat:' $(FLAT_DIR)/pair_$*.log | tail -1
+
+$(FLAT_DIR)/block_%.tsv: $(FUNC_SDC) checks/handoff/flat_timing.tcl
+	@$(FLAT_VIEWS)
+	@mkdir -p $(@D)
+	$(call FLAT_RUN,$*,,$(FUNC_SDC),=$(HANDOFF_DIR)/$(TOP).spef,$@,$(FLAT_DIR)/block_$*.log) \
+	  || (grep -E 'FLAT-FAIL|Error' $(FLAT_DIR)/block_$*.log | tail -20; exit 1)
+	grep '^flat:' $(FLAT_DIR)/block_$*.log | tail -1
+
+# The flat run must refuse a wrapper whose second instance has no SPEF, and
+# a flat SDC whose hold uncertainty no path inside the blocks can meet.
+FLAT_BAD = $(FLAT_WORK)/bad
+flat-timing-fails:
+	@$(FLAT_VIEWS)
+	@mkdir -p $(FLAT_BAD)
+	! $(call FLAT_RUN,ff,$(FLAT_WRAPPER),$(FLAT_SDC),u_line0=$(HANDOFF_DIR)/$(TOP).spef,$(FLAT_BAD)/no_line1_spef.tsv,$(FLAT_BAD)/no_line1_spef.log)
+	grep 'FLAT-FAIL' $(FLAT_BAD)/no_line1_spef.log
+	grep -Eq '^FLAT-FAIL: [0-9]+ drivers without parasitics, such as \{u_line1/' $(FLAT_BAD)/no_line1_spef.log
+	sed -E 's/^(set_clock_uncertainty -hold) 8 /\1 80 /' $(FLAT_SDC) > $(FLAT_BAD)/hold_80.sdc
+	grep -q 'uncertainty -hold 80 .get_clocks clk' $(FLAT_BAD)/hold_80.sdc
+	! $(call FLAT_RUN,ff,$(FLAT_WRAPPER),$(FLAT_BAD)/hold_80.sdc,$(FLAT_PAIR_SPEFS),$(FLAT_BAD)/hold_80.tsv,$(FLAT_BAD)/hold_80.log)
+	grep 'FLAT-FAIL' $(FLAT_BAD)/hold_80.log
+	grep -Eq '^FLAT-FAIL: hold inside u_line0 -[0-9.]+ ps, under 10' $(FLAT_BAD)/hold_80.log

@@ -1,0 +1,143 @@
+Flat timing of the DSP's two instances
+======================================
+
+The DSP places two ``cd_estimator`` blocks, one for each line port, and
+clocks both from its core clock. We timed the two-instance wrapper of the
+hand-off checks with both instances as the block's routed netlist, each with
+the block's SPEF read under its own instance path, in functional mode at SS,
+TT and FF. The netlist and SPEF are the hand-off copies of the release
+layout (DEF sha256 451029775244), and the run reads nothing else from the
+layout.
+
+How it was timed
+----------------
+
+``make flat-timing`` runs ``checks/handoff/flat_timing.tcl`` in the timing
+tool, one session for each corner, with that corner's cell libraries and the
+SRAMs' typical view. Each session:
+
+- links ``cd_estimator_pair`` from the block's netlist and the wrapper, and
+  checks that both instances are ``cd_estimator``;
+- reads a SPEF of the wrapper's own nets, written by the session as wires
+  without capacitance from each port to the block pins, and then the block's
+  SPEF with ``read_spef -path`` for ``u_line0`` and ``u_line1``;
+- fails unless every driver that has a load carries parasitics;
+- reads ``checks/handoff/pair/cd_estimator_pair_flat.sdc`` and fails on any
+  warning, on a clock count other than three or on any line of
+  ``check_setup``;
+- reports the worst setup and hold path of each instance in three kinds
+  (inside the block, from the wrapper's inputs, to its outputs), and fails
+  if setup inside a block is under 0 or hold inside under 10 ps.
+
+The flat SDC is the block's functional SDC applied to each instance:
+``clk`` at the wrapper's port, propagated, an ``axi_clk_line0`` and
+``axi_clk_line1`` on each instance's divider gate, the bus-hold multicycles
+of each instance into its own bus clock, ``test_mode`` and ``scan_en`` held
+at 0, the same uncertainty and 5% derates (10% on the SRAMs), and the
+block's port budgets from the mean arrival at the registers. The wrapper has
+no registers of its own, so its port paths stand for the DSP's.
+
+The same script also times the block alone with its own SDC, the same
+netlist and the same SPEF. Sign-off extracts its own parasitics, so only the
+block alone in the same tool separates what the wrapper changes from what
+the extraction changes.
+
+Without the wrapper's wires the timer found 578 drivers partially
+annotated: every wrapper input and every block output port, with 0.7 fF of
+block wire on ``clk`` alone left out. The timer stitches a port to the
+parasitics inside an instance only through a parasitic net at the top, and
+only if that is read before the instances' SPEFs. Read after them, it
+stitches nothing and gives no warning.
+
+Results
+-------
+
+Slack in ps. "All" is the worst of the three kinds, which is what the
+block's sign-off figure covers, since sign-off judges every endpoint of the
+block, port paths included.
+
+.. code-block:: text
+
+   corner check line      inside   alone vs alone from ports to ports     all sign-off vs sign-off
+   SS     setup u_line0     28.5    28.5     +0.0      117.3    148.1    28.5     33.0        -4.5
+   SS     setup u_line1     28.5    28.5     +0.0      117.3    148.1    28.5     33.0        -4.5
+   SS     hold  u_line0     45.9    45.9     +0.0       55.8    113.1    45.9     45.3        +0.6
+   SS     hold  u_line1     45.9    45.9     +0.0       55.8    113.1    45.9     45.3        +0.6
+   TT     setup u_line0    286.6   286.6     +0.0      207.9    241.5   207.9    214.5        -6.6
+   TT     setup u_line1    286.6   286.6     +0.0      207.9    241.5   207.9    214.5        -6.6
+   TT     hold  u_line0     30.5    30.5     +0.0       34.8     78.9    30.5     30.2        +0.3
+   TT     hold  u_line1     30.5    30.5     +0.0       34.8     78.9    30.5     30.2        +0.3
+   FF     setup u_line0    358.8   358.8     +0.0      254.2    287.3   254.2    258.4        -4.2
+   FF     setup u_line1    358.8   358.8     +0.0      254.2    287.3   254.2    258.4        -4.2
+   FF     hold  u_line0     19.8    19.8     +0.0       21.3     56.3    19.8     16.4        +3.4
+   FF     hold  u_line1     19.8    19.8     +0.0       21.3     56.3    19.8     16.4        +3.4
+
+Inside each block, flat timing equals the block alone to 0.1 ps in every
+corner, setup and hold, and both instances agree with each other. The
+instances share nothing but the wrapper's ports, whose wires are ideal
+here, and clock reconvergence takes the shared clock port out of every path
+inside a block. The 4 to 6 ps of hold that flat timing cost another ASAP7 design, in the
+sign-off tool's closing notes, did not appear here.
+
+Against sign-off, hold inside is 0.3 to 3.4 ps better and setup at SS 4.5
+ps worse. The block alone in the same tool shows the same figures, so these
+differences are between the layout tool's SPEF and sign-off's own
+extraction, not the wrapper's. The worst SS setup path is the same kind in
+both (``u_transform.u_cost_accumulator.square`` into ``cost``).
+
+The port paths differ from the block alone. Setup from the wrapper's inputs
+is 8.9 ps worse at SS (117.3 against 126.2, ``rst_n`` into
+``u_reset_control.bus_hold``) and 5.8 ps at TT, because ``rst_n`` and the
+other shared inputs drive two block pins from one ``BUFx4_ASAP7_75t_R``.
+Hold from the inputs is 0.4 to 2.1 ps worse. The block alone in the same
+tool matches sign-off's port-limited setup at TT and FF within 1 ps, so the
+"vs sign-off" column at TT and FF is this shared driver. The DSP drives
+each block from its own cells, so these port figures are bounds of the
+wrapper, not the DSP's.
+
+A session took about four minutes flat and a minute and a half alone, with
+two sessions of three threads side by side (``make -j2 FLAT_THREADS=3``,
+10 minutes 19 seconds for all six). A flat session used 1.9 GB. The two
+failure cases took 3 minutes 45 seconds with six threads.
+
+======  ==========================  ===========================
+corner  flat (2 x 50,776 cells)     alone (50,776 cells)
+======  ==========================  ===========================
+SS      246 s                       98 s
+TT      242 s                       96 s
+FF      264 s                       99 s
+======  ==========================  ===========================
+
+Failure cases
+-------------
+
+``make flat-timing-fails`` runs the script twice on bad inputs, at FF.
+Without ``u_line1``'s SPEF it stops at the annotation check:
+
+.. code-block:: text
+
+   FLAT-FAIL: 57219 drivers without parasitics, such as {u_line1/CAP0._013_/Y (unannotated)} ...
+
+With the hold uncertainty of ``clk`` raised from 8 to 80 ps in a copy of the
+flat SDC, it times every path and then stops on the hold floor:
+
+.. code-block:: text
+
+   FLAT-FAIL: hold inside u_line0 -51.4 ps, under 10; hold inside u_line1 -51.4 ps, under 10
+
+What was not checked
+--------------------
+
+- Shift mode was not timed flat. The shift SDC would need the same
+  per-instance rewrite.
+- The wrapper's nets are ideal wires, and its ports are driven and loaded as
+  the block's own SDC assumes. The DSP's tree, its wires to the blocks and
+  its own registers are not modelled, so port slack here says nothing of the
+  DSP's timing.
+- The SPEF is the layout tool's extraction, one set for every corner, and
+  not sign-off's, which adds via resistance of its own.
+- The stock ASAP7 sequential libraries were used. Sign-off's copies lift
+  the ``when`` condition on the clock gates' arcs, which matters only where
+  an enable is held at 1. Every endpoint was constrained here.
+- Signal integrity between the two instances is out of reach of the timer,
+  and the blocks abut only through the DSP's wiring.
