@@ -33,5 +33,17 @@ From the hand-off manifest:
 The hand-off checks gave 296 LEF pins with no miss, 1,156 Liberty arcs a
 corner within 8 ps outside the two listed deviations (READY outputs' early
 clock-to-output, scan ports), and a two-instance wrapper with every endpoint
-constrained in both tools. Not run for the release: flat timing of the DSP's
-two instances, and the DRC deck's other 448 windows.
+constrained in both tools. The DSP's two instances were then timed flat on the same netlist and SPEF
+(``runs/flat_timing.rst``).
+
+The DRC deck judges a draw of 112 of the die's 560 windows a run. After the
+release we ran ``signoff run --only drc --seed N`` on the same GDS for seeds 2
+and 3, which draw other windows:
+
+.. code-block:: text
+
+   seed 2:  PASS  drc          3 of 3 items passed, 1611 s
+   seed 3:  PASS  drc          3 of 3 items passed, 1599 s
+
+We did not measure how far the three draws overlap, so the share of the die
+that the deck has judged is not known, and at most 336 of the 560 windows.
