@@ -8,6 +8,7 @@ SIM := poppy
 EQUIV := eqcheck
 
 TOOL_VERSIONS = $(shell $(SYNTH) --version; $(EQUIV) --version)
+PNR_VERSION = $(shell $(PNR) -version 2>/dev/null | head -1)
 
 # LIBRARIES
 # Slow corner only, LVT first. SLVT is held under 35% of the cells by the
