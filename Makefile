@@ -21,13 +21,6 @@ RTL_FILES ?= $(call DESIGN_FIELD,files)
 
 include tools/tools.mk
 
-# The layout's stages and targets
--include flow/layout.mk
--include flow/handoff.mk
-
-# The project's own checks
-include checks/checks.mk
-
 # CONTENT STAMPS
 # A stamp holds the hashes of a stage's inputs and settings, and is rewritten
 # only when they change, so a stage is redone only for a real change.
@@ -40,6 +33,13 @@ endef
 
 .PHONY: FORCE
 FORCE:
+
+# The layout's stages and targets
+-include flow/layout.mk
+-include flow/handoff.mk
+
+# The project's own checks
+include checks/checks.mk
 
 # SYNTHESIS
 SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk

@@ -16,6 +16,10 @@ OPENROAD ?= openroad
 # The scan-stitched netlist after placement is the one that equivalence proves.
 LAYOUT_EQUIV_NETLIST = $(LAYOUT_RESULTS)/4_place.v
 
+# A stage is redone when its scripts' content changes, not their dates: each
+# stage's stamp holds their hashes and the layout tool's version.
+LAYOUT_VERSION = $(PNR_VERSION)
+
 # Each stage keeps its log, and make stops on the stage's exit code.
 define layout_stage
 	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_RESULTS)/reports
@@ -30,14 +34,16 @@ floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
 pdn: $(LAYOUT_RESULTS)/3_pdn.odb
 place: $(LAYOUT_RESULTS)/4_place.odb
 
-$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.tcl \
-    flow/floorplan.tcl flow/pins.tcl flow/scan.tcl
+$(eval $(call content_stamp,floorplan,flow/config.tcl flow/floorplan.tcl flow/pins.tcl flow/scan.tcl,$(LAYOUT_VERSION)))
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(STAMPS)/floorplan.hash
 	$(call layout_stage,floorplan,2_floorplan)
 
-$(LAYOUT_RESULTS)/3_pdn.odb: $(LAYOUT_RESULTS)/2_floorplan.odb flow/pdn.tcl
+$(eval $(call content_stamp,pdn,flow/pdn.tcl,$(LAYOUT_VERSION)))
+$(LAYOUT_RESULTS)/3_pdn.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(STAMPS)/pdn.hash
 	$(call layout_stage,pdn,3_pdn)
 
-$(LAYOUT_RESULTS)/4_place.odb: $(LAYOUT_RESULTS)/3_pdn.odb flow/place.tcl flow/pins.tcl flow/scan.tcl
+$(eval $(call content_stamp,place,flow/place.tcl flow/pins.tcl flow/scan.tcl,$(LAYOUT_VERSION)))
+$(LAYOUT_RESULTS)/4_place.odb: $(LAYOUT_RESULTS)/3_pdn.odb $(STAMPS)/place.hash
 	$(call layout_stage,place,4_place)
 
 layout-check: $(LAYOUT_RESULTS)/4_place.odb
@@ -86,8 +92,8 @@ define layout_hold
 	  || (grep -E 'FLOW-FAIL|ERROR|Error' $(LAYOUT_LOGS)/5_hold_$(1).log | tail -20; exit 1)
 endef
 
-$(LAYOUT_RESULTS)/5_cts.odb: $(LAYOUT_RESULTS)/4_place.odb $(LAYOUT_SDC) flow/cts.tcl flow/clock_tree.tcl \
-    flow/hold.tcl
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_tree.tcl flow/hold.tcl,$(LAYOUT_VERSION)))
+$(LAYOUT_RESULTS)/5_cts.odb: $(LAYOUT_RESULTS)/4_place.odb $(LAYOUT_SDC) $(STAMPS)/cts.hash
 	$(call layout_stage,cts,5_1_tree)
 	$(call layout_hold,ff,5_1_tree,5_2_hold_ff)
 	$(call layout_hold,tt,5_2_hold_ff,5_2_hold_tt)
@@ -136,7 +142,8 @@ route: $(LAYOUT_RESULTS)/5_route.odb
 final: $(LAYOUT_RESULTS)/6_final.odb
 gds: $(LAYOUT_RESULTS)/6_final.gds
 
-$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_cts.odb $(LAYOUT_SDC) flow/route.tcl flow/clock_tree.tcl
+$(eval $(call content_stamp,route,flow/route.tcl flow/clock_tree.tcl,$(LAYOUT_VERSION)))
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_cts.odb $(LAYOUT_SDC) $(STAMPS)/route.hash
 	$(call layout_stage,route,5_route)
 
 $(LAYOUT_RESULTS)/5_route.def: $(LAYOUT_RESULTS)/5_route.odb ;
@@ -171,12 +178,14 @@ endef
 
 .PHONY: eco
 eco: $(LAYOUT_RESULTS)/5_eco.odb
-$(LAYOUT_RESULTS)/5_eco.odb: $(LAYOUT_RESULTS)/5_route.odb flow/eco_hold.tcl flow/clock_tree.tcl
+$(eval $(call content_stamp,eco_hold,flow/eco_hold.tcl flow/clock_tree.tcl,$(LAYOUT_VERSION)))
+$(LAYOUT_RESULTS)/5_eco.odb: $(LAYOUT_RESULTS)/5_route.odb $(STAMPS)/eco_hold.hash
 	$(call layout_eco,ff,5_route,5_eco_ff)
 	$(call layout_eco,tt,5_eco_ff,5_eco_tt)
 	$(call layout_eco,ss,5_eco_tt,5_eco)
 
-$(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_eco.odb flow/finish.tcl
+$(eval $(call content_stamp,finish,flow/finish.tcl,$(LAYOUT_VERSION)))
+$(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_eco.odb $(STAMPS)/finish.hash
 	$(call layout_stage,finish,6_final)
 
 LAYOUT_VIEW_DIR = $(LAYOUT_RESULTS)/views
@@ -188,7 +197,8 @@ $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_VIEW_DIR)/$(T
 # empty cells, which the decks take as black boxes.
 LAYOUT_GDS_CELLS = $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_, \
   L_220121a.gds R_220121a.gds SL_220121a.gds)
-$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.def flow/gds.py
+$(eval $(call content_stamp,gds,flow/gds.py,))
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.def $(STAMPS)/gds.hash
 	@mkdir -p $(LAYOUT_LOGS)
 	python3 flow/gds.py --def $< --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  --lef $(LAYOUT_LEFS) --gds $(LAYOUT_GDS_CELLS) --top $(TOP) --black-box 'fakeram_*' \
@@ -200,11 +210,12 @@ LAYOUT_VIEWS = $(addprefix $(LAYOUT_VIEW_DIR)/$(TOP), _ss.lib _tt.lib _ff.lib .l
 layout-views: $(LAYOUT_VIEWS)
 
 $(LAYOUT_VIEW_DIR)/$(TOP)_%.lib: private LAYOUT_ENV += VIEW=$*
-$(LAYOUT_VIEW_DIR)/$(TOP)_%.lib: $(LAYOUT_RESULTS)/6_final.odb flow/views.tcl
+$(eval $(call content_stamp,views,flow/views.tcl,$(LAYOUT_VERSION)))
+$(LAYOUT_VIEW_DIR)/$(TOP)_%.lib: $(LAYOUT_RESULTS)/6_final.odb $(STAMPS)/views.hash
 	$(call layout_stage,views,6_views_$*)
 
 $(LAYOUT_VIEW_DIR)/$(TOP).lef: private LAYOUT_ENV += VIEW=lef
-$(LAYOUT_VIEW_DIR)/$(TOP).lef: $(LAYOUT_RESULTS)/6_final.odb flow/views.tcl
+$(LAYOUT_VIEW_DIR)/$(TOP).lef: $(LAYOUT_RESULTS)/6_final.odb $(STAMPS)/views.hash
 	$(call layout_stage,views,6_views_lef)
 
 # ROUTED PICTURE
