@@ -136,3 +136,14 @@ reset                  effect
 A transfer accepted before the slave's hold completes normally. While either
 reset holds the slave, AWREADY, WREADY and ARREADY are low. ``sample_ready``
 is low during core reset.
+
+The hold reaches the READY outputs from the first bus edge at or after a low
+sample of ``rst_n``, and the core's reset follows one bus edge later. With the
+bus edges at core edges 0, 2, 4 and so on, a single low sample at edge 2 holds
+READY low from edge 2 and resets the core from edge 4, and both end at edge 6.
+A single low sample at edge 3 gives edges 4, 6 and 8.
+
+From release 1.1 the hold flop runs on ``axi_clk``, so AWREADY, WREADY and
+ARREADY are launched by the bus clock alone, and ``rst_n`` is captured on both
+clocks (by the request on ``clk`` and by the hold on ``axi_clk``). The sequence
+at the ports is the same in both releases.

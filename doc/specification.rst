@@ -468,3 +468,71 @@ CI runs coverage and mutants on every landing.
 The outline is fixed from the floorplan of the frozen RTL: 5,975 um2 of
 standard cells after scan and 21,067 um2 of macros at 52% give a core of
 270.70 x 192.24 um (52,040 um2, 1.4 to 1) and a die of 275.02 x 196.56 um.
+
+ECO 1: bus outputs on the bus clock
+-----------------------------------
+
+In release 1.0 the slave's READY outputs (``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``) are decoded from the slave's own ``axi_clk`` registers and
+from the hold flop in ``reset_control``, which runs on ``clk`` with the bus-edge
+enable. Two clocks launch them, and a timing model keeps only one. ECO 1 moves
+the hold flop (``bus_hold``) to ``axi_clk``, as a late change on the released
+layout. Nothing else moves.
+
+=================  =========  ===========  ==========================================
+register           1.0        ECO 1        drives
+=================  =========  ===========  ==========================================
+``request``        ``clk``    ``clk``      the hold flop and the core reset flop
+``bus_hold``       ``clk``    ``axi_clk``  READY decode, the core reset flop
+``core_reset``     ``clk``    ``clk``      capture, search, lanes, register file
+``phase``          ``clk``    ``clk``      the divider's ICG, both enables above
+=================  =========  ===========  ==========================================
+
+The following decisions hold for the change.
+
+- The request flop stays on ``clk``. On ``axi_clk`` it would miss a low sample
+  of ``rst_n`` taken on the core edge between two bus edges.
+- The hold flop obeys ``rst_n`` alone, through the request and the direct low
+  sample, and never ``s_axi_aresetn``. If the bus reset cleared it, a one-cycle
+  ``rst_n`` low followed by ``s_axi_aresetn`` low at the next bus edge would
+  clear the request and the hold together, and the core would never be reset.
+- The hold flop keeps its bus-edge enable. Every ``axi_clk`` edge is a bus
+  edge in functional mode, so the enable is always high when the flop is
+  clocked and its function does not change. Kept, it leaves the flop's data
+  cone as it is, so the change is one clock pin, and the patched RTL keeps it
+  too, so that equivalence holds. The enable comes from the phase flop, which
+  falls on every bus edge, so the path from ``phase`` (``clk``) into the moved
+  flop (``axi_clk``) is a same-edge hold path between the two trees. It is read
+  at FF in the sign-off's hold table, in the bus group.
+- ``rst_n`` becomes an input captured by both clocks: by ``request`` and
+  ``core_reset`` on ``clk`` and by the moved flop on ``axi_clk``. The Liberty
+  views time it against the clock port, as every port, and the hand-off check
+  lists each port's capturing and launching clocks and compares a port that
+  both reach with the layout's paths from each.
+- The multicycle exception from the hold flop into the bus domain is removed
+  from the functional constraints and from the wrapper's flat constraints. Its
+  paths to the slave's registers and the READY outputs are then single-period
+  ``axi_clk`` paths. Its path into ``core_reset`` goes from a bus edge to the
+  next ``clk`` edge, one core period, which is tighter than the bus cycle that
+  the enable gives it and needs no exception.
+- In shift mode every ICG is open and ``axi_clk`` pulses with ``clk``. The moved
+  flop keeps its place in its scan chain and shifts on the bus tree.
+
+Nothing seen at a port changes, cycle for cycle. The reset sequence below holds
+for 1.0 and ECO 1 alike, with the bus edges at core edges 0, 2, 4 and so on,
+and the flops loading at the edge named.
+
+========================================  ======================  ===================  ============
+``rst_n`` low at core edge                READY low after edge    core reset after     both end at
+========================================  ======================  ===================  ============
+2 (a bus edge)                            2                       4                    6
+3 (between bus edges)                     4                       6                    8
+2 to 5                                    2                       4                    8
+========================================  ======================  ===================  ============
+
+The core reset lasts one bus cycle, and another for each bus cycle in which
+``rst_n`` is sampled low. A transfer whose address and data were taken before
+the hold completes, and the first transfer after the reset can be accepted at
+the bus edge after the one that ends it. The bench runs ``reset_bus`` and
+``reset_core`` check this sequence at the ports and run unchanged on the
+patched RTL.
