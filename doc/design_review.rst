@@ -54,3 +54,33 @@ S5    moderate    With one block, a truth midway between 1,000 ps/nm grid     De
                   points may leave too little of the dip to win (2.5 to 4 %   1,000 ps/nm grid missed 2.5 to 4 % of midway
                   of midway records missed in the model).                     records on one block, the 500 ps/nm grid none.
 ====  ==========  ==========================================================  ===============================================  ===========================================
+
+ECO 1, reading of the plan
+--------------------------
+
+A reading of the plan for ECO 1 (the hold flop on the bus clock), before the
+specification was changed, gave the cases E1 to E5.
+
+====  ==========  ==========================================================  ===============================================  ===========================================
+id    severity    failing case                                                fix                                              covered by
+====  ==========  ==========================================================  ===============================================  ===========================================
+E1    moderate    Once the hold flop is on ``axi_clk``, ``rst_n`` is          The hand-off check lists each port's capturing   hand-off check (``make handoff``) and its
+                  captured by both clocks, and a view that keeps one clock's  and launching clocks, and fails a port that      bad case in ``make handoff-fails``
+                  arcs can be optimistic by up to the gap between the trees   both reach unless its arcs are compared against
+                  (about 6 ps at the tree stage), under the 8 ps tolerance.   the layout's paths from each.
+E2    serious     A pin-only change keeps the bus-edge enable, while the      The specification keeps the enable in the        sign-off equivalence of the ECO's netlist
+                  natural RTL drops it, so equivalence fails. Kept, the       patched RTL; metal-only is judged by             with the patched RTL; sign-off hold at FF
+                  enable makes a same-edge hold path from the phase flop,     equivalence with it; the path from ``phase``     on ``u_clock_divider.phase`` to the hold
+                  which falls on every bus edge.                              into the hold flop is read at FF.                flop, in the bus group of the hold table
+E3    moderate    A clock tap from the nearest bus leaf can add delay and     The tap's length and the hold slack of every     the reading of the 1.0 layout in the ECO's
+                  cost hold on the paths into the moved flop with no cell     path into the flop are read before choosing;     run record; the clock report and hold
+                  allowed to fix it, and the clock and hold reports group     named timing cells may be added with their       table, both grouped by clock
+                  sinks by instance name.                                     reason; both reports group by clock.
+E4    serious     The multicycle exception kept with ``-start`` on a bus      The exception is removed from the functional     sign-off setup on the hold flop's paths to
+                  clock launch would give those paths two bus periods         and the wrapper's flat constraints, and the      ``s_axi_*ready`` against one bus period;
+                  (3,764 ps), and its bench assertion cannot tell, since      paths to the READY outputs are read against      sign-off's exceptions check; the
+                  every bus flop changes only on bus edges. The 1.0 note      one bus period. The integration notes are        integration notes
+                  that the exception reaches no port is wrong.                corrected.
+E5    moderate    A bench run cannot fail on a timing or a view fault.        Each finding is covered by a check that can      the last column of these tables
+                                                                              fail on it.
+====  ==========  ==========================================================  ===============================================  ===========================================
