@@ -2,10 +2,22 @@
 # Every view that the DSP takes, in one folder with a manifest. The routed
 # GDS, netlist and SPEF are copied from the layout; the LEF, the Liberty views
 # (one corner a session), the mode SDCs and the clock report are written from
-# the finished database.
-HANDOFF_DIR ?= $(LAYOUT_RESULTS)/handoff
+# the finished database. Each input below can be named on the command line,
+# so that the same targets serve another layout with its own constraints.
+HANDOFF_LAYOUT ?= $(LAYOUT_RESULTS)
+HANDOFF_LAYOUT_LOGS ?= $(HANDOFF_LAYOUT)/logs
+HANDOFF_FUNC_SDC ?= $(FUNC_SDC)
+HANDOFF_SHIFT_SDC ?= $(SHIFT_SDC)
+HANDOFF_DEVIATIONS ?= checks/handoff/liberty_deviations.tsv
+HANDOFF_PAIR_SDC ?= checks/handoff/pair/cd_estimator_pair.sdc
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)/report.json
+HANDOFF_RUN ?= $(HANDOFF_LAYOUT)
+
+# Outputs: the views, the checks' work and the view sessions' logs
+HANDOFF_DIR ?= $(HANDOFF_LAYOUT)/handoff
 HANDOFF_WORK ?= $(LAYOUT_SCRATCH)/handoff
-HANDOFF_RUN ?= $(LAYOUT_RESULTS)
+HANDOFF_LOGS ?= $(HANDOFF_LAYOUT)/logs
+
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP), .gds .v .spef .lef \
@@ -16,65 +28,83 @@ STA ?= sta
 
 handoff: handoff-check
 	python3 checks/handoff/manifest.py --folder $(HANDOFF_DIR) --run '$(HANDOFF_RUN)' \
-	  --layout $(LAYOUT_RESULTS)/6_final.def --signoff $(BUILD)/signoff/$(TOP)/report.json \
-	  --checked 'make handoff-check: LEF, Liberty at $(HANDOFF_CORNERS), two-instance wrapper' \
-	  --view '$(TOP).gds|flow/gds.py|$(LAYOUT_LOGS)/6_gds.log' \
-	  --view '$(TOP).v|flow/finish.tcl, without fill, decap and taps|$(LAYOUT_LOGS)/6_final.log' \
-	  --view '$(TOP).spef|flow/finish.tcl, extracted with the platform rules|$(LAYOUT_LOGS)/6_final.log' \
-	  --view '$(TOP).lef|flow/views.tcl VIEW=lef|$(LAYOUT_LOGS)/handoff_lef.log' \
-	  $(foreach mode,$(HANDOFF_MODES),--view '$(TOP)_$(mode).sdc|flow/views.tcl VIEW=$(mode)|$(LAYOUT_LOGS)/handoff_$(mode).log') \
-	  $(foreach corner,$(HANDOFF_CORNERS),--view '$(TOP)_$(corner).lib|flow/views.tcl VIEW=$(corner)|$(LAYOUT_LOGS)/handoff_$(corner).log') \
-	  --view '$(TOP)_clock.rpt|flow/clock_sinks.tcl, flow/clock_report.py|$(LAYOUT_LOGS)/handoff_clock_sinks.log'
+	  --layout $(HANDOFF_LAYOUT)/6_final.def --signoff $(HANDOFF_SIGNOFF) \
+	  --checked 'make handoff-check: LEF, Liberty at $(HANDOFF_CORNERS) with $(HANDOFF_DEVIATIONS), two-instance wrapper' \
+	  --view '$(TOP).gds|flow/gds.py|$(HANDOFF_LAYOUT_LOGS)/6_gds.log' \
+	  --view '$(TOP).v|flow/finish.tcl, without fill, decap and taps|$(HANDOFF_LAYOUT_LOGS)/6_final.log' \
+	  --view '$(TOP).spef|flow/finish.tcl, extracted with the platform rules|$(HANDOFF_LAYOUT_LOGS)/6_final.log' \
+	  --view '$(TOP).lef|flow/views.tcl VIEW=lef|$(HANDOFF_LOGS)/handoff_lef.log' \
+	  --view '$(TOP)_func.sdc|flow/views.tcl VIEW=func, $(HANDOFF_FUNC_SDC)|$(HANDOFF_LOGS)/handoff_func.log' \
+	  --view '$(TOP)_shift.sdc|flow/views.tcl VIEW=shift, $(HANDOFF_SHIFT_SDC)|$(HANDOFF_LOGS)/handoff_shift.log' \
+	  $(foreach corner,$(HANDOFF_CORNERS),--view '$(TOP)_$(corner).lib|flow/views.tcl VIEW=$(corner), $(HANDOFF_FUNC_SDC)|$(HANDOFF_LOGS)/handoff_$(corner).log') \
+	  --view '$(TOP)_clock.rpt|flow/clock_sinks.tcl, flow/clock_report.py|$(HANDOFF_LOGS)/handoff_clock_sinks.log'
 
 handoff-views: $(HANDOFF_VIEWS)
 
-# COPIES OF THE LAYOUT
-$(HANDOFF_DIR)/$(TOP).gds: $(LAYOUT_RESULTS)/6_final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+# THE LAYOUT
+# The layout is read here and never made: its own rules reach back to
+# synthesis, and the hand-off must not rebuild the layout it describes. A
+# stamp of its files' hashes stands for it, so that the views still follow a
+# new layout in the same folder.
+HANDOFF_LAYOUT_FILES = $(addprefix $(HANDOFF_LAYOUT)/, 6_final.odb 6_final.def 6_final.gds \
+  views/$(TOP).spef views/$(TOP).v)
+HANDOFF_STAMP = $(HANDOFF_WORK)/layout.hash
 
-$(HANDOFF_DIR)/$(TOP).spef: $(LAYOUT_VIEW_DIR)/$(TOP).spef
+$(HANDOFF_STAMP): FORCE
+	@for file in $(HANDOFF_LAYOUT_FILES); do \
+	  test -s $$file || { echo "HANDOFF-FAIL: $$file is missing or empty"; exit 1; }; \
+	done
 	@mkdir -p $(@D)
-	cp $< $@
+	@sha256sum $(HANDOFF_LAYOUT_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# COPIES OF THE LAYOUT
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_STAMP)
+	@mkdir -p $(@D)
+	cp $(HANDOFF_LAYOUT)/6_final.gds $@
+
+$(HANDOFF_DIR)/$(TOP).spef: $(HANDOFF_STAMP)
+	@mkdir -p $(@D)
+	cp $(HANDOFF_LAYOUT)/views/$(TOP).spef $@
 
 # The netlist must hold no fill, decap or tap cell.
-$(HANDOFF_DIR)/$(TOP).v: $(LAYOUT_VIEW_DIR)/$(TOP).v
+$(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_STAMP)
 	@mkdir -p $(@D)
-	! grep -En '^\s*(DECAPx|FILLER|TAPCELL)\S* ' $<
-	cp $< $@
+	! grep -En '^\s*(DECAPx|FILLER|TAPCELL)\S* ' $(HANDOFF_LAYOUT)/views/$(TOP).v
+	cp $(HANDOFF_LAYOUT)/views/$(TOP).v $@
 
 # WRITTEN VIEWS
-$(HANDOFF_DIR)/$(TOP).lef: private LAYOUT_ENV += VIEW=lef VIEW_DIR=$(HANDOFF_DIR) VIEW_WORK=$(HANDOFF_WORK)
-$(HANDOFF_DIR)/$(TOP).lef: $(LAYOUT_RESULTS)/6_final.odb flow/views.tcl
-	$(call layout_stage,views,handoff_lef)
+# $(1) the view, $(2) the SDC that the session reads
+define handoff_view
+	@mkdir -p $(HANDOFF_LOGS)
+	LAYOUT_RESULTS=$(HANDOFF_LAYOUT) LAYOUT_SDC=$(2) THREADS=$(THREADS) VIEW=$(1) VIEW_DIR=$(HANDOFF_DIR) \
+	  VIEW_WORK=$(HANDOFF_WORK) $(PNR) -exit flow/views.tcl > $(HANDOFF_LOGS)/handoff_$(1).log 2>&1 \
+	  || (grep -E 'FLOW-FAIL|ERROR|Error' $(HANDOFF_LOGS)/handoff_$(1).log | tail -20; exit 1)
+endef
 
-$(HANDOFF_DIR)/$(TOP)_func.sdc: private LAYOUT_ENV += VIEW=func LAYOUT_SDC=$(FUNC_SDC)
-$(HANDOFF_DIR)/$(TOP)_func.sdc: $(FUNC_SDC)
-$(HANDOFF_DIR)/$(TOP)_shift.sdc: private LAYOUT_ENV += VIEW=shift LAYOUT_SDC=$(SHIFT_SDC)
-$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(SHIFT_SDC)
-$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc): private LAYOUT_ENV += \
-  VIEW_DIR=$(HANDOFF_DIR) VIEW_WORK=$(HANDOFF_WORK)
-$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc): $(HANDOFF_DIR)/$(TOP)_%.sdc: \
-    $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_VIEW_DIR)/$(TOP).spef flow/views.tcl
-	$(call layout_stage,views,handoff_$*)
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_STAMP) flow/views.tcl
+	$(call handoff_view,lef,$(HANDOFF_FUNC_SDC))
+
+$(HANDOFF_DIR)/$(TOP)_func.sdc: $(HANDOFF_STAMP) $(HANDOFF_FUNC_SDC) flow/views.tcl
+	$(call handoff_view,func,$(HANDOFF_FUNC_SDC))
+
+$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(HANDOFF_STAMP) $(HANDOFF_SHIFT_SDC) flow/views.tcl
+	$(call handoff_view,shift,$(HANDOFF_SHIFT_SDC))
 
 # Each Liberty view comes from the functional SDC less its set_driving_cell
 # lines, which the session leaves beside it for the check.
-$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_WORK)/$(TOP)_no_driver_%.sdc: private LAYOUT_ENV += \
-  VIEW=$* VIEW_DIR=$(HANDOFF_DIR) VIEW_WORK=$(HANDOFF_WORK) LAYOUT_SDC=$(FUNC_SDC)
-$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_WORK)/$(TOP)_no_driver_%.sdc: $(LAYOUT_RESULTS)/6_final.odb \
-    $(LAYOUT_VIEW_DIR)/$(TOP).spef $(FUNC_SDC) flow/views.tcl
-	$(call layout_stage,views,handoff_$*)
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_WORK)/$(TOP)_no_driver_%.sdc: $(HANDOFF_STAMP) $(HANDOFF_FUNC_SDC) flow/views.tcl
+	$(call handoff_view,$*,$(HANDOFF_FUNC_SDC))
 
 .SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(TOP)_no_driver_$(corner).sdc)
 
 # The clock report times the finished layout on its extracted parasitics.
-$(HANDOFF_WORK)/clock_sinks.tsv: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_VIEW_DIR)/$(TOP).spef \
-    flow/clock_sinks.tcl flow/clock_tree.tcl
-	@mkdir -p $(@D) $(LAYOUT_LOGS)
-	$(LAYOUT_ENV) CLOCK_STAGE=6_final CLOCK_SPEF=$(LAYOUT_VIEW_DIR)/$(TOP).spef CLOCK_SINKS=$@ \
-	  $(PNR) -exit flow/clock_sinks.tcl > $(LAYOUT_LOGS)/handoff_clock_sinks.log 2>&1 \
-	  || (grep -E 'FLOW-FAIL|ERROR|Error' $(LAYOUT_LOGS)/handoff_clock_sinks.log | tail -20; exit 1)
+$(HANDOFF_WORK)/clock_sinks.tsv: $(HANDOFF_STAMP) $(HANDOFF_FUNC_SDC) flow/clock_sinks.tcl flow/clock_tree.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	LAYOUT_RESULTS=$(HANDOFF_LAYOUT) LAYOUT_SDC=$(HANDOFF_FUNC_SDC) THREADS=$(THREADS) CLOCK_STAGE=6_final \
+	  CLOCK_SPEF=$(HANDOFF_LAYOUT)/views/$(TOP).spef CLOCK_SINKS=$@ \
+	  $(PNR) -exit flow/clock_sinks.tcl > $(HANDOFF_LOGS)/handoff_clock_sinks.log 2>&1 \
+	  || (grep -E 'FLOW-FAIL|ERROR|Error' $(HANDOFF_LOGS)/handoff_clock_sinks.log | tail -20; exit 1)
 
 $(HANDOFF_DIR)/$(TOP)_clock.rpt: $(HANDOFF_WORK)/clock_sinks.tsv flow/clock_report.py
 	@mkdir -p $(@D)
@@ -84,22 +114,26 @@ $(HANDOFF_DIR)/$(TOP)_clock.rpt: $(HANDOFF_WORK)/clock_sinks.tsv flow/clock_repo
 # Liberty arcs may differ from the routed netlist's timing by 8 ps, under 1%
 # of the clock period and a seventh of the smallest output hold slack of the
 # functional sign-off (58 ps at FF). The views come from the same netlist,
-# parasitics and libraries, so what is left is the model's own error, up to
-# 6 ps at SS on estimate_*. Arcs known to stray further are listed, with
-# bounds, in checks/handoff/liberty_deviations.tsv.
+# parasitics and libraries, so what is left is the model's own error, about
+# 1 ps. An output's arcs are read at the load plus the pin capacitance of the
+# view, which a timer adds to the net. Arcs known to stray further are
+# listed, with bounds, in $(HANDOFF_DEVIATIONS).
 HANDOFF_ARC_TOLERANCE ?= 8
 HANDOFF_LOAD_FF ?= 10
-HANDOFF_CHECK_LEF = python3 checks/handoff/check_lef.py --def $(LAYOUT_RESULTS)/6_final.def \
+HANDOFF_CHECK_LEF = python3 checks/handoff/check_lef.py --def $(HANDOFF_LAYOUT)/6_final.def \
   --interface doc/interface.rst --settings flow/config.tcl
 # $(1) the view, $(2) the corner, $(3) the port timing
 HANDOFF_CHECK_LIBERTY = python3 checks/handoff/liberty_ports.py $(1) $(3) --load $(HANDOFF_LOAD_FF) \
-  --sdc $(HANDOFF_WORK)/$(TOP)_no_driver_$(2).sdc --tolerance $(HANDOFF_ARC_TOLERANCE) \
-  --deviations checks/handoff/liberty_deviations.tsv --corner $(2)
+  --clocks $(HANDOFF_WORK)/port_clocks_$(2).tsv --sdc $(HANDOFF_WORK)/$(TOP)_no_driver_$(2).sdc \
+  --tolerance $(HANDOFF_ARC_TOLERANCE) --deviations $(HANDOFF_DEVIATIONS) --corner $(2)
 # $(1) the folder of the LEF and the Liberty views, $(2) the log's name
-HANDOFF_CHECK_PAIR = PAIR_VIEWS=$(1) $(PNR) -exit checks/handoff/pair_layout.tcl > $(HANDOFF_WORK)/$(2)_layout.log 2>&1 \
-  && PAIR_VIEWS=$(1) $(STA) -no_init -exit checks/handoff/pair_timing.tcl > $(HANDOFF_WORK)/$(2)_timing.log 2>&1
+HANDOFF_CHECK_PAIR = PAIR_VIEWS=$(1) PAIR_SDC=$(HANDOFF_PAIR_SDC) $(PNR) -exit checks/handoff/pair_layout.tcl \
+  > $(HANDOFF_WORK)/$(2)_layout.log 2>&1 \
+  && PAIR_VIEWS=$(1) PAIR_SDC=$(HANDOFF_PAIR_SDC) $(STA) -no_init -exit checks/handoff/pair_timing.tcl \
+  > $(HANDOFF_WORK)/$(2)_timing.log 2>&1
 
-handoff-check: $(HANDOFF_VIEWS) $(LAYOUT_RESULTS)/6_final.def $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/port_timing_$(corner).tsv)
+handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_STAMP) $(HANDOFF_DEVIATIONS) $(HANDOFF_PAIR_SDC) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/port_timing_$(corner).tsv)
 	$(HANDOFF_CHECK_LEF) $(HANDOFF_DIR)/$(TOP).lef
 	$(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_CHECK_LIBERTY,$(HANDOFF_DIR)/$(TOP)_$(corner).lib,$(corner),$(HANDOFF_WORK)/port_timing_$(corner).tsv) \
 	  --report $(HANDOFF_WORK)/liberty_$(corner).rpt;)
@@ -107,21 +141,26 @@ handoff-check: $(HANDOFF_VIEWS) $(LAYOUT_RESULTS)/6_final.def $(foreach corner,$
 	  || (grep -h 'PAIR-FAIL\|Error' $(HANDOFF_WORK)/pair_*.log; exit 1)
 	grep -H '^pair:' $(HANDOFF_WORK)/pair_layout.log $(HANDOFF_WORK)/pair_timing.log
 
-# Port timing of the routed netlist with its SPEF, one corner a session
-$(HANDOFF_WORK)/port_timing_%.tsv: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef \
-    $(HANDOFF_WORK)/$(TOP)_no_driver_%.sdc checks/handoff/port_timing.tcl
+# Port timing of the routed netlist with its SPEF, one corner a session, by
+# the clock that captures or launches each port
+$(HANDOFF_WORK)/port_timing_%.tsv $(HANDOFF_WORK)/port_clocks_%.tsv: $(HANDOFF_DIR)/$(TOP).v \
+    $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_WORK)/$(TOP)_no_driver_%.sdc checks/handoff/port_timing.tcl
 	@mkdir -p $(@D)
-	CORNER=$* PORT_TIMING=$@ PORT_NETLIST=$(HANDOFF_DIR)/$(TOP).v PORT_SPEF=$(HANDOFF_DIR)/$(TOP).spef \
+	CORNER=$* PORT_TIMING=$(HANDOFF_WORK)/port_timing_$*.tsv PORT_CLOCKS=$(HANDOFF_WORK)/port_clocks_$*.tsv \
+	  PORT_NETLIST=$(HANDOFF_DIR)/$(TOP).v PORT_SPEF=$(HANDOFF_DIR)/$(TOP).spef \
 	  PORT_SDC=$(HANDOFF_WORK)/$(TOP)_no_driver_$*.sdc PORT_WORK=$(HANDOFF_WORK) THREADS=$(THREADS) \
 	  $(PNR) -exit checks/handoff/port_timing.tcl > $(HANDOFF_WORK)/port_timing_$*.log 2>&1 \
 	  || (grep -E 'FLOW-FAIL|ERROR|Error' $(HANDOFF_WORK)/port_timing_$*.log | tail -20; exit 1)
+	grep '^port timing:' $(HANDOFF_WORK)/port_timing_$*.log
 
 # Each check must refuse a bad view for its own reason: a LEF whose clock
-# pin left its layer, the FF Liberty view against the SS timing, and an
-# abstract without its M9 blockage, which the LEF check refuses and across
-# which the DSP's grid in the wrapper runs its own straps.
+# pin left its layer, the FF Liberty view against the SS timing, a port that
+# two clocks reach whose arcs are compared with one clock's paths only (the
+# SS port timing without its rows from axi_clk), and an abstract without its
+# M9 blockage, which the LEF check refuses and across which the DSP's grid in
+# the wrapper runs its own straps.
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
-handoff-fails: $(HANDOFF_VIEWS) $(LAYOUT_RESULTS)/6_final.def $(HANDOFF_WORK)/port_timing_ss.tsv
+handoff-fails: $(HANDOFF_VIEWS) $(HANDOFF_STAMP) $(HANDOFF_WORK)/port_timing_ss.tsv
 	@mkdir -p $(HANDOFF_BAD)/no_m9_blockage
 	awk '/^  PIN clk$$/ {pin = 1} pin && /LAYER M5/ {sub(/M5/, "M4"); pin = 0} {print}' \
 	  $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_BAD)/clock_on_m4.lef
@@ -131,6 +170,16 @@ handoff-fails: $(HANDOFF_VIEWS) $(LAYOUT_RESULTS)/6_final.def $(HANDOFF_WORK)/po
 	  > $(HANDOFF_BAD)/ff_view_at_ss.log
 	grep -E '^liberty_ports: clock_to_output_max worst -[0-9]{3}\.' $(HANDOFF_BAD)/ff_view_at_ss.log
 	tail -1 $(HANDOFF_BAD)/ff_view_at_ss.log
+	awk -F'\t' '$$3 ~ /,/ {print $$1; exit}' $(HANDOFF_WORK)/port_clocks_ss.tsv > $(HANDOFF_BAD)/two_clocks.txt
+	test -s $(HANDOFF_BAD)/two_clocks.txt || { echo "handoff-fails: no port that two clocks reach"; exit 1; }
+	awk -F'\t' 'NR == FNR {port = $$1; next} !($$1 == port && $$4 == "axi_clk")' $(HANDOFF_BAD)/two_clocks.txt \
+	  $(HANDOFF_WORK)/port_timing_ss.tsv > $(HANDOFF_BAD)/one_clock_ss.tsv
+	! cmp -s $(HANDOFF_WORK)/port_timing_ss.tsv $(HANDOFF_BAD)/one_clock_ss.tsv
+	! $(call HANDOFF_CHECK_LIBERTY,$(HANDOFF_DIR)/$(TOP)_ss.lib,ss,$(HANDOFF_BAD)/one_clock_ss.tsv) \
+	  > $(HANDOFF_BAD)/one_clock_ss.log
+	grep '^MISS:' $(HANDOFF_BAD)/one_clock_ss.log
+	grep -Eq "^MISS: $$(cat $(HANDOFF_BAD)/two_clocks.txt): reached by axi_clk and clk, [a-z_]+ (rise|fall) compared against clk only" \
+	  $(HANDOFF_BAD)/one_clock_ss.log
 	awk '/^  OBS/ {obs = 1} obs && /LAYER M9 ;/ {skip = 2} skip {skip--; next} {print}' \
 	  $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_BAD)/no_m9_blockage/$(TOP).lef
 	! $(HANDOFF_CHECK_LEF) $(HANDOFF_BAD)/no_m9_blockage/$(TOP).lef | tee $(HANDOFF_BAD)/no_m9_blockage.log
@@ -146,17 +195,17 @@ handoff-fails: $(HANDOFF_VIEWS) $(LAYOUT_RESULTS)/6_final.def $(HANDOFF_WORK)/po
 # the same way, so that a difference is the wrapper's and not the extraction's
 # or the timer's. Hold inside a block must keep 10 ps, the margin the block
 # was closed with for this run.
-FLAT_DIR ?= $(LAYOUT_RESULTS)/flat_timing
+FLAT_DIR ?= $(HANDOFF_LAYOUT)/flat_timing
 FLAT_WORK ?= $(HANDOFF_WORK)/flat
 FLAT_THREADS ?= 6
 FLAT_HOLD_FLOOR ?= 10
 FLAT_WRAPPER := checks/handoff/pair/cd_estimator_pair.v
-FLAT_SDC := checks/handoff/pair/cd_estimator_pair_flat.sdc
+FLAT_SDC ?= checks/handoff/pair/cd_estimator_pair_flat.sdc
 # The block's own sign-off (run 7), setup and hold inside it in ps
-FLAT_SIGNOFF := ss:33.0:45.3 tt:214.5:30.2 ff:258.4:16.4
+FLAT_SIGNOFF ?= ss:33.0:45.3 tt:214.5:30.2 ff:258.4:16.4
 FLAT_PAIR_SPEFS = u_line0=$(HANDOFF_DIR)/$(TOP).spef u_line1=$(HANDOFF_DIR)/$(TOP).spef
-# The views are not prerequisites: their rules reach back to synthesis, and
-# this run must never rebuild the layout it times.
+# The views are not prerequisites, so that this run never starts a view
+# session of its own.
 FLAT_VIEWS = test -s $(HANDOFF_DIR)/$(TOP).v -a -s $(HANDOFF_DIR)/$(TOP).spef \
   || { echo "FLAT-FAIL: no netlist or SPEF in $(HANDOFF_DIR): run make handoff first"; exit 1; }
 # $(1) the corner, $(2) the wrapper or nothing, $(3) the SDC, $(4) the SPEFs, $(5) the table, $(6) the log
@@ -178,10 +227,10 @@ $(FLAT_DIR)/pair_%.tsv: $(FLAT_WRAPPER) $(FLAT_SDC) checks/handoff/flat_timing.t
 	  || (grep -E 'FLAT-FAIL|Error' $(FLAT_DIR)/pair_$*.log | tail -20; exit 1)
 	grep '^flat:' $(FLAT_DIR)/pair_$*.log | tail -1
 
-$(FLAT_DIR)/block_%.tsv: $(FUNC_SDC) checks/handoff/flat_timing.tcl
+$(FLAT_DIR)/block_%.tsv: $(HANDOFF_FUNC_SDC) checks/handoff/flat_timing.tcl
 	@$(FLAT_VIEWS)
 	@mkdir -p $(@D)
-	$(call FLAT_RUN,$*,,$(FUNC_SDC),=$(HANDOFF_DIR)/$(TOP).spef,$@,$(FLAT_DIR)/block_$*.log) \
+	$(call FLAT_RUN,$*,,$(HANDOFF_FUNC_SDC),=$(HANDOFF_DIR)/$(TOP).spef,$@,$(FLAT_DIR)/block_$*.log) \
 	  || (grep -E 'FLAT-FAIL|Error' $(FLAT_DIR)/block_$*.log | tail -20; exit 1)
 	grep '^flat:' $(FLAT_DIR)/block_$*.log | tail -1
 

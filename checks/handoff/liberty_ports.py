@@ -153,6 +153,17 @@ def read_liberty(path):
     return pins
 
 
+# The view gives each output the capacitance of the block's own wire and pins
+# behind it, and a timer adds that to the load on the net, as the tables
+# expect: they are indexed by the driver's whole load.
+def pin_capacitance(pin, transition):
+    value = pin.attributes.get(f"{transition}_capacitance", pin.attributes.get("capacitance"))
+    try:
+        return float(value)
+    except (TypeError, ValueError):
+        raise CheckError(f"output {pin.args[0]} has no capacitance")
+
+
 # {(port, arc, transition): value} from the view at the given clock slew and load
 def liberty_arcs(pins, clock, clock_slew, load):
     arcs = {}
@@ -165,10 +176,10 @@ def liberty_arcs(pins, clock, clock_slew, load):
                 "related_pin_transition": clock_slew,
                 "constrained_pin_transition": 0.0,
                 "input_net_transition": clock_slew,
-                "total_output_net_capacitance": load,
             }
             if kind == "rising_edge":
                 for table, transition in (("cell_rise", "rise"), ("cell_fall", "fall")):
+                    conditions["total_output_net_capacitance"] = load + pin_capacitance(pin, transition)
                     for group in timing.find(table):
                         value = Table(group, templates).lookup(conditions)
                         for arc, pick in (("clock_to_output_max", max), ("clock_to_output_min", min)):
@@ -184,21 +195,47 @@ def liberty_arcs(pins, clock, clock_slew, load):
     return arcs
 
 
+# {(port, arc, transition): {clock: (value, endpoint)}}, one figure for each
+# clock that captures or launches the port in the layout
 def read_timing(path):
     try:
         with open(path, newline="") as handle:
             rows = list(csv.DictReader(handle, delimiter="\t"))
     except OSError as error:
         raise CheckError(f"{path}: {error.strerror}")
-    if not rows or not {"port", "arc", "transition", "value_ps"} <= set(rows[0]):
-        raise CheckError(f"{path}: no port timing table")
+    if not rows or not {"port", "arc", "transition", "clock", "value_ps"} <= set(rows[0]):
+        raise CheckError(f"{path}: no port timing table with a clock column")
     timing = {}
     for number, row in enumerate(rows, start=2):
+        key = (row["port"], row["arc"], row["transition"])
+        if not all(key) or not row["clock"]:
+            raise CheckError(f"{path}:{number}: a port, arc, transition or clock is missing")
+        if row["clock"] in timing.get(key, {}):
+            raise CheckError(f"{path}:{number}: {' '.join(key)} from {row['clock']} is given twice")
         try:
-            timing[(row["port"], row["arc"], row["transition"])] = (float(row["value_ps"]), row.get("endpoint", ""))
+            timing.setdefault(key, {})[row["clock"]] = (float(row["value_ps"]), row.get("endpoint", ""))
         except (TypeError, ValueError):
             raise CheckError(f"{path}:{number}: value is not a number")
     return timing
+
+
+# {port: (direction, [clock, ...])} from the layout, every port but the clock's
+def read_clocks(path):
+    try:
+        with open(path, newline="") as handle:
+            rows = list(csv.DictReader(handle, delimiter="\t"))
+    except OSError as error:
+        raise CheckError(f"{path}: {error.strerror}")
+    if not rows or not {"port", "direction", "clocks"} <= set(rows[0]):
+        raise CheckError(f"{path}: no table of clocks by port")
+    clocks = {}
+    for number, row in enumerate(rows, start=2):
+        if not row["port"] or row["direction"] not in ("input", "output") or not row["clocks"]:
+            raise CheckError(f"{path}:{number}: a port, direction or clock list is missing")
+        if row["port"] in clocks:
+            raise CheckError(f"{path}:{number}: {row['port']} is listed twice")
+        clocks[row["port"]] = (row["direction"], [] if row["clocks"] == "-" else sorted(row["clocks"].split(",")))
+    return clocks
 
 
 # The SDC's own cell derates, which the top applies to the view's delay arcs
@@ -223,9 +260,13 @@ def read_derates(path):
 def read_deviations(path, corner):
     try:
         with open(path, newline="") as handle:
-            rows = list(csv.DictReader(handle, delimiter="\t"))
+            reader = csv.DictReader(handle, delimiter="\t")
+            rows = list(reader)
+            fields = reader.fieldnames or []
     except OSError as error:
         raise CheckError(f"{path}: {error.strerror}")
+    if not {"port", "arc", corner, "reason"} <= set(fields):
+        raise CheckError(f"{path}: no header with port, arc, {corner} and reason")
     deviations = []
     for number, row in enumerate(rows, start=2):
         try:
@@ -238,10 +279,19 @@ def read_deviations(path, corner):
     return deviations
 
 
+ARCS = {"input": ("setup", "hold"), "output": ("clock_to_output_max", "clock_to_output_min")}
+
+
+# Positive where the view is on the safe side of the layout's figure
+def pessimism(arc, difference):
+    return -difference if arc == "clock_to_output_min" else difference
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("liberty", help="Liberty view of one corner")
-    parser.add_argument("timing", help="port timing of the routed netlist at that corner")
+    parser.add_argument("timing", help="port timing of the routed netlist at that corner, by clock")
+    parser.add_argument("--clocks", required=True, help="the clocks that capture or launch each port in the layout")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--clock-slew", type=float, default=0.0, help="slew at the clock port, ps")
     parser.add_argument("--load", type=float, required=True, help="load on every output, fF")
@@ -249,11 +299,12 @@ def main():
     parser.add_argument("--tolerance", type=float, required=True, help="largest difference allowed, ps")
     parser.add_argument("--deviations", help="known deviations, with bounds by corner")
     parser.add_argument("--corner", choices=("ss", "tt", "ff"), help="corner of the view, for the deviations' bounds")
-    parser.add_argument("--report", help="table of every arc")
+    parser.add_argument("--report", help="table of the clocks by port and of every arc")
     options = parser.parse_args()
     try:
         arcs = liberty_arcs(read_liberty(options.liberty), options.clock, options.clock_slew, options.load)
         timing = read_timing(options.timing)
+        port_clocks = read_clocks(options.clocks)
         derates = read_derates(options.sdc)
         if options.deviations and not options.corner:
             raise CheckError("--deviations needs --corner")
@@ -275,38 +326,76 @@ def main():
         misses.append(f"{' '.join(key)}: timed in the layout, missing in the view")
     for key in sorted(set(arcs) - set(timing)):
         misses.append(f"{' '.join(key)}: in the view, no such path in the layout")
-    lines = [f"{'port':<22} {'arc':<20} {'edge':<5} {'layout':>9} {'view':>9} {'diff':>7}  endpoint"]
+
+    # CLOCKS BY PORT
+    # The view relates every arc to clk. Each arc of a port must be compared
+    # with the layout's figure from every clock that reaches the port.
+    for port in sorted({key[0] for key in set(timing) | set(arcs)} - set(port_clocks)):
+        misses.append(f"{port}: not in the table of clocks by port")
+    compared = set(arcs) & set(timing)
+    for port, (direction, clocks) in sorted(port_clocks.items()):
+        keys = [(port, arc, transition) for arc in ARCS[direction] for transition in ("rise", "fall")
+                if (port, arc, transition) in compared]
+        if clocks and not keys:
+            misses.append(f"{port}: reached by {' and '.join(clocks)}, no arc compared")
+        for key in keys:
+            found = sorted(timing[key])
+            if found == clocks:
+                continue
+            reached = f"{port}: reached by {' and '.join(clocks) or 'no clock'}, {key[1]} {key[2]}"
+            if set(found) < set(clocks):
+                misses.append(f"{reached} compared against {' and '.join(found)} only")
+            else:
+                misses.append(f"{reached} compared against {' and '.join(found)}")
+
+    # ARCS
+    # The view must match the tightest clock's figure within the tolerance
+    # and be no more than the tolerance on the unsafe side of any other.
+    lines = [f"{'port':<22} {'arc':<20} {'edge':<5} {'clock':<8} {'layout':>9} {'view':>9} {'diff':>7}  endpoint"]
     worst = {}
     known_seen = {}
-    for key in sorted(set(arcs) & set(timing)):
-        flat, endpoint = timing[key]
-        difference = arcs[key] - flat
+    for key in sorted(compared):
+        figures = timing[key]
+        pick = min if key[1] == "clock_to_output_min" else max
+        tight = pick(figures, key=lambda clock: figures[clock][0])
         known = next((entry for entry in deviations if fnmatch.fnmatchcase(key[0], entry[0])
                       and fnmatch.fnmatchcase(key[1], entry[1])), None)
-        lines.append(f"{key[0]:<22} {key[1]:<20} {key[2]:<5} {flat:9.2f} {arcs[key]:9.2f} {difference:7.2f}  "
-                     + endpoint + ("  (known)" if known else ""))
-        if not known and abs(difference) > abs(worst.get(key[1], (0.0,))[0]):
-            worst[key[1]] = (difference, key[0], key[2])
-        if known and abs(difference) > options.tolerance:
-            seen = known_seen.setdefault(known, [0, 0.0, key])
-            seen[0] += 1
-            if abs(difference) > abs(seen[1]):
-                seen[1], seen[2] = difference, key
-            if abs(difference) > known[2]:
-                misses.append(f"{key[0]} {key[1]} {key[2]}: view {arcs[key]:.2f} ps, layout {flat:.2f} ps "
-                              f"({difference:+.2f}, over the known {known[2]:g})")
-        elif abs(difference) > options.tolerance:
-            misses.append(f"{key[0]} {key[1]} {key[2]}: view {arcs[key]:.2f} ps, layout {flat:.2f} ps "
-                          f"({difference:+.2f}, over {options.tolerance:g})")
+        for clock, (flat, endpoint) in sorted(figures.items()):
+            difference = arcs[key] - flat
+            over = abs(difference) > options.tolerance if clock == tight \
+                else pessimism(key[1], difference) < -options.tolerance
+            lines.append(f"{key[0]:<22} {key[1]:<20} {key[2]:<5} {clock:<8} {flat:9.2f} {arcs[key]:9.2f} "
+                         f"{difference:7.2f}  " + endpoint + ("  (known)" if known else ""))
+            if not known and clock == tight and abs(difference) > abs(worst.get(key[1], (0.0,))[0]):
+                worst[key[1]] = (difference, key[0], key[2])
+            if not over:
+                continue
+            where = f"{key[0]} {key[1]} {key[2]}: view {arcs[key]:.2f} ps, layout from {clock} {flat:.2f} ps"
+            if known:
+                seen = known_seen.setdefault(known, [0, 0.0, key, clock])
+                seen[0] += 1
+                if abs(difference) > abs(seen[1]):
+                    seen[1:] = [difference, key, clock]
+                if abs(difference) > known[2]:
+                    misses.append(f"{where} ({difference:+.2f}, over the known {known[2]:g})")
+            elif clock == tight:
+                misses.append(f"{where} ({difference:+.2f}, over {options.tolerance:g})")
+            else:
+                misses.append(f"{where} ({difference:+.2f}, does not bound it within {options.tolerance:g})")
+
+    both = sorted(port for port, (direction, clocks) in port_clocks.items() if len(clocks) > 1)
     if options.report:
+        table = [f"{'port':<22} {'direction':<9}  clocks"]
+        table += [f"{port:<22} {direction:<9}  {', '.join(clocks) or '-'}"
+                  for port, (direction, clocks) in sorted(port_clocks.items())]
         with open(options.report, "w") as handle:
-            handle.write("\n".join(lines) + "\n")
-    compared = len(set(arcs) & set(timing))
+            handle.write("CLOCKS BY PORT\n" + "\n".join(table) + "\n\nARCS\n" + "\n".join(lines) + "\n")
     for arc, (difference, port, transition) in sorted(worst.items()):
         print(f"liberty_ports: {arc} worst {difference:+.2f} ps at {port} {transition}, known deviations aside")
-    for (port, arc, bound, reason), (count, difference, key) in known_seen.items():
+    for (port, arc, bound, reason), (count, difference, key, clock) in known_seen.items():
         print(f"KNOWN: {port} {arc}: {count} arcs over {options.tolerance:g} ps, worst {difference:+.2f} at "
-              f"{key[0]} {key[2]} (bound {bound:g}): {reason}")
+              f"{key[0]} {key[2]} from {clock} (bound {bound:g}): {reason}")
+    print(f"liberty_ports: {len(port_clocks)} ports, reached by more than one clock: {', '.join(both) or 'none'}")
     for miss in misses[:40]:
         print(f"MISS: {miss}")
     if len(misses) > 40:
@@ -314,8 +403,9 @@ def main():
     if not compared:
         misses.append("no arc compared")
         print("MISS: no arc compared")
-    print(f"liberty_ports: {options.liberty}: {compared} arcs compared, {len(misses)} misses, "
-          f"tolerance {options.tolerance:g} ps")
+    figures = sum(len(timing[key]) for key in compared)
+    print(f"liberty_ports: {options.liberty}: {len(compared)} arcs compared with {figures} figures by clock, "
+          f"{len(misses)} misses, tolerance {options.tolerance:g} ps")
     return 1 if misses else 0
 
 

@@ -27,7 +27,7 @@ foreach inst $instances {
 # An SDC line that matches nothing is only a warning, so any warning fails.
 # The timing tool runs a captured body in a scope of its own and drops its
 # errors, so each body is a ready list and the result is checked as well.
-with_output_to_variable sdc_log [list read_sdc $pair/cd_estimator_pair.sdc]
+with_output_to_variable sdc_log [list read_sdc $::env(PAIR_SDC)]
 if {[string trim $sdc_log] ne "" || [llength [all_clocks]] != 2} {
   puts $sdc_log
   pair_fail "the wrapper's SDC does not read cleanly"
