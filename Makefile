@@ -125,22 +125,38 @@ signoff: layout $(FLOW_DIR)/6_final.gds layout-views
 	$(SIGNOFF) run signoff/cd_estimator.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD)
 
 # Worst hold by endpoint group, mode and corner, from the sign-off's tables;
-# it fails on a group under 10 ps, and must fail on a table with one.
+# it fails on a group under 10 ps, and must fail on a table with one. The bus
+# group is the registers that the layout's clock sink table puts on axi_clk,
+# so the table must come from the layout that sign-off judged.
 HOLD_GROUPS_BAD = $(BUILD)/layout/hold_groups_bad
+HOLD_GROUPS_SINKS ?= $(REPORTS)/6_final_clock_sinks.tsv
 .PHONY: hold-groups hold-groups-fails
 hold-groups:
-	python3 flow/hold_groups.py $(SIGNOFF_OUT)
+	python3 flow/hold_groups.py $(SIGNOFF_OUT) --sinks $(HOLD_GROUPS_SINKS)
 
 hold-groups-fails:
 	rm -rf $(HOLD_GROUPS_BAD)
 	for table in $(SIGNOFF_OUT)/timing/*/*/sta.tsv; do \
 	  copy=$(HOLD_GROUPS_BAD)/$${table#$(SIGNOFF_OUT)/}; mkdir -p $$(dirname $$copy); \
-	  grep -P '^slack\tmin' $$table > $$copy; done
+	  grep -P '^(slack\tmin|sink)\t' $$table > $$copy; done
 	awk -F'\t' -v OFS='\t' '$$6 ~ /\/SI$$/ && !done {$$5 = "0.0051"; done = 1} {print}' \
 	  $(HOLD_GROUPS_BAD)/timing/func/FF/sta.tsv > $(HOLD_GROUPS_BAD)/edited.tsv
 	mv $(HOLD_GROUPS_BAD)/edited.tsv $(HOLD_GROUPS_BAD)/timing/func/FF/sta.tsv
-	! python3 flow/hold_groups.py $(HOLD_GROUPS_BAD) > $(HOLD_GROUPS_BAD)/run.log
+	! python3 flow/hold_groups.py $(HOLD_GROUPS_BAD) --sinks $(HOLD_GROUPS_SINKS) > $(HOLD_GROUPS_BAD)/run.log
 	grep -H 'MISS: func FF scan 5.1 ps' $(HOLD_GROUPS_BAD)/run.log
+	! python3 flow/hold_groups.py $(HOLD_GROUPS_BAD) --sinks $(HOLD_GROUPS_BAD)/absent.tsv > $(HOLD_GROUPS_BAD)/absent.log
+	grep -H 'absent.tsv' $(HOLD_GROUPS_BAD)/absent.log
+	awk -F'\t' -v OFS='\t' '$$1 ~ /^u_reset_control\.bus_hold/ {$$2 = "axi_clk"} {print}' \
+	  $(HOLD_GROUPS_SINKS) > $(HOLD_GROUPS_BAD)/sinks_moved.tsv
+	! python3 flow/hold_groups.py $(HOLD_GROUPS_BAD) --sinks $(HOLD_GROUPS_BAD)/sinks_moved.tsv \
+	  > $(HOLD_GROUPS_BAD)/other_layout.log
+	grep -H 'on another clock than in the sink table' $(HOLD_GROUPS_BAD)/other_layout.log
+	for table in $(HOLD_GROUPS_BAD)/timing/func/*/sta.tsv; do \
+	  awk -F'\t' -v OFS='\t' '$$1 == "sink" && $$3 ~ /^u_reset_control\.bus_hold/ {$$2 = "axi_clk"} \
+	    $$1 == "slack" && $$6 ~ /^u_reset_control\.bus_hold.*\/D$$/ {$$5 = "0.0042"} {print}' $$table > $$table.new; \
+	  mv $$table.new $$table; done
+	! python3 flow/hold_groups.py $(HOLD_GROUPS_BAD) --sinks $(HOLD_GROUPS_BAD)/sinks_moved.tsv > $(HOLD_GROUPS_BAD)/moved.log
+	grep -H 'MISS: func FF bus 4.2 ps at u_reset_control.bus_hold' $(HOLD_GROUPS_BAD)/moved.log
 
 # CONTINUOUS INTEGRATION
 # The function checks, the model's quick tests, the flow through placement with

@@ -8,8 +8,14 @@ import sys
 
 CORNERS = ("ss", "tt", "ff")
 
-# Group by name, first match wins. SRAM wrappers are named by their store.
-GROUPS = (
+CORE_CLOCK = "clk"
+BUS_CLOCK = "axi_clk"
+BUS_GROUP = "bus domain"
+SLAVE = r"^u_axi_lite_slave\."
+
+# Sinks of clk are grouped by name, first match wins. SRAM wrappers are named
+# by their store. Every sink of axi_clk is in the bus domain, whatever its name.
+CORE_GROUPS = (
     ("capture store", r"^CAP[0-4]\.u_ram/"),
     ("working store X", r"^WS[0-3]\.u_ram/"),
     ("working store Y", r"^WS[4-7]\.u_ram/"),
@@ -19,11 +25,19 @@ GROUPS = (
     ("pass engine control", r"^u_transform\."),
     ("capture logic", r"^u_capture\."),
     ("sequencer and register file", r"^u_(search_sequencer|register_file)\."),
-    ("bus slave", r"^u_axi_lite_slave\."),
     ("reset and divider", r"^u_(reset_control|clock_divider)\."),
 )
-SRAM_GROUPS = GROUPS[:4]
+GROUP_NAMES = [name for name, _ in CORE_GROUPS] + [BUS_GROUP]
+SRAM_GROUPS = CORE_GROUPS[:4]
 SRAM_COUNT = 17
+
+# The bus hold flop and the registers it exchanges data with
+BUS_HOLD = ("u_reset_control.bus_hold", r"^u_reset_control\.bus_hold[$/]")
+HOLD_NEIGHBORS = (
+    ("u_reset_control.request", r"^u_reset_control\.request[$/]"),
+    ("u_reset_control.core_reset", r"^u_reset_control\.core_reset[$/]"),
+    ("u_clock_divider.phase", r"^u_clock_divider\.phase[$/]"),
+)
 
 
 class InputError(Exception):
@@ -48,14 +62,46 @@ def read_sinks(path):
             values = {name: float(row[name]) for name in needed if name not in ("pin", "clock")}
         except (TypeError, ValueError):
             raise InputError(f"{path}:{number}: a value is missing or not a number")
-        group = next((name for name, pattern in GROUPS if re.search(pattern, row["pin"])), None)
-        if group is None:
-            raise InputError(f"{path}:{number}: {row['pin']} belongs to no sink group")
-        sinks.append(dict(values, pin=row["pin"], clock=row["clock"], group=group))
+        pin, clock = row["pin"], row["clock"]
+        if clock == BUS_CLOCK:
+            group = BUS_GROUP
+        elif clock == CORE_CLOCK:
+            if re.search(SLAVE, pin):
+                raise InputError(f"{path}:{number}: {pin} is a register of the bus slave on {CORE_CLOCK}")
+            group = next((name for name, pattern in CORE_GROUPS if re.search(pattern, pin)), None)
+            if group is None:
+                raise InputError(f"{path}:{number}: {pin} on {CORE_CLOCK} belongs to no sink group")
+        else:
+            raise InputError(f"{path}:{number}: {pin} is clocked by '{clock}', neither {CORE_CLOCK} nor {BUS_CLOCK}")
+        sinks.append(dict(values, pin=pin, clock=clock, group=group))
     srams = sum(1 for sink in sinks if sink["group"] in dict(SRAM_GROUPS))
     if srams != SRAM_COUNT:
         raise InputError(f"{path}: {srams} SRAM clock pins, not {SRAM_COUNT}")
+    for name, pattern in (BUS_HOLD,) + HOLD_NEIGHBORS:
+        found = [sink["pin"] for sink in sinks if re.search(pattern, sink["pin"])]
+        if len(found) != 1:
+            raise InputError(f"{path}: {len(found)} clock pins match {name}, not one")
     return sinks
+
+
+def find(sinks, pattern):
+    return next(sink for sink in sinks if re.search(pattern, sink["pin"]))
+
+
+def hold_table(sinks):
+    hold = find(sinks, BUS_HOLD[1])
+    lines = ["bus hold flop against the registers it exchanges data with, clock arrival in ps,",
+             "and each register's arrival minus the hold flop's"]
+    header = f"{'register':<28} {'clock':<8}" + "".join(f"  {corner:>7}" for corner in CORNERS)
+    header += "".join(f"  {corner + ' diff':>7}" for corner in CORNERS)
+    lines += [header, "-" * len(header)]
+    for name, pattern in (BUS_HOLD,) + HOLD_NEIGHBORS:
+        sink = find(sinks, pattern)
+        line = f"{name:<28} {sink['clock']:<8}" + "".join(f"  {sink[corner + '_ps']:7.1f}" for corner in CORNERS)
+        if sink is not hold:
+            line += "".join(f"  {sink[corner + '_ps'] - hold[corner + '_ps']:+7.1f}" for corner in CORNERS)
+        lines.append(line)
+    return lines
 
 
 def spread(values):
@@ -70,7 +116,7 @@ def report(sinks, limits):
         header += f"  {corner + ' min':>7} {corner + ' max':>7} {'spread':>6}"
     header += f"  {'tt slew':>7}"
     lines += [header, "-" * len(header)]
-    for name, _ in GROUPS:
+    for name in GROUP_NAMES:
         members = [sink for sink in sinks if sink["group"] == name]
         if not members:
             misses.append(f"group {name} has no sinks")
@@ -84,11 +130,15 @@ def report(sinks, limits):
         lines.append(line)
     lines.append("")
 
-    core = [sink for sink in sinks if sink["clock"] == "clk"]
-    bus = [sink for sink in sinks if sink["clock"] != "clk"]
+    core = [sink for sink in sinks if sink["clock"] == CORE_CLOCK]
+    bus = [sink for sink in sinks if sink["clock"] == BUS_CLOCK]
     if not core or not bus:
         misses.append("no core or no bus sinks")
         return lines, misses
+    outside = [sink["pin"] for sink in bus if not re.search(SLAVE, sink["pin"])]
+    lines.append(f"{BUS_GROUP}: {len(bus)} sinks of {BUS_CLOCK}, {len(outside)} of them outside the bus slave"
+                 + (": " + ", ".join(outside) if outside else ""))
+    lines.append("")
     for corner in CORNERS:
         key = f"{corner}_ps"
         low, high, width = spread([sink[key] for sink in core])
@@ -114,6 +164,8 @@ def report(sinks, limits):
     late = max(core, key=lambda sink: sink["ss_ps"])
     lines.append(f"ss: latest core sink {late['pin']} at {late['ss_ps']:.1f} ps over "
                  f"{late['length_um']:.1f} um of tree, {late['ss_ps'] / late['length_um']:.3f} ps/um")
+    lines.append("")
+    lines += hold_table(sinks)
     return lines, misses
 
 

@@ -64,10 +64,19 @@ puts $file [join {pin clock ss_ps tt_ps ff_ps tt_slew_ps length_um} "\t"]
 foreach term $sinks {
   set pin [sta_pin $term]
   with_output_to_variable text {report_arrival -scene ss -digits 3 $pin}
-  if {![regexp {\((\S+) \^\) r} $text -> clock]} {
+  set clocks {}
+  foreach {-> clock} [regexp -all -inline -line {^\((\S+) \^\) r -?[0-9]} $text] {
+    lappend clocks $clock
+  }
+  # The reports group sinks by clock, so a sink that two clocks reach ends the run.
+  set clocks [lsort -unique $clocks]
+  if {[llength $clocks] == 0} {
     flow_fail "[$term getName]: no rising clock arrives"
   }
-  set row [list [$term getName] $clock]
+  if {[llength $clocks] > 1} {
+    flow_fail "[$term getName]: reached by [join $clocks {, }]"
+  }
+  set row [list [$term getName] [lindex $clocks 0]]
   foreach corner {ss tt ff} {
     set time [clock_arrival $pin $corner]
     if {$time eq ""} {

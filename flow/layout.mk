@@ -127,13 +127,26 @@ $(CLOCK_SINKS_FINAL): $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/views/$(TO
 	  $(PNR) -exit flow/clock_sinks.tcl > $(LAYOUT_LOGS)/6_final_clock_sinks.log 2>&1 \
 	  || (grep -E 'FLOW-FAIL|ERROR|Error' $(LAYOUT_LOGS)/6_final_clock_sinks.log | tail -20; exit 1)
 
-# The report must refuse a table that lost a column and one that lost an SRAM.
+# The report must refuse a table that lost a column, one that lost an SRAM,
+# one that puts a register of the bus slave on clk and one without a
+# neighbor of the bus hold flop. A sink of axi_clk with another name must
+# land in the bus domain.
 clock-report-fails: $(CLOCK_SINKS)
 	@mkdir -p $(LAYOUT_SCRATCH)
 	cut -f1-4,6- $(CLOCK_SINKS) > $(LAYOUT_SCRATCH)/clock_no_ff.tsv
 	! python3 flow/clock_report.py $(LAYOUT_SCRATCH)/clock_no_ff.tsv
 	grep -v '^WS7\.u_ram/' $(CLOCK_SINKS) > $(LAYOUT_SCRATCH)/clock_no_sram.tsv
 	! python3 flow/clock_report.py $(LAYOUT_SCRATCH)/clock_no_sram.tsv
+	awk -F'\t' -v OFS='\t' '$$1 ~ /^u_axi_lite_slave\./ && !done {$$2 = "clk"; done = 1} {print}' \
+	  $(CLOCK_SINKS) > $(LAYOUT_SCRATCH)/clock_slave_on_clk.tsv
+	! python3 flow/clock_report.py $(LAYOUT_SCRATCH)/clock_slave_on_clk.tsv 2> $(LAYOUT_SCRATCH)/clock_slave_on_clk.log
+	grep -H 'register of the bus slave on clk' $(LAYOUT_SCRATCH)/clock_slave_on_clk.log
+	grep -v '^u_clock_divider\.phase' $(CLOCK_SINKS) > $(LAYOUT_SCRATCH)/clock_no_phase.tsv
+	! python3 flow/clock_report.py $(LAYOUT_SCRATCH)/clock_no_phase.tsv
+	awk -F'\t' -v OFS='\t' '$$1 ~ /^u_reset_control\.bus_hold/ {$$2 = "axi_clk"} {print}' \
+	  $(CLOCK_SINKS) > $(LAYOUT_SCRATCH)/clock_hold_on_bus.tsv
+	python3 flow/clock_report.py $(LAYOUT_SCRATCH)/clock_hold_on_bus.tsv > $(LAYOUT_SCRATCH)/clock_hold_on_bus.rpt
+	grep -H 'outside the bus slave: u_reset_control\.bus_hold' $(LAYOUT_SCRATCH)/clock_hold_on_bus.rpt
 
 # ROUTING AND FINISH
 .PHONY: route final gds layout-views routing-picture
@@ -226,3 +239,30 @@ runs/routing.png: $(LAYOUT_RESULTS)/6_final.def flow/picture.tcl
 	  PICTURE_PNG=$(LAYOUT_SCRATCH)/routing_full.png \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_SCRATCH)/routing_picture.log 2>&1
 	convert $(LAYOUT_SCRATCH)/routing_full.png -resize 800x -colors 64 -strip PNG8:$@
+
+# CELLS BY THRESHOLD VOLTAGE
+# Each stage's result of a build, counted by flavor, with what each stage
+# changed. Stages are read as they are and never built here.
+.PHONY: vt-by-stage vt-by-stage-fails
+VT_STAGES = 1_synth.v 2_floorplan.def 3_pdn.def 4_place.def 5_1_tree.def 5_2_hold_ff.def \
+  5_2_hold_tt.def 5_cts.def 5_route.def 5_eco_ff.def 5_eco_tt.def 5_eco.def 6_final.def
+VT_REPORT ?= $(LAYOUT_RESULTS)/reports/vt_by_stage.rpt
+VT_BAD = $(LAYOUT_SCRATCH)/vt_bad
+
+vt-by-stage:
+	@mkdir -p $(dir $(VT_REPORT))
+	python3 flow/vt_by_stage.py $(LAYOUT_RESULTS) --lef $(LAYOUT_LEFS) --stages $(VT_STAGES) --output $(VT_REPORT)
+
+# The count must refuse a missing stage, and a DEF and a netlist each with a
+# line that it cannot read.
+vt-by-stage-fails:
+	rm -rf $(VT_BAD) && mkdir -p $(VT_BAD)
+	sed '/^COMPONENTS /a\    - CAP0._013_ INVx1_ASAP7_75t_R + PLACED ( 1 2 ;' $(LAYOUT_RESULTS)/2_floorplan.def \
+	  > $(VT_BAD)/2_floorplan.def
+	! python3 flow/vt_by_stage.py $(VT_BAD) --lef $(LAYOUT_LEFS) --stages 2_floorplan.def 2> $(VT_BAD)/def.log
+	grep -H '2_floorplan.def:[0-9]*: cannot parse' $(VT_BAD)/def.log
+	sed '0,/^  wire \(.*\);$$/s//  wire \1/' $(LAYOUT_RESULTS)/1_synth.v > $(VT_BAD)/1_synth.v
+	! python3 flow/vt_by_stage.py $(VT_BAD) --lef $(LAYOUT_LEFS) --stages 1_synth.v 2> $(VT_BAD)/netlist.log
+	grep -H '1_synth.v:[0-9]*: cannot parse' $(VT_BAD)/netlist.log
+	! python3 flow/vt_by_stage.py $(VT_BAD) --lef $(LAYOUT_LEFS) --stages 2_floorplan.def 3_pdn.def 2> $(VT_BAD)/missing.log
+	grep -H '3_pdn.def: missing' $(VT_BAD)/missing.log
