@@ -84,3 +84,71 @@ E4    serious     The multicycle exception kept with ``-start`` on a bus      Th
 E5    moderate    A bench run cannot fail on a timing or a view fault.        Each finding is covered by a check that can      the last column of these tables
                                                                               fail on it.
 ====  ==========  ==========================================================  ===============================================  ===========================================
+
+ECO 1, review of the change
+---------------------------
+
+Before the ECO was built, the change was read against the requirements and
+the specification by a reviewer with no part in it, and the cases below were
+worked through the patched RTL, a copy of the 1.0 netlist with the flop's
+clock pin moved, and the 1.0 layout. A side-by-side simulation of 1.0 and the
+patched reset control with its own slave drove the directed cases and then
+400,000 cycles of random traffic with ``rst_n`` and ``s_axi_aresetn`` pulses,
+once with ``axi_phase`` drawn at random too, and gave no difference at any
+core edge against each other or against a model of the specification. The
+bench's twelve runs, the four-state reset check and the scan shift check
+passed on the patched RTL and the moved netlist.
+
+====  ==========  ==========================================================  ===============================================  ===========================================
+id    severity    failing case                                                fix                                              covered by
+====  ==========  ==========================================================  ===============================================  ===========================================
+F1    moderate    The moved flop's launch comes down the divider's branch,    The paths out of the flop are read with those    sign-off hold at FF in both modes on
+                  which leaves the core tree at the trunk, so its paths into  into it before the tap is chosen, and the ECO's  ``u_reset_control.bus_hold`` to its chain
+                  core flops lose most of their clock pessimism credit. On    record gives both. The paths keep 22.7 ps on     successor's SI and to ``core_reset``; the
+                  release 1.0's layout its scan successor's SI falls from     release 1.0's layout, so no cell is needed; a    ECO's own path table (``make eco1-paths``)
+                  +44.3 to about +22.7 ps at FF and ``core_reset`` from       cell on that SI net, named, would be the fix
+                  +58.3 to +52.6 ps. On the older layout of run 6, whose      otherwise.
+                  successor is another flop, the same move gave -6.2 ps.
+F2    minor       The bad case of ``check-bus-hold-fails`` has no             The ECO's bench patch gives the bad case an      ``make checks-fail`` on the patched RTL
+                  ``axi_clk`` port, so it no longer builds in place of the    unused ``axi_clk`` input, and the bench states   (``check-bus-hold-fails``)
+                  patched reset control, and the bench still gives the        what the probe and the port view are for.
+                  multicycle exception as the probe's reason, while the
+                  moved flop can no longer change off a bus edge.
+F3    minor       A write whose address alone (or data alone) was taken       The interface states the outcome, and run        bench run ``reset_core`` with the split
+                  before the hold completes after the reset, on the           ``reset_core`` gains the split write. 1.0        write
+                  register defaults and with the address from before the      behaves the same, so the ECO does not cause it.
+                  reset (AW on bus edge 134, ``rst_n`` low on 136, W on
+                  142, the write acts on 144). The interface is silent on it.
+====  ==========  ==========================================================  ===============================================  ===========================================
+
+The cases that came out unchanged, all simulated except where said:
+
+- ``rst_n`` low for one core cycle on a bus edge and between two, and low for
+  two bus cycles, give the sequence of the specification's table.
+- ``rst_n`` low in mid-transfer: a write taken on the hold's edge acts before
+  the core reset and its BVALID waits through it, waiting B and R responses
+  stay up until their READY, and a read taken on bus edge R completes on
+  R + 6 whether the low sample falls in its first, second or third stage.
+- The first access after the reset: requests held high through the hold are
+  taken on the bus edge after the one that ends it.
+- ``s_axi_aresetn`` alone, and low with or one bus edge after a short ``rst_n``
+  low, leave the hold and the core reset as ``rst_n`` alone does.
+- Shift mode: the divider's gate is open and ``scan_en`` selects SI, so the
+  enable has no effect and the flop shifts on every pulse. The scan shift
+  check passes on the moved netlist (by simulation; its hold is F1).
+- The bus-edge enable is exact in functional mode for any ``axi_phase``
+  sequence, and the path from ``phase`` keeps over 100 ps of hold at FF.
+- Without the multicycle exception, the paths to the slave and the READY
+  outputs keep one bus period, and the exception never reached
+  ``core_reset`` (reasoned and timed).
+- A timing model written for a small netlist whose input is captured by both
+  clocks takes the tighter capture into the setup arc, so ``rst_n`` is
+  bounded, and the two captures of ``rst_n`` differ by 35 ps at SS, more than
+  E1 expected (timed, not simulated).
+- Equivalence: registers are the same and clocks are compared, so the ECO's
+  netlist is proved against a netlist of the patched RTL (run).
+
+Left undecided by the review: netlist runs from random two-state starts (run
+on the RTL only), and whether sign-off's mutant step counts a mutant that
+drops the moved flop's enable, which no longer changes behaviour, as a
+survivor.
