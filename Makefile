@@ -34,9 +34,24 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# HAND-OFF RELEASE
+# make handoff writes and checks the views of the latest release, release
+# 1.0's layout with ECO 1; make handoff-1.0 those of release 1.0 alone.
+HANDOFF_RELEASE ?= eco1
+ifeq ($(HANDOFF_RELEASE),eco1)
+HANDOFF_LAYOUT ?= $(BUILD)/eco1/flow
+HANDOFF_WORK ?= $(BUILD)/eco1/layout/handoff
+HANDOFF_FUNC_SDC ?= $(BUILD)/eco1/source/constraints/func.sdc
+HANDOFF_SHIFT_SDC ?= $(BUILD)/eco1/source/constraints/shift.sdc
+HANDOFF_DEVIATIONS ?= checks/handoff/liberty_deviations_eco1.tsv
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)_eco1/report.json
+FLAT_SDC ?= $(BUILD)/eco1/source/checks/handoff/pair/cd_estimator_pair_flat.sdc
+endif
+
 # The layout's stages and targets
 -include flow/layout.mk
 -include flow/handoff.mk
+-include flow/eco1.mk
 
 # The project's own checks
 include checks/checks.mk
@@ -111,16 +126,21 @@ check-early: $(FLOW_DIR)/1_synth.v $(FUNC_SDC) $(SHIFT_SDC)
 
 # SIGN-OFF
 # Every stage to the GDS and the views, the project's own checks, then the
-# whole run. SIGNOFF_CHECKS names the checks' target; left empty, the run
-# says that they were skipped. Fewer cores keep the run's memory down.
+# whole run. make signoff signs off the latest release's layout, which is
+# release 1.0's database with ECO 1 applied; make signoff-1.0 signs off
+# release 1.0 alone. SIGNOFF_CHECKS names the checks' target; left empty, the
+# run says that they were skipped. Fewer cores keep the run's memory down.
 SIGNOFF_CHECKS ?= checks layout-check clock-report-final route-seeds
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 # SIGNOFF_RECORD=--record writes the run's main figures to runs/signoff.csv
 SIGNOFF_RECORD ?=
 
-.PHONY: signoff
-signoff: layout $(FLOW_DIR)/6_final.gds layout-views
+.PHONY: signoff signoff-1.0
+signoff: layout $(FLOW_DIR)/6_final.gds layout-views layout-check
+	$(MAKE) eco1-signoff
+
+signoff-1.0: layout $(FLOW_DIR)/6_final.gds layout-views
 	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS),@echo "signoff: the project's own checks were skipped (SIGNOFF_CHECKS is empty)")
 	$(SIGNOFF) run signoff/cd_estimator.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD)
 

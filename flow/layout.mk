@@ -34,6 +34,10 @@ floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
 pdn: $(LAYOUT_RESULTS)/3_pdn.odb
 place: $(LAYOUT_RESULTS)/4_place.odb
 
+# A change that starts from a finished database (LAYOUT_START) leaves out the
+# stages before finish, so that make never reaches back into them inside that
+# change's folder.
+ifeq ($(LAYOUT_START),)
 $(eval $(call content_stamp,floorplan,flow/config.tcl flow/floorplan.tcl flow/pins.tcl flow/scan.tcl,$(LAYOUT_VERSION)))
 $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(STAMPS)/floorplan.hash
 	$(call layout_stage,floorplan,2_floorplan)
@@ -45,6 +49,7 @@ $(LAYOUT_RESULTS)/3_pdn.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(STAMPS)/pdn.has
 $(eval $(call content_stamp,place,flow/place.tcl flow/pins.tcl flow/scan.tcl,$(LAYOUT_VERSION)))
 $(LAYOUT_RESULTS)/4_place.odb: $(LAYOUT_RESULTS)/3_pdn.odb $(STAMPS)/place.hash
 	$(call layout_stage,place,4_place)
+endif
 
 layout-check: $(LAYOUT_RESULTS)/4_place.odb
 	python3 flow/check_floorplan.py --def $(LAYOUT_RESULTS)/4_place.def \
@@ -92,12 +97,14 @@ define layout_hold
 	  || (grep -E 'FLOW-FAIL|ERROR|Error' $(LAYOUT_LOGS)/5_hold_$(1).log | tail -20; exit 1)
 endef
 
+ifeq ($(LAYOUT_START),)
 $(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_tree.tcl flow/hold.tcl,$(LAYOUT_VERSION)))
 $(LAYOUT_RESULTS)/5_cts.odb: $(LAYOUT_RESULTS)/4_place.odb $(LAYOUT_SDC) $(STAMPS)/cts.hash
 	$(call layout_stage,cts,5_1_tree)
 	$(call layout_hold,ff,5_1_tree,5_2_hold_ff)
 	$(call layout_hold,tt,5_2_hold_ff,5_2_hold_tt)
 	$(call layout_hold,ss,5_2_hold_tt,5_cts)
+endif
 
 $(LAYOUT_RESULTS)/5_cts.def: $(LAYOUT_RESULTS)/5_cts.odb ;
 
@@ -155,9 +162,11 @@ route: $(LAYOUT_RESULTS)/5_route.odb
 final: $(LAYOUT_RESULTS)/6_final.odb
 gds: $(LAYOUT_RESULTS)/6_final.gds
 
+ifeq ($(LAYOUT_START),)
 $(eval $(call content_stamp,route,flow/route.tcl flow/clock_tree.tcl,$(LAYOUT_VERSION)))
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_cts.odb $(LAYOUT_SDC) $(STAMPS)/route.hash
 	$(call layout_stage,route,5_route)
+endif
 
 $(LAYOUT_RESULTS)/5_route.def: $(LAYOUT_RESULTS)/5_route.odb ;
 
@@ -191,11 +200,13 @@ endef
 
 .PHONY: eco
 eco: $(LAYOUT_RESULTS)/5_eco.odb
+ifeq ($(LAYOUT_START),)
 $(eval $(call content_stamp,eco_hold,flow/eco_hold.tcl flow/clock_tree.tcl,$(LAYOUT_VERSION)))
 $(LAYOUT_RESULTS)/5_eco.odb: $(LAYOUT_RESULTS)/5_route.odb $(STAMPS)/eco_hold.hash
 	$(call layout_eco,ff,5_route,5_eco_ff)
 	$(call layout_eco,tt,5_eco_ff,5_eco_tt)
 	$(call layout_eco,ss,5_eco_tt,5_eco)
+endif
 
 $(eval $(call content_stamp,finish,flow/finish.tcl,$(LAYOUT_VERSION)))
 $(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_eco.odb $(STAMPS)/finish.hash
