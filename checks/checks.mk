@@ -128,11 +128,14 @@ check-hold-fails:
 	$(call expect_failure,$(HOLD_AREA) --before $(CHECKS_CASES)/hold_before.def --after $(CHECKS_CASES)/hold_after.def,above $(CHECK_HOLD_MAX_PCT)%,$(FAILS)/hold.txt)
 
 # the hold flop loads on every core edge, so the hold ends one core cycle
-# into the reset; the probe and the port view must both name it
+# into the reset; the probe and the port view must both name it. The reset
+# control is found by name, because the ECO's CHECK_RTL is a patched copy.
+check-bus-hold-fails: BUS_HOLD_RTL = $(filter rtl/reset_control.sv %/rtl/reset_control.sv,$(CHECK_RTL))
 check-bus-hold-fails:
 	@mkdir -p $(FAILS)/bus_hold
-	! cmp -s rtl/reset_control.sv $(CHECKS_CASES)/reset_control_every_edge.sv
-	printf '%s\n' $(abspath $(patsubst rtl/reset_control.sv,$(CHECKS_CASES)/reset_control_every_edge.sv,$(CHECK_RTL)) \
+	@test $(words $(BUS_HOLD_RTL)) -eq 1 || { echo "bus hold: CHECK_RTL names rtl/reset_control.sv $(words $(BUS_HOLD_RTL)) times, not once"; exit 1; }
+	! cmp -s $(BUS_HOLD_RTL) $(CHECKS_CASES)/reset_control_every_edge.sv
+	printf '%s\n' $(abspath $(patsubst $(BUS_HOLD_RTL),$(CHECKS_CASES)/reset_control_every_edge.sv,$(CHECK_RTL)) \
 	  $(CHECK_RTL_MODELS) $(CHECK_BENCH_FILES)) > $(FAILS)/bus_hold/sources.f
 	grep -q 'reset_control_every_edge' $(FAILS)/bus_hold/sources.f
 	$(call expect_failure,$(call bench_command,$(CHECK_SIM_RTL),$(FAILS)/bus_hold/sources.f,+test=twiddle),which the bus clock gate did not pass,$(FAILS)/bus_hold_probe.txt)

@@ -143,6 +143,13 @@ bus edges at core edges 0, 2, 4 and so on, a single low sample at edge 2 holds
 READY low from edge 2 and resets the core from edge 4, and both end at edge 6.
 A single low sample at edge 3 gives edges 4, 6 and 8.
 
+A core reset leaves the slave alone. A write whose address alone (or data
+alone) was taken before the hold keeps that half through the reset, takes the
+other half on the bus edge after the one that ends the reset, and acts on the
+next bus edge with OKAY, on the registers' defaults and with the address taken
+before the reset. A master that must not write after a core reset should
+hold back AW and W together, or reset the bus too.
+
 From release 1.1 the hold flop runs on ``axi_clk``, so AWREADY, WREADY and
 ARREADY are launched by the bus clock alone, and ``rst_n`` is captured on both
 clocks (by the request on ``clk`` and by the hold on ``axi_clk``). The sequence

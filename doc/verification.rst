@@ -266,7 +266,64 @@ The sign-off command's Verilator build of the bench, tried on that file in
 Every run starts with the same reset, and all twelve fail on that file in
 our simulator, in both forms. So do all twelve on a reset control whose
 hold is set on the edge of an odd low sample, one core cycle early, which
-we tried by hand.
+we tried once on a copy of the RTL.
+
+ECO 1 clocks the hold flop from ``axi_clk``, the very gate output that the
+probe compares it with, so on the patched RTL the probe cannot see a change
+off a bus edge. It still checks that the gate passes exactly the bench's
+even edges, and it still names the flop in a reset control that clocks it
+from ``clk``, as release 1.0 does with its bus-edge enable and as the bad
+case does. Both views now rest on the interface's rule that AWREADY, WREADY
+and ARREADY are bus outputs, which change only on bus edges, and no longer
+on the multicycle exception that ECO 1 removes. The port view is the check
+of the hold at the ports, in our runs and in the sign-off command's. The
+ECO's bench patch (``eco/eco1_bench.patch``) gives the bad case an
+``axi_clk`` input that it leaves unused, so that it builds in place of the
+patched reset control, and its flop stays on ``clk``. The failure target
+finds ``rtl/reset_control.sv`` in ``CHECK_RTL`` by name, so it runs on the
+ECO's patched copy as well.
+
+On the patched RTL with the patched bench, ``make check-bus-hold`` passed
+all twelve runs, and ``make check-bus-hold-fails`` failed ``twiddle`` with
+the two lines above, on core edge 57, as on release 1.0. The twelve runs on
+release 1.0's RTL with the patched bench gave the same counts:
+
+==========================================  ============  ====================
+runs                                        flop changes  port view, releases
+                                                          and sets
+==========================================  ============  ====================
+the seven without a later core reset        3             2 and 1
+``samples``, seeds 1 and 2                  5             3 and 2
+``twiddle``                                 9             5 and 4
+``reset_core``                              13            5 and 4
+``reset_bus``                               17            9 and 2
+==========================================  ============  ====================
+
+``reset_core`` has four changes more than before, from the two core resets
+of its split writes. Those writes are driven directly by the run, outside
+the bus tasks that the port view follows, so it sees the same nine changes as without them.
+
+The split writes end ``reset_core``. In the first, AW (GRID_STEP) is taken
+alone, ``rst_n`` is then low for one core cycle sampled on an even edge, and
+W is offered once the reset has ended. The second takes W (TOLERANCE) first
+and samples the low ``rst_n`` on an odd edge. The core reset leaves the
+slave alone, so the half taken before the hold stays held. The other half is
+taken on the bus edge after the one that ends the reset, and the register
+file acts on the next bus edge with OKAY, after the reset has loaded the
+defaults. The bench checks those edges and the response, then reads every
+register back. The written register holds the new value and every other one
+its default, although the bench wrote other values to the search registers,
+IRQ_ENABLE and MEM_ADDRESS before the split. The interface did not state
+this case until review finding F3, and its Reset section now gives the
+outcome. It follows from Control
+units (Bus timing), where the register file acts on the bus edge after both
+halves are held, and from the slave, whose only reset is ``s_axi_aresetn``.
+The run passes on release 1.0's RTL and on the patched RTL in our simulator,
+and in the sign-off command's bench check on the ECO's design (signoff 1.6d,
+Verilator 5.046, all twelve runs with BENCH PASS in 9.2 s of simulation, of
+which ``reset_core`` took 0.31 s). A slave that drops its held halves during
+the hold, tried once on a copy of the patched RTL, fails it with "no write response
+for the split write to 0x024".
 
 Run record
 ~~~~~~~~~~

@@ -76,7 +76,7 @@ eco1-layout: $(ECO1_FLOW)/5_eco.odb
 # bus hold probe on the ECO's netlist and the patched RTL, and the clock
 # report on its extracted parasitics
 eco1-checks: eco1-layout
-	$(ECO1_MAKE) checks clock-report-final
+	$(ECO1_MAKE) checks check-bus-hold-fails clock-report-final
 
 eco1-signoff: eco1-synth eco1-layout
 	$(if $(SIGNOFF_CHECKS),$(MAKE) eco1-checks eco1-paths,@echo "signoff: the project's own checks were skipped (SIGNOFF_CHECKS is empty)")
