@@ -185,11 +185,15 @@ CI_OUT ?= $(BUILD)/ci
 # Coverage and mutants join from RTL freeze on.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-model ci-layout ci-early
-ci: ci-function ci-model ci-layout ci-early
+.PHONY: ci ci-function ci-eco1-function ci-model ci-layout ci-early
+ci: ci-function ci-eco1-function ci-model ci-layout ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/cd_estimator.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function
+
+# The same on ECO 1's patched RTL and bench
+ci-eco1-function: eco1-source
+	$(SIGNOFF) run signoff/cd_estimator_eco1.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/eco1_function
 
 ci-model:
 	python3 model/test_model.py --quick

@@ -44,7 +44,7 @@ eco1-synth: $(ECO1_SOURCE)/design.json
 
 # THE ECO STAGE
 ifeq ($(LAYOUT_START),)
-$(eval $(call content_stamp,eco1_stage,flow/eco1.tcl flow/config.tcl,$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,eco1_stage,flow/eco1.tcl flow/config.tcl flow/clock_tree.tcl tools/layout_hooks.tcl,$(LAYOUT_VERSION)))
 $(ECO1_FLOW)/5_eco.odb: $(LAYOUT_RESULTS)/6_final.odb $(ECO1_FUNC_SDC) $(STAMPS)/eco1_stage.hash
 	@mkdir -p $(ECO1_FLOW)/logs $(ECO1_FLOW)/reports
 	LAYOUT_RESULTS=$(ECO1_FLOW) LAYOUT_SDC=$(ECO1_FUNC_SDC) ECO_START=$(LAYOUT_RESULTS)/6_final.odb \

@@ -42,6 +42,7 @@ while {[llength $nets]} {
   set next {}
   foreach net $nets {
     set nearest ""
+    set sinks 0
     foreach term [$net getITerms] {
       if {![$term isInputSignal]} {
         continue
@@ -54,6 +55,7 @@ while {[llength $nets]} {
           }
         }
       } elseif {[[$inst getMaster] isSequential]} {
+        incr sinks
         lassign [term_xy $term] x y
         set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
         if {$nearest eq "" || $distance < [lindex $nearest 0]} {
@@ -62,7 +64,7 @@ while {[llength $nets]} {
       }
     }
     if {$nearest ne ""} {
-      lappend leaves [list {*}$nearest $net]
+      lappend leaves [list {*}$nearest $net $sinks]
     }
   }
   set nets $next
@@ -72,9 +74,9 @@ if {![llength $leaves]} {
 }
 set leaves [lsort -real -index 0 $leaves]
 foreach leaf $leaves {
-  lassign $leaf distance sink net
-  note [format "eco1: bus leaf %-28s %3d sinks, nearest %6.1f um (%s)" [$net getName] \
-    [llength [$net getITerms]] $distance $sink]
+  lassign $leaf distance sink net sinks
+  note [format "eco1: bus leaf %-28s %3d registers, nearest %6.1f um (%s)" [$net getName] \
+    $sinks $distance $sink]
 }
 
 # The tap must stay a short leaf wire, or the flop's clock arrives late and

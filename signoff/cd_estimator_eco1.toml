@@ -38,7 +38,7 @@ reason = "byte-address bits below the 32-bit register word, which the interface 
 # hold flop's clock pin, so every cell keeps its master and place, fill too.
 # The flop's own clock and its place in the tree are what the ECO changes.
 [frozen]
-start = "build/flow/6_final.odb"
+start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "logic", "clock_tree"]
 except = ["u_reset_control.bus_hold*"]
 reason = "the reset hold flop moves from a clk leaf net to a bus clock leaf net, which is the ECO"
