@@ -46,6 +46,8 @@ HANDOFF_SHIFT_SDC ?= $(BUILD)/eco1/source/constraints/shift.sdc
 HANDOFF_DEVIATIONS ?= checks/handoff/liberty_deviations_eco1.tsv
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)_eco1/report.json
 FLAT_SDC ?= $(BUILD)/eco1/source/checks/handoff/pair/cd_estimator_pair_flat.sdc
+# ECO 1's own sign-off, setup and hold inside the block in ps
+FLAT_SIGNOFF ?= ss:33.0:45.3 tt:211.9:30.2 ff:255.3:16.7
 endif
 
 # The layout's stages and targets
