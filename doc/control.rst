@@ -81,6 +81,9 @@ low from then on. ``core_reset`` rises on the following bus edge, so the core
 flops reset on every core edge of the next bus cycle. At each later bus edge
 ``core_reset`` stays high if ``rst_n`` was sampled low at any edge of the
 bus cycle just ended, and otherwise falls together with ``bus_hold``.
+From release 1.1 ``bus_hold`` is clocked by ``axi_clk`` with the same
+bus-edge enable, so it changes on the same edges, and the tables below hold
+for both releases.
 
 One low sample on a core edge ``n`` that is not a bus edge (bus edges
 ``n + 1``, ``n + 3`` and ``n + 5``):

@@ -10,10 +10,14 @@ where the views fall short.
 Views
 -----
 
-``make handoff`` writes every view from the finished layout into
-``handoff/`` beside it (``build/flow/handoff`` by default), checks them and
-writes ``manifest.txt``, which gives each view's hash, the commit, the layout
-run and the sign-off run that judged the same DEF.
+``make handoff`` writes every view of the latest release from its finished
+layout into ``handoff/`` beside it, checks them and writes ``manifest.txt``,
+which gives each view's hash, the commit, the layout run and the sign-off run
+that judged the same DEF. Release 1.1 is release 1.0's layout with ECO 1, so
+its views come from ``build/eco1/flow`` and land in
+``build/eco1/flow/handoff``. ``make handoff-1.0`` writes release 1.0's views
+into ``build/flow/handoff``. The two releases have the same pins, outline,
+cells and supply, and differ in the clock of one flop and two clock wires.
 
 ==========================  ====================================================================
 view                        contents
@@ -38,7 +42,9 @@ first:
   the Interface document, and the supply pins against the M9 straps;
 - each Liberty view's clock-to-output, setup and hold arcs against the routed
   netlist with its SPEF at the same corner, with ideal clock and data edges at
-  the ports and 10 fF on each output, within 8 ps;
+  the ports and 10 fF on each output plus the view's pin capacitance, within
+  8 ps, against the paths of every internal clock that captures or launches
+  the port;
 - a wrapper with two instances, read with the LEF and all three views into the
   layout tool and the timing tool, which must link, place both instances, time
   every endpoint and find an arc for every pin. In the layout tool a grid of
@@ -123,6 +129,25 @@ does:
 No clock of the block is asynchronous to another, and the block has no
 synchronizer.
 
+Every bus output is launched by the bus clock alone from release 1.1. In
+release 1.0 the READY outputs were also launched by the reset hold flop on
+``clk``.
+
+==========================================================  ============  =====================
+ports                                                       release 1.1   release 1.0
+==========================================================  ============  =====================
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``      ``axi_clk``   ``axi_clk``, ``clk``
+``s_axi_bvalid``, ``s_axi_bresp``                           ``axi_clk``   ``axi_clk``
+``s_axi_rvalid``, ``s_axi_rdata``, ``s_axi_rresp``          ``axi_clk``   ``axi_clk``
+bus inputs but the unread address bits 1:0                  ``axi_clk``   ``axi_clk``
+``rst_n`` (captured)                                        ``clk``,      ``clk``
+                                                            ``axi_clk``
+==========================================================  ============  =====================
+
+Every arc of a view is given against ``clk``, the block's one clock pin, so
+the DSP times these ports with the bus multicycles above, and ``rst_n`` as a
+``clk`` input whose setup arc already holds the tighter of its two captures.
+
 Resets
 ------
 
@@ -186,35 +211,43 @@ specification's estimates.
 Figures
 -------
 
-Rows marked sign-off come from run 7 of the runs table, the whole sign-off
-of commit da082b2 from a clean checkout, which gave SIGNOFF PASS. Rows
-marked hand-off come from the views that ``make handoff`` wrote from the same
-layout (the manifest matches its DEF to that sign-off) and from their checks.
+The figures are release 1.1's. Rows marked sign-off come from run 10 of the
+runs table, the whole sign-off of ECO 1 from a clean checkout, which gave
+SIGNOFF PASS. Rows marked hand-off come from the views that ``make handoff``
+wrote from the same layout (the manifest matches its DEF to that sign-off)
+and from their checks. Release 1.0's figures (run 7) differ only where the
+last column says.
 
-==================================================  ==============  ==============  ==============  ===============
-figure                                              SS              TT              FF              source
-==================================================  ==============  ==============  ==============  ===============
-mean arrival at the core registers, balance to it   288.8 ps        222.7 ps        187.2 ps        hand-off, run 7
-mean arrival at the bus registers                   280.6 ps        211.4 ps        173.1 ps        hand-off, run 7
-insertion to core sinks with SRAMs, min to max      244.1 to 310.2  183.9 to 239.7  148.8 to 202.3  hand-off, run 7
-insertion to bus sinks, min to max                  279.5 to 281.7  210.3 to 212.4  172.2 to 174.1  hand-off, run 7
-skew over core sinks with SRAMs                     66.2 ps         55.8 ps         53.5 ps         hand-off, run 7
-views' clock-tree path, min and max (rise, 0 slew)  229.2, 306.6    174.5, 238.1    141.8, 201.2    hand-off, run 7
-view against layout, clock-to-output (known aside)  4.5 ps          3.2 ps          2.4 ps          hand-off, run 7
-view against layout, setup and hold at the inputs   1.4 ps          1.5 ps          1.5 ps          hand-off, run 7
-mean arrival, ``clk`` and ``axi_clk``               289.5, 281.2    223.5, 212.0    188.1, 173.8    sign-off, run 7
-worst setup and hold slack inside the block         +33.0, +45.3    +214.5, +30.2   +258.4, +16.4   sign-off, run 7
-==================================================  ==============  ==============  ==============  ===============
+==================================================  ==============  ==============  ==============  ====================
+figure                                              SS              TT              FF              source, 1.0 if other
+==================================================  ==============  ==============  ==============  ====================
+mean arrival at the core registers, balance to it   288.8 ps        222.7 ps        187.2 ps        hand-off
+mean arrival at the bus registers                   280.8 ps        211.5 ps        173.2 ps        hand-off; 1.0 280.6,
+                                                                                                    211.4, 173.1
+insertion to core sinks with SRAMs, min to max      244.1 to 310.2  183.9 to 239.7  148.8 to 202.3  hand-off
+insertion to bus sinks, min to max                  279.5 to 282.8  210.3 to 213.1  172.2 to 174.6  hand-off; 1.0 281.7,
+                                                                                                    212.4, 174.1 max
+skew over core sinks with SRAMs                     66.2 ps         55.8 ps         53.5 ps         hand-off
+views' clock-tree path, min and max (rise, 0 slew)  229.2, 306.6    174.5, 238.1    141.8, 201.2    hand-off
+view against layout, clock-to-output                1.04 ps         0.44 ps         0.47 ps         hand-off; 1.0 the
+                                                                                                    same, READY aside
+view against layout, setup and hold at the inputs   0.53 ps         0.53 ps         0.54 ps         hand-off
+mean arrival, ``clk`` and ``axi_clk``               289.5, 281.4    223.5, 212.2    188.1, 173.9    sign-off; 1.0 281.2,
+                                                                                                    212.0, 173.8 bus
+worst setup and hold slack inside the block         +33.0, +45.3    +211.9, +30.2   +255.3, +16.5   sign-off; 1.0 TT
+                                                                                                    +214.5, FF +258.4,
+                                                                                                    +16.4
+==================================================  ==============  ==============  ==============  ====================
 
 =================================================  ==================================  ==========================
 figure                                             value                               source
 =================================================  ==================================  ==========================
-power on the workload at TT                        161.6 mW (39.5 uJ in 244.4 us)      sign-off, run 7
-of which SRAMs, estimate                           143.8 mW                            sign-off, run 7
-registers, logic, clock tree                       6.3, 7.4, 4.1 mW                    sign-off, run 7
-leakage                                            2.4 mW                              sign-off, run 7
-static drop, ``VDD``                               2.23% (15.6 mV), at TW0             sign-off, run 7
-static drop, ``VSS``                               1.70% (11.9 mV), at TW1             sign-off, run 7
+power on the workload at TT                        161.6 mW (39.5 uJ in 244.4 us)      sign-off, run 10
+of which SRAMs, estimate                           143.8 mW                            sign-off, run 10
+registers, logic, clock tree                       6.3, 7.4, 4.1 mW                    sign-off, run 10
+leakage                                            2.4 mW                              sign-off, run 10
+static drop, ``VDD``                               2.23% (15.6 mV), at TW0             sign-off, run 10
+static drop, ``VSS``                               1.70% (11.9 mV), at TW1             sign-off, run 10
 left for the DSP's grid, ``VDD`` and ``VSS``       0.77% and 1.30% of the 3%           from the two above
 =================================================  ==================================  ==========================
 
@@ -223,12 +256,12 @@ clock report's come from the layout tool's SPEF. They agree within 1 ps on
 both clocks at every corner.
 
 Flat timing of the wrapper's two instances (``make flat-timing``, record
-"Flat timing of the DSP's two instances" in the runs) gives the same slack
-inside each block as the block alone in the same tool, to 0.1 ps: setup
-+28.5 ps at SS, hold +45.9, +30.5 and +19.8 ps at SS, TT and FF. Against the
-sign-off figures above that is -4.5 ps of setup and +0.6, +0.3 and +3.4 ps
-of hold, which the block alone shows too and which come from the two
-extractions. Only port paths lose slack flat, up to 8.9 ps of setup from
+"Flat timing of the DSP's two instances" in the runs, repeated on release
+1.1's views) gives the same slack inside each block as the block alone in
+the same tool, to 0.1 ps, in both releases: setup +28.5 ps at SS, hold +45.9,
++30.5 and +19.8 ps at SS, TT and FF. Against the sign-off figures above that
+is -4.5 ps of setup and +0.6, +0.3 and +3.3 ps of hold, which the block alone
+shows too and which come from the two extractions. Only port paths lose slack flat, up to 8.9 ps of setup from
 inputs that drive both blocks from one wrapper buffer.
 
 Caveats of the views
@@ -243,18 +276,28 @@ Caveats of the views
   0 while they are written, so those two pins have no arc, and shift mode is
   timed flat with the shift SDC (the netlist and SPEF of each instance read
   with ``read_spef -path``).
-- The Liberty views leave out path exceptions with ``-through`` or ``-to``,
-  which here are the two multicycle paths from the reset hold flop into the
-  bus domain. They touch no port, so no arc is too tight because of them.
+- Release 1.1's constraints have no path exception. Release 1.0's functional
+  SDC has two multicycle paths from the reset hold flop into the bus domain,
+  which reach the READY outputs as well as the slave's registers, and the
+  views leave them out. An earlier version of these notes said that they
+  reach no port, which was wrong.
 - Clock-to-output arcs are nominal, and the DSP's cell derates apply to them as
   to its own cells. Setup and hold arcs already carry the block's derates, and
   the timer applies no derate to checks.
-- The early clock-to-output of ``s_axi_arready``, ``s_axi_awready`` and
-  ``s_axi_wready`` comes out late by up to 112 ps at SS, 80 at TT and 62 at
-  FF, because the view keeps only the arcs that ``clk`` launches for an
+- ``rst_n`` is captured by both clocks from release 1.1. Its setup arc comes
+  from the hold flop on the bus tree, about 20 ps tighter at SS than the
+  capture on ``clk``, and its hold arc from the capture on ``clk``. The
+  hand-off check compares both arcs with both captures.
+- Release 1.0's views give the early clock-to-output of ``s_axi_arready``,
+  ``s_axi_awready`` and ``s_axi_wready`` up to 82 ps late at SS, 54 at TT and
+  38 at FF, because they keep only the arcs that ``clk`` launches for an
   output that both clocks launch. Their hold at the DSP is optimistic by that
-  much, and should be timed flat.
-- The arcs of ``scan_in`` and ``scan_out`` stray from the layout's by up to
-  76 ps, for a cause not yet found. They carry no functional path.
-- The hand-off check lists the last two as known deviations with bounds, and
-  fails if they grow or any other arc strays by more than 8 ps.
+  much. The hand-off check lists this for release 1.0 alone. Release 1.1's
+  views have no deviation listed, and every arc lies within 1.04 ps of the
+  layout. Earlier versions of these notes gave 112, 80 and 62 ps, which no
+  report of the check supports.
+- The scan ports' arcs had been reported as straying by up to 77 ps. The
+  cause lay in the hand-off check, which cut the capture clock path at the
+  first bracket of a register's name and read outputs without the view's pin
+  capacitance. Both are mended, and the scan ports' arcs lie within 0.5 ps in
+  both releases.

@@ -72,7 +72,7 @@ The bench has these parts:
   gives, and checks that READY, ``sample_ready`` and the estimate outputs
   are low while the hold and the reset last. Every transfer that waited
   through the reset must be accepted on the bus edge after the reset ends.
-- The hold monitor checks what the multicycle path from
+- The hold monitor checks what release 1.0's multicycle path from
   ``u_reset_control.bus_hold`` into the bus domain rests on, that the hold
   flop changes only on core edges that are bus edges. The hold clears
   AWREADY, WREADY and ARREADY, so a READY high shows it released, and a

@@ -17,6 +17,8 @@ run    commit    stage reached     WNS     TNS     hold    overflow  DRC    area
 6      43bff88   routed, sign-off  +23.7   0       +5.8    0         0      6,591       routing.rst
 7      da082b2   routed, sign-off  +33.0   0       +16.4   0         0      7,005       closure.rst
 8      a7c9547   release           +33.0   0       +16.4   0         0      7,005       release.rst
+9      27bb066   ECO 1, sign-off   +33.0   0       +16.5   0         0      7,005       eco1.rst
+10     e2601d2   ECO 1, sign-off   +33.0   0       +16.5   0         0      7,005       eco1.rst
 =====  ========  ================  ======  ======  ======  ========  =====  ==========  =================
 
 Run 1 is the synthesis tool's estimate of the layout, and its hold figure is
@@ -24,4 +26,9 @@ before any repair. Runs 2, 3 and 5 time ideal (2, 5) or estimated (3) wires.
 Runs 4, 6 and 7 are whole sign-offs in both modes, on extracted parasitics,
 with the DRC count from the kit's deck. Runs 6 and 7 gave SIGNOFF PASS, and
 run 7 was made from a clean checkout with an empty build folder. Run 8 is
-the release run on run 7's layout, with the release bars.
+the release run on run 7's layout, with the release bars. Runs 9 and 10 are
+whole sign-offs of ECO 1, which reconnects one clock pin on run 7's layout
+and routes two nets again: run 9 in the working tree failed three checks
+that the configuration caused (the frozen comparison's start, the goals that
+depend on it, and the new configuration's record), and run 10, from a clean
+checkout with the ECO's record, gave SIGNOFF PASS.
