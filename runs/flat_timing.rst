@@ -125,6 +125,17 @@ flat SDC, it times every path and then stops on the hold floor:
 
    FLAT-FAIL: hold inside u_line0 -51.4 ps, under 10; hold inside u_line1 -51.4 ps, under 10
 
+Release 1.1
+-----------
+
+``make flat-timing`` was run again on release 1.1's views (ECO 1, from the
+working tree at commit 85d214a), with the wrapper's flat SDC patched as the
+ECO patches it, without the multicycle exception on either instance's hold
+flop. Inside each block the slack again equals the block alone to 0.1 ps:
+setup +28.5 ps at SS, hold +45.9, +30.5 and +19.8 ps at SS, TT and FF, the
+same figures as release 1.0. Against run 10's sign-off that is -4.5 ps of
+setup and +0.6, +0.3 and +3.1 ps of hold.
+
 What was not checked
 --------------------
 
