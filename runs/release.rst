@@ -47,3 +47,51 @@ and 3, which draw other windows:
 
 We did not measure how far the three draws overlap, so the share of the die
 that the deck has judged is not known, and at most 336 of the 560 windows.
+
+Release 1.1
+===========
+
+Release 1.1 is commit 52bd7c1 (tag ``v1.1``), release 1.0's database with
+ECO 1 (``runs/eco1.rst``). Run 11 is ``make signoff SIGNOFF_RECORD=--release``
+in a clean clone of that commit with an empty build folder and an empty home
+folder. It rebuilt release 1.0's database (``6_final.def`` with run 7's hash),
+applied the ECO (DEF and SPEF with run 10's hashes) and signed off
+``cd_estimator_eco1`` with the release bars: SIGNOFF PASS with 30 checks
+passed and nothing open, in 55 minutes on four cores beside other runs.
+``make handoff`` and ``make handoff-fails`` followed in the same clone and
+passed.
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 258 s
+   PASS  slack        36 of 36 items passed, 689 s
+   PASS  drc          3 of 3 items passed, 2696 s
+           note: the deck ran on 112 of the die's 560 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 2811 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cd_estimator_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+From the hand-off manifest:
+
+.. code-block:: text
+
+   commit     52bd7c1fad49b6ed3983700149f0eba47535f58a
+   run        build/eco1/flow, layout 6_final.def sha256 c66da7a02141
+   sign-off   build/signoff/cd_estimator_eco1, SIGNOFF PASS, on this DEF as build/eco1/flow/6_final.def
+   checked    make handoff-check: LEF, Liberty at ss tt ff with checks/handoff/liberty_deviations_eco1.tsv, two-instance wrapper
+
+The hand-off checks gave 296 LEF pins with no miss, ``rst_n`` as the one port
+that both clocks reach, 1,156 Liberty arcs a corner compared with 1,160
+figures by clock with no miss and no deviation listed, and a two-instance
+wrapper with every endpoint constrained in both tools.
+
+Two more draws of the DRC deck on the same GDS (``signoff run --only drc
+--seed N`` in the working tree, seeds 2 and 3) were clean:
+
+.. code-block:: text
+
+   seed 2:  PASS  drc          3 of 3 items passed, 545 s
+   seed 3:  PASS  drc          3 of 3 items passed, 626 s
+
+As for release 1.0, the overlap of the draws was not measured.
