@@ -95,3 +95,13 @@ Two more draws of the DRC deck on the same GDS (``signoff run --only drc
    seed 3:  PASS  drc          3 of 3 items passed, 626 s
 
 As for release 1.0, the overlap of the draws was not measured.
+
+Release 1.0 after the ECO
+-------------------------
+
+Run 12 is ``make signoff-1.0`` in run 10's clean clone (commit e2601d2),
+which holds release 1.0's database with run 7's DEF hash beside the ECO's.
+Release 1.0's own configuration gave SIGNOFF PASS again, with 29 checks
+passed and its record of 18 figures within 2%, and the own checks of 1.0 (scan
+shift, four-state reset, bus hold probe, hold area, SLVT, clock report, floorplan
+and the route under two other seeds) passed before it.

@@ -20,6 +20,7 @@ run    commit    stage reached     WNS     TNS     hold    overflow  DRC    area
 9      27bb066   ECO 1, sign-off   +33.0   0       +16.5   0         0      7,005       eco1.rst
 10     e2601d2   ECO 1, sign-off   +33.0   0       +16.5   0         0      7,005       eco1.rst
 11     52bd7c1   release 1.1       +33.0   0       +16.5   0         0      7,005       release.rst
+12     e2601d2   1.0 alone again   +33.0   0       +16.4   0         0      7,005       release.rst
 =====  ========  ================  ======  ======  ======  ========  =====  ==========  =================
 
 Run 1 is the synthesis tool's estimate of the layout, and its hold figure is
@@ -33,4 +34,6 @@ and routes two nets again: run 9 in the working tree failed three checks
 that the configuration caused (the frozen comparison's start, the goals that
 depend on it, and the new configuration's record), and run 10, from a clean
 checkout with the ECO's record, gave SIGNOFF PASS. Run 11 is release 1.1's
-run on the same layout, with the release bars.
+run on the same layout, with the release bars. Run 12 is ``make signoff-1.0``
+in run 10's clone, which signed off release 1.0 alone again (SIGNOFF PASS,
+record 18 of 18).
