@@ -104,21 +104,22 @@ id    severity    failing case                                                fi
 ====  ==========  ==========================================================  ===============================================  ===========================================
 F1    moderate    The moved flop's launch comes down the divider's branch,    The paths out of the flop are read with those    sign-off hold at FF in both modes on
                   which leaves the core tree at the trunk, so its paths into  into it before the tap is chosen, and the ECO's  ``u_reset_control.bus_hold`` to its chain
-                  core flops lose most of their clock pessimism credit. On    record gives both. The paths keep 22.7 ps on     successor's SI and to ``core_reset``; the
+                  core flops lose most of their clock pessimism credit. On    record gives both. They keep over 20 ps on       successor's SI and to ``core_reset``; the
                   release 1.0's layout its scan successor's SI falls from     release 1.0's layout, so no cell is needed; a    ECO's own path table (``make eco1-paths``)
-                  +44.3 to about +22.7 ps at FF and ``core_reset`` from       cell on that SI net, named, would be the fix
-                  +58.3 to +52.6 ps. On the older layout of run 6, whose      otherwise.
-                  successor is another flop, the same move gave -6.2 ps.
+                  +43.3 to +23.9 ps at FF (sign-off, runs 7 and 10), and      named hold cell on that SI net would be the fix
+                  ``core_reset`` from +58.3 to +54.4 ps (layout tool). On     otherwise.
+                  the older layout of run 6, whose successor is another
+                  flop, the same move gave -6.2 ps.
 F2    minor       The bad case of ``check-bus-hold-fails`` has no             The ECO's bench patch gives the bad case an      ``make checks-fail`` on the patched RTL
                   ``axi_clk`` port, so it no longer builds in place of the    unused ``axi_clk`` input, and the bench states   (``check-bus-hold-fails``)
                   patched reset control, and the bench still gives the        what the probe and the port view are for.
                   multicycle exception as the probe's reason, while the
                   moved flop can no longer change off a bus edge.
 F3    minor       A write whose address alone (or data alone) was taken       The interface states the outcome, and run        bench run ``reset_core`` with the split
-                  before the hold completes after the reset, on the           ``reset_core`` gains the split write. 1.0        write
-                  register defaults and with the address from before the      behaves the same, so the ECO does not cause it.
-                  reset (AW on bus edge 134, ``rst_n`` low on 136, W on
-                  142, the write acts on 144). The interface is silent on it.
+                  before the hold completes after the reset, on the register  ``reset_core`` gains the split write. 1.0        write
+                  defaults and with the address from before the reset (AW on  behaves the same, so the ECO does not cause it.
+                  bus edge 134, ``rst_n`` low on 136, W on 142, the write
+                  acts on 144). The interface was silent on it.
 ====  ==========  ==========================================================  ===============================================  ===========================================
 
 The cases that came out unchanged, all simulated except where said:
