@@ -153,3 +153,50 @@ Left undecided by the review: netlist runs from random two-state starts (run
 on the RTL only), and whether sign-off's mutant step counts a mutant that
 drops the moved flop's enable, which no longer changes behaviour, as a
 survivor.
+
+Base layers with spare cells, reading of the plan
+-------------------------------------------------
+
+The plan for release 1.2 (spare cells, ECO 1 rolled into the RTL, the tree
+stage's SLVT over-repair fixed at its cause, a metal revision) was read
+against the requirements, the released specification and runs, and the flow
+scripts, with cases worked through by reading. It found five serious faults
+and three moderate ones, and the plan was changed for each.
+
+====  ==========  ==========================================================  ===============================================  ===========================================
+id    severity    failing case                                                fix                                              covered by
+====  ==========  ==========================================================  ===============================================  ===========================================
+B1    serious     Holding ``scan_en`` at its mode value in every layout       ``scan_en`` is held at 0 for setup repair only;  the scan-enable check after the tree and on
+                  stage removes its buffer tree, because repair of slew,      slew, capacitance, fanout and hold are repaired  the finished layout (``make
+                  capacitance and fanout skips a constant net, and the 5,803  with it free.                                    scan-enable-check``), and its bad case with
+                  SE pins hang on the port buffer, too slow for the                                                            every SE pin on the port buffer
+                  shift-to-capture edge at 10 ns. Sign-off cannot see it,                                                      (``make scan-enable-check-fails``)
+                  since no mode lets ``scan_en`` switch.
+B2    serious     A spare flop with its clock tied passes sign-off's          The flow's check accepts lines that name the     the layout's constrained check at placement,
+                  constrained check but fails the flow's own at placement,    spare prefix, with a written reason.             tree and routing, and its bad case with a
+                  tree and routing (an unclocked register, unconstrained D),                                                   functional flop unclocked
+                  so CI fails.                                                                                                 (``make constrained-check-fails``)
+B3    serious     A spare flop on the tree beyond the latest sink is          Spare flops have their clock tied, and an ECO    the spare check (a spare flop's CLK on its
+                  balanced into it, about 45 ps later for a cluster 60 um     that uses one taps the nearest leaf.             cluster's tie net), and the clock report's
+                  north of the spine at the east end, over the 350 ps                                                          insertion limit
+                  insertion limit (310.2 ps today, 0.77 ps/um).
+B4    serious     Sign-off entries for the spares match nothing and fail,     No entry. The specification says why, and the    sign-off on the 1.2 layout with no entry;
+                  since structure counts constant outputs only at the         own spare check carries the proof.               the spare check and its bad cases (input
+                  block's ports, and equivalence and the RTL check compare                                                     open, input on a rail, output loaded)
+                  only what an output, macro or loop can see.
+B5    serious     Rolling ECO 1 into ``rtl/`` makes its patches fail to       The roll-in commit removes ECO 1's targets,      CI on the roll-in commit, which would fail
+                  apply, and ``make signoff`` and the hand-off default would  configuration, patches and hand-off default.     on a patch left to apply; sign-off's RTL
+                  still run ECO 1 on the new base, while ``make               Releases 1.0 and 1.1 are built from their        equivalence of the 1.2 netlist against the
+                  signoff-1.0`` would build 1.2's RTL under 1.0's name.       commits with written commands.                   rolled-in RTL
+B6    moderate    The scan scripts and the scan-shift check take flops by     The spare prefix is left out of scan swap,       the scan-shift check (16 chains, every
+                  cell type, so a spare flop is swapped and stitched into a   stitching and the check, and the                 functional flop) and the spare check's bad
+                  chain or fails the chain count.                             specification's scan rule says which flops it    case with a spare flop in a chain
+                                                                              covers.
+B7    moderate    The cluster grid must also keep out of the north corridor   The specification names both corridors and the   the spare check (no spare inside a
+                  and off a margin along WS2's pin edge, where closure found  pin-edge margins.                                blockage or corridor) and its bad case
+                  routing cells at 120%.
+B8    moderate    Synthesis folds the zero revision into the read-data mux,   Tie cells for each bit behind a wrapper, kept    the revision test (``make revision-test``):
+                  so raising it takes about ten spare gates across several    through synthesis, so that raising it is a pin   a gate simulation reads revision 1 and
+                  clusters, on 40 to 80 um wires in a 941 ps path.            change in metal.                                 equivalence proves it; the bench reads 0 on
+                                                                                                                               release 1.2
+====  ==========  ==========================================================  ===============================================  ===========================================

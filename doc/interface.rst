@@ -51,7 +51,7 @@ Registers
 ================  ======  ====  ===========  ==========================================================
 register          offset  type  reset        fields
 ================  ======  ====  ===========  ==========================================================
-ID                0x000   RO    0xCDE1_0004  [31:8] 0xCDE1_00, [7:0] lane count
+ID                0x000   RO    0xCDE1_0004  [31:16] 0xCDE1, [15:8] metal revision, [7:0] lane count
 CONTROL           0x004   W     0            [0] CAPTURE, [1] SEARCH; reads as 0
 STATUS            0x008   RO    0            [0] busy, [1] capturing, [2] searching, [3] record valid
 IRQ_STATUS        0x00C   W1C   0            [0] DONE, set when a search ends
@@ -153,4 +153,4 @@ hold back AW and W together, or reset the bus too.
 From release 1.1 the hold flop runs on ``axi_clk``, so AWREADY, WREADY and
 ARREADY are launched by the bus clock alone, and ``rst_n`` is captured on both
 clocks (by the request on ``clk`` and by the hold on ``axi_clk``). The sequence
-at the ports is the same in both releases.
+at the ports is the same in every release.

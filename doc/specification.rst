@@ -189,7 +189,7 @@ Clocks, resets and modes
 clock     source                                        period    sinks
 ========  ============================================  ========  =====================
 clk       port ``clk``, south edge at the west end      941 ps    all but the bus slave
-axi_clk   ``clock_divider``, every other ``clk`` pulse  1,882 ps  ``axi_lite_slave``
+axi_clk   ``clock_divider``, every other ``clk`` pulse  1,882 ps  ``axi_lite_slave``, ``bus_hold``
 ========  ============================================  ========  =====================
 
 The divider is a phase flop on ``clk`` and an ICG. The phase flop toggles every
@@ -227,9 +227,11 @@ shift     ``clk`` 10 ns                             ``test_mode`` 1, ``scan_en``
 ========  ========================================  ====================================
 
 In shift mode ``scan_en`` opens every ICG, the divider's too, and
-``test_mode`` holds every SRAM's chip enable low. Every flop is a scan flop in
-16 chains of about equal length, stitched by placement. The SRAMs are not
-scanned.
+``test_mode`` holds every SRAM's chip enable low. Every flop of the design is
+a scan flop in 16 chains of about equal length, stitched by placement. The
+rule covers the flops that synthesis maps from the RTL. The spare flops that
+the layout adds (``spare_`` prefix, see Spare cells) carry no function and
+stay out of the chains, and the SRAMs are not scanned.
 
 Units
 -----
@@ -249,8 +251,9 @@ module                 contents
 ``cost_accumulator``   joint power of four kept samples a cycle, error, square, sum over blocks
 ``search_sequencer``   coarse grid, golden section, block loop, chirp coefficient
 ``register_file``      registers, twiddle staging, indirect memory access, interrupt
+``metal_revision``     the ID register's revision field, a tie-cell pair for each bit
 ``axi_lite_slave``     bus protocol on ``axi_clk``
-``reset_control``      core reset on bus edges and the slave's hold
+``reset_control``      core reset on bus edges, the slave's hold on ``axi_clk``
 ``clock_divider``      phase flop and ICG for ``axi_clk``
 ``clock_gate``         wrapper of the kit's ICG
 ``sram_256x128``       wrapper of fakeram_256x128
@@ -453,6 +456,97 @@ the block's supply pins. Signals use M1 to M7. The static drop limit is 3% on
 each rail, with 6 mW for each 256x128 and 3.5 mW for each 256x64 macro added
 to the simulated power (both estimates).
 
+Spare cells
+-----------
+
+The layout carries clusters of spare cells, so that a logic fix after tape-out
+can be made in metal alone. A cluster holds the functions that the netlist uses
+most, each in the netlist's most common flavor (RVT) and size.
+
+==============  ======================  ===========
+kind            cell                    per cluster
+==============  ======================  ===========
+inverter        INVx1_ASAP7_75t_R       2
+buffer          BUFx2_ASAP7_75t_R       1
+NAND            NAND2x1_ASAP7_75t_R     2
+NOR             NOR2x1_ASAP7_75t_R      2
+AND             AND2x2_ASAP7_75t_R      1
+AND-OR          AO21x1_ASAP7_75t_R      1
+OR-AND          OA21x2_ASAP7_75t_R      1
+XOR             XOR2x2_ASAP7_75t_R      1
+flip-flop       DFFHQNx1_ASAP7_75t_R    2
+tie low         TIELOx1_ASAP7_75t_R     2
+==============  ======================  ===========
+
+- Clusters are created after global placement on a grid over the standard-cell
+  area. They keep clear of the macros and their halos, both corridors (south
+  and north), and the soft blockages and margins at the working stores' pin
+  edges, where routing is tightest. Every standard cell must lie within 40 um
+  (Manhattan, from its centre to the cluster's centre) of a complete cluster.
+- Every input is tied low through a tie cell of its own cluster, never to a
+  rail, with at most 16 inputs on one tie cell, so the 25 inputs of a cluster
+  take two. Outputs are left open.
+- A spare flop has D and CLK tied, so it is no clock-tree sink. On the tree it
+  would be balanced into the latest sinks: a cluster 60 um north of the spine
+  at the east end would arrive about 45 ps later (0.77 ps/um), over the 350 ps
+  insertion limit. An ECO that uses one connects its clock pin to the nearest
+  clock leaf net, as ECO 1 did for the hold flop.
+- Every spare instance carries the prefix ``spare_``, followed by its cluster
+  number, kind and index. The prefix is set once in the layout settings, and
+  every script finds the spares by it. Scan swap, stitching and the scan-shift
+  check leave them out.
+- The layout's own constrained check accepts unclocked-register and
+  unconstrained-pin lines that name the prefix, because the tied clock is
+  intended. A functional flop left unclocked still fails it.
+- The sign-off configuration has no entry for the spares. Its structure check
+  counts constant outputs only at the block's ports, and its equivalence and
+  RTL checks compare what an output, a macro or a loop can see, which leaves an
+  unloaded spare out, so an entry would match nothing and fail. The project's
+  own spare check on the final DEF and netlist carries the proof instead: the
+  clusters and their kinds and counts, the largest distance, every input tied
+  through a tie cell of its cluster, no output loaded and no spare flop in a
+  chain.
+- Spares are reported apart, by count and area. They are added after the
+  floorplan has been sized, so the figures that sized it (39,792 cells at first
+  synthesis and 52.0% starting utilization) and the fixed outline stay as they
+  are.
+
+Scan enable in the layout
+-------------------------
+
+``scan_en`` is held constant in both modes (0 in func, 1 in shift), so no
+sign-off mode times its change, and its buffer tree is built and checked in
+the layout. With the input free, setup repair would time the paths from the
+``scan_en`` port to the 5,803 SE pins against the 941 ps core period, which no
+mode asks for. With the input held at every stage, repair of slew, capacitance
+and fanout would skip the net and leave every SE pin on the port buffer, too
+slow for the shift-to-capture edge at 10 ns.
+
+- Setup repair runs with ``scan_en`` held at 0, its functional value, and is
+  the only step that holds it.
+- Repair of slew, capacitance and fanout, and hold repair, run with it free,
+  so the tree is built and shift paths get their hold buffers.
+- A layout check reports the largest fanout, slew and capacitance of the
+  scan-enable nets at SS after the tree and on the finished layout, and fails
+  over the library's limits.
+
+Metal revision
+--------------
+
+ID[15:8] is the metal revision. It reads 0 in the base layers, so ID reads
+0xCDE1_0004. Each bit comes from a pair of tie cells in ``metal_revision``
+(TIEHIx1 and TIELOx1, RVT), both always built and kept through synthesis, with
+the bit driven by the one that the revision selects. Raising a bit moves its
+net from the tie-low output to the tie-high output of its pair, a pin change in
+metal that needs no spare gate. Folded into the read multiplexer as a
+constant, the field would take about ten spare gates across several clusters
+to raise, on 40 to 80 um wires in a 941 ps path.
+
+- Every metal-only ECO that changes function raises the revision by one.
+- The parameter ``METAL_REVISION`` of ``cd_estimator`` gives the RTL of each
+  revision, against which equivalence proves a changed layout. Base layers are
+  built with 0.
+
 RTL freeze
 ----------
 
@@ -465,30 +559,36 @@ allow list and the bench's mutants. From the freeze on, an RTL change needs a
 reason from a report, a review or a failing test, written in its commit, and
 CI runs coverage and mutants on every landing.
 
+Release 1.2 changed the RTL after the freeze, for two reasons. ECO 1's change
+(the hold flop on ``axi_clk``, the multicycle removed) moved from the release
+1.1 patches into ``rtl/``, ``tb/`` and ``constraints/``, following the ECO 1
+record. The metal revision was added, following B8 of the design review.
+
 The outline is fixed from the floorplan of the frozen RTL: 5,975 um2 of
 standard cells after scan and 21,067 um2 of macros at 52% give a core of
 270.70 x 192.24 um (52,040 um2, 1.4 to 1) and a die of 275.02 x 196.56 um.
 
-ECO 1: bus outputs on the bus clock
------------------------------------
+Bus outputs on the bus clock
+----------------------------
 
 In release 1.0 the slave's READY outputs (``s_axi_awready``, ``s_axi_wready``,
-``s_axi_arready``) are decoded from the slave's own ``axi_clk`` registers and
-from the hold flop in ``reset_control``, which runs on ``clk`` with the bus-edge
-enable. Two clocks launch them, and a timing model keeps only one. ECO 1 moves
-the hold flop (``bus_hold``) to ``axi_clk``, as a late change on the released
-layout. Nothing else moves.
+``s_axi_arready``) were decoded from the slave's own ``axi_clk`` registers and
+from the hold flop in ``reset_control``, which ran on ``clk`` with the bus-edge
+enable. Two clocks launched them, and a timing model keeps only one. ECO 1
+moved the hold flop (``bus_hold``) to ``axi_clk`` as a late change on the
+released layout, which became release 1.1. From release 1.2 the RTL holds the
+change and the layout is built from it. Nothing else moved.
 
-=================  =========  ===========  ==========================================
-register           1.0        ECO 1        drives
-=================  =========  ===========  ==========================================
-``request``        ``clk``    ``clk``      the hold flop and the core reset flop
-``bus_hold``       ``clk``    ``axi_clk``  READY decode, the core reset flop
-``core_reset``     ``clk``    ``clk``      capture, search, lanes, register file
-``phase``          ``clk``    ``clk``      the divider's ICG, both enables above
-=================  =========  ===========  ==========================================
+=================  =========  ==============  ==========================================
+register           1.0        1.1 and later   drives
+=================  =========  ==============  ==========================================
+``request``        ``clk``    ``clk``         the hold flop and the core reset flop
+``bus_hold``       ``clk``    ``axi_clk``     READY decode, the core reset flop
+``core_reset``     ``clk``    ``clk``         capture, search, lanes, register file
+``phase``          ``clk``    ``clk``         the divider's ICG, both enables above
+=================  =========  ==============  ==========================================
 
-The following decisions hold for the change.
+The following decisions hold for the hold flop.
 
 - The request flop stays on ``clk``. On ``axi_clk`` it would miss a low sample
   of ``rst_n`` taken on the core edge between two bus edges.
@@ -498,9 +598,10 @@ The following decisions hold for the change.
   clear the request and the hold together, and the core would never be reset.
 - The hold flop keeps its bus-edge enable. Every ``axi_clk`` edge is a bus
   edge in functional mode, so the enable is always high when the flop is
-  clocked and its function does not change. Kept, it leaves the flop's data
-  cone as it is, so the change is one clock pin, and the patched RTL keeps it
-  too, so that equivalence holds. The enable comes from the phase flop, which
+  clocked and its function does not change. Kept, it left the flop's data cone
+  as it was, so ECO 1 was one clock pin. Release 1.2 keeps it as well, because
+  its RTL is ECO 1's as released and the enable costs one gate, while dropping
+  it would call for a new proof that no port changes. The enable comes from the phase flop, which
   falls on every bus edge, so the path from ``phase`` (``clk``) into the moved
   flop (``axi_clk``) is a same-edge hold path between the two trees. It is read
   at FF in the sign-off's hold table, in the bus group.
@@ -518,8 +619,8 @@ The following decisions hold for the change.
 - In shift mode every ICG is open and ``axi_clk`` pulses with ``clk``. The moved
   flop keeps its place in its scan chain and shifts on the bus tree.
 
-Nothing seen at a port changes, cycle for cycle. The reset sequence below holds
-for 1.0 and ECO 1 alike, with the bus edges at core edges 0, 2, 4 and so on,
+Nothing seen at a port changed, cycle for cycle. The reset sequence below holds
+for every release, with the bus edges at core edges 0, 2, 4 and so on,
 and the flops loading at the edge named.
 
 ========================================  ======================  ===================  ============
@@ -534,5 +635,4 @@ The core reset lasts one bus cycle, and another for each bus cycle in which
 ``rst_n`` is sampled low. A transfer whose address and data were taken before
 the hold completes, and the first transfer after the reset can be accepted at
 the bus edge after the one that ends it. The bench runs ``reset_bus`` and
-``reset_core`` check this sequence at the ports and run unchanged on the
-patched RTL.
+``reset_core`` check this sequence at the ports.
