@@ -34,26 +34,9 @@ endef
 .PHONY: FORCE
 FORCE:
 
-# HAND-OFF RELEASE
-# make handoff writes and checks the views of the latest release, release
-# 1.0's layout with ECO 1; make handoff-1.0 those of release 1.0 alone.
-HANDOFF_RELEASE ?= eco1
-ifeq ($(HANDOFF_RELEASE),eco1)
-HANDOFF_LAYOUT ?= $(BUILD)/eco1/flow
-HANDOFF_WORK ?= $(BUILD)/eco1/layout/handoff
-HANDOFF_FUNC_SDC ?= $(BUILD)/eco1/source/constraints/func.sdc
-HANDOFF_SHIFT_SDC ?= $(BUILD)/eco1/source/constraints/shift.sdc
-HANDOFF_DEVIATIONS ?= checks/handoff/liberty_deviations_eco1.tsv
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)_eco1/report.json
-FLAT_SDC ?= $(BUILD)/eco1/source/checks/handoff/pair/cd_estimator_pair_flat.sdc
-# ECO 1's own sign-off, setup and hold inside the block in ps
-FLAT_SIGNOFF ?= ss:33.0:45.3 tt:211.9:30.2 ff:255.3:16.7
-endif
-
 # The layout's stages and targets
 -include flow/layout.mk
 -include flow/handoff.mk
--include flow/eco1.mk
 
 # The project's own checks
 include checks/checks.mk
@@ -128,23 +111,19 @@ check-early: $(FLOW_DIR)/1_synth.v $(FUNC_SDC) $(SHIFT_SDC)
 
 # SIGN-OFF
 # Every stage to the GDS and the views, the project's own checks, then the
-# whole run. make signoff signs off the latest release's layout, which is
-# release 1.0's database with ECO 1 applied; make signoff-1.0 signs off
-# release 1.0 alone. SIGNOFF_CHECKS names the checks' target; left empty, the
-# run says that they were skipped. Fewer cores keep the run's memory down.
+# whole run. SIGNOFF_CHECKS names the checks' target; left empty, the run
+# says that they were skipped. Fewer cores keep the run's memory down.
 SIGNOFF_CHECKS ?= checks layout-check clock-report-final route-seeds
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 # SIGNOFF_RECORD=--record writes the run's main figures to runs/signoff.csv
 SIGNOFF_RECORD ?=
 
-.PHONY: signoff signoff-1.0
-signoff: layout $(FLOW_DIR)/6_final.gds layout-views layout-check
-	$(MAKE) eco1-signoff
-
-signoff-1.0: layout $(FLOW_DIR)/6_final.gds layout-views
+.PHONY: signoff
+signoff: layout $(FLOW_DIR)/6_final.gds layout-views
 	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS),@echo "signoff: the project's own checks were skipped (SIGNOFF_CHECKS is empty)")
 	$(SIGNOFF) run signoff/cd_estimator.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD)
+	$(MAKE) hold-groups
 
 # Worst hold by endpoint group, mode and corner, from the sign-off's tables;
 # it fails on a group under 10 ps, and must fail on a table with one. The bus
@@ -168,16 +147,15 @@ hold-groups-fails:
 	grep -H 'MISS: func FF scan 5.1 ps' $(HOLD_GROUPS_BAD)/run.log
 	! python3 flow/hold_groups.py $(HOLD_GROUPS_BAD) --sinks $(HOLD_GROUPS_BAD)/absent.tsv > $(HOLD_GROUPS_BAD)/absent.log
 	grep -H 'absent.tsv' $(HOLD_GROUPS_BAD)/absent.log
-	awk -F'\t' -v OFS='\t' '$$1 ~ /^u_reset_control\.bus_hold/ {$$2 = "axi_clk"} {print}' \
+	awk -F'\t' -v OFS='\t' '$$1 ~ /^u_reset_control\.bus_hold/ {$$2 = "clk"} {print}' \
 	  $(HOLD_GROUPS_SINKS) > $(HOLD_GROUPS_BAD)/sinks_moved.tsv
 	! python3 flow/hold_groups.py $(HOLD_GROUPS_BAD) --sinks $(HOLD_GROUPS_BAD)/sinks_moved.tsv \
 	  > $(HOLD_GROUPS_BAD)/other_layout.log
 	grep -H 'on another clock than in the sink table' $(HOLD_GROUPS_BAD)/other_layout.log
 	for table in $(HOLD_GROUPS_BAD)/timing/func/*/sta.tsv; do \
-	  awk -F'\t' -v OFS='\t' '$$1 == "sink" && $$3 ~ /^u_reset_control\.bus_hold/ {$$2 = "axi_clk"} \
-	    $$1 == "slack" && $$6 ~ /^u_reset_control\.bus_hold.*\/D$$/ {$$5 = "0.0042"} {print}' $$table > $$table.new; \
+	  awk -F'\t' -v OFS='\t' '$$1 == "slack" && $$6 ~ /^u_reset_control\.bus_hold.*\/D$$/ {$$5 = "0.0042"} {print}' $$table > $$table.new; \
 	  mv $$table.new $$table; done
-	! python3 flow/hold_groups.py $(HOLD_GROUPS_BAD) --sinks $(HOLD_GROUPS_BAD)/sinks_moved.tsv > $(HOLD_GROUPS_BAD)/moved.log
+	! python3 flow/hold_groups.py $(HOLD_GROUPS_BAD) --sinks $(HOLD_GROUPS_SINKS) > $(HOLD_GROUPS_BAD)/moved.log
 	grep -H 'MISS: func FF bus 4.2 ps at u_reset_control.bus_hold' $(HOLD_GROUPS_BAD)/moved.log
 
 # CONTINUOUS INTEGRATION
@@ -187,15 +165,11 @@ CI_OUT ?= $(BUILD)/ci
 # Coverage and mutants join from RTL freeze on.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-eco1-function ci-model ci-layout ci-early
-ci: ci-function ci-eco1-function ci-model ci-layout ci-early
+.PHONY: ci ci-function ci-model ci-layout ci-early
+ci: ci-function ci-model ci-layout ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/cd_estimator.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function
-
-# The same on ECO 1's patched RTL and bench
-ci-eco1-function: eco1-source
-	$(SIGNOFF) run signoff/cd_estimator_eco1.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/eco1_function
 
 ci-model:
 	python3 model/test_model.py --quick

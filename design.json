@@ -7,6 +7,7 @@
     "rtl/clock_divider.sv",
     "rtl/reset_control.sv",
     "rtl/axi_lite_slave.sv",
+    "rtl/metal_revision.sv",
     "rtl/register_file.sv",
     "rtl/capture.sv",
     "rtl/search_sequencer.sv",

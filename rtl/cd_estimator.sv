@@ -1,6 +1,7 @@
 // Chromatic-dispersion estimator: ports, memories and their owners.
 module cd_estimator #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter logic [7:0] METAL_REVISION = 8'h00  // raised by metal-only changes
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -54,6 +55,7 @@ module cd_estimator #(
 
   reset_control u_reset_control (
     .clk        (clk),
+    .axi_clk    (axi_clk),
     .rst_n      (rst_n),
     .bus_edge   (bus_edge),
     .core_reset (core_reset),
@@ -135,7 +137,8 @@ module cd_estimator #(
   logic [3:0][63:0]    tw_read_data;
 
   register_file #(
-    .LANES (LANES)
+    .LANES          (LANES),
+    .METAL_REVISION (METAL_REVISION)
   ) u_register_file (
     .clk             (clk),
     .core_reset      (core_reset),

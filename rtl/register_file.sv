@@ -1,6 +1,7 @@
 // Registers, twiddle staging, indirect memory access and interrupt.
 module register_file #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter logic [7:0] METAL_REVISION = 8'h00
 ) (
   input  logic                  clk,
   input  logic                  core_reset,
@@ -256,11 +257,20 @@ module register_file #(
   assign read_memory = read_word[9:2] == 8'h09;
   assign memory_select = mem_address[11:8];
 
+  // METAL REVISION
+  logic [7:0] revision;
+
+  metal_revision #(
+    .REVISION (METAL_REVISION)
+  ) u_metal_revision (
+    .revision (revision)
+  );
+
   always_comb begin
     read_mapped = 1'b1;
     register_value = 32'd0;
     case (read_word)
-      ID:              register_value = {24'hCDE100, 8'(LANES)};
+      ID:              register_value = {16'hCDE1, revision, 8'(LANES)};
       CONTROL:         register_value = 32'd0;
       STATUS:          register_value = {28'd0, record_valid, search_busy | (search_pending & ~capture_busy), capture_busy, engaged};
       IRQ_STATUS:      register_value = {31'd0, irq_done};

@@ -18,19 +18,6 @@ foreach line {line0 line1} {
 
 set_propagated_clock [all_clocks]
 
-# RESET HOLD INTO THE BUS DOMAIN
-# Each slave's hold flop loads only on clk edges that are also its bus
-# edges, so its paths into its own bus domain have a whole bus cycle. The
-# load enable is the divider's phase flop, the same net that enables the ICG
-# making that instance's axi_clk. The two instances share no net inside, so
-# each multicycle names its own flop and its own bus clock.
-foreach line {line0 line1} {
-  set bus_hold [get_cells u_$line/u_reset_control.bus_hold*]
-  set_multicycle_path -setup 2 -start -from $bus_hold -to [get_clocks axi_clk_$line]
-  # Hold stays on the bus edge that launches the hold flop
-  set_multicycle_path -hold 1 -start -from $bus_hold -to [get_clocks axi_clk_$line]
-}
-
 # MODE
 # Functional mode keeps the SRAM enables free of the test gate
 set_case_analysis 0 [get_ports test_mode]

@@ -1,6 +1,7 @@
 // Reset control whose hold flop loads on every core edge, a bad input for the bus hold checks.
 module reset_control (
   input  logic clk,
+  input  logic axi_clk,          // unused, so that the case builds in place of the ECO's reset control
   input  logic rst_n,
   input  logic bus_edge,
   output logic core_reset,
