@@ -195,7 +195,13 @@ free_test_inputs
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
+# Setup is repaired in functional mode, with scan_en and test_mode at 0 as
+# func.sdc holds them, then freed again for hold. Left free, they put the
+# scan-enable tree and the SRAM enables on the 941 ps period, which no mode
+# times, and the repair buys that with SLVT.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -skip_pin_swap
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # LEGALIZATION
 detailed_placement
@@ -210,12 +216,15 @@ estimate_parasitics -placement
 check_constrained
 set timing_report $results/reports/5_cts_timing.rpt
 close [open $timing_report w]
+# Setup is reported in functional mode, hold with the test inputs free.
 foreach corner {ss ff} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set setup_slack [corner_slack $corner max]
+  tee -file $timing_report -append "report_checks -path_delay max -scene $corner -group_path_count 3 -digits 1"
+  unset_case_analysis [get_ports {scan_en test_mode}]
   puts [format "clock: %s worst setup slack %.1f ps, worst hold slack %.1f ps" $corner \
-    [corner_slack $corner max] [corner_slack $corner min]]
-  foreach delay {max min} {
-    tee -file $timing_report -append "report_checks -path_delay $delay -scene $corner -group_path_count 3 -digits 1"
-  }
+    $setup_slack [corner_slack $corner min]]
+  tee -file $timing_report -append "report_checks -path_delay min -scene $corner -group_path_count 3 -digits 1"
 }
 tee -file $timing_report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 

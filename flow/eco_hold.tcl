@@ -108,8 +108,12 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 write_spef $results/$output.spef
 read_spef $results/$output.spef
 hold_groups "$corner routed, after the ECO" $report
+# Setup in functional mode, as the layout stages repair it
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set setup_slack [corner_slack $corner max]
+unset_case_analysis [get_ports {scan_en test_mode}]
 set line [format "eco: %s worst setup slack %.1f ps, worst hold slack %.1f ps" $corner \
-  [corner_slack $corner max] [corner_slack $corner min]]
+  $setup_slack [corner_slack $corner min]]
 puts $line
 set handle [open $report a]
 puts $handle $line

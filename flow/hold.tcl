@@ -35,10 +35,18 @@ repair_timing -hold -skip_pin_swap -hold_margin $hold_margin -setup_margin $setu
 
 # SETUP AT SS
 # The last session is the slow corner's, which mends any setup that the hold
-# cells of the other two took, and then its own hold again.
-if {$corner eq "ss" && [corner_slack $corner max] < 0} {
-  repair_timing -setup -skip_pin_swap
-  repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+# cells of the other two took, and then its own hold again. As after the
+# tree, setup is judged and repaired with scan_en and test_mode at 0.
+if {$corner eq "ss"} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set setup_slack [corner_slack $corner max]
+  if {$setup_slack < 0} {
+    repair_timing -setup -skip_pin_swap
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  if {$setup_slack < 0} {
+    repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+  }
 }
 
 detailed_placement
@@ -50,8 +58,11 @@ if {[regexp -nocase {violation|error|overlap} $legal_log]} {
 
 estimate_parasitics -placement
 hold_groups "$corner after hold repair" $report
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set setup_slack [corner_slack $corner max]
+unset_case_analysis [get_ports {scan_en test_mode}]
 set line [format "%s: worst setup slack %.1f ps, worst hold slack %.1f ps" $corner \
-  [corner_slack $corner max] [corner_slack $corner min]]
+  $setup_slack [corner_slack $corner min]]
 puts $line
 set handle [open $report a]
 puts $handle $line

@@ -47,15 +47,21 @@ if {[set edges [global_route_checked "first draw" -congestion_iterations 100 -co
 }
 
 # REPAIR AT GLOBAL ROUTE
+# Setup is timed in functional mode, with scan_en and test_mode at 0, and
+# hold with them free.
 proc report_corners {file title} {
   tee -file $file -append [list puts "== $title"]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   foreach corner {ss ff} {
-    foreach check {max min} {
-      tee -file $file -append [list puts "$corner $check"]
-      tee -file $file -append [list report_checks -path_delay $check -corner $corner -format slack_only -digits 1]
-    }
+    tee -file $file -append [list puts "$corner max"]
+    tee -file $file -append [list report_checks -path_delay max -corner $corner -format slack_only -digits 1]
   }
   tee -file $file -append {report_tns -digits 1}
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  foreach corner {ss ff} {
+    tee -file $file -append [list puts "$corner min"]
+    tee -file $file -append [list report_checks -path_delay min -corner $corner -format slack_only -digits 1]
+  }
 }
 
 set timing_report $results/reports/5_route_timing.rpt
@@ -64,7 +70,11 @@ estimate_parasitics -global_routing
 report_corners $timing_report "global route, before repair"
 
 repair_design
+# As after the tree, setup is repaired with scan_en and test_mode at 0, and
+# they are freed again for hold.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -skip_pin_swap
+unset_case_analysis [get_ports {scan_en test_mode}]
 detailed_placement
 
 # ROUTE FOR DETAILED ROUTING
@@ -122,10 +132,8 @@ write_stage 5_route
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 write_spef $results/5_route.spef
 report_corners $timing_report "detailed route, extracted"
-foreach command {
-  {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-  {report_checks -path_delay max -corner ss -group_path_count 3 -digits 1}
-  {report_checks -path_delay min -corner ff -group_path_count 3 -digits 1}
-} {
-  tee -file $timing_report -append $command
-}
+tee -file $timing_report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+tee -file $timing_report -append {report_checks -path_delay max -corner ss -group_path_count 3 -digits 1}
+unset_case_analysis [get_ports {scan_en test_mode}]
+tee -file $timing_report -append {report_checks -path_delay min -corner ff -group_path_count 3 -digits 1}
