@@ -296,6 +296,45 @@ proc free_test_inputs {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
 
+# Setup repair holds the test inputs at 0, and would then strip the buffers of
+# their trees as those of constant nets. The trees are kept as repair_design
+# built them while the inputs are held.
+proc hold_test_inputs {} {
+  global held_test_buffers
+  set block [ord::get_db_block]
+  set held_test_buffers {}
+  set nets [lmap port {scan_en test_mode} {[$block findBTerm $port] getNet}]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {![$term isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        lappend next [[$inst findITerm Y] getNet]
+        if {![$inst isDoNotTouch]} {
+          lappend held_test_buffers [$inst getName]
+        }
+      }
+    }
+    set nets $next
+  }
+  foreach name $held_test_buffers {
+    set_dont_touch $name
+  }
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+proc release_test_inputs {} {
+  global held_test_buffers
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  foreach name $held_test_buffers {
+    unset_dont_touch $name
+  }
+  set held_test_buffers {}
+}
+
 proc report_branches {branches corner} {
   puts [format "%-12s %-44s %8s %8s %6s" branch root early late sinks]
   dict for {key branch} $branches {

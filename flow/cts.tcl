@@ -198,10 +198,10 @@ repair_design
 # Setup is repaired in functional mode, with scan_en and test_mode at 0 as
 # func.sdc holds them, then freed again for hold. Left free, they put the
 # scan-enable tree and the SRAM enables on the 941 ps period, which no mode
-# times, and the repair buys that with SLVT.
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# times, and the repair buys that with SLVT. Their trees stay as built.
+hold_test_inputs
 repair_timing -setup -skip_pin_swap
-unset_case_analysis [get_ports {scan_en test_mode}]
+release_test_inputs
 
 # LEGALIZATION
 detailed_placement

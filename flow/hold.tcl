@@ -38,12 +38,12 @@ repair_timing -hold -skip_pin_swap -hold_margin $hold_margin -setup_margin $setu
 # cells of the other two took, and then its own hold again. As after the
 # tree, setup is judged and repaired with scan_en and test_mode at 0.
 if {$corner eq "ss"} {
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  hold_test_inputs
   set setup_slack [corner_slack $corner max]
   if {$setup_slack < 0} {
     repair_timing -setup -skip_pin_swap
   }
-  unset_case_analysis [get_ports {scan_en test_mode}]
+  release_test_inputs
   if {$setup_slack < 0} {
     repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
   }

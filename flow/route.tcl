@@ -72,9 +72,9 @@ report_corners $timing_report "global route, before repair"
 repair_design
 # As after the tree, setup is repaired with scan_en and test_mode at 0, and
 # they are freed again for hold.
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+hold_test_inputs
 repair_timing -setup -skip_pin_swap
-unset_case_analysis [get_ports {scan_en test_mode}]
+release_test_inputs
 detailed_placement
 
 # ROUTE FOR DETAILED ROUTING
