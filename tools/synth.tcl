@@ -30,7 +30,13 @@ set_reset_inputs {rst_n s_axi_aresetn}
 # names.
 set_keep_hierarchy -all -across -min_size 50
 
-read_rtl -top $top {*}$::env(SYNTH_RTL)
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach parameter $::env(SYNTH_PARAMETERS) {
+        lappend parameters -parameter $parameter
+    }
+}
+read_rtl -top $top {*}$parameters {*}$::env(SYNTH_RTL)
 
 # CONSTRAINTS
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)

@@ -26,13 +26,18 @@ SLVT_MAX_PCT ?= 35
 SYNTH_DONT_USE := DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*
 SIGNOFF_SDC_DIR := /opt/signoff
 
-SYNTH_SETTINGS = $(TOP) $(SYNTH_VT) $(SYNTH_DONT_USE) $(THREADS)
+# Parameters of the top as NAME=VALUE, for the RTL of a metal revision
+# (TOP_PARAMETERS=METAL_REVISION=1). Synthesis and the equivalence reference
+# both take them.
+TOP_PARAMETERS ?=
+
+SYNTH_SETTINGS = $(TOP) $(SYNTH_VT) $(SYNTH_DONT_USE) $(THREADS)$(if $(TOP_PARAMETERS), $(TOP_PARAMETERS))
 
 # Run from the project's root; $(1) is the output folder, $(2) its reports, $(3) the netlist
 SYNTH_RUN = env SYNTH_TOP='$(TOP)' SYNTH_RTL='$(RTL_FILES)' SYNTH_SDC='$(FUNC_SDC)' \
     SYNTH_OUT='$(1)' SYNTH_REPORTS='$(2)' SYNTH_NETLIST='$(3)' THREADS='$(THREADS)' \
     SYNTH_LIBS='$(SS_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
-    SIGNOFF_SDC_DIR='$(SIGNOFF_SDC_DIR)' \
+    SIGNOFF_SDC_DIR='$(SIGNOFF_SDC_DIR)' SYNTH_PARAMETERS='$(TOP_PARAMETERS)' \
     $(SYNTH) --run-record $(2)/synth_run.txt tools/synth.tcl
 
 # Standard cells and area by unit, from the count by module
@@ -56,7 +61,7 @@ DROP_SCAN = python3 tools/drop_outputs.py --top $(TOP) $(addprefix --port ,$(SCA
 
 # RTL against a synthesized netlist: $(1) the netlist, $(2) its hints, $(3) the job folder
 EQUIV_PREPARE_RTL = rm -rf $(3) && mkdir -p $(3)/in && \
-    $(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) \
+    $(SYNTH) ref --top $(TOP) $(addprefix -G ,$(TOP_PARAMETERS)) $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) \
         $(addprefix --remove-port ,$(SCAN_OUTPUTS)) --findings $(3)/in/findings.txt \
         -o $(3)/in/ref.v $(RTL_FILES) && \
     $(DROP_SCAN) $(1) $(3)/in/net.v && \
