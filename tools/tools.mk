@@ -68,10 +68,12 @@ EQUIV_PREPARE_RTL = rm -rf $(3) && mkdir -p $(3)/in && \
     cp -r $(2) $(3)/in/hints && \
     $(EQUIV_JOB) --template tools/equiv.yaml --findings $(3)/in/findings.txt -o $(3)/job.yaml
 
-# Synthesized netlist against the layout's: $(1) the first, $(2) the second, $(3) the job folder
+# Synthesized netlist against the layout's: $(1) the first, $(2) the second, $(3) the job folder.
+# A netlist after the clock tree takes tools/equiv_routed.yaml.
+EQUIV_LAYOUT_TEMPLATE ?= tools/equiv_layout.yaml
 EQUIV_PREPARE_LAYOUT = rm -rf $(3) && mkdir -p $(3)/in && \
     $(DROP_SCAN) $(1) $(3)/in/golden.v && \
     $(DROP_SCAN) $(2) $(3)/in/net.v && \
-    $(EQUIV_JOB) --template tools/equiv_layout.yaml -o $(3)/job.yaml
+    $(EQUIV_JOB) --template $(EQUIV_LAYOUT_TEMPLATE) -o $(3)/job.yaml
 
 EQUIV_RUN = (cd "$$(realpath $(1))" && $(EQUIV) --config job.yaml)
