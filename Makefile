@@ -37,6 +37,7 @@ FORCE:
 # The layout's stages and targets
 -include flow/layout.mk
 -include flow/handoff.mk
+-include flow/revision.mk
 
 # The project's own checks
 include checks/checks.mk
