@@ -22,22 +22,15 @@ revision_id = $(shell printf 'CDE1%02X04' $(1))
   revision-equiv revision-timing revision-test revision-test-fails
 
 # BASE
-# The finished layout and its views are copied together, so that a later
-# build cannot change the base under a running test.
-REVISION_BASE_FILES = 6_final.odb 6_final.def 6_final.v 1_synth.v 1_synth.sdc $(TOP).spef
-revision-base: $(addprefix $(REVISION_BASE)/,$(REVISION_BASE_FILES))
-$(REVISION_BASE)/6_final.%: $(LAYOUT_RESULTS)/6_final.%
-	@mkdir -p $(@D)
-	cp $< $@
-$(REVISION_BASE)/1_synth.v: $(LAYOUT_NETLIST)
-	@mkdir -p $(@D)
-	cp $< $@
-$(REVISION_BASE)/1_synth.sdc: $(LAYOUT_SDC)
-	@mkdir -p $(@D)
-	cp $< $@
-$(REVISION_BASE)/$(TOP).spef: $(LAYOUT_VIEW_DIR)/$(TOP).spef
-	@mkdir -p $(@D)
-	cp $< $@
+# The finished layout, its netlists and views are copied together, so that a
+# later build cannot change the base under a running test. A file is copied
+# only when its content changed, and no rule makes one, so that a make with
+# another FLOW_DIR never builds a layout to fill the base.
+REVISION_BASE_FILES = $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_RESULTS)/6_final.v \
+  $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_VIEW_DIR)/$(TOP).spef
+revision-base: $(REVISION_BASE_FILES)
+	@mkdir -p $(REVISION_BASE)
+	for file in $^; do cmp -s $$file $(REVISION_BASE)/$$(basename $$file) || cp $$file $(REVISION_BASE)/; done
 
 # THE STAGE
 # The loads of each bit, as the layout's input netlist gives them
@@ -156,8 +149,9 @@ revision-test: revision-base
 # be caught by the ID read and by the difference check.
 REVISION_NUDGE = $(REVISION_FAILS)/nudge
 REVISION_UNCHANGED = $(REVISION_FAILS)/unchanged
-revision-test-fails: revision-base $(REVISION_PINS)
+revision-test-fails: revision-base
 	rm -rf $(REVISION_FAILS) && mkdir -p $(REVISION_NUDGE) $(REVISION_UNCHANGED)
+	$(MAKE) --no-print-directory $(REVISION_PINS)
 	sed -e 's|\[file dirname \[info script\]\]|$(CURDIR)/flow|' \
 	  -e '/^# CHECKS$$/i set nudged [$$block findInst u_register_file.u_metal_revision.u_high_0]\nlassign [$$nudged getLocation] x y\n$$nudged setLocation [expr {$$x + [[[lindex [$$block getRows] 0] getSite] getWidth]}] $$y\n' \
 	  flow/revision.tcl > $(REVISION_NUDGE)/revision.tcl
