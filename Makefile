@@ -38,6 +38,7 @@ FORCE:
 -include flow/layout.mk
 -include flow/handoff.mk
 -include flow/scan_enable.mk
+-include flow/revision.mk
 
 # The project's own checks
 include checks/checks.mk
