@@ -52,6 +52,39 @@ set scan_balance 0.10
 # PLACEMENT
 set place_density 0.62
 
+# SPARE CELLS
+set spare_prefix spare_
+set spare_cluster {
+  inv   INVx1_ASAP7_75t_R    2
+  buf   BUFx2_ASAP7_75t_R    1
+  nand2 NAND2x1_ASAP7_75t_R  2
+  nor2  NOR2x1_ASAP7_75t_R   2
+  and2  AND2x2_ASAP7_75t_R   1
+  ao21  AO21x1_ASAP7_75t_R   1
+  oa21  OA21x2_ASAP7_75t_R   1
+  xor2  XOR2x2_ASAP7_75t_R   1
+  flop  DFFHQNx1_ASAP7_75t_R 2
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_fanout 16
+set spare_reach 40.0
+
+# The grid is finer than the reach, because the working stores, their pin
+# edges and the corridors keep clusters out of a band 58 um wide from CAP4 to
+# the lanes, and the cells in the channel between WS1 and WS2 are reached
+# only from its two sides.
+set spare_pitch_x 20.0
+set spare_pitch_y 18.0
+# first grid point from the core's lower left corner
+set spare_offset_x 15.0
+set spare_offset_y 9.0
+set spare_rows 3
+# space kept from blockages, keep-outs and the core's edge
+set spare_clearance 1.0
+# room beyond the halo of each working store's pin edge
+set spare_pin_edge_room 6.0
+set spare_clusters 92
+
 # HELPERS
 proc flow_fail {message} {
   puts "FLOW-FAIL: $message"
@@ -88,6 +121,18 @@ proc read_constraints {} {
   }
 }
 
+proc is_spare {inst} {
+  global spare_prefix
+  string match "${spare_prefix}*" [$inst getName]
+}
+
+proc spare_instances {} {
+  lmap inst [[ord::get_db_block] getInsts] {
+    if {![is_spare $inst]} continue
+    set inst
+  }
+}
+
 proc set_parasitics {} {
   global platform signal_layers clock_layers
   source $platform/setRC.tcl
@@ -97,13 +142,18 @@ proc set_parasitics {} {
 }
 
 # Unstitched SI pins count as unconstrained until the chains exist, so a
-# stage may name pins that it allows.
+# stage may name pins that it allows. A spare flop has its clock and data
+# tied low, so it is an unclocked register with an unconstrained D pin, and
+# pins that name the spare prefix are allowed at every stage. The counts
+# above each list are skipped and the listed pins judged.
 proc check_constrained {{allowed {}}} {
+  global spare_prefix
+  lappend allowed "${spare_prefix}*"
   tee -variable setup_log -quiet {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
   set misses {}
   foreach line [split $setup_log "\n"] {
     set item [string trim $line]
-    if {$item eq "" || [regexp {^Warning: There are [0-9]+ unconstrained endpoints} $item]} {
+    if {$item eq "" || [regexp {^Warning: There (are|is) [0-9]+ (unconstrained endpoints?|unclocked register/latch pins?)\.$} $item]} {
       continue
     }
     set known 0

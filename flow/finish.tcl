@@ -1,4 +1,5 @@
 source [file dirname [info script]]/config.tcl
+source [file dirname [info script]]/spares.tcl
 set_thread_count $threads
 
 read_libraries
@@ -92,6 +93,9 @@ if {![regexp {Number of violations = ([0-9]+)} $drc_log -> markers]} {
 if {$markers > 0} {
   flow_fail "$markers router markers on the routed layout ($results/reports/6_final_drc.rpt)"
 }
+
+# SPARE CELLS
+report_spares $results/reports/6_final_spares.rpt
 
 # FINAL DATABASE
 # Written before extraction, which drops the router's patches.

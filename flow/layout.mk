@@ -46,7 +46,7 @@ $(eval $(call content_stamp,pdn,flow/pdn.tcl,$(LAYOUT_VERSION)))
 $(LAYOUT_RESULTS)/3_pdn.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(STAMPS)/pdn.hash
 	$(call layout_stage,pdn,3_pdn)
 
-$(eval $(call content_stamp,place,flow/place.tcl flow/pins.tcl flow/scan.tcl,$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,place,flow/place.tcl flow/pins.tcl flow/scan.tcl flow/spares.tcl,$(LAYOUT_VERSION)))
 $(LAYOUT_RESULTS)/4_place.odb: $(LAYOUT_RESULTS)/3_pdn.odb $(STAMPS)/place.hash
 	$(call layout_stage,place,4_place)
 endif
@@ -208,7 +208,7 @@ $(LAYOUT_RESULTS)/5_eco.odb: $(LAYOUT_RESULTS)/5_route.odb $(STAMPS)/eco_hold.ha
 	$(call layout_eco,ss,5_eco_tt,5_eco)
 endif
 
-$(eval $(call content_stamp,finish,flow/finish.tcl,$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,finish,flow/finish.tcl flow/spares.tcl,$(LAYOUT_VERSION)))
 $(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_eco.odb $(STAMPS)/finish.hash
 	$(call layout_stage,finish,6_final)
 

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/config.tcl
 source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/spares.tcl
 set_thread_count $threads
 
 read_libraries
@@ -11,6 +12,9 @@ file mkdir $results/reports
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+
+# SPARE CELLS
+insert_spares
 
 # PINS AND SCAN CHAINS
 source [file dirname [info script]]/pins.tcl
@@ -34,6 +38,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
 detailed_placement
+fix_spares
 improve_placement
 tee -variable legal_log -quiet {check_placement -verbose -report_file_name $results/reports/4_place_legal.rpt}
 puts $legal_log
@@ -56,6 +61,8 @@ foreach command {
 } {
   tee -file $timing_report -append $command
 }
+
+report_spares $results/reports/4_place_spares.rpt
 
 write_stage 4_place
 write_verilog -remove_cells [list $tap_master] $results/4_place.v

@@ -1,11 +1,16 @@
 # ASAP7 has no scan_replace that works, and swapMaster refuses masters with
 # more pins (ODB-0045), so each flop is rebuilt under its own name.
+# Spare flops stay plain flops, kept out of the swap and of the chains by
+# their prefix.
 proc scan_swap {} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set enable [[$block findBTerm scan_en] getNet]
   set swapped 0
   foreach inst [$block getInsts] {
+    if {[is_spare $inst]} {
+      continue
+    }
     if {![regexp {^DFFHQN(x[0-9]+)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> drive flavor]} {
       continue
     }
@@ -31,6 +36,9 @@ proc scan_swap {} {
 
   # every remaining register must be a scan flop
   foreach inst [$block getInsts] {
+    if {[is_spare $inst]} {
+      continue
+    }
     set master [[$inst getMaster] getName]
     if {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
       flow_fail "register [$inst getName] ($master) has no scan twin"
@@ -42,7 +50,7 @@ proc scan_swap {} {
 proc scan_flops {} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} {
       lappend flops $inst
     }
   }
