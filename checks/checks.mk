@@ -27,7 +27,7 @@ CHECK_BENCH_TOP ?= $(call BENCH_FIELD,top)
 CHECK_BENCH_FILES ?= $(call BENCH_FIELD,files)
 
 # COMMANDS
-SCAN_SHIFT = python3 checks/scan_shift.py --chains $(CHECK_CHAINS) --models $(CHECK_CELL_MODELS) \
+SCAN_SHIFT = python3 checks/scan_shift.py --chains $(CHECK_CHAINS) --settings flow/config.tcl --models $(CHECK_CELL_MODELS) \
   --memories $(CHECK_MEMORY_MODELS) --simulator '$(CHECK_SIM_NETLIST)'
 RESET_RTL = python3 checks/reset_check.py --simulator '$(CHECK_SIM_RTL)'
 RESET_NETLIST = python3 checks/reset_check.py --simulator '$(CHECK_SIM_NETLIST)' \

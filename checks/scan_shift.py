@@ -3,6 +3,7 @@
 that it comes out after the chain's length, inverted by its parity."""
 
 import pathlib
+import re
 import sys
 
 import design_files
@@ -41,9 +42,17 @@ def read_chains(path):
     return chains
 
 
-def check_flops(chains, netlist):
+def read_spare_prefix(path):
+    match = re.search(r"^set spare_prefix (\S+)\s*$", design_files.read_text(path), re.M)
+    if not match:
+        raise CheckError(f"{path}: no setting spare_prefix")
+    return match.group(1)
+
+
+def check_flops(chains, netlist, spare_prefix):
     instances = design_files.netlist_instances(netlist)
-    flops = {name for name, master in instances.items() if master.startswith("SDF")}
+    flops = {name for name, master in instances.items()
+             if master.startswith("SDF") and not name.startswith(spare_prefix)}
     in_chains = sum(length for length, _, _ in chains.values())
     if in_chains != len(flops):
         raise CheckError(f"{in_chains} flops in the chains, {len(flops)} scan flops in {netlist}")
@@ -105,6 +114,7 @@ def main():
     parser = design_files.Parser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="chain lengths written by the layout's scan script")
+    parser.add_argument("--settings", required=True, help="the flow's settings (Tcl), for the spare prefix")
     parser.add_argument("--models", nargs="+", required=True, help="cell models")
     parser.add_argument("--memories", nargs="+", required=True, help="SRAM models")
     parser.add_argument("--simulator", required=True, help="command with {files}, {top} and {plusargs}")
@@ -113,7 +123,7 @@ def main():
     args = parser.parse_args()
 
     chains = read_chains(args.chains)
-    flops = check_flops(chains, args.netlist)
+    flops = check_flops(chains, args.netlist, read_spare_prefix(args.settings))
     cycles = max(length for length, _, _ in chains.values()) + EXTRA_CYCLES
 
     work = pathlib.Path(args.work)

@@ -27,7 +27,7 @@ def read_settings(path):
             match = re.match(r"^set (\w+) (\S.*)$", line.strip())
             if match:
                 settings[match.group(1)] = match.group(2).strip("{}")
-    for key in ("die_width", "die_height", "utilization", "aspect", "macro_halo", "south_corridor", "scan_chains", "scan_balance", "signal_layers"):
+    for key in ("die_width", "die_height", "utilization", "aspect", "macro_halo", "south_corridor", "scan_chains", "scan_balance", "signal_layers", "spare_prefix"):
         if key not in settings:
             raise CheckError(f"{path}: no setting {key}")
     return settings
@@ -334,8 +334,12 @@ def check_scan(check, design, settings):
             if pin in ("QN", "Y") and inst in components:
                 driver_net[inst] = net
 
-    flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
-    plain = [name for name, component in components.items() if re.match(r"(DFF|DHL|DLL|SDFL)", component["master"])]
+    # spare flops stay plain and on no chain
+    spare = settings["spare_prefix"]
+    flops = {name for name, component in components.items()
+             if component["master"].startswith("SDFH") and not name.startswith(spare)}
+    plain = [name for name, component in components.items()
+             if re.match(r"(DFF|DHL|DLL|SDFL)", component["master"]) and not name.startswith(spare)]
     check.expect(not plain, f"{len(plain)} registers are no scan flops, such as {plain[:3]}")
     chains = int(settings["scan_chains"])
     out_nets = {port_net.get(f"scan_out[{index}]"): index for index in range(chains)}
