@@ -54,6 +54,7 @@ endif
 -include flow/layout.mk
 -include flow/handoff.mk
 -include flow/eco1.mk
+-include flow/spares.mk
 
 # The project's own checks
 include checks/checks.mk
