@@ -39,6 +39,7 @@ FORCE:
 -include flow/handoff.mk
 -include flow/scan_enable.mk
 -include flow/revision.mk
+-include flow/spares.mk
 
 # The project's own checks
 include checks/checks.mk
