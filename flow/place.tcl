@@ -16,6 +16,34 @@ global_placement -timing_driven -routability_driven -density $place_density -pad
 # SPARE CELLS
 insert_spares
 
+# METAL REVISION
+# Repair would give a revision bit tie cells of its own near its loads, which
+# a pin change on the pair then misses, so each pair and its nets are kept as
+# synthesis built them. The tie-high cell is placed beside its tie-low
+# partner, so that raising a bit is a short wire.
+set block [ord::get_db_block]
+for {set bit 0} {$bit < 8} {incr bit} {
+  set pair {}
+  foreach level {low high} {
+    set inst [$block findInst u_register_file.u_metal_revision.u_${level}_$bit]
+    if {$inst eq "NULL"} {
+      flow_fail "metal revision bit $bit: no tie-$level cell"
+    }
+    lappend pair $inst
+  }
+  lassign $pair low high
+  lassign [$low getLocation] x y
+  $high setLocation [expr {$x + [[$low getMaster] getWidth]}] $y
+  $high setPlacementStatus PLACED
+  foreach inst $pair {
+    set net [[lindex [$inst getITerms] [lsearch -exact [lmap term [$inst getITerms] {$term isOutputSignal}] 1]] getNet]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+    }
+    $inst setDoNotTouch 1
+  }
+}
+
 # PINS AND SCAN CHAINS
 source [file dirname [info script]]/pins.tcl
 scan_stitch $scan_chains $results/scan_chains.txt

@@ -165,8 +165,15 @@ if {[llength $changed]} {
     dict set nets [$to_net getName] $to_net
     foreach term [dict keys [dict get $loads $bit]] {
       set from_net [$term getNet]
+      # The placement keeps the revision's nets out of repair by dont-touch,
+      # which also refuses a pin change, so it is lifted for the edit.
+      set kept [list [$from_net isDoNotTouch] [$to_net isDoNotTouch]]
+      $from_net setDoNotTouch 0
+      $to_net setDoNotTouch 0
       $term disconnect
       $term connect $to_net
+      $from_net setDoNotTouch [lindex $kept 0]
+      $to_net setDoNotTouch [lindex $kept 1]
       note [string map {\\ {}} [format "reconnected %s/%s: %s -> %s" [[$term getInst] getName] \
         [[$term getMTerm] getName] [$from_net getName] [$to_net getName]]]
       dict set nets [$from_net getName] $from_net

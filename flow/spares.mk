@@ -23,3 +23,9 @@ constrained-check-fails: $(LAYOUT_RESULTS)/4_place.odb
 	! $(call constrained_session,CONSTRAINED_INPUT=$(CONSTRAINED_SCRATCH)/unclocked/4_place.odb,$(CONSTRAINED_SCRATCH)/unclocked/check.log)
 	grep -H 'FLOW-FAIL: check_setup: .* unclocked registers' $(CONSTRAINED_SCRATCH)/unclocked/check.log
 	grep -HxF "$$(cat $(CONSTRAINED_SCRATCH)/unclocked/pin.txt)" $(CONSTRAINED_SCRATCH)/unclocked/check.log
+
+# PICTURE
+.PHONY: spare-picture
+spare-picture: runs/spares.png
+runs/spares.png: $(LAYOUT_RESULTS)/6_final.def flow/spare_picture.py flow/config.tcl
+	python3 flow/spare_picture.py --def $< --lef $(LAYOUT_LEFS) --settings flow/config.tcl -o $@
