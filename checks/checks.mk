@@ -165,3 +165,62 @@ check-inputs-fail:
 	$(call expect_failure,$(HOLD_AREA) --before $(CHECK_PLACED) --after $(CHECK_PLACED),no net is marked USE CLOCK,$(FAILS)/hold_no_tree.txt)
 	$(call expect_failure,$(SLVT_SHARE) $(FAILS)/absent.def,cannot read,$(FAILS)/slvt_absent.txt)
 	$(call expect_failure,$(SLVT_SHARE) $(FAILS)/no_components.def,no COMPONENTS section,$(FAILS)/slvt_section.txt)
+
+# SPARE CELLS
+# The spare check reads the routed layout unless told otherwise. The failure
+# target damages copies of the same inputs, so those must hold spares.
+SPARES_DEF ?= $(CHECKS_FLOW)/6_final.def
+SPARES_NETLIST ?= $(CHECKS_FLOW)/6_final.v
+SPARES_CHAINS ?= $(CHECK_CHAINS)
+SPARES_SETTINGS ?= flow/config.tcl
+SPARES_FAILS ?= $(CHECKS_BUILD)/spares_fails
+SPARES_CASE := tests/cases/spares
+SPARE_CHECK = python3 checks/spare_check.py --settings $(SPARES_SETTINGS) --lef $(CHECK_LEFS)
+BREAK_SPARES = python3 checks/break_spares.py --def $(SPARES_DEF) --netlist $(SPARES_NETLIST) \
+  --chains $(SPARES_CHAINS) --settings $(SPARES_SETTINGS)
+# $(1) the damaged copy's folder under SPARES_FAILS
+spares_copy = --def $(SPARES_FAILS)/$(1)/$(notdir $(SPARES_DEF)) --netlist $(SPARES_FAILS)/$(1)/$(notdir $(SPARES_NETLIST)) \
+  --chains $(SPARES_FAILS)/$(1)/$(notdir $(SPARES_CHAINS))
+
+.PHONY: check-spares check-spares-fails check-spares-cases
+check-spares:
+	$(SPARE_CHECK) --def $(SPARES_DEF) --netlist $(SPARES_NETLIST) --chains $(SPARES_CHAINS)
+
+# a cluster deleted, an input left open, a loaded output, an input on a rail,
+# a spare flop stitched into a chain and a cell moved into a soft blockage,
+# then settings without the count and with a garbled recipe line
+check-spares-fails:
+	@mkdir -p $(SPARES_FAILS)
+	$(BREAK_SPARES) --damage missing --cluster 1 --out $(SPARES_FAILS)/missing
+	$(call expect_failure,$(SPARE_CHECK) $(call spares_copy,missing),cluster 1 missing,$(SPARES_FAILS)/missing.txt)
+	$(BREAK_SPARES) --damage open --pin spare_0_nand2_0/B --out $(SPARES_FAILS)/open
+	$(call expect_failure,$(SPARE_CHECK) $(call spares_copy,open),spare_0_nand2_0/B is open,$(SPARES_FAILS)/open.txt)
+	$(BREAK_SPARES) --damage loaded --pin spare_0_inv_0/Y --out $(SPARES_FAILS)/loaded
+	$(call expect_failure,$(SPARE_CHECK) $(call spares_copy,loaded),spare_0_inv_0/Y is loaded,$(SPARES_FAILS)/loaded.txt)
+	$(BREAK_SPARES) --damage rail --pin spare_0_nor2_0/A --rail VSS --out $(SPARES_FAILS)/rail
+	$(call expect_failure,$(SPARE_CHECK) $(call spares_copy,rail),spare_0_nor2_0/A is tied to the rail VSS,$(SPARES_FAILS)/rail.txt)
+	$(BREAK_SPARES) --damage scan --cell spare_0_flop_0 --out $(SPARES_FAILS)/scan
+	$(call expect_failure,$(SPARE_CHECK) $(call spares_copy,scan),spare_0_flop_0 is the first flop of scan chain,$(SPARES_FAILS)/scan.txt)
+	$(BREAK_SPARES) --damage moved --cell spare_0_xor2_0 --out $(SPARES_FAILS)/moved
+	$(call expect_failure,$(SPARE_CHECK) $(call spares_copy,moved),spare_0_xor2_0 lies in the soft placement blockage,$(SPARES_FAILS)/moved.txt)
+	sed '/^set spare_clusters /d' $(SPARES_SETTINGS) > $(SPARES_FAILS)/no_count.tcl
+	sed -E 's/^( *flop +[A-Za-z0-9_]+) +[0-9]+ *$$/\1 two/' $(SPARES_SETTINGS) > $(SPARES_FAILS)/garbled.tcl
+	! cmp -s $(SPARES_SETTINGS) $(SPARES_FAILS)/garbled.tcl
+	$(call expect_failure,$(SPARE_CHECK:$(SPARES_SETTINGS)=$(SPARES_FAILS)/no_count.tcl) --def $(SPARES_DEF) \
+	  --netlist $(SPARES_NETLIST) --chains $(SPARES_CHAINS),no_count.tcl: no setting spare_clusters,$(SPARES_FAILS)/no_count.txt)
+	$(call expect_failure,$(SPARE_CHECK:$(SPARES_SETTINGS)=$(SPARES_FAILS)/garbled.tcl) --def $(SPARES_DEF) \
+	  --netlist $(SPARES_NETLIST) --chains $(SPARES_CHAINS),cannot parse the cluster line,$(SPARES_FAILS)/garbled.txt)
+	$(call expect_failure,$(SPARE_CHECK) --def $(SPARES_FAILS)/absent.def --netlist $(SPARES_NETLIST) \
+	  --chains $(SPARES_CHAINS),cannot read,$(SPARES_FAILS)/absent.txt)
+
+# The small layout in tests/cases/spares, the same as its generator writes,
+# passes and fails on each damage. With one cluster gone its cells beyond the
+# reach must be named as well.
+check-spares-cases:
+	python3 $(SPARES_CASE)/write_case.py $(CHECKS_BUILD)/spares_case
+	for file in config.tcl good.def good.v chains.txt; do \
+	  cmp $(SPARES_CASE)/$$file $(CHECKS_BUILD)/spares_case/$$file || exit 1; done
+	$(MAKE) --no-print-directory check-spares check-spares-fails SPARES_DEF=$(SPARES_CASE)/good.def \
+	  SPARES_NETLIST=$(SPARES_CASE)/good.v SPARES_CHAINS=$(SPARES_CASE)/chains.txt \
+	  SPARES_SETTINGS=$(SPARES_CASE)/config.tcl SPARES_FAILS=$(CHECKS_BUILD)/spares_case_fails
+	grep -H "further than spare_reach" $(CHECKS_BUILD)/spares_case_fails/missing.txt
