@@ -187,8 +187,8 @@ CI_OUT ?= $(BUILD)/ci
 # Coverage and mutants join from RTL freeze on.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-eco1-function ci-model ci-layout ci-early
-ci: ci-function ci-eco1-function ci-model ci-layout ci-early
+.PHONY: ci ci-function ci-eco1-function ci-model ci-layout ci-spares ci-early
+ci: ci-function ci-eco1-function ci-model ci-layout ci-spares ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/cd_estimator.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function
@@ -202,6 +202,13 @@ ci-model:
 
 # CI stops at placement: the stages after it run in make signoff.
 ci-layout: synth place layout-check layout-check-fails equiv
+
+# The spare clusters of the placed layout, with the check's own failures on
+# damaged copies of it and on the small layout of its test case
+ci-spares: ci-layout
+	$(MAKE) --no-print-directory check-spares-cases
+	$(MAKE) --no-print-directory check-spares check-spares-fails SPARES_DEF=$(FLOW_DIR)/4_place.def \
+	  SPARES_NETLIST=$(FLOW_DIR)/4_place.v SPARES_CHAINS=$(FLOW_DIR)/scan_chains.txt
 
 ci-early: ci-layout
 	$(SIGNOFF) run signoff/cd_estimator.toml --early $(FLOW_DIR)/4_place.def --out $(CI_OUT)/early
