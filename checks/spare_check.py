@@ -63,7 +63,8 @@ def read_settings(path):
         try:
             result = kind(value.strip())
         except ValueError:
-            raise CheckError(f"{path}:{line}: {name} '{value.strip()}' is not a {kind.__name__}") from None
+            wanted = "a whole number" if kind is int else "a number"
+            raise CheckError(f"{path}:{line}: {name} '{value.strip()}' is not {wanted}") from None
         if result < 0 or result == 0 and name.startswith("spare_"):
             raise CheckError(f"{path}:{line}: {name} {result} is out of range")
         return result
