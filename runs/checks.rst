@@ -147,6 +147,82 @@ input          cells    LVT    RVT    SLVT
 
 The bad input is a copy of the netlist with every RVT cell made SLVT (66.7%).
 
+Spare cells
+-----------
+
+Release 1.2 adds clusters of spare cells for metal-only fixes. The check
+``checks/spare_check.py`` takes the spare settings from ``flow/config.tcl``
+(``spare_prefix``, the recipe ``spare_cluster``, ``spare_tie``,
+``spare_tie_fanout``, ``spare_reach`` and ``spare_clusters``, with
+``macro_halo`` and ``south_corridor``), and reads the DEF, the LEFs, the
+netlist written with the DEF and the chain list. ``make check-spares`` runs
+it on ``6_final``, and CI runs it on ``4_place`` (``make ci-spares``).
+``SPARES_DEF``, ``SPARES_NETLIST``, ``SPARES_CHAINS`` and
+``SPARES_SETTINGS`` point it at other files. It requires:
+
+- clusters 0 to ``spare_clusters`` less one, each with every kind of the
+  recipe at its master and count and ``ceil(inputs / spare_tie_fanout)`` tie
+  cells (25 inputs and two tie cells with the present recipe), and no other
+  instance that starts with the prefix;
+- every input of a spare, the flops' D and CLK included, on a net driven by
+  the L pin of a tie cell of the same cluster, so never open, on a rail or on
+  another cluster's tie net;
+- every tie cell driving ``spare_<N>_zero_<i>``, whose loads are at most
+  ``spare_tie_fanout`` inputs of its own cluster's spares;
+- no load on any spare output;
+- no spare flop at either end of a chain in the chain list, and the
+  netlist's spares equal to the DEF's, master and nets alike, with no
+  ``assign`` on a spare net;
+- every spare inside the core and clear of the macros' keep-outs, of every
+  placement blockage of the DEF, hard or soft, and of the south and north
+  corridors (``south_corridor`` from the core's edges);
+- every cell of a cluster near the cluster's centre (bound below);
+- every standard cell within ``spare_reach`` of a complete cluster's centre.
+
+==================  ===========================================================
+quantity            as the check takes it
+==================  ===========================================================
+cluster centre      mean of the centres of its cells, tie cells included
+distance            Manhattan, between cell centres
+standard cell       LEF class ``CORE`` without spacers (fill, decaps), well
+                    taps and antenna cells, and without spares. The design's
+                    own tie cells are included.
+spread bound        5.0 um, half of the 6.0 um row that a cluster's 15 cells
+                    fill, plus 2.0 um
+area share          spare area over the area of the standard cells above
+==================  ===========================================================
+
+The spread bound is computed from the LEF widths, so it follows the recipe.
+Packed in one row, the cells' centres lie within 3.45 um of their mean, and
+the 2 um on top leaves the legalizer a few sites or a row. With the bound
+met, every spare cell lies within 45 um of each standard cell that its
+cluster serves.
+
+``make check-spares-fails`` writes damaged copies of the same inputs with
+``checks/break_spares.py`` to ``build/checks/spares_fails`` and requires
+each message. ``make check-spares-cases`` does the same on the small layout
+in ``tests/cases/spares`` (four clusters, ten logic cells, one SRAM with its
+keep-out and a soft blockage), which must first pass and must equal what its
+generator writes.
+
+======================================  =======================================================
+damage                                  message
+======================================  =======================================================
+cluster 1 deleted, cells and nets       ``cluster 1 missing: no spare_1_* instance``
+B of ``spare_0_nand2_0`` left open      ``spare_0_nand2_0/B is open``
+Y of ``spare_0_inv_0`` on a logic net   ``spare_0_inv_0/Y is loaded: n1 also reaches ...``
+A of ``spare_0_nor2_0`` on VSS          ``spare_0_nor2_0/A is tied to the rail VSS``
+``spare_0_flop_0`` before chain 0       ``spare_0_flop_0 is the first flop of scan chain 0``
+``spare_0_xor2_0`` in a soft blockage   ``spare_0_xor2_0 lies in the soft placement blockage``
+settings without ``spare_clusters``     ``no_count.tcl: no setting spare_clusters``
+a recipe count written as ``two``       ``garbled.tcl:17: cannot parse the cluster line``
+a DEF that does not exist               ``cannot read``
+======================================  =======================================================
+
+On the small layout the deleted cluster also leaves ``u_xor0`` 58.3 um from
+the nearest complete cluster, which the check names. The good layout gives
+a largest distance of 37.4 um (``u_and0``).
+
 Inputs that cannot be read
 --------------------------
 
