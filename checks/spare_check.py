@@ -550,6 +550,7 @@ def check_placement(check, settings, layout, lef, clusters, spread_bound):
     largest = (0.0, None, None)
     for number, members in sorted(clusters.items()):
         boxes = {}
+        areas = defaultdict(list)
         for name in sorted(members):
             component = layout["components"][name]
             macro = lef.get(component["master"])
@@ -557,21 +558,29 @@ def check_placement(check, settings, layout, lef, clusters, spread_bound):
                 continue
             box = boxes[name] = placed_box(component, macro)
             if box[0] < core[0] - 1e-4 or box[1] < core[1] - 1e-4 or box[2] > core[2] + 1e-4 or box[3] > core[3] + 1e-4:
-                check.miss(f"{name} lies outside the core")
+                areas["outside the core"].append(name)
             for area, rect in corridors:
                 if overlaps(box, rect):
-                    check.miss(f"{name} lies in the {area}")
+                    areas[f"in the {area}"].append(name)
             for macro_name, rect in keep_outs:
                 if overlaps(box, rect):
-                    check.miss(f"{name} lies in the keep-out of {macro_name}")
+                    areas[f"in the keep-out of {macro_name}"].append(name)
             for kind, rect, line in layout["blockages"]:
                 if overlaps(box, rect):
-                    check.miss(f"{name} lies in the {kind} placement blockage of DEF line {line}")
+                    areas[f"in the {kind} placement blockage of DEF line {line}"].append(name)
         if not boxes:
             continue
         points = [centre(box) for box in boxes.values()]
         middle = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
         centres[number] = middle
+
+        # one line a cluster and area
+        for area, names in areas.items():
+            if len(names) == 1:
+                check.miss(f"{names[0]} lies {area}")
+            else:
+                check.miss(f"{names[0]} and {len(names) - 1} more cells of cluster {number} "
+                           f"(centre {middle[0]:.2f}, {middle[1]:.2f}) lie {area}")
         for name, box in boxes.items():
             point = centre(box)
             distance = abs(point[0] - middle[0]) + abs(point[1] - middle[1])
