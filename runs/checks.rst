@@ -223,6 +223,34 @@ On the small layout the deleted cluster also leaves ``u_xor0`` 58.3 um from
 the nearest complete cluster, which the check names. The good layout gives
 a largest distance of 37.4 um (``u_and0``).
 
+The first layouts with spares, ``4_place`` and ``6_final`` of the
+insertion's build as read on 2026-12-21 at 04:45 UTC, were checked with the
+recipe above and ``spare_clusters`` 92, taken from the DEF because the
+insertion's settings were not yet committed. Both fail on one rule:
+
+=====================================  ==============  ==============
+figure                                 ``4_place``     ``6_final``
+=====================================  ==============  ==============
+clusters complete                      92 of 92        92 of 92
+spare cells (15 a cluster)             1,380           1,380
+spare area                             148.9 um2       148.9 um2
+standard cells (base of the share)     43,797          48,065
+share of their area                    2.36%           2.20%
+largest spread in a cluster            1.94 um         1.94 um
+largest distance to a cluster          35.9 um         35.9 um
+clusters in the south corridor         11              11
+clusters in the north corridor         12              12
+=====================================  ==============  ==============
+
+The largest distance is that of ``u_transform.g_lane[2].u_lane._05390_`` to
+cluster 84. Ties, loads, scan chains and the netlists agree with the rules.
+The 23 clusters of the bottom and top rows of the grid sit within 10 um of
+the core's south and north edges, beside the soft blockages of the corridors
+but inside the corridors as ``south_corridor`` defines them (cluster 0 has
+its centre at 17.48, 11.21). They must move out of the corridors, and the
+check is left as it is. ``make check-spares-fails`` gave every message on
+damaged copies of both layouts.
+
 Inputs that cannot be read
 --------------------------
 
