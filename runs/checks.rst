@@ -225,8 +225,8 @@ a largest distance of 37.4 um (``u_and0``).
 
 The first layouts with spares, ``4_place`` and ``6_final`` of the
 insertion's build as read on 2026-12-21 at 04:45 UTC, were checked with the
-recipe above and ``spare_clusters`` 92, taken from the DEF because the
-insertion's settings were not yet committed. Both fail on one rule:
+insertion's own settings (commit f7c6224: the recipe above and
+``spare_clusters`` 92). Both fail on one rule:
 
 =====================================  ==============  ==============
 figure                                 ``4_place``     ``6_final``
