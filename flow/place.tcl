@@ -13,9 +13,6 @@ file mkdir $results/reports
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
-# SPARE CELLS
-insert_spares
-
 # METAL REVISION
 # Repair would give a revision bit tie cells of its own near its loads, which
 # a pin change on the pair then misses, so each pair and its nets are kept as
@@ -65,6 +62,11 @@ foreach port {test_mode scan_en} {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
+
+# SPARE CELLS
+# After repair, so that the clusters added to the grid see the port and
+# repair buffers where they stand
+insert_spares
 detailed_placement
 fix_spares
 improve_placement

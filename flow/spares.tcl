@@ -1,12 +1,22 @@
 # SPARE CLUSTERS
-# Boxes in microns {lx ly ux uy} that a cluster must stay clear of: every
-# blockage, hard or soft, and a room beside the pin edge of each working
-# store. The pin edge is the side of the store that its pins are on.
+# Boxes in microns {lx ly ux uy} that a cluster must stay clear of: both
+# corridors, every blockage, hard or soft, and a room beside the pin edge of
+# each working store. The pin edge is the side of the store that its pins are on.
 proc spare_keepouts {} {
-  global macro_halo spare_pin_edge_room
+  global macro_halo spare_pin_edge_room south_corridor
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set boxes {}
+
+  # Both corridors span the core's width, while their soft blockages cover
+  # only the stretch from the capture column to the lanes.
+  set core [$block getCoreArea]
+  set core_lx [expr {[$core xMin] / double($dbu)}]
+  set core_ux [expr {[$core xMax] / double($dbu)}]
+  set core_ly [expr {[$core yMin] / double($dbu)}]
+  set core_uy [expr {[$core yMax] / double($dbu)}]
+  lappend boxes [list $core_lx $core_ly $core_ux [expr {$core_ly + $south_corridor}]]
+  lappend boxes [list $core_lx [expr {$core_uy - $south_corridor}] $core_ux $core_uy]
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
@@ -117,6 +127,99 @@ proc spare_grid {width height} {
   return $centres
 }
 
+# Clusters are added where the grid leaves a placed cell or a pin further than
+# spare_fill_reach from every cluster. These are mostly the corridors'
+# stretches under the working stores, whose port buffers no grid point with
+# room can reach. Each goes to the spot with room nearest the farthest such
+# point, so the count follows the placement, which repeats at a fixed thread
+# count.
+proc spare_fill {centres width height} {
+  global spare_fill_reach spare_prefix
+  set spare_fill_gain 2.0
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core_box [$block getCoreArea]
+  set core [lmap value [list [$core_box xMin] [$core_box yMin] [$core_box xMax] [$core_box yMax]] {expr {$value / double($dbu)}}]
+  set keepouts [spare_keepouts]
+
+  # placed standard cells and pins
+  set points {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [string match "${spare_prefix}*" [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  foreach term [$block getBTerms] {
+    foreach pin [$term getBPins] {
+      set box [$pin getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+  }
+  set nearest {}
+  foreach point $points {
+    lassign $point px py
+    set best Inf
+    foreach centre $centres {
+      lassign $centre cx cy
+      set best [expr {min($best, abs($px - $cx) + abs($py - $cy))}]
+    }
+    lappend nearest $best
+  }
+
+  # A point whose nearest spot with room is not at least 2 um nearer than its
+  # cluster now is settled as it is, and the report gives its distance.
+  set step 0.27
+  set added 0
+  set settled {}
+  while 1 {
+    set farthest 0.0
+    set index -1
+    set position 0
+    foreach distance $nearest {
+      if {$distance > $farthest && $distance > $spare_fill_reach && ![dict exists $settled $position]} {
+        set farthest $distance
+        set index $position
+      }
+      incr position
+    }
+    if {$index < 0} {
+      break
+    }
+    lassign [lindex $points $index] px py
+    set found {}
+    set limit [expr {int(floor(($farthest - $spare_fill_gain) / $step))}]
+    for {set ring 0} {$ring <= $limit && $found eq ""} {incr ring} {
+      for {set i [expr {-$ring}]} {$i <= $ring && $found eq ""} {incr i} {
+        set rest [expr {$ring - abs($i)}]
+        foreach j [lsort -unique -integer [list [expr {-$rest}] $rest]] {
+          if {[spare_room [expr {$px + $i * $step}] [expr {$py + $j * $step}] $width $height $core $keepouts]} {
+            set found [list [expr {$px + $i * $step}] [expr {$py + $j * $step}]]
+            break
+          }
+        }
+      }
+    }
+    if {$found eq ""} {
+      dict set settled $index $farthest
+      puts [format "spares: (%.1f, %.1f) stays %.1f um from a cluster, with no room nearer" $px $py $farthest]
+      continue
+    }
+    lappend centres $found
+    incr added
+    lassign $found cx cy
+    set position 0
+    foreach point $points {
+      lassign $point qx qy
+      lset nearest $position [expr {min([lindex $nearest $position], abs($qx - $cx) + abs($qy - $cy))}]
+      incr position
+    }
+  }
+  puts [format "spares: %d clusters added where the grid left a cell or pin over %.1f um away" $added $spare_fill_reach]
+  return $centres
+}
+
 # Creates every cluster with its tie cells and nets, inputs tied and outputs
 # open, each cell placed near its cluster's centre for the legalizer
 proc insert_spares {} {
@@ -176,7 +279,7 @@ proc insert_spares {} {
   set number 0
   set core_lx [expr {[$core_box xMin] / double($dbu)}]
   set core_ly [expr {[$core_box yMin] / double($dbu)}]
-  foreach centre [spare_grid $cluster_width $cluster_height] {
+  foreach centre [spare_fill [spare_grid $cluster_width $cluster_height] $cluster_width $cluster_height] {
     lassign $centre x y
     set first_row [expr {int(round(($y - $cluster_height / 2.0 - $core_ly) / $row_height))}]
     set nets {}
