@@ -1,4 +1,6 @@
-THREADS ?= 8
+# Runs repeat exactly only at a fixed thread count: the spare clusters that
+# placement adds follow the placed cells, and their count is a setting.
+THREADS ?= 4
 EQUIV_THREADS ?= $(THREADS)
 EQUIV_BUDGET_S ?= 3600
 
