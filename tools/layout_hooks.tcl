@@ -11,3 +11,8 @@ proc route_mend_markers {} {
 proc route_wiring_faults {} {
   check_wiring
 }
+
+# Keeps the named nets on a range of layers, such as M5-M6
+proc route_net_layers {layers nets} {
+  set_net_routing -layers $layers $nets
+}
