@@ -1,5 +1,6 @@
 source [file dirname [info script]]/config.tcl
 source [file dirname [info script]]/clock_tree.tcl
+source [file dirname [info script]]/../tools/layout_hooks.tcl
 set_thread_count $threads
 
 # ONE CORNER
@@ -47,6 +48,23 @@ global_route -start_incremental
 set guard [dict get {ff 320 tt 260 ss 0} $corner]
 repair_timing -hold -skip_pin_swap -hold_margin [expr {$target + 4}] -setup_margin $guard
 
+# SCAN INPUTS LEFT UNDER THE TARGET
+# Repair leaves some scan inputs short (RSZ-0064), where a hold buffer at
+# the driver would slow the flop's functional loads. The SI pin alone is on
+# the shift path, which has the 10 ns shift period, so each gets a buffer of
+# its own on that pin.
+set scan_buffers 0
+foreach pin [all_registers -data_pins] {
+  set name [get_full_name $pin]
+  if {[lindex [split $name /] end] ne "SI" || [get_property $pin slack_min] >= $target + 4} {
+    continue
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+    -buffer_name scan_hold_${corner}_$scan_buffers -net_name scan_hold_${corner}_net_$scan_buffers
+  incr scan_buffers
+}
+puts "eco: $scan_buffers scan inputs under [expr {$target + 4}] ps took a buffer of their own"
+
 # Cells that the repair left as they were are locked, so that only new and
 # resized ones move.
 set touched {}
@@ -88,13 +106,13 @@ global_route -end_incremental
 filler_placement [fill_masters]
 global_connect
 detailed_route -output_drc $results/reports/5_eco_${corner}_drc.rpt -verbose 1
-set markers [finish_route]
+set markers [route_mend_markers]
 if {$markers > 0} {
   flow_fail "the ECO's detailed route leaves $markers markers"
 }
-set faults [check_wiring]
+set faults [route_wiring_faults]
 if {$faults > 0} {
-  flow_fail "check_wiring finds $faults opens or dead ends after the ECO"
+  flow_fail "the wiring check finds $faults opens or dead ends after the ECO"
 }
 tee -variable legal_log -quiet {check_placement -verbose}
 if {[regexp -nocase {violation|error|overlap} $legal_log]} {
