@@ -1,5 +1,6 @@
 source [file dirname [info script]]/config.tcl
 source [file dirname [info script]]/clock_tree.tcl
+source [file dirname [info script]]/../tools/layout_hooks.tcl
 set_thread_count $threads
 
 read_corner_libraries {ss SS ff FF}
@@ -82,7 +83,7 @@ foreach channel [lrange $channels 1 end] {
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_net_routing -layers M5-M6 [lmap net $trunk_nets {$net getName}]
+route_net_layers M5-M6 [lmap net $trunk_nets {$net getName}]
 
 proc nearest_tap {x} {
   global taps

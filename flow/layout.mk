@@ -98,7 +98,7 @@ define layout_hold
 endef
 
 ifeq ($(LAYOUT_START),)
-$(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_tree.tcl flow/hold.tcl,$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/clock_tree.tcl flow/hold.tcl tools/layout_hooks.tcl,$(LAYOUT_VERSION)))
 $(LAYOUT_RESULTS)/5_cts.odb: $(LAYOUT_RESULTS)/4_place.odb $(LAYOUT_SDC) $(STAMPS)/cts.hash
 	$(call layout_stage,cts,5_1_tree)
 	$(call layout_hold,ff,5_1_tree,5_2_hold_ff)
@@ -163,7 +163,7 @@ final: $(LAYOUT_RESULTS)/6_final.odb
 gds: $(LAYOUT_RESULTS)/6_final.gds
 
 ifeq ($(LAYOUT_START),)
-$(eval $(call content_stamp,route,flow/route.tcl flow/clock_tree.tcl,$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,route,flow/route.tcl flow/clock_tree.tcl tools/layout_hooks.tcl,$(LAYOUT_VERSION)))
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_cts.odb $(LAYOUT_SDC) $(STAMPS)/route.hash
 	$(call layout_stage,route,5_route)
 endif
@@ -201,7 +201,7 @@ endef
 .PHONY: eco
 eco: $(LAYOUT_RESULTS)/5_eco.odb
 ifeq ($(LAYOUT_START),)
-$(eval $(call content_stamp,eco_hold,flow/eco_hold.tcl flow/clock_tree.tcl,$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,eco_hold,flow/eco_hold.tcl flow/clock_tree.tcl tools/layout_hooks.tcl,$(LAYOUT_VERSION)))
 $(LAYOUT_RESULTS)/5_eco.odb: $(LAYOUT_RESULTS)/5_route.odb $(STAMPS)/eco_hold.hash
 	$(call layout_eco,ff,5_route,5_eco_ff)
 	$(call layout_eco,tt,5_eco_ff,5_eco_tt)

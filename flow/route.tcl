@@ -1,5 +1,6 @@
 source [file dirname [info script]]/config.tcl
 source [file dirname [info script]]/clock_tree.tcl
+source [file dirname [info script]]/../tools/layout_hooks.tcl
 set_thread_count $threads
 
 # CORNERS
@@ -114,13 +115,13 @@ global_connect
 
 # DETAILED ROUTE
 detailed_route -output_drc $results/reports/5_route_drc.rpt -verbose 1
-set markers [finish_route]
+set markers [route_mend_markers]
 if {$markers > 0} {
   flow_fail "detailed route leaves $markers markers ($results/reports/5_route_drc.rpt)"
 }
-set faults [check_wiring]
+set faults [route_wiring_faults]
 if {$faults > 0} {
-  flow_fail "check_wiring finds $faults opens or dead ends"
+  flow_fail "the wiring check finds $faults opens or dead ends"
 }
 
 # The database is written before extraction, which drops the router's patches.
