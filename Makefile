@@ -116,7 +116,8 @@ check-early: $(FLOW_DIR)/1_synth.v $(FUNC_SDC) $(SHIFT_SDC)
 # Every stage to the GDS and the views, the project's own checks, then the
 # whole run. SIGNOFF_CHECKS names the checks' target; left empty, the run
 # says that they were skipped. Fewer cores keep the run's memory down.
-SIGNOFF_CHECKS ?= checks layout-check clock-report-final route-seeds
+SIGNOFF_CHECKS ?= checks layout-check clock-report-final route-seeds scan-enable-check constrained-check \
+  check-spares
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 # SIGNOFF_RECORD=--record writes the run's main figures to runs/signoff.csv
@@ -178,7 +179,7 @@ ci-model:
 	python3 model/test_model.py --quick
 
 # CI stops at placement: the stages after it run in make signoff.
-ci-layout: synth place layout-check layout-check-fails equiv
+ci-layout: synth place layout-check layout-check-fails constrained-check constrained-check-fails equiv
 
 # The spare clusters of the placed layout, with the check's own failures on
 # damaged copies of it and on the small layout of its test case
