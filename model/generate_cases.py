@@ -248,6 +248,8 @@ def main():
         f"(seed {arguments.seed}).",
         "Run it again after any change to the model rather than editing them.",
         "The folder checks/ holds the own checks' bad inputs, which are written by hand.",
+        "The folder spares/ holds the spare check's small layout, written by its own",
+        "write_case.py.",
     ])
     print(f"{total} hypothesis-blocks in all")
 
