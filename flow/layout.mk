@@ -277,3 +277,17 @@ vt-by-stage-fails:
 	grep -H '1_synth.v:[0-9]*: cannot parse' $(VT_BAD)/netlist.log
 	! python3 flow/vt_by_stage.py $(VT_BAD) --lef $(LAYOUT_LEFS) --stages 2_floorplan.def 3_pdn.def 2> $(VT_BAD)/missing.log
 	grep -H '3_pdn.def: missing' $(VT_BAD)/missing.log
+
+# LEAKAGE
+# Standard cells and SRAMs apart, at TT and SS, from the finished layout and
+# its extraction, one corner a session
+.PHONY: leakage
+LEAKAGE_REPORTS = $(foreach corner,tt ss,$(LAYOUT_RESULTS)/reports/6_final_leakage_$(corner).rpt)
+leakage: $(LEAKAGE_REPORTS)
+	cat $^
+
+$(LAYOUT_RESULTS)/reports/6_final_leakage_%.rpt: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_VIEW_DIR)/$(TOP).spef flow/leakage.tcl
+	@mkdir -p $(LAYOUT_LOGS)
+	$(LAYOUT_ENV) LEAKAGE_CORNER=$* LEAKAGE_DB=$(LAYOUT_RESULTS)/6_final.odb LEAKAGE_SPEF=$(LAYOUT_VIEW_DIR)/$(TOP).spef \
+	  LEAKAGE_REPORT=$@ $(PNR) -exit flow/leakage.tcl > $(LAYOUT_LOGS)/6_final_leakage_$*.log 2>&1 \
+	  || (grep -E 'FLOW-FAIL|ERROR|Error' $(LAYOUT_LOGS)/6_final_leakage_$*.log | tail -20; exit 1)
