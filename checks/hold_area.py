@@ -10,7 +10,7 @@ import design_files
 
 BUFFER = re.compile(r"^(BUF|HB)")
 DELAY = re.compile(r"^HB")
-HOLD_NAME = re.compile(r"^hold\d+$")
+HOLD_NAME = re.compile(r"^(hold\d+|scan_hold_(ss|tt|ff)_\d+)$")  # repair's and the hold ECO's own
 STANDARD_CLASSES = {"CORE", "CORE TIEHIGH", "CORE TIELOW"}
 
 # Names that the tree builder and the other repairs give their cells
