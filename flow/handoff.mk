@@ -234,8 +234,10 @@ $(FLAT_DIR)/block_%.tsv: $(HANDOFF_FUNC_SDC) checks/handoff/flat_timing.tcl
 	  || (grep -E 'FLAT-FAIL|Error' $(FLAT_DIR)/block_$*.log | tail -20; exit 1)
 	grep '^flat:' $(FLAT_DIR)/block_$*.log | tail -1
 
-# The flat run must refuse a wrapper whose second instance has no SPEF, and
-# a flat SDC whose hold uncertainty no path inside the blocks can meet.
+# The flat run must refuse a wrapper whose second instance has no SPEF, a
+# flat SDC whose hold uncertainty no path inside the blocks can meet, and a
+# block with a functional flop left unclocked, which the spare flops'
+# allowance must not hide.
 FLAT_BAD = $(FLAT_WORK)/bad
 flat-timing-fails:
 	@$(FLAT_VIEWS)
@@ -248,3 +250,13 @@ flat-timing-fails:
 	! $(call FLAT_RUN,ff,$(FLAT_WRAPPER),$(FLAT_BAD)/hold_80.sdc,$(FLAT_PAIR_SPEFS),$(FLAT_BAD)/hold_80.tsv,$(FLAT_BAD)/hold_80.log)
 	grep 'FLAT-FAIL' $(FLAT_BAD)/hold_80.log
 	grep -Eq '^FLAT-FAIL: hold inside u_line0 -[0-9.]+ ps, under 10' $(FLAT_BAD)/hold_80.log
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text, count = re.subn(r"(\\u_axi_lite_slave\.active\$$_DFF_P_  \(\.CLK\()[^)]*\)", r"\g<1>1'"'"'b0)", text); \
+	  sys.exit(count != 1) if count != 1 else open(sys.argv[2], "w").write(text)' \
+	  $(HANDOFF_DIR)/$(TOP).v $(FLAT_BAD)/unclocked.v
+	! FLAT_CORNER=ff FLAT_NETLIST=$(FLAT_BAD)/unclocked.v FLAT_WRAPPER= FLAT_SDC=$(HANDOFF_FUNC_SDC) \
+	  FLAT_SPEFS='=$(HANDOFF_DIR)/$(TOP).spef' FLAT_REPORT=$(FLAT_BAD)/unclocked.tsv FLAT_WORK=$(FLAT_BAD)/unclocked \
+	  FLAT_HOLD_FLOOR=$(FLAT_HOLD_FLOOR) THREADS=$(FLAT_THREADS) \
+	  $(STA) -no_init -exit checks/handoff/flat_timing.tcl > $(FLAT_BAD)/unclocked.log 2>&1
+	grep -q 'FLAT-FAIL: unconstrained endpoints, unclocked registers or loops' $(FLAT_BAD)/unclocked.log
+	grep -q 'u_axi_lite_slave.active' $(FLAT_BAD)/unclocked.log

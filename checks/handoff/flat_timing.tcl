@@ -143,13 +143,36 @@ if {[llength [all_clocks]] != $clocks} {
   flat_fail "[llength [all_clocks]] clocks after the SDC, not $clocks"
 }
 
+# A spare flop has its clock and data tied low, so its pins are listed as
+# unclocked or unconstrained, and only those are allowed. The prefix is the
+# layout's own setting.
+set settings [open flow/config.tcl]
+set found [regexp -line {^set spare_prefix (\S+)$} [read $settings] -> spare_prefix]
+close $settings
+if {!$found} {
+  flat_fail "flow/config.tcl: no spare_prefix"
+}
 with_output_to_variable setup_log {
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 }
-if {[string trim $setup_log] ne ""} {
-  puts $setup_log
+set misses {}
+set spare_pins 0
+foreach line [split $setup_log "\n"] {
+  set item [string trim $line]
+  if {$item eq "" || [regexp {^Warning: There (are|is) [0-9]+ (unconstrained endpoints?|unclocked register/latch pins?)\.$} $item]} {
+    continue
+  }
+  if {[string match "${spare_prefix}*" [lindex [split $item /] end-1]]} {
+    incr spare_pins
+  } else {
+    lappend misses $item
+  }
+}
+if {[llength $misses]} {
+  puts [join [lrange $misses 0 40] "\n"]
   flat_fail "unconstrained endpoints, unclocked registers or loops"
 }
+puts "flat: $spare_pins pins of spare cells listed by check_setup"
 
 # SLACK BY LINE
 # Paths inside a block start at its own registers and SRAMs and end inside
