@@ -251,6 +251,14 @@ its centre at 17.48, 11.21). They must move out of the corridors, and the
 check is left as it is. ``make check-spares-fails`` gave every message on
 damaged copies of both layouts.
 
+The insertion then kept clusters out of both corridors and added clusters
+where the grid left cells far away. On release 1.2's layout (run 13, commit
+e9395c0) the check passed on the finished DEF and netlist: 97 complete
+clusters of 97 specified, 1,455 cells, 157.0 um2 (2.31% of the standard
+cells' 6,786.5 um2), largest spread 2.02 um, and the largest distance 36.4 um
+(``load_slew5654``). CI on the same commit ran it on the placed DEF (37.5 um)
+with every damaged case.
+
 Inputs that cannot be read
 --------------------------
 

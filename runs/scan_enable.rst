@@ -178,10 +178,35 @@ What failed or was not checked
 - The tree stage's setup repair takes the held ``scan_en`` for a constant
   net and removes its buffers. repair_design had left the tree at 425
   buffers with a worst slew of 250.3 ps, and the setup repair took it to 332
-  buffers and 308.6 ps, close to the 320 ps limit. Nothing mends the tree
-  after the repair at global route either. The check catches a tree that
-  crosses a limit, but a ``set_dont_touch`` on the tree's nets during each
-  held repair would keep it as repair_design built it. We did not try that.
-- Release 1.0's layout scripts are changed, so ``make signoff-1.0`` and
-  ECO 1 on release 1.0's database no longer rebuild release 1.0's layout
-  from this commit.
+  buffers and 308.6 ps, close to the 320 ps limit. This was mended before
+  the release (below).
+- Release 1.0's layout scripts are changed, so releases 1.0 and 1.1 are
+  built from their own commits (README).
+
+In release 1.2
+--------------
+
+The measurement above was made on release 1.0's netlist, before the spares,
+the roll-in of ECO 1 and the revision cells joined the layout. Two changes
+followed it. Each held setup repair now keeps the buffers of both test
+inputs' trees dont-touch and frees them after, so the tree stays as
+repair_design built it. The hold ECO puts a buffer of its own on each scan
+input still under its margin. Run 13 (commit e9395c0, ``runs/base_1_2.rst``)
+gave:
+
+==========================================  ===================
+figure                                      release 1.2, run 13
+==========================================  ===================
+scan-enable buffers and levels, finished    425 in 12
+largest fanout                              43
+worst slew, tree stage and finished         256.5, 230.9 ps
+worst load of its driver's limit, finished  43%
+last SE pin after the port, finished (SS)   945 ps
+SLVT after the tree stage and finished      11.8%, 22.6%
+sign-off setup at SS, hold at FF            +35.6 ps, +12.1 ps
+==========================================  ===================
+
+Hold repair still times the test inputs free, so the flow's own FF hold
+figures can sit on paths that no mode times. After run 13's ECO the flow
+reads 12.4 ps at FF, at ``TW0.u_ram/ce_in`` behind the ``test_mode`` gate.
+Sign-off's hold in both modes is the figure that counts.

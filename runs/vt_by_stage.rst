@@ -128,3 +128,45 @@ What was not checked
   did not trace the difference.
 - No leakage or power figure was taken by flavor. The block's power on the
   workload (161.6 mW at TT) is the sign-off's figure for the whole layout.
+
+Release 1.2 beside release 1.0
+------------------------------
+
+Release 1.2 holds ``scan_en`` and ``test_mode`` at 0 for setup repair only
+(``runs/scan_enable.rst``). We ran ``make vt-by-stage`` on run 13's build
+(commit e9395c0) and ``make leakage`` on its finished layout. Release 1.0's
+leakage is ``flow/leakage.tcl`` on release 1.0's finished database (DEF hash
+of run 7), one corner a session, with the SRAMs' leakage given apart.
+
+==========================  ===================  ===================
+stage                       SLVT, release 1.0    SLVT, release 1.2
+==========================  ===================  ===================
+synthesis                   15.1%                14.9%
+placement                   9.9%                 10.4%
+clock tree and its repair   36.9%                11.8%
+hold repair at FF           34.9%                11.4%
+routing and its repair      27.4%                23.5%
+hold ECO at FF, finished    26.4%                22.6%
+==========================  ===================  ===================
+
+The tree stage's repair now swaps 385 cells to SLVT and 255 back, against
+10,774 and 842. Routing's repair sized every cell for slack and area and
+swapped 6,258 cells into SLVT and 509 out, where in release 1.0 it took
+3,703 away. Release 1.2 counts its 1,455 spare cells, all RVT.
+
+====================================  =============  =============  ==========
+standard-cell leakage                 release 1.0    release 1.2    change
+====================================  =============  =============  ==========
+TT                                    158.5 uW       135.6 uW       -14.4%
+SS                                    1,017.4 uW     886.7 uW       -12.8%
+====================================  =============  =============  ==========
+
+The SRAMs' 2,191.3 uW at either corner come from their typical view, so they
+are estimates and the same in both releases. Release 1.1 differs from 1.0 in
+one clock pin, so its leakage is release 1.0's.
+
+- The tree stage no longer passes the 35% cap on its way, as release 1.0's
+  did at 36.9%.
+- Most of the SLVT that remains comes from routing's repair. A repair
+  confined to failing paths is an option of the layout tool's own and was
+  not tried.
