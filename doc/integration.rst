@@ -10,14 +10,23 @@ where the views fall short.
 Views
 -----
 
-``make handoff`` writes every view of the latest release from its finished
-layout into ``handoff/`` beside it, checks them and writes ``manifest.txt``,
-which gives each view's hash, the commit, the layout run and the sign-off run
-that judged the same DEF. Release 1.1 is release 1.0's layout with ECO 1, so
-its views come from ``build/eco1/flow`` and land in
-``build/eco1/flow/handoff``. ``make handoff-1.0`` writes release 1.0's views
-into ``build/flow/handoff``. The two releases have the same pins, outline,
-cells and supply, and differ in the clock of one flop and two clock wires.
+``make handoff`` writes every view of the release from its finished layout
+into ``build/flow/handoff``, checks them and writes ``manifest.txt``, which
+gives each view's hash, the commit, the layout run and the sign-off run that
+judged the same DEF. Releases 1.0 and 1.1 are built from their own commits,
+as the README says.
+
+Release 1.2 is new base layers, and for the DSP nothing changes at the
+ports: the pins, their edges, layers and positions, the outline, the supply
+straps and every port's function are those of release 1.1. What changes is
+the following.
+
+- ID[15:8] is the metal revision. It reads 0 in release 1.2, so ID still
+  reads 0xCDE1_0004, and a metal-only change that alters function raises it.
+- The views are new, since every cell was placed and routed again. Clock
+  arrivals, port arcs and the figures below are release 1.2's.
+- The layout holds 97 clusters of spare cells, which the netlist and GDS
+  carry with their inputs tied low and their outputs open.
 
 ==========================  ====================================================================
 view                        contents
@@ -134,7 +143,7 @@ release 1.0 the READY outputs were also launched by the reset hold flop on
 ``clk``.
 
 ==========================================================  ============  =====================
-ports                                                       release 1.1   release 1.0
+ports                                                       1.1 and 1.2   release 1.0
 ==========================================================  ============  =====================
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``      ``axi_clk``   ``axi_clk``, ``clk``
 ``s_axi_bvalid``, ``s_axi_bresp``                           ``axi_clk``   ``axi_clk``
@@ -211,49 +220,45 @@ specification's estimates.
 Figures
 -------
 
-The figures are release 1.1's. Rows marked sign-off come from run 10 of the
-runs table, the whole sign-off of ECO 1 from a clean checkout, which gave
-SIGNOFF PASS. Rows marked hand-off come from the views that ``make handoff``
-wrote from the same layout (the manifest matches its DEF to that sign-off)
-and from their checks. Release 1.0's figures (run 7) differ only where the
-last column says.
+The figures are release 1.2's. Rows marked sign-off come from run 13 of the
+runs table, the whole sign-off of release 1.2 from a clean checkout, which
+gave SIGNOFF PASS. Rows marked hand-off come from the views that ``make
+handoff`` wrote from the same layout (the manifest matches its DEF to that
+sign-off) and from their checks.
 
-==================================================  ==============  ==============  ==============  ====================
-figure                                              SS              TT              FF              source, 1.0 if other
-==================================================  ==============  ==============  ==============  ====================
-mean arrival at the core registers, balance to it   288.8 ps        222.7 ps        187.2 ps        hand-off
-mean arrival at the bus registers                   280.8 ps        211.5 ps        173.2 ps        hand-off; 1.0 280.6,
-                                                                                                    211.4, 173.1
-insertion to core sinks with SRAMs, min to max      244.1 to 310.2  183.9 to 239.7  148.8 to 202.3  hand-off
-insertion to bus sinks, min to max                  279.5 to 282.8  210.3 to 213.1  172.2 to 174.6  hand-off; 1.0 281.7,
-                                                                                                    212.4, 174.1 max
-skew over core sinks with SRAMs                     66.2 ps         55.8 ps         53.5 ps         hand-off
-views' clock-tree path, min and max (rise, 0 slew)  229.2, 306.6    174.5, 238.1    141.8, 201.2    hand-off
-view against layout, clock-to-output                1.04 ps         0.44 ps         0.47 ps         hand-off; 1.0 the
-                                                                                                    same, READY aside
-view against layout, setup and hold at the inputs   0.53 ps         0.53 ps         0.54 ps         hand-off
-mean arrival, ``clk`` and ``axi_clk``               289.5, 281.4    223.5, 212.2    188.1, 173.9    sign-off; 1.0 281.2,
-                                                                                                    212.0, 173.8 bus
-worst setup and hold slack inside the block         +33.0, +45.3    +211.9, +30.2   +255.3, +16.5   sign-off; 1.0 TT
-                                                                                                    +214.5, FF +258.4,
-                                                                                                    +16.4
-==================================================  ==============  ==============  ==============  ====================
+==================================================  ==============  ==============  ==============  ==========
+figure                                              SS              TT              FF              source
+==================================================  ==============  ==============  ==============  ==========
+mean arrival at the core registers, balance to it   288.8 ps        223.9 ps        189.3 ps        hand-off
+mean arrival at the bus registers                   266.8 ps        205.4 ps        172.3 ps        hand-off
+insertion to core sinks with SRAMs, min to max      237.5 to 310.1  176.2 to 240.5  141.3 to 205.9  hand-off
+insertion to bus sinks, min to max                  266.3 to 268.3  203.8 to 206.6  169.9 to 173.6  hand-off
+skew over core sinks with SRAMs                     72.6 ps         64.3 ps         64.6 ps         hand-off
+views' clock-tree path, min and max (rise, 0 slew)  223.4, 305.8    167.1, 238.8    134.6, 205.3    hand-off
+view against layout, clock-to-output                0.94 ps         0.50 ps         0.48 ps         hand-off
+view against layout, setup and hold at the inputs   0.51 ps         0.51 ps         0.51 ps         hand-off
+mean arrival at port registers, clk and axi_clk     289.4, 272.5    224.7, 210.3    190.2, 176.5    sign-off
+worst setup and hold slack inside the block         +35.6, +40.1    +283.2, +29.0   +331.5, +20.1   sign-off
+worst setup and hold slack with the ports           +35.6, +28.0    +226.7, +18.9   +270.3, +12.1   sign-off
+==================================================  ==============  ==============  ==============  ==========
 
 =================================================  ==================================  ==========================
 figure                                             value                               source
 =================================================  ==================================  ==========================
-power on the workload at TT                        161.6 mW (39.5 uJ in 244.4 us)      sign-off, run 10
-of which SRAMs, estimate                           143.8 mW                            sign-off, run 10
-registers, logic, clock tree                       6.3, 7.4, 4.1 mW                    sign-off, run 10
-leakage                                            2.4 mW                              sign-off, run 10
-static drop, ``VDD``                               2.23% (15.6 mV), at TW0             sign-off, run 10
-static drop, ``VSS``                               1.70% (11.9 mV), at TW1             sign-off, run 10
-left for the DSP's grid, ``VDD`` and ``VSS``       0.77% and 1.30% of the 3%           from the two above
+power on the workload at TT                        161.2 mW (39.4 uJ in 244.4 us)      sign-off, run 13
+of which SRAMs, estimate                           143.7 mW                            sign-off, run 13
+registers, logic, clock tree                       6.3, 7.2, 4.0 mW                    sign-off, run 13
+leakage                                            2.4 mW                              sign-off, run 13
+static drop, ``VDD``                               2.24% (15.7 mV), at TW0             sign-off, run 13
+static drop, ``VSS``                               1.71% (11.9 mV), at TW1             sign-off, run 13
+left for the DSP's grid, ``VDD`` and ``VSS``       0.76% and 1.29% of the 3%           from the two above
 =================================================  ==================================  ==========================
 
-The sign-off's mean arrivals are its own, on its own extraction, and the
-clock report's come from the layout tool's SPEF. They agree within 1 ps on
-both clocks at every corner.
+The sign-off's mean arrivals are its own, on its own extraction and over the
+registers that ports reach, and the clock report's come from the layout
+tool's SPEF over every register. On ``clk`` they agree within 1 ps at every
+corner. On ``axi_clk`` the sign-off reads the bus registers 4 to 6 ps later,
+and we did not trace which extraction of the divider's branch differs.
 
 Flat timing of the wrapper's two instances (``make flat-timing``, record
 "Flat timing of the DSP's two instances" in the runs, repeated on release
@@ -276,7 +281,7 @@ Caveats of the views
   0 while they are written, so those two pins have no arc, and shift mode is
   timed flat with the shift SDC (the netlist and SPEF of each instance read
   with ``read_spef -path``).
-- Release 1.1's constraints have no path exception. Release 1.0's functional
+- From release 1.1 the constraints have no path exception. Release 1.0's functional
   SDC has two multicycle paths from the reset hold flop into the bus domain,
   which reach the READY outputs as well as the slave's registers, and the
   views leave them out. An earlier version of these notes said that they
@@ -284,20 +289,20 @@ Caveats of the views
 - Clock-to-output arcs are nominal, and the DSP's cell derates apply to them as
   to its own cells. Setup and hold arcs already carry the block's derates, and
   the timer applies no derate to checks.
-- ``rst_n`` is captured by both clocks from release 1.1. Its setup arc comes
-  from the hold flop on the bus tree, about 20 ps tighter at SS than the
-  capture on ``clk``, and its hold arc from the capture on ``clk``. The
+- ``rst_n`` is captured by both clocks from release 1.1, by the request and
+  the core reset flops on ``clk`` and by the hold flop on the bus tree. The
+  view's setup and hold arcs take the tighter capture of each, and the
   hand-off check compares both arcs with both captures.
 - Release 1.0's views give the early clock-to-output of ``s_axi_arready``,
   ``s_axi_awready`` and ``s_axi_wready`` up to 82 ps late at SS, 54 at TT and
   38 at FF, because they keep only the arcs that ``clk`` launches for an
   output that both clocks launch. Their hold at the DSP is optimistic by that
-  much. The hand-off check lists this for release 1.0 alone. Release 1.1's
-  views have no deviation listed, and every arc lies within 1.04 ps of the
-  layout. Earlier versions of these notes gave 112, 80 and 62 ps, which no
-  report of the check supports.
+  much. The hand-off check lists this for release 1.0 alone. Releases 1.1
+  and 1.2 have no deviation listed, and every arc of release 1.2's views lies
+  within 0.94 ps of the layout (1.04 ps in release 1.1). Earlier versions of
+  these notes gave 112, 80 and 62 ps, which no report of the check supports.
 - The scan ports' arcs had been reported as straying by up to 77 ps. The
   cause lay in the hand-off check, which cut the capture clock path at the
   first bracket of a register's name and read outputs without the view's pin
   capacitance. Both are mended, and the scan ports' arcs lie within 0.5 ps in
-  both releases.
+  every release.

@@ -353,15 +353,16 @@ pass latency, read address to write            10 cycles     8 (9 with 2 lanes)
 hypothesis on one block, start to done         12,330        12,303
 hypothesis on one block, bench (with capture)  12,600        12,441
 insertion delay to flops and SRAM clock pins   350 ps        310 ps at SS
-insertion delay to bus sinks                   420 ps        282 ps at SS
-skew over core sinks with SRAMs                80 ps         66 ps at SS
+insertion delay to bus sinks                   420 ps        268 ps at SS
+skew over core sinks with SRAMs                80 ps         73 ps at SS
 SRAM input hold, 10% derated                   55 ps         met by late launch
-hold buffers                                   10% of area   5.1%
-SLVT share                                     35%           26.4%
+hold buffers                                   10% of area   4.2%
+SLVT share                                     35%           22.6%
 =============================================  ============  ==============
 
 The clock, hold-buffer and SLVT figures come from the finished layout of
-run 7 in the runs table, the clock figures on its extracted parasitics.
+release 1.2 (run 13 in the runs table), the clock figures on its extracted
+parasitics.
 Figures that rest on the SRAMs' timing use
 the macros' typical view only, so they are estimates.
 
@@ -478,11 +479,21 @@ flip-flop       DFFHQNx1_ASAP7_75t_R    2
 tie low         TIELOx1_ASAP7_75t_R     2
 ==============  ======================  ===========
 
-- Clusters are created after global placement on a grid over the standard-cell
-  area. They keep clear of the macros and their halos, both corridors (south
-  and north), and the soft blockages and margins at the working stores' pin
-  edges, where routing is tightest. Every standard cell must lie within 40 um
-  (Manhattan, from its centre to the cluster's centre) of a complete cluster.
+- Clusters are created after placement's repair, on a grid of 20 by 18 um
+  over the core. They keep 1 um clear of the macros and their halos, both
+  corridors (south and north, each 10 um deep across the core), the soft
+  blockages, and a 6 um margin at each working store's pin edge, where
+  routing is tightest. A grid point in a keep-out moves to the nearest spot
+  with room inside its grid cell, and is dropped where its cell has none.
+- Every standard cell must lie within 40 um (Manhattan, from its centre to
+  the cluster's centre) of a complete cluster. The grid alone leaves port and
+  repair buffers in the corridors under the working stores up to 39.6 um
+  away, so a cluster is added at the nearest spot with room to any placed cell
+  or pin more than 33 um from every cluster. The 7 um kept in hand is for the
+  cells that the tree, routing and hold repair add later.
+- Two stretches of the south corridor, under WS2 and under WS4, have no room
+  for a cluster nearer than 37.3 and 36.2 um at placement. The stores, their
+  pin-edge margins and the corridor itself surround them.
 - Every input is tied low through a tie cell of its own cluster, never to a
   rail, with at most 16 inputs on one tie cell, so the 25 inputs of a cluster
   take two. Outputs are left open.
@@ -511,6 +522,16 @@ tie low         TIELOx1_ASAP7_75t_R     2
   synthesis and 52.0% starting utilization) and the fixed outline stay as they
   are.
 
+==========================================  ====================
+figure                                      release 1.2, run 13
+==========================================  ====================
+clusters (from the grid, added)             97 (84, 13)
+spare cells                                 1,455
+spare area                                  157.0 um2
+share of the standard-cell area, finished   2.31%
+largest distance to a cluster, finished     36.4 um
+==========================================  ====================
+
 Scan enable in the layout
 -------------------------
 
@@ -526,9 +547,21 @@ slow for the shift-to-capture edge at 10 ns.
   the only step that holds it.
 - Repair of slew, capacitance and fanout, and hold repair, run with it free,
   so the tree is built and shift paths get their hold buffers.
+- ``test_mode`` is treated the same way. The tester holds it for a whole
+  test, and its port buffer drives only the three gates ahead of the SRAM
+  enables, so it needs no tree.
+- While the inputs are held, their trees' buffers are kept as built, since
+  setup repair would strip the buffers of a constant net.
 - A layout check reports the largest fanout, slew and capacitance of the
   scan-enable nets at SS after the tree and on the finished layout, and fails
-  over the library's limits.
+  over the library's limits (320 ps, each driver's capacitance, and a fanout
+  of 64 that the project sets).
+
+We expect the tree stage's setup repair to see 2 failing endpoints instead
+of 5,637, and the SLVT share after it to stay near placement's 11% instead
+of 36.9%, with lower leakage. Sign-off never timed the scan-enable paths, so
+its setup and hold should move only by the changes of placement and routing
+that follow. The measured effect is in the run record of release 1.2.
 
 Metal revision
 --------------
@@ -562,7 +595,8 @@ CI runs coverage and mutants on every landing.
 Release 1.2 changed the RTL after the freeze, for two reasons. ECO 1's change
 (the hold flop on ``axi_clk``, the multicycle removed) moved from the release
 1.1 patches into ``rtl/``, ``tb/`` and ``constraints/``, following the ECO 1
-record. The metal revision was added, following B8 of the design review.
+record. The metal revision was added, following B8 of the design review. The
+RTL is frozen again as of commit 95158f8, the last to change ``rtl/``.
 
 The outline is fixed from the floorplan of the frozen RTL: 5,975 um2 of
 standard cells after scan and 21,067 um2 of macros at 52% give a core of

@@ -269,21 +269,19 @@ hold is set on the edge of an odd low sample, one core cycle early, which
 we tried once on a copy of the RTL.
 
 ECO 1 clocks the hold flop from ``axi_clk``, the very gate output that the
-probe compares it with, so on the patched RTL the probe cannot see a change
-off a bus edge. It still checks that the gate passes exactly the bench's
+probe compares it with, so from release 1.1 on (and in ``rtl/`` from release
+1.2) the probe cannot see a change off a bus edge. It still checks that the gate passes exactly the bench's
 even edges, and it still names the flop in a reset control that clocks it
 from ``clk``, as release 1.0 does with its bus-edge enable and as the bad
 case does. Both views now rest on the interface's rule that AWREADY, WREADY
 and ARREADY are bus outputs, which change only on bus edges, and no longer
-on the multicycle exception that ECO 1 removes. The port view is the check
-of the hold at the ports, in our runs and in the sign-off command's. The
-ECO's bench patch (``eco/eco1_bench.patch``) gives the bad case an
-``axi_clk`` input that it leaves unused, so that it builds in place of the
-patched reset control, and its flop stays on ``clk``. The failure target
-finds ``rtl/reset_control.sv`` in ``CHECK_RTL`` by name, so it runs on the
-ECO's patched copy as well.
+on the multicycle exception that ECO 1 removed. The port view is the check
+of the hold at the ports, in our runs and in the sign-off command's. The bad
+case has an ``axi_clk`` input that it leaves unused, so that it builds in
+place of the reset control, and its flop stays on ``clk``. The failure
+target finds ``rtl/reset_control.sv`` in ``CHECK_RTL`` by name.
 
-On the patched RTL with the patched bench, ``make check-bus-hold`` passed
+On ECO 1's RTL with its bench, ``make check-bus-hold`` passed
 all twelve runs, and ``make check-bus-hold-fails`` failed ``twiddle`` with
 the two lines above, on core edge 57, as on release 1.0. The twelve runs on
 release 1.0's RTL with the patched bench gave the same counts:
@@ -318,11 +316,11 @@ this case until review finding F3, and its Reset section now gives the
 outcome. It follows from Control
 units (Bus timing), where the register file acts on the bus edge after both
 halves are held, and from the slave, whose only reset is ``s_axi_aresetn``.
-The run passes on release 1.0's RTL and on the patched RTL in our simulator,
+The run passes on release 1.0's RTL and on ECO 1's RTL in our simulator,
 and in the sign-off command's bench check on the ECO's design (signoff 1.6d,
 Verilator 5.046, all twelve runs with BENCH PASS in 9.2 s of simulation, of
 which ``reset_core`` took 0.31 s). A slave that drops its held halves during
-the hold, tried once on a copy of the patched RTL, fails it with "no write response
+the hold, tried once on a copy of ECO 1's RTL, fails it with "no write response
 for the split write to 0x024".
 
 Run record
@@ -360,3 +358,47 @@ nothing that the documents fix at the ports:
 The sign-off command's gate-level runs were not run here. In our simulator
 the twelve runs pass on the synthesized netlist, from X with the kit's cell
 models, so the port view and the length monitor also hold at gate level.
+
+Release 1.2
+~~~~~~~~~~~
+
+Run 13 (commit e9395c0) is the whole sign-off of release 1.2. Its bench,
+gate-level (24 of 24) and coverage checks passed: 844 of 846 lines and 362
+of 364 branches. The new miss is the low branch of the hold flop's bus-edge
+enable (``rtl/reset_control.sv`` line 30), which cannot be taken, since the
+enable is always high on an ``axi_clk`` edge. The mutant check caught 29 of
+30 over all modules and 17 of 20 in control logic, with the survivors of the
+list above. ``make check-bus-hold`` and its failure passed on the rolled-in
+RTL, with the counts of the table above. The bench reads ID as 0xCDE1_0004,
+so it checks the metal revision's 0, and ``make revision-test`` reads
+0xCDE1_0104 from a revision-1 netlist with its own small bench
+(``checks/id_read_tb.sv``).
+
+Equivalence
+~~~~~~~~~~~
+
+Sign-off's rtl check on run 13 proved the 64 outputs, every register's clock
+and reset, the 2,107 macro inputs and 4,887 of the 5,722 registers' next
+states of the finished netlist equal to the RTL. The other 835 of its
+19,337 compare points rest on 64 random runs of 20,000 cycles, which found
+no difference, so that part of the check is simulated, not proved. Release
+1.0 had 831. Its ``points.txt`` lists all of them as undecided registers:
+
+=============================================================  ======
+registers                                                      points
+=============================================================  ======
+``u_transform.u_cost_accumulator``: ``square`` (166),          483
+``power_x`` (108), ``power_y`` (108), ``cost`` (63),
+``error`` (38)
+lanes: ``real_high``, ``imaginary_high`` (24 each a lane),     344
+``real_low``, ``imaginary_low`` (19 each a lane)
+``u_search_sequencer.product``                                 5
+lanes: ``chirp_delta``                                         3
+=============================================================  ======
+
+Every one holds a product or a square. Two other proofs cover them. The
+project's equivalence (``make equiv``, run by CI on commit e9395c0) proves
+the RTL against the synthesized netlist with no undecided point, and
+sign-off's equiv check proves the finished netlist against the synthesized
+one register by register, 5,722 of 5,722. Both were run with ``scan_en``
+held at 0 and the scan outputs left out.
