@@ -134,6 +134,44 @@ Checks in the same run
 The finished DEF has the same hash (18877eae) as the working tree's build
 of the same commit, and CI on that commit placed the same 97 clusters.
 
+Metal revision test
+-------------------
+
+``make revision-test`` ran on a copy of the working tree's finished database
+of commit e9395c0, whose DEF has run 13's hash. The stage raised the
+revision to 1 by moving the two loads of bit 0 from its tie-low net to its
+tie-high net, which now runs 0.9 um beside it, and routed the two nets again
+in 5.6 s:
+
+.. code-block:: text
+
+   reconnected u_register_file._2633_/A2: u_register_file.u_metal_revision.low[0] -> u_register_file.u_metal_revision.high[0]
+   reconnected u_register_file._2633_/A3: u_register_file.u_metal_revision.low[0] -> u_register_file.u_metal_revision.high[0]
+   revision: 1 bits changed, 2 pins moved, 2 nets routed again, 167928 cells kept, 5.6 s
+   id read: build/revision/base/6_final.v reads ID 0xCDE1_0004, metal revision 0
+   id read: build/revision/flow/6_final.v reads ID 0xCDE1_0104, metal revision 1
+   revision difference: 2 pins differ, all reported by the stage
+
+Equivalence proved the changed netlist equal to the RTL with
+``METAL_REVISION=1``, through a synthesis of that RTL, in both steps. Setup
+and hold from the layout tool on each layout's own extraction, one corner a
+session:
+
+======  ===========  ==============  ==========  =============
+corner  base setup   revision setup  base hold   revision hold
+======  ===========  ==============  ==========  =============
+SS      20.0 ps      20.0 ps         37.1 ps     37.1 ps
+FF      260.9 ps     260.9 ps        16.5 ps     16.5 ps
+======  ===========  ==============  ==========  =============
+
+These are the layout tool's figures, which read setup at SS lower than
+sign-off's +35.6 ps. ``make revision-test-fails`` refused a run that moves
+a cell (``FLOW-FAIL: 1 cells added, removed, resized or moved by the
+revision``) and one that leaves the revision at 0, in both the ID read and
+the difference check. Equivalence was not shown to fail on a wrong
+revision: proving the base layout against revision 1's RTL ended without an
+answer.
+
 Equivalence
 -----------
 
