@@ -201,8 +201,8 @@ FLAT_THREADS ?= 6
 FLAT_HOLD_FLOOR ?= 10
 FLAT_WRAPPER := checks/handoff/pair/cd_estimator_pair.v
 FLAT_SDC ?= checks/handoff/pair/cd_estimator_pair_flat.sdc
-# The block's own sign-off (run 7), setup and hold inside it in ps
-FLAT_SIGNOFF ?= ss:33.0:45.3 tt:214.5:30.2 ff:258.4:16.4
+# The block's own sign-off (run 13), setup and hold inside it in ps
+FLAT_SIGNOFF ?= ss:35.6:40.1 tt:283.2:29.0 ff:331.5:20.1
 FLAT_PAIR_SPEFS = u_line0=$(HANDOFF_DIR)/$(TOP).spef u_line1=$(HANDOFF_DIR)/$(TOP).spef
 # The views are not prerequisites, so that this run never starts a view
 # session of its own.
@@ -236,8 +236,8 @@ $(FLAT_DIR)/block_%.tsv: $(HANDOFF_FUNC_SDC) checks/handoff/flat_timing.tcl
 
 # The flat run must refuse a wrapper whose second instance has no SPEF, a
 # flat SDC whose hold uncertainty no path inside the blocks can meet, and a
-# block with a functional flop left unclocked, which the spare flops'
-# allowance must not hide.
+# block whose bus slave flop is left unclocked (its clock pin held at 0 in
+# the SDC), which the spare flops' allowance must not hide.
 FLAT_BAD = $(FLAT_WORK)/bad
 flat-timing-fails:
 	@$(FLAT_VIEWS)
@@ -250,11 +250,9 @@ flat-timing-fails:
 	! $(call FLAT_RUN,ff,$(FLAT_WRAPPER),$(FLAT_BAD)/hold_80.sdc,$(FLAT_PAIR_SPEFS),$(FLAT_BAD)/hold_80.tsv,$(FLAT_BAD)/hold_80.log)
 	grep 'FLAT-FAIL' $(FLAT_BAD)/hold_80.log
 	grep -Eq '^FLAT-FAIL: hold inside u_line0 -[0-9.]+ ps, under 10' $(FLAT_BAD)/hold_80.log
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  text, count = re.subn(r"(\\u_axi_lite_slave\.active\$$_DFF_P_  \(\.CLK\()[^)]*\)", r"\g<1>1'"'"'b0)", text); \
-	  sys.exit(count != 1) if count != 1 else open(sys.argv[2], "w").write(text)' \
-	  $(HANDOFF_DIR)/$(TOP).v $(FLAT_BAD)/unclocked.v
-	! FLAT_CORNER=ff FLAT_NETLIST=$(FLAT_BAD)/unclocked.v FLAT_WRAPPER= FLAT_SDC=$(HANDOFF_FUNC_SDC) \
+	{ cat $(HANDOFF_FUNC_SDC); echo 'set_case_analysis 0 [get_pins {u_axi_lite_slave.active$$_DFF_P_/CLK}]'; } \
+	  > $(FLAT_BAD)/unclocked.sdc
+	! FLAT_CORNER=ff FLAT_NETLIST=$(HANDOFF_DIR)/$(TOP).v FLAT_WRAPPER= FLAT_SDC=$(FLAT_BAD)/unclocked.sdc \
 	  FLAT_SPEFS='=$(HANDOFF_DIR)/$(TOP).spef' FLAT_REPORT=$(FLAT_BAD)/unclocked.tsv FLAT_WORK=$(FLAT_BAD)/unclocked \
 	  FLAT_HOLD_FLOOR=$(FLAT_HOLD_FLOOR) THREADS=$(FLAT_THREADS) \
 	  $(STA) -no_init -exit checks/handoff/flat_timing.tcl > $(FLAT_BAD)/unclocked.log 2>&1
