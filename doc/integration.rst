@@ -262,12 +262,11 @@ and we did not trace which extraction of the divider's branch differs.
 
 Flat timing of the wrapper's two instances (``make flat-timing``, record
 "Flat timing of the DSP's two instances" in the runs, repeated on release
-1.1's views) gives the same slack inside each block as the block alone in
-the same tool, to 0.1 ps, in both releases: setup +28.5 ps at SS, hold +45.9,
-+30.5 and +19.8 ps at SS, TT and FF. Against the sign-off figures above that
-is -4.5 ps of setup and +0.6, +0.3 and +3.3 ps of hold, which the block alone
-shows too and which come from the two extractions. Only port paths lose slack flat, up to 8.9 ps of setup from
-inputs that drive both blocks from one wrapper buffer.
+1.2's views) gives the same slack inside each block as the block alone in
+the same tool, to 0.1 ps: setup +29.9 ps at SS, hold +40.7, +29.3 and +20.7
+ps at SS, TT and FF. Against the sign-off figures above that is -5.7 ps of
+setup and +0.6, +0.3 and +0.6 ps of hold, which the block alone shows too
+and which come from the two extractions. Only port paths lose slack flat.
 
 Caveats of the views
 --------------------

@@ -136,6 +136,33 @@ setup +28.5 ps at SS, hold +45.9, +30.5 and +19.8 ps at SS, TT and FF, the
 same figures as release 1.0. Against run 10's sign-off that is -4.5 ps of
 setup and +0.6, +0.3 and +3.1 ps of hold.
 
+Release 1.2
+-----------
+
+``make flat-timing`` ran on release 1.2's views, written by ``make handoff``
+in run 13's clone (commit e9395c0), with the flat check taking the spare
+prefix from the layout's settings. Every spare flop's clock pin is tied low,
+and the check now allows those pins alone, 194 a block. ``make
+flat-timing-fails`` showed it still refusing a block whose bus slave flop
+has its clock pin held at 0 by the SDC, as well as its two earlier bad
+cases. A first form of that case tied the pin low in a copy of the netlist,
+and the check refused it earlier, because the SPEF no longer matched. Inside each
+block the slack equals the block alone to 0.1 ps:
+
+======  ============  =============  ===============  ===============
+corner  setup inside  hold inside    sign-off inside  flat minus
+                                     (setup, hold)    sign-off
+======  ============  =============  ===============  ===============
+SS      +29.9 ps      +40.7 ps       +35.6, +40.1     -5.7, +0.6
+TT      +280.2 ps     +29.3 ps       +283.2, +29.0    -3.0, +0.3
+FF      +348.9 ps     +20.7 ps       +331.5, +20.1    +17.4, +0.6
+======  ============  =============  ===============  ===============
+
+Sign-off's figures here are its worst paths between registers and macros of
+the block, from run 13's tables. The differences come from the two
+extractions, as in release 1.1. Port paths lose slack flat as before: the
+worst is 15.6 ps of hold at FF from ``scan_in[8]``.
+
 What was not checked
 --------------------
 
