@@ -402,3 +402,15 @@ the RTL against the synthesized netlist with no undecided point, and
 sign-off's equiv check proves the finished netlist against the synthesized
 one register by register, 5,722 of 5,722. Both were run with ``scan_en``
 held at 0 and the scan outputs left out.
+
+Random starts
+~~~~~~~~~~~~~
+
+The finished netlist of release 1.2 (run 13's, the same file as run 14's)
+ran in our simulator with the design in two states from a random start,
+each register and net drawn at random before the first reset, the kit's
+cell models and the SRAM models, and no timing. Three runs passed, each with
+its own seed: ``reset_core`` (seed 1, 2,902 checks), ``single`` (seed 3,
+43,378 checks) and ``reset_bus`` (seed 2, 8,897 checks). They took 10 to 35
+minutes each. More seeds and the other runs were not tried, and no target of
+the project runs them.

@@ -211,6 +211,9 @@ What failed or was not checked
   never covered (``rtl/reset_control.sv`` line 30), because the enable is
   always high on an ``axi_clk`` edge. Coverage still passes, at 99.45% of
   branches.
+- The finished netlist ran ``reset_core``, ``single`` and ``reset_bus``
+  from random two-state starts, one seed each, and passed
+  (``doc/verification.rst``, Random starts). More seeds were not tried.
 - Routing's repair swaps cells to SLVT wherever it gains slack or area,
   5,529 from LVT alone. A repair confined to failing paths is an option of
   the layout tool's own, which would go behind a hook, and was not tried.

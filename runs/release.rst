@@ -105,3 +105,42 @@ Release 1.0's own configuration gave SIGNOFF PASS again, with 29 checks
 passed and its record of 18 figures within 2%, and the own checks of 1.0 (scan
 shift, four-state reset, bus hold probe, hold area, SLVT, clock report, floorplan
 and the route under two other seeds) passed before it.
+
+Release 1.2
+===========
+
+Release 1.2 is commit f6cb6fb, new base layers with spare cells, a metal
+revision and ECO 1 in the RTL (``runs/base_1_2.rst``). Run 14 is ``make
+signoff SIGNOFF_RECORD=--release`` in a clean clone of that commit with an
+empty build folder and an empty home folder. It built every stage from the
+RTL (``6_final.def`` and the SPEF with run 13's hashes), ran the project's
+own checks and signed off ``cd_estimator`` with the release bars: SIGNOFF
+PASS with 29 checks passed and nothing open, in 47 minutes on four cores.
+``make handoff`` and ``make handoff-fails`` followed in the same clone and
+passed.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 714 s
+   PASS  drc          3 of 3 items passed, 2458 s
+           note: the deck ran on 112 of the die's 560 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 2582 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cd_estimator: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+From the hand-off manifest:
+
+.. code-block:: text
+
+   commit     f6cb6fb476df8d312d9aad9e90cec649e209ebaa
+   run        build/flow, layout 6_final.def sha256 18877eae67dc
+   sign-off   build/signoff/cd_estimator, SIGNOFF PASS, on this DEF as build/flow/6_final.def
+   checked    make handoff-check: LEF, Liberty at ss tt ff with checks/handoff/liberty_deviations.tsv, two-instance wrapper
+
+The hand-off checks gave 296 LEF pins with no miss, ``rst_n`` as the one port
+that both clocks reach, 1,156 Liberty arcs a corner compared with 1,160
+figures by clock with no miss and no deviation listed (worst 0.94 ps), and a
+two-instance wrapper with every endpoint constrained in both tools. Two more
+draws of the DRC deck on the same layout (seeds 2 and 3, in the working tree)
+were clean, and the overlap of the draws was not measured.

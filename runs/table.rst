@@ -22,6 +22,7 @@ run    commit    stage reached     WNS     TNS     hold    overflow  DRC    area
 11     52bd7c1   release 1.1       +33.0   0       +16.5   0         0      7,005       release.rst
 12     e2601d2   1.0 alone again   +33.0   0       +16.4   0         0      7,005       release.rst
 13     e9395c0   1.2, sign-off     +35.6   0       +12.1   0         0      6,944       base_1_2.rst
+14     f6cb6fb   release 1.2       +35.6   0       +12.1   0         0      6,944       release.rst
 =====  ========  ================  ======  ======  ======  ========  =====  ==========  =================
 
 Run 1 is the synthesis tool's estimate of the layout, and its hold figure is
@@ -41,4 +42,5 @@ record 18 of 18). Run 13 is the whole sign-off of release 1.2's new base layers
 (spare cells, ECO 1 in the RTL, the metal revision, ``scan_en`` held for
 setup repair only), built from the RTL by ``make signoff`` in a clean
 checkout with ``--record``. It gave SIGNOFF PASS, and its area includes the
-157.0 um2 of spare cells.
+157.0 um2 of spare cells. Run 14 is release 1.2's run on the same layout, with the release
+bars.
