@@ -3,7 +3,19 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := synth
 
-BUILD := build
+# LEVEL
+# The four-lane block, or its two-lane derivative with
+# LEVEL=cd_estimator_l2. The level selects the design file, the sign-off
+# configuration, the layout's settings and the build folder.
+LEVEL ?= cd_estimator
+LEVELS := cd_estimator cd_estimator_l2
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL $(LEVEL) is none of $(LEVELS))
+endif
+DESIGN_JSON := $(if $(filter cd_estimator,$(LEVEL)),design.json,designs/$(LEVEL).json)
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SRAM_COUNT := $(if $(filter cd_estimator,$(LEVEL)),17,15)
+BUILD := $(if $(filter cd_estimator,$(LEVEL)),build,build/$(LEVEL))
 FLOW_DIR ?= $(BUILD)/flow
 REPORTS := $(FLOW_DIR)/reports
 LOGS := $(FLOW_DIR)/logs
@@ -13,9 +25,9 @@ FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
 # DESIGN
-# Top and sources come from design.json; both can be given on the command
+# Top and sources come from the level's design file; both can be given on the command
 # line for a unit alone (make synth TOP=transform RTL_FILES="...").
-DESIGN_FIELD = $(shell python3 -c 'import json, sys; value = json.load(open("design.json"))[sys.argv[1]]; print(" ".join(value) if isinstance(value, list) else value)' $(1) 2>/dev/null)
+DESIGN_FIELD = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[2]))[sys.argv[1]]; print(" ".join(value) if isinstance(value, list) else value)' $(1) $(DESIGN_JSON) 2>/dev/null)
 TOP ?= $(call DESIGN_FIELD,top)
 RTL_FILES ?= $(call DESIGN_FIELD,files)
 
@@ -56,7 +68,7 @@ synth: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/1_synth.sdc
 $(FLOW_DIR)/1_synth.v: $(STAMPS)/synth.done ;
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash $(if $(wildcard $(FLOW_DIR)/1_synth.v),,FORCE)
-	@test -n "$(TOP)" -a -n "$(RTL_FILES)" || { echo "synth: no top or sources (design.json)"; exit 1; }
+	@test -n "$(TOP)" -a -n "$(RTL_FILES)" || { echo "synth: no top or sources ($(DESIGN_JSON))"; exit 1; }
 	@mkdir -p $(REPORTS) $(LOGS)
 	rm -rf $(FLOW_DIR)/stages
 	$(call SYNTH_RUN,$(FLOW_DIR),$(REPORTS),$(FLOW_DIR)/1_synth.new.v) 2>&1 | tee $(LOGS)/1_synth.log
@@ -110,7 +122,7 @@ EARLY_INPUT ?= $(FLOW_DIR)/1_synth.v
 check: check-early equiv
 
 check-early: $(FLOW_DIR)/1_synth.v $(FUNC_SDC) $(SHIFT_SDC)
-	$(SIGNOFF) run signoff/cd_estimator.toml --early $(EARLY_INPUT) --out $(BUILD)/signoff/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff/early
 
 # SIGN-OFF
 # Every stage to the GDS and the views, the project's own checks, then the
@@ -126,7 +138,7 @@ SIGNOFF_RECORD ?=
 .PHONY: signoff
 signoff: layout $(FLOW_DIR)/6_final.gds layout-views
 	$(if $(SIGNOFF_CHECKS),$(MAKE) $(SIGNOFF_CHECKS),@echo "signoff: the project's own checks were skipped (SIGNOFF_CHECKS is empty)")
-	$(SIGNOFF) run signoff/cd_estimator.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD)
 	$(MAKE) hold-groups
 
 # Worst hold by endpoint group, mode and corner, from the sign-off's tables;
@@ -173,7 +185,7 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ci: ci-function ci-model ci-layout ci-spares ci-early
 
 ci-function:
-	$(SIGNOFF) run signoff/cd_estimator.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function
 
 ci-model:
 	python3 model/test_model.py --quick
@@ -189,4 +201,4 @@ ci-spares: ci-layout
 	  SPARES_NETLIST=$(FLOW_DIR)/4_place.v SPARES_CHAINS=$(FLOW_DIR)/scan_chains.txt
 
 ci-early: ci-layout
-	$(SIGNOFF) run signoff/cd_estimator.toml --early $(FLOW_DIR)/4_place.def --out $(CI_OUT)/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.def --out $(CI_OUT)/early

@@ -5,7 +5,7 @@
 include tools/checks_tools.mk
 
 CHECKS_FLOW ?= $(or $(FLOW_DIR),build/flow)
-CHECKS_BUILD ?= build/checks
+CHECKS_BUILD ?= $(BUILD)/checks
 CHECKS_CASES := tests/cases/checks
 checks_latest = $(lastword $(wildcard $(addprefix $(CHECKS_FLOW)/,$(1))))
 

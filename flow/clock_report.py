@@ -29,7 +29,6 @@ CORE_GROUPS = (
 )
 GROUP_NAMES = [name for name, _ in CORE_GROUPS] + [BUS_GROUP]
 SRAM_GROUPS = CORE_GROUPS[:4]
-SRAM_COUNT = 17
 
 # The bus hold flop and the registers it exchanges data with
 BUS_HOLD = ("u_reset_control.bus_hold", r"^u_reset_control\.bus_hold[$/]")
@@ -44,7 +43,7 @@ class InputError(Exception):
     pass
 
 
-def read_sinks(path):
+def read_sinks(path, sram_count):
     try:
         with open(path, newline="") as handle:
             rows = list(csv.DictReader(handle, delimiter="\t"))
@@ -75,8 +74,8 @@ def read_sinks(path):
             raise InputError(f"{path}:{number}: {pin} is clocked by '{clock}', neither {CORE_CLOCK} nor {BUS_CLOCK}")
         sinks.append(dict(values, pin=pin, clock=clock, group=group))
     srams = sum(1 for sink in sinks if sink["group"] in dict(SRAM_GROUPS))
-    if srams != SRAM_COUNT:
-        raise InputError(f"{path}: {srams} SRAM clock pins, not {SRAM_COUNT}")
+    if srams != sram_count:
+        raise InputError(f"{path}: {srams} SRAM clock pins, not {sram_count}")
     for name, pattern in (BUS_HOLD,) + HOLD_NEIGHBORS:
         found = [sink["pin"] for sink in sinks if re.search(pattern, sink["pin"])]
         if len(found) != 1:
@@ -173,13 +172,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("sinks", help="sink table from flow/clock_sinks.tcl")
     parser.add_argument("--output", help="report file")
+    parser.add_argument("--srams", type=int, default=17, help="SRAM clock pins the level has")
     parser.add_argument("--insertion", type=float, default=350.0, help="core insertion limit, ps")
     parser.add_argument("--bus-insertion", type=float, default=420.0, help="divided clock insertion limit, ps")
     parser.add_argument("--skew", type=float, default=80.0, help="core skew limit with SRAMs, ps")
     parser.add_argument("--slew", type=float, default=60.0, help="clock pin slew limit at tt, ps")
     limits = parser.parse_args()
     try:
-        sinks = read_sinks(limits.sinks)
+        sinks = read_sinks(limits.sinks, limits.srams)
     except InputError as error:
         print(f"clock_report: {error}", file=sys.stderr)
         return 1

@@ -3,7 +3,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set results [expr {[info exists ::env(LAYOUT_RESULTS)] ? $::env(LAYOUT_RESULTS) : "build/flow"}]
 set netlist [expr {[info exists ::env(LAYOUT_NETLIST)] ? $::env(LAYOUT_NETLIST) : "$results/1_synth.v"}]
 set sdc_file [expr {[info exists ::env(LAYOUT_SDC)] ? $::env(LAYOUT_SDC) : "$results/1_synth.sdc"}]
-set top cd_estimator
+set top [expr {[info exists ::env(LAYOUT_TOP)] ? $::env(LAYOUT_TOP) : "cd_estimator"}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # LIBRARIES
@@ -13,21 +13,17 @@ set macro_masters {fakeram_256x128 fakeram_256x64}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICGx*DC*}
 
 # FLOORPLAN
-# The outline was fixed at RTL freeze, where 52% starting utilization at 1.4:1
-# gave it, and the DSP reserves it. Utilization and aspect are checked, not
-# used to size the die.
-set die_width 275.022
-set die_height 196.560
+# Each level's outline, macro columns and spare grid are in its own file
+# under levels/, sourced below. Utilization and aspect are checked, not used
+# to size the die.
 set core_margin 2.16
 set utilization 0.52
 set aspect 1.4
 set site asap7sc7p5t
 set macro_halo 1.0
 set macro_pair_gap 1.08
-set south_corridor 10.0
 set channel_width 8.0
 set pin_edge_room 3.0
-set region_nominal {capture 24 lane 76 east 20}
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R
@@ -68,16 +64,6 @@ set spare_cluster {
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_tie_fanout 16
 set spare_reach 40.0
-
-# The grid is finer than the reach, because the working stores, their pin
-# edges and the corridors keep clusters out of a band 58 um wide from CAP4 to
-# the lanes, and the cells in the channel between WS1 and WS2 are reached
-# only from its two sides.
-set spare_pitch_x 20.0
-set spare_pitch_y 18.0
-# first grid point from the core's lower left corner
-set spare_offset_x 15.0
-set spare_offset_y 9.0
 set spare_rows 3
 # space kept from blockages, keep-outs and the core's edge
 set spare_clearance 1.0
@@ -86,7 +72,13 @@ set spare_pin_edge_room 6.0
 # reach at placement that a cell or pin is given, short of spare_reach for the
 # cells that repair and hold fixing add later
 set spare_fill_reach 33.0
-set spare_clusters 97
+
+# LEVEL
+source [file join [file dirname [info script]] levels $top.tcl]
+# the channel between the two columns of a working store
+if {![info exists store_channel_width]} {
+  set store_channel_width $channel_width
+}
 
 # HELPERS
 proc flow_fail {message} {
@@ -178,22 +170,54 @@ proc check_constrained {{allowed {}}} {
 # Columns of the capture store and both working stores keep their widths, and
 # the three free channels share what is left of the core in the nominal ratio.
 proc compute_regions {core_lx core_ux} {
-  global region region_nominal channel_width macro_masters sram_width
+  global region region_nominal channel_width store_channel_width macro_masters sram_width
   set master [[ord::get_db] findMaster [lindex $macro_masters 0]]
   set sram_width [expr {[$master getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
   set column [expr {$sram_width + $channel_width}]
-  set fixed [expr {3 * $column + 2 * (2 * $sram_width + $channel_width)}]
+  set fixed [expr {3 * $column + 2 * (2 * $sram_width + $store_channel_width)}]
   set nominal [expr {[dict get $region_nominal capture] + [dict get $region_nominal lane] + [dict get $region_nominal east]}]
   set scale [expr {($core_ux - $core_lx - $fixed) / double($nominal)}]
   set region(capture_width) [expr {[dict get $region_nominal capture] * $scale}]
   set region(lane_width) [expr {[dict get $region_nominal lane] * $scale}]
   set region(capture_x) [expr {$core_lx + $region(capture_width)}]
   set region(store_x) [expr {$region(capture_x) + 3 * $column}]
-  set region(lane_x) [expr {$region(store_x) + 2 * $sram_width + $channel_width}]
+  set region(lane_x) [expr {$region(store_x) + 2 * $sram_width + $store_channel_width}]
   set region(store_y_x) [expr {$region(lane_x) + $region(lane_width)}]
-  set region(east_x) [expr {$region(store_y_x) + 2 * $sram_width + $channel_width}]
+  set region(east_x) [expr {$region(store_y_x) + 2 * $sram_width + $store_channel_width}]
   set region(bus_lx) [expr {$region(capture_x) + 2 * $column - $channel_width}]
   set region(bus_ux) [expr {$region(store_x) + $channel_width}]
+}
+
+# Bands across the core that macros leave free for routing, as a flat list
+# of lower and upper edges in microns: a corridor at each end for centred
+# pairs, the channel between the macros of a split column for split ones.
+proc corridor_bands {} {
+  global macro_stack south_corridor
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_ly [expr {[$core yMin] / double($dbu)}]
+  set core_uy [expr {[$core yMax] / double($dbu)}]
+  if {$macro_stack ne "split"} {
+    return [list $core_ly [expr {$core_ly + $south_corridor}] [expr {$core_uy - $south_corridor}] $core_uy]
+  }
+  set core_mid [expr {($core_ly + $core_uy) / 2.0}]
+  set low $core_ly
+  set high $core_uy
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![regexp {^WS[0-9]+\.} [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set box_ly [expr {[$box yMin] / double($dbu)}]
+    set box_uy [expr {[$box yMax] / double($dbu)}]
+    if {$box_uy <= $core_mid} {
+      set low [expr {max($low, $box_uy)}]
+    } elseif {$box_ly >= $core_mid} {
+      set high [expr {min($high, $box_ly)}]
+    }
+  }
+  return [list $low $high]
 }
 
 # With a flat 0.2 the south corridor under WS2 and the gcells along its pin

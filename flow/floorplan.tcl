@@ -62,17 +62,10 @@ compute_regions $core_lx $core_ux
 set column [expr {$sram_width + $channel_width}]
 set island [expr {$region(lane_x) + $region(lane_width) / 2.0}]
 
-# column x, facing, lower and upper wrapper
-set columns [list \
-  [list $region(capture_x) east CAP0 CAP1] \
-  [list [expr {$region(capture_x) + $column}] east CAP2 CAP3] \
-  [list [expr {$region(capture_x) + 2 * $column}] east CAP4 {}] \
-  [list $region(store_x) east WS0 WS1] \
-  [list [expr {$region(store_x) + $column}] east WS2 WS3] \
-  [list [expr {$island - $sram_width - $macro_pair_gap / 2}] west TW0 TW1] \
-  [list [expr {$island + $macro_pair_gap / 2}] east TW2 TW3] \
-  [list $region(store_y_x) west WS4 WS5] \
-  [list [expr {$region(store_y_x) + $column}] west WS6 WS7]]
+set columns {}
+foreach {x_expression facing lower upper} $macro_columns {
+  lappend columns [list [expr $x_expression] $facing $lower $upper]
+}
 
 proc snap {value origin step mode} {
   set steps [expr {($value - $origin) / $step}]
@@ -84,6 +77,13 @@ proc snap {value origin step mode} {
 # macros go on an 8-row step (2.16 um) and mirrored ones 4 rows off it.
 set macro_y_step [expr {8 * $row_height}]
 
+# A centred pair stands on the midline with a corridor at each end. A split
+# pair stands on the core's edges, which leaves a channel at the midline. A
+# single macro named in centred_macros stands on the midline by itself.
+if {![info exists centred_macros]} {
+  set centred_macros {}
+  set island_side midline
+}
 foreach entry $columns {
   lassign $entry x facing lower upper
   set x [snap $x $core_lx $site_width round]
@@ -98,7 +98,32 @@ foreach entry $columns {
     set name [get_full_name $found]
     set master [[$block findInst $name] getMaster]
     set height [expr {[$master getHeight] / double($dbu)}]
-    if {$position eq "lower"} {
+    if {$wrapper in $centred_macros} {
+      if {$island_side eq "south"} {
+        set y [snap [expr {$core_ly + $south_corridor}] $core_ly $macro_y_step ceil]
+      } else {
+        set y [snap [expr {$core_mid - $height / 2}] $core_ly $macro_y_step round]
+      }
+      set orient [expr {$facing eq "west" ? "R0" : "MY"}]
+    } elseif {$macro_stack eq "split"} {
+      if {$position eq "lower"} {
+        set y [snap [expr {$core_ly + $south_corridor}] $core_ly $macro_y_step ceil]
+        set orient [expr {$facing eq "west" ? "R0" : "MY"}]
+      } else {
+        set y [snap [expr {$core_uy - $north_corridor - $height}] [expr {$core_ly + $macro_y_step / 2}] $macro_y_step floor]
+        set orient [expr {$facing eq "west" ? "MX" : "R180"}]
+      }
+      # Read data toward the midline channel turns each macro over, which
+      # puts its clock pin at the core's edge.
+      if {$sram_data_side eq "midline"} {
+        set orient [dict get {R0 MX MY R180 MX R0 R180 MY} $orient]
+        if {$position eq "lower"} {
+          set y [snap [expr {$core_ly + $south_corridor}] [expr {$core_ly + $macro_y_step / 2}] $macro_y_step ceil]
+        } else {
+          set y [snap [expr {$core_uy - $north_corridor - $height}] $core_ly $macro_y_step floor]
+        }
+      }
+    } elseif {$position eq "lower"} {
       set y [snap [expr {$core_mid - $macro_pair_gap / 2 - $height}] $core_ly $macro_y_step floor]
       set orient [expr {$facing eq "west" ? "R0" : "MY"}]
       set pair_top [expr {$y + $height}]
@@ -206,8 +231,7 @@ foreach entry $boxes {
   create_blockage -region [list $edge_x [expr {$ly / double($dbu)}] \
     [expr {$edge_x + $pin_edge_room}] [expr {$uy / double($dbu)}]] -soft
 }
-foreach {low high} [list $core_ly [expr {$core_ly + $south_corridor}] \
-    [expr {$core_uy - $south_corridor}] $core_uy] {
+foreach {low high} [corridor_bands] {
   create_blockage -region [list [expr {$region(store_x) - $channel_width}] $low \
     [expr {$region(lane_x) + $pin_edge_room + $macro_halo}] $high] -soft
 }

@@ -108,7 +108,7 @@ $(HANDOFF_WORK)/clock_sinks.tsv: $(HANDOFF_STAMP) $(HANDOFF_FUNC_SDC) flow/clock
 
 $(HANDOFF_DIR)/$(TOP)_clock.rpt: $(HANDOFF_WORK)/clock_sinks.tsv flow/clock_report.py
 	@mkdir -p $(@D)
-	python3 flow/clock_report.py $< --output $@
+	python3 flow/clock_report.py --srams $(SRAM_COUNT) $< --output $@
 
 # CHECKS OF THE VIEWS
 # Liberty arcs may differ from the routed netlist's timing by 8 ps, under 1%

@@ -3,9 +3,9 @@
 LAYOUT_RESULTS ?= $(or $(FLOW_DIR),build/flow)
 LAYOUT_NETLIST ?= $(LAYOUT_RESULTS)/1_synth.v
 LAYOUT_SDC ?= $(LAYOUT_RESULTS)/1_synth.sdc
-LAYOUT_SCRATCH ?= build/layout
+LAYOUT_SCRATCH ?= $(BUILD)/layout
 LAYOUT_LOGS = $(LAYOUT_RESULTS)/logs
-LAYOUT_ENV = LAYOUT_RESULTS=$(LAYOUT_RESULTS) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
+LAYOUT_ENV = LAYOUT_TOP=$(TOP) LAYOUT_RESULTS=$(LAYOUT_RESULTS) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
   LAYOUT_SDC=$(LAYOUT_SDC) THREADS=$(THREADS)
 LAYOUT_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
@@ -113,7 +113,7 @@ $(LAYOUT_RESULTS)/5_cts.def: $(LAYOUT_RESULTS)/5_cts.odb ;
 CLOCK_SINKS = $(LAYOUT_RESULTS)/reports/5_cts_clock_sinks.tsv
 
 clock-report: $(CLOCK_SINKS)
-	python3 flow/clock_report.py $(CLOCK_SINKS) --output $(LAYOUT_RESULTS)/reports/5_cts_clock.rpt
+	python3 flow/clock_report.py --srams $(SRAM_COUNT) $(CLOCK_SINKS) --output $(LAYOUT_RESULTS)/reports/5_cts_clock.rpt
 
 $(CLOCK_SINKS): $(LAYOUT_RESULTS)/5_cts.odb flow/clock_sinks.tcl flow/clock_tree.tcl
 	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_RESULTS)/reports
@@ -126,7 +126,7 @@ $(CLOCK_SINKS): $(LAYOUT_RESULTS)/5_cts.odb flow/clock_sinks.tcl flow/clock_tree
 CLOCK_SINKS_FINAL = $(LAYOUT_RESULTS)/reports/6_final_clock_sinks.tsv
 
 clock-report-final: $(CLOCK_SINKS_FINAL)
-	python3 flow/clock_report.py $(CLOCK_SINKS_FINAL) --output $(LAYOUT_RESULTS)/reports/6_final_clock.rpt
+	python3 flow/clock_report.py --srams $(SRAM_COUNT) $(CLOCK_SINKS_FINAL) --output $(LAYOUT_RESULTS)/reports/6_final_clock.rpt
 
 $(CLOCK_SINKS_FINAL): $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/views/$(TOP).spef flow/clock_sinks.tcl flow/clock_tree.tcl
 	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_RESULTS)/reports
@@ -141,18 +141,18 @@ $(CLOCK_SINKS_FINAL): $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/views/$(TO
 clock-report-fails: $(CLOCK_SINKS)
 	@mkdir -p $(LAYOUT_SCRATCH)
 	cut -f1-4,6- $(CLOCK_SINKS) > $(LAYOUT_SCRATCH)/clock_no_ff.tsv
-	! python3 flow/clock_report.py $(LAYOUT_SCRATCH)/clock_no_ff.tsv
+	! python3 flow/clock_report.py --srams $(SRAM_COUNT) $(LAYOUT_SCRATCH)/clock_no_ff.tsv
 	grep -v '^WS7\.u_ram/' $(CLOCK_SINKS) > $(LAYOUT_SCRATCH)/clock_no_sram.tsv
-	! python3 flow/clock_report.py $(LAYOUT_SCRATCH)/clock_no_sram.tsv
+	! python3 flow/clock_report.py --srams $(SRAM_COUNT) $(LAYOUT_SCRATCH)/clock_no_sram.tsv
 	awk -F'\t' -v OFS='\t' '$$1 ~ /^u_axi_lite_slave\./ && !done {$$2 = "clk"; done = 1} {print}' \
 	  $(CLOCK_SINKS) > $(LAYOUT_SCRATCH)/clock_slave_on_clk.tsv
-	! python3 flow/clock_report.py $(LAYOUT_SCRATCH)/clock_slave_on_clk.tsv 2> $(LAYOUT_SCRATCH)/clock_slave_on_clk.log
+	! python3 flow/clock_report.py --srams $(SRAM_COUNT) $(LAYOUT_SCRATCH)/clock_slave_on_clk.tsv 2> $(LAYOUT_SCRATCH)/clock_slave_on_clk.log
 	grep -H 'register of the bus slave on clk' $(LAYOUT_SCRATCH)/clock_slave_on_clk.log
 	grep -v '^u_clock_divider\.phase' $(CLOCK_SINKS) > $(LAYOUT_SCRATCH)/clock_no_phase.tsv
-	! python3 flow/clock_report.py $(LAYOUT_SCRATCH)/clock_no_phase.tsv
+	! python3 flow/clock_report.py --srams $(SRAM_COUNT) $(LAYOUT_SCRATCH)/clock_no_phase.tsv
 	awk -F'\t' -v OFS='\t' '$$1 ~ /^u_reset_control\.bus_hold/ {$$2 = "axi_clk"} {print}' \
 	  $(CLOCK_SINKS) > $(LAYOUT_SCRATCH)/clock_hold_on_bus.tsv
-	python3 flow/clock_report.py $(LAYOUT_SCRATCH)/clock_hold_on_bus.tsv > $(LAYOUT_SCRATCH)/clock_hold_on_bus.rpt
+	python3 flow/clock_report.py --srams $(SRAM_COUNT) $(LAYOUT_SCRATCH)/clock_hold_on_bus.tsv > $(LAYOUT_SCRATCH)/clock_hold_on_bus.rpt
 	grep -H 'outside the bus slave: u_reset_control\.bus_hold' $(LAYOUT_SCRATCH)/clock_hold_on_bus.rpt
 
 # ROUTING AND FINISH

@@ -15,8 +15,9 @@ proc spare_keepouts {} {
   set core_ux [expr {[$core xMax] / double($dbu)}]
   set core_ly [expr {[$core yMin] / double($dbu)}]
   set core_uy [expr {[$core yMax] / double($dbu)}]
-  lappend boxes [list $core_lx $core_ly $core_ux [expr {$core_ly + $south_corridor}]]
-  lappend boxes [list $core_lx [expr {$core_uy - $south_corridor}] $core_ux $core_uy]
+  foreach {low high} [corridor_bands] {
+    lappend boxes [list $core_lx $low $core_ux $high]
+  }
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
@@ -320,9 +321,12 @@ proc insert_spares {} {
     }
   }
   puts "spares: $number clusters of [llength $cells] cells, $inputs inputs on $ties tie cells each"
-  set expected [expr {[info exists spare_clusters] ? $spare_clusters : "none"}]
-  if {$number ne $expected} {
-    flow_fail "spares: $number clusters placed, the settings give $expected"
+  # A level whose floorplan is still being chosen has no count yet. The
+  # spare check fails without one, so no such layout can be signed off.
+  if {![info exists spare_clusters]} {
+    puts "spares: $number clusters placed, the level's settings give no count yet"
+  } elseif {$number != $spare_clusters} {
+    flow_fail "spares: $number clusters placed, the settings give $spare_clusters"
   }
 }
 
@@ -450,7 +454,7 @@ proc report_spares {file} {
   puts $handle [join $lines "\n"]
   close $handle
   puts [join $lines "\n"]
-  if {[llength $centres] != $spare_clusters || [llength $incomplete]} {
-    flow_fail "spares: [llength $centres] complete clusters, the settings give $spare_clusters"
+  if {[llength $incomplete] || ([info exists spare_clusters] && [llength $centres] != $spare_clusters)} {
+    flow_fail "spares: [llength $centres] complete clusters, [llength $incomplete] incomplete, the settings give [expr {[info exists spare_clusters] ? $spare_clusters : "no count"}]"
   }
 }
