@@ -50,7 +50,7 @@ revision_finish = $(MAKE) LAYOUT_START=revision FLOW_DIR=$(1) LAYOUT_RESULTS=$(1
   STAMPS=$(1)/stamps LAYOUT_SCRATCH=$(1)/layout $(1)/6_final.odb
 
 ifeq ($(LAYOUT_START),)
-$(eval $(call content_stamp,revision_stage,flow/revision.tcl flow/config.tcl tools/layout_hooks.tcl,$(LAYOUT_VERSION) $(REVISION) $(REVISION_FROM)))
+$(eval $(call content_stamp,revision_stage,flow/revision.tcl $(LEVEL_SETTINGS) tools/layout_hooks.tcl,$(LAYOUT_VERSION) $(REVISION) $(REVISION_FROM)))
 $(REVISION_DIR)/flow/5_eco.odb: $(REVISION_BASE)/6_final.odb $(REVISION_SDC) $(REVISION_PINS) $(STAMPS)/revision_stage.hash
 	$(call revision_stage,$(REVISION_DIR)/flow,flow/revision.tcl,$(REVISION))
 endif

@@ -4,7 +4,7 @@
 # layout with its extraction.
 .PHONY: scan-enable-check scan-enable-check-fails
 SCAN_ENABLE_SCRATCH = $(LAYOUT_SCRATCH)/scan_enable
-SCAN_ENABLE_INPUTS = flow/scan_enable.tcl flow/config.tcl flow/clock_tree.tcl
+SCAN_ENABLE_INPUTS = flow/scan_enable.tcl $(LEVEL_SETTINGS) flow/clock_tree.tcl
 
 # $(1) the database, $(2) its SPEF or nothing, $(3) the report, $(4) the log
 define scan_enable_run

@@ -1,14 +1,25 @@
 # OUTLINE
-# 52% starting utilization at 1.4:1 of 4,100 um2 of cells after scan and
-# 19,663 um2 of macros gives a core of 253.8 x 180.09 um.
+# 52% starting utilization at 1.4:1 of 4,122.9 um2 of cells after scan and
+# 19,662.7 um2 of macros gives a core of 253.8 x 180.09 um.
 set die_width 258.12
 set die_height 184.41
 
 # MACRO COLUMNS
-# As in the four-lane block, but for the lane channel, which holds TW0 and TW1
-# back to back at mid-height.
-set region_nominal {capture 20 lane 60 east 16}
+# Two stacked macros leave 11 um of the core's height, too little for a
+# corridor at each end. Each pair is split to the core's edges instead, and
+# each macro is turned so that its read data faces the channel this leaves at
+# the midline. The clock pins are then at the core's edges. The columns of a
+# working store are 12 um apart, because every word of the outer column
+# passes between them. TW0 and TW1 stand back to back at the south end of the
+# lane channel, off the midline that the read data crosses.
+set macro_stack split
+set sram_data_side midline
+set south_corridor 0.0
+set north_corridor 0.0
+set store_channel_width 12.0
 set centred_macros {TW0 TW1}
+set island_side south
+set region_nominal {capture 20 lane 60 east 16}
 set macro_columns {
   {$region(capture_x)} east CAP0 CAP1
   {$region(capture_x) + $column} east CAP2 CAP3
@@ -22,25 +33,19 @@ set macro_columns {
 }
 
 # FLOORPLAN STUDY
-# Two stacked macros leave 11 um of the core's height. The study compared
-# narrow corridors at both ends (ends), one channel at the midline with the
-# clock pins beside it (midline), and the same channel with the read data
-# beside it (data).
+# The floorplans that the study compared at this outline, which
+# LAYOUT_FLOORPLAN selects in place of the settings above.
 set floorplan_study {
-  ends        {macro_stack centred south_corridor 4.0 north_corridor 4.0 sram_data_side ends}
-  midline     {macro_stack split south_corridor 0.0 north_corridor 0.0 sram_data_side ends}
-  data        {macro_stack split south_corridor 0.0 north_corridor 0.0 sram_data_side midline}
-  data_wide   {macro_stack split south_corridor 0.0 north_corridor 0.0 sram_data_side midline store_channel_width 12.0}
-  data_island {macro_stack split south_corridor 0.0 north_corridor 0.0 sram_data_side midline island_side south}
-  data_both   {macro_stack split south_corridor 0.0 north_corridor 0.0 sram_data_side midline store_channel_width 12.0 island_side south}
+  ends        {macro_stack centred south_corridor 4.0 north_corridor 4.0 sram_data_side ends store_channel_width 8.0 island_side midline}
+  midline     {macro_stack split south_corridor 0.0 north_corridor 0.0 sram_data_side ends store_channel_width 8.0 island_side midline}
+  data        {macro_stack split south_corridor 0.0 north_corridor 0.0 sram_data_side midline store_channel_width 8.0 island_side midline}
+  data_wide   {macro_stack split south_corridor 0.0 north_corridor 0.0 sram_data_side midline store_channel_width 12.0 island_side midline}
+  data_island {macro_stack split south_corridor 0.0 north_corridor 0.0 sram_data_side midline store_channel_width 8.0 island_side south}
 }
-set island_side midline
-set floorplan_variant ends
 if {[info exists ::env(LAYOUT_FLOORPLAN)]} {
-  set floorplan_variant $::env(LAYOUT_FLOORPLAN)
-}
-dict for {name value} [dict get $floorplan_study $floorplan_variant] {
-  set $name $value
+  dict for {name value} [dict get $floorplan_study $::env(LAYOUT_FLOORPLAN)] {
+    set $name $value
+  }
 }
 
 # SPARE GRID
@@ -48,3 +53,4 @@ set spare_pitch_x 20.0
 set spare_pitch_y 18.0
 set spare_offset_x 15.0
 set spare_offset_y 9.0
+set spare_clusters 120
