@@ -200,3 +200,44 @@ B8    moderate    Synthesis folds the zero revision into the read-data mux,   Ti
                   clusters, on 40 to 80 um wires in a 941 ps path.            change in metal.                                 equivalence proves it; the bench reads 0 on
                                                                                                                                release 1.2
 ====  ==========  ==========================================================  ===============================================  ===========================================
+
+Two-lane derivative
+-------------------
+
+One reviewer, given the requirements, the plan for the two-lane derivative
+``cd_estimator_l2``, its limits and the released four-lane design, worked the
+floorplan, the testbench and the records through it by reading. It found five
+serious faults and three moderate ones, and the plan was changed for each.
+
+====  ==========  ==========================================================  ===============================================  ===========================================
+id    severity    failing case                                                fix                                              covered by
+====  ==========  ==========================================================  ===============================================  ===========================================
+D1    serious     The top builds TW0 to TW3 whatever the lane count, so a     The derivative has its own top with the same     sign-off's macros check on the derivative
+                  wrapper around ``cd_estimator`` with two lanes gives 17     ports and instance names and 15 SRAM wrappers.   (15 macros); the four-lane synthesized
+                  macros for a floorplan of 15, and the wrapper's level       The four-lane top is left as it is. The          netlist's hash, equal to run 13's; the
+                  leaves the generated clock's source pin unmatched. A        interface says what a bus access aimed at        bench run ``twiddle`` at both lane counts
+                  generate block would rename TW2 and TW3 in the four-lane    tables 2 and 3 returns on the derivative.
+                  netlist.
+D2    serious     The plan's 31,000 cells leave out that the cost             Estimate about 27,000 cells and a ceiling of     first synthesis (26,858 cells, 3,801.9 um2);
+                  accumulator halves with the lanes. At about 27,000 cells    54,000; the floorplan is chosen by global route  the floorplan stage, which fails on a macro
+                  the 52% rule at 1.4:1 gives a core of about 253 x 180 um,   before the outline is fixed (D3).                outside the core; sign-off's size check
+                  and the stacked macros do not fit with their corridors.
+D3    serious     Without the north corridor the four-lane routing fix is     At least three floorplans at 52% and 1.4:1,      the floorplan study (``runs/l2_floorplan.rst``);
+                  undone: the working stores' read data leaves both ends of   each from the data flow, judged by global route  the route stage, which fails on any
+                  their pin edges, and two corridors need a core about 191    (first draw and two seeds) and placed timing.    overflow; ``make route-seeds``
+                  um high.
+D4    serious     The shared testbench fails every completed search at two    The specification derives the two-lane search    sign-off's bench check on both levels, all
+                  lanes: its length monitor, ``search_length()``, the cases   length and latency, the model writes both        twelve runs each
+                  and the drain hold for four lanes only.                     lengths into each case, and the testbench
+                                                                              chooses by ID[7:0].
+D5    serious     A new locked limits file makes the lock check fail on       The copy lands first. The README says that a     sign-off's lock check on both levels, in CI
+                  every earlier release's sign-off and on main until the      release's sign-off is repeated against the
+                  copy lands.                                                 lock as it stood at that release.
+D6    moderate    The derivative's limits had no outline goal and a cell      Ceiling 54,000 cells; the outline joins the      sign-off's size check, and the die-area goal
+                  setting that would allow 93,000 cells.                      configuration once the study fixes it.           in the derivative's configuration
+D7    moderate    CI gets a second flow, early run and mutant draw, and       The derivative's lock, design, bench, synthesis  the CI run time on the release commit
+                  mutants alone took about 43 minutes in the release run.     and flow through placement run in CI; its
+                                                                              coverage and mutants run in its sign-off.
+D8    moderate    The plan's cycle figures are schedule bounds, and the       The specification derives the two-lane figure,   the bench's ``FIGURE hypothesis_cycles`` and
+                  start and drain do not double.                              and the bench measures it.                       sign-off's goal of at most 25,200
+====  ==========  ==========================================================  ===============================================  ===========================================

@@ -67,8 +67,6 @@ set spare_reach 40.0
 set spare_rows 3
 # space kept from blockages, keep-outs and the core's edge
 set spare_clearance 1.0
-# room beyond the halo of each working store's pin edge
-set spare_pin_edge_room 6.0
 # reach at placement that a cell or pin is given, short of spare_reach for the
 # cells that repair and hold fixing add later
 set spare_fill_reach 33.0

@@ -84,6 +84,9 @@ if {![info exists centred_macros]} {
   set centred_macros {}
   set island_side midline
 }
+if {![info exists island_lift]} {
+  set island_lift 0.0
+}
 foreach entry $columns {
   lassign $entry x facing lower upper
   set x [snap $x $core_lx $site_width round]
@@ -100,7 +103,7 @@ foreach entry $columns {
     set height [expr {[$master getHeight] / double($dbu)}]
     if {$wrapper in $centred_macros} {
       if {$island_side eq "south"} {
-        set y [snap [expr {$core_ly + $south_corridor}] $core_ly $macro_y_step ceil]
+        set y [snap [expr {$core_ly + $south_corridor + $island_lift}] $core_ly $macro_y_step ceil]
       } else {
         set y [snap [expr {$core_mid - $height / 2}] $core_ly $macro_y_step round]
       }

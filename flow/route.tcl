@@ -43,7 +43,12 @@ proc global_route_checked {title args} {
   return $edges
 }
 set congestion_report $results/reports/5_route_congestion.rpt
-if {[set edges [global_route_checked "first draw" -congestion_iterations 100 -congestion_report_file $congestion_report]]} {
+# A seed study keeps the first draw's guides too, for its congestion map.
+set first_guides {}
+if {[info exists ::env(ROUTE_SEEDS)]} {
+  set first_guides [list -guide_file $results/reports/5_route_first.guide]
+}
+if {[set edges [global_route_checked "first draw" -congestion_iterations 100 -congestion_report_file $congestion_report {*}$first_guides]]} {
   flow_fail "the first global route leaves overflow on $edges gcell edges ($congestion_report)"
 }
 

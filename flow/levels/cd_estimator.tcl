@@ -33,4 +33,6 @@ set spare_pitch_y 18.0
 # first grid point from the core's lower left corner
 set spare_offset_x 15.0
 set spare_offset_y 9.0
+# room beyond the halo of each working store's pin edge
+set spare_pin_edge_room 6.0
 set spare_clusters 97

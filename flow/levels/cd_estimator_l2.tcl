@@ -19,6 +19,9 @@ set north_corridor 0.0
 set store_channel_width 12.0
 set centred_macros {TW0 TW1}
 set island_side south
+# The island stands 8.64 um off the core's edge, so that a spare cluster
+# under it reaches the cells between WS2 and TW0 and between TW1 and WS4.
+set island_lift 8.64
 set region_nominal {capture 20 lane 60 east 16}
 set macro_columns {
   {$region(capture_x)} east CAP0 CAP1
@@ -36,16 +39,17 @@ set macro_columns {
 # The floorplans that the study compared at this outline, which
 # LAYOUT_FLOORPLAN selects in place of the settings above.
 set floorplan_study {
-  ends        {macro_stack centred south_corridor 4.0 north_corridor 4.0 sram_data_side ends store_channel_width 8.0 island_side midline}
-  midline     {macro_stack split south_corridor 0.0 north_corridor 0.0 sram_data_side ends store_channel_width 8.0 island_side midline}
-  data        {macro_stack split south_corridor 0.0 north_corridor 0.0 sram_data_side midline store_channel_width 8.0 island_side midline}
-  data_wide   {macro_stack split south_corridor 0.0 north_corridor 0.0 sram_data_side midline store_channel_width 12.0 island_side midline}
-  data_island {macro_stack split south_corridor 0.0 north_corridor 0.0 sram_data_side midline store_channel_width 8.0 island_side south}
+  ends        {macro_stack centred south_corridor 4.0 north_corridor 4.0 sram_data_side ends store_channel_width 8.0 island_side midline island_lift 0.0}
+  midline     {macro_stack split south_corridor 0.0 north_corridor 0.0 sram_data_side ends store_channel_width 8.0 island_side midline island_lift 0.0}
+  data        {macro_stack split south_corridor 0.0 north_corridor 0.0 sram_data_side midline store_channel_width 8.0 island_side midline island_lift 0.0}
+  data_wide   {macro_stack split south_corridor 0.0 north_corridor 0.0 sram_data_side midline store_channel_width 12.0 island_side midline island_lift 0.0}
+  data_island {macro_stack split south_corridor 0.0 north_corridor 0.0 sram_data_side midline store_channel_width 8.0 island_side south island_lift 0.0}
 }
 if {[info exists ::env(LAYOUT_FLOORPLAN)]} {
   dict for {name value} [dict get $floorplan_study $::env(LAYOUT_FLOORPLAN)] {
     set $name $value
   }
+  set spare_count_of_study 1
 }
 
 # SPARE GRID
@@ -53,4 +57,9 @@ set spare_pitch_x 20.0
 set spare_pitch_y 18.0
 set spare_offset_x 15.0
 set spare_offset_y 9.0
-set spare_clusters 120
+# room beyond the halo of each working store's pin edge
+set spare_pin_edge_room 6.0
+# A study's floorplan gets as many clusters as its grid gives.
+if {![info exists spare_count_of_study]} {
+  set spare_clusters 124
+}
