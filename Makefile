@@ -33,6 +33,9 @@ DESIGN_FIELD = $(shell python3 -c 'import json, sys; value = json.load(open(sys.
 TOP ?= $(call DESIGN_FIELD,top)
 RTL_FILES ?= $(call DESIGN_FIELD,files)
 
+# Every layout session finds the level's settings by the top's name.
+export LAYOUT_TOP = $(TOP)
+
 include tools/tools.mk
 
 # CONTENT STAMPS
