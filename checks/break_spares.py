@@ -199,7 +199,7 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="the common settings, then the level's own")
     parser.add_argument("--damage", required=True, choices=["missing", "open", "loaded", "rail", "scan", "moved"])
     parser.add_argument("--cluster", type=int, default=1, help="the cluster to delete")
     parser.add_argument("--pin", help="instance/pin to open, load or tie")

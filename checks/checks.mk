@@ -27,7 +27,7 @@ CHECK_BENCH_TOP ?= $(call BENCH_FIELD,top)
 CHECK_BENCH_FILES ?= $(call BENCH_FIELD,files)
 
 # COMMANDS
-SCAN_SHIFT = python3 checks/scan_shift.py --chains $(CHECK_CHAINS) --settings flow/config.tcl --models $(CHECK_CELL_MODELS) \
+SCAN_SHIFT = python3 checks/scan_shift.py --chains $(CHECK_CHAINS) --settings $(LEVEL_SETTINGS) --models $(CHECK_CELL_MODELS) \
   --memories $(CHECK_MEMORY_MODELS) --simulator '$(CHECK_SIM_NETLIST)'
 RESET_RTL = python3 checks/reset_check.py --simulator '$(CHECK_SIM_RTL)'
 RESET_NETLIST = python3 checks/reset_check.py --simulator '$(CHECK_SIM_NETLIST)' \
@@ -172,10 +172,14 @@ check-inputs-fail:
 SPARES_DEF ?= $(CHECKS_FLOW)/6_final.def
 SPARES_NETLIST ?= $(CHECKS_FLOW)/6_final.v
 SPARES_CHAINS ?= $(CHECK_CHAINS)
-SPARES_SETTINGS ?= flow/config.tcl
+SPARES_SETTINGS ?= $(LEVEL_SETTINGS)
 SPARES_FAILS ?= $(CHECKS_BUILD)/spares_fails
 SPARES_CASE := tests/cases/spares
 SPARE_CHECK = python3 checks/spare_check.py --settings $(SPARES_SETTINGS) --lef $(CHECK_LEFS)
+# the one file of SPARES_SETTINGS that sets $(1)
+spares_holder = $(shell grep -l '^set $(1) ' $(SPARES_SETTINGS))
+SPARES_COUNT_FILE = $(call spares_holder,spare_clusters)
+SPARES_RECIPE_FILE = $(call spares_holder,spare_cluster)
 BREAK_SPARES = python3 checks/break_spares.py --def $(SPARES_DEF) --netlist $(SPARES_NETLIST) \
   --chains $(SPARES_CHAINS) --settings $(SPARES_SETTINGS)
 # $(1) the damaged copy's folder under SPARES_FAILS
@@ -188,8 +192,12 @@ check-spares:
 
 # a cluster deleted, an input left open, a loaded output, an input on a rail,
 # a spare flop stitched into a chain and a cell moved into a soft blockage,
-# then settings without the count and with a garbled recipe line
+# then settings without the count, with a garbled recipe line and with a
+# setting made again in a second file. Each damaged copy stands in for the
+# file that holds the setting.
 check-spares-fails:
+	@test $(words $(SPARES_COUNT_FILE)) -eq 1 -a $(words $(SPARES_RECIPE_FILE)) -eq 1 || \
+	  { echo "spare check: spare_clusters and spare_cluster must each be set in one of $(SPARES_SETTINGS)"; exit 1; }
 	@mkdir -p $(SPARES_FAILS)
 	$(BREAK_SPARES) --damage missing --cluster 1 --out $(SPARES_FAILS)/missing
 	$(call expect_failure,$(SPARE_CHECK) $(call spares_copy,missing),cluster 1 missing,$(SPARES_FAILS)/missing.txt)
@@ -203,13 +211,16 @@ check-spares-fails:
 	$(call expect_failure,$(SPARE_CHECK) $(call spares_copy,scan),spare_0_flop_0 is the first flop of scan chain,$(SPARES_FAILS)/scan.txt)
 	$(BREAK_SPARES) --damage moved --cell spare_0_xor2_0 --out $(SPARES_FAILS)/moved
 	$(call expect_failure,$(SPARE_CHECK) $(call spares_copy,moved),spare_0_xor2_0 lies in the soft placement blockage,$(SPARES_FAILS)/moved.txt)
-	sed '/^set spare_clusters /d' $(SPARES_SETTINGS) > $(SPARES_FAILS)/no_count.tcl
-	sed -E 's/^( *flop +[A-Za-z0-9_]+) +[0-9]+ *$$/\1 two/' $(SPARES_SETTINGS) > $(SPARES_FAILS)/garbled.tcl
-	! cmp -s $(SPARES_SETTINGS) $(SPARES_FAILS)/garbled.tcl
-	$(call expect_failure,$(SPARE_CHECK:$(SPARES_SETTINGS)=$(SPARES_FAILS)/no_count.tcl) --def $(SPARES_DEF) \
+	sed '/^set spare_clusters /d' $(SPARES_COUNT_FILE) > $(SPARES_FAILS)/no_count.tcl
+	sed -E 's/^( *flop +[A-Za-z0-9_]+) +[0-9]+ *$$/\1 two/' $(SPARES_RECIPE_FILE) > $(SPARES_FAILS)/garbled.tcl
+	! cmp -s $(SPARES_RECIPE_FILE) $(SPARES_FAILS)/garbled.tcl
+	grep -h '^set spare_reach ' $(SPARES_SETTINGS) > $(SPARES_FAILS)/again.tcl
+	$(call expect_failure,$(patsubst $(SPARES_COUNT_FILE),$(SPARES_FAILS)/no_count.tcl,$(SPARE_CHECK)) --def $(SPARES_DEF) \
 	  --netlist $(SPARES_NETLIST) --chains $(SPARES_CHAINS),no_count.tcl: no setting spare_clusters,$(SPARES_FAILS)/no_count.txt)
-	$(call expect_failure,$(SPARE_CHECK:$(SPARES_SETTINGS)=$(SPARES_FAILS)/garbled.tcl) --def $(SPARES_DEF) \
+	$(call expect_failure,$(patsubst $(SPARES_RECIPE_FILE),$(SPARES_FAILS)/garbled.tcl,$(SPARE_CHECK)) --def $(SPARES_DEF) \
 	  --netlist $(SPARES_NETLIST) --chains $(SPARES_CHAINS),cannot parse the cluster line,$(SPARES_FAILS)/garbled.txt)
+	$(call expect_failure,$(patsubst $(SPARES_COUNT_FILE),$(SPARES_COUNT_FILE) $(SPARES_FAILS)/again.tcl,$(SPARE_CHECK)) \
+	  --def $(SPARES_DEF) --netlist $(SPARES_NETLIST) --chains $(SPARES_CHAINS),spare_reach is set in both,$(SPARES_FAILS)/again.txt)
 	$(call expect_failure,$(SPARE_CHECK) --def $(SPARES_FAILS)/absent.def --netlist $(SPARES_NETLIST) \
 	  --chains $(SPARES_CHAINS),cannot read,$(SPARES_FAILS)/absent.txt)
 

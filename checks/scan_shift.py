@@ -9,6 +9,9 @@ import sys
 import design_files
 import simulation
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1] / "flow"))
+import layout_settings  # noqa: E402
+
 CHAINS = 16
 EXTRA_CYCLES = 128            # compared bits per chain
 BENCH = pathlib.Path(__file__).with_name("scan_shift_tb.sv")
@@ -42,11 +45,14 @@ def read_chains(path):
     return chains
 
 
-def read_spare_prefix(path):
-    match = re.search(r"^set spare_prefix (\S+)\s*$", design_files.read_text(path), re.M)
-    if not match:
-        raise CheckError(f"{path}: no setting spare_prefix")
-    return match.group(1)
+def read_spare_prefix(paths):
+    try:
+        prefix = layout_settings.require(layout_settings.read(paths), ["spare_prefix"], paths)["spare_prefix"]
+    except layout_settings.SettingsError as error:
+        raise CheckError(str(error)) from None
+    if not re.fullmatch(r"[A-Za-z_]\w*", prefix):
+        raise CheckError(f"spare_prefix '{prefix}' is no plain name")
+    return prefix
 
 
 def check_flops(chains, netlist, spare_prefix):
@@ -114,7 +120,8 @@ def main():
     parser = design_files.Parser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="chain lengths written by the layout's scan script")
-    parser.add_argument("--settings", required=True, help="the flow's settings (Tcl), for the spare prefix")
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="the flow's settings (Tcl), the common file then the level's own, for the spare prefix")
     parser.add_argument("--models", nargs="+", required=True, help="cell models")
     parser.add_argument("--memories", nargs="+", required=True, help="SRAM models")
     parser.add_argument("--simulator", required=True, help="command with {files}, {top} and {plusargs}")

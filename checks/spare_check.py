@@ -4,11 +4,15 @@ spare settings of the flow: names, recipe, tie-offs, outputs, scan chains,
 agreement with the netlist, placement and reach."""
 
 import math
+import pathlib
 import re
 import sys
 from collections import Counter, defaultdict
 
 import design_files
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1] / "flow"))
+import layout_settings  # noqa: E402
 
 # The bound on a cell's distance from its cluster's centre is half the
 # cluster's length in one row plus this room. In one row the centres lie
@@ -27,39 +31,23 @@ class CheckError(Exception):
 
 
 # SETTINGS
-def read_settings(path):
-    """Each wanted setting as (line, value). A braced value may span lines."""
-    lines = design_files.read_text(path).splitlines()
-    found = defaultdict(list)
-    number = 0
-    while number < len(lines):
-        match = re.match(r"\s*set\s+(\w+)\s+(.*)$", lines[number])
-        number += 1
-        if not match:
-            continue
-        name, value = match.group(1), match.group(2)
-        start = number
-        while value.count("{") > value.count("}"):
-            if number == len(lines):
-                raise CheckError(f"{path}:{start}: {name} has no closing brace")
-            value += "\n" + lines[number]
-            number += 1
-        found[name].append((start, value))
-
+def read_settings(paths):
+    """Each wanted setting as (path, line, value), from the common file and
+    the level's own."""
+    try:
+        found = layout_settings.read(paths)
+    except layout_settings.SettingsError as error:
+        raise CheckError(str(error)) from None
     settings = {}
     for name in SETTINGS:
         if name not in found:
-            raise CheckError(f"{path}: no setting {name}")
-        if len(found[name]) > 1:
-            raise CheckError(f"{path}:{found[name][1][0]}: {name} set again (first on line {found[name][0][0]})")
-        line, value = found[name][0]
-        value = re.sub(r"\s*;\s*#.*$", "", value.strip())
-        if value.startswith("{") and value.endswith("}"):
-            value = value[1:-1]
-        settings[name] = (line, value)
+            raise CheckError(f"{layout_settings.described(paths)}: no setting {name}")
+        settings[name] = found[name]
+    # a split stack may have a corridor of its own at the north end
+    north = found.get("north_corridor", found["south_corridor"])
 
-    def number_of(name, kind):
-        line, value = settings[name]
+    def number_of(name, kind, setting=None):
+        value, path, line = setting or settings[name]
         try:
             result = kind(value.strip())
         except ValueError:
@@ -69,15 +57,15 @@ def read_settings(path):
             raise CheckError(f"{path}:{line}: {name} {result} is out of range")
         return result
 
-    line, prefix = settings["spare_prefix"]
+    prefix, path, line = settings["spare_prefix"]
     if not re.fullmatch(r"[A-Za-z_]\w*", prefix.strip()):
         raise CheckError(f"{path}:{line}: spare_prefix '{prefix}' is no plain name")
-    line, tie = settings["spare_tie"]
+    tie, path, line = settings["spare_tie"]
     if not re.fullmatch(r"\w+", tie.strip()):
         raise CheckError(f"{path}:{line}: spare_tie '{tie}' is no cell name")
 
     recipe = {}
-    first, body = settings["spare_cluster"]
+    body, path, first = settings["spare_cluster"]
     for offset, text in enumerate(body.split("\n")):
         fields = text.split()
         if not fields:
@@ -101,6 +89,7 @@ def read_settings(path):
         "clusters": number_of("spare_clusters", int),
         "halo": number_of("macro_halo", float),
         "corridor": number_of("south_corridor", float),
+        "north_corridor": number_of("north_corridor", float, north),
     }
 
 
@@ -537,7 +526,7 @@ def check_placement(check, settings, layout, lef, clusters, spread_bound):
     and each cluster's cells near its centre."""
     core = layout["core"]
     corridors = [("south corridor", (core[0], core[1], core[2], core[1] + settings["corridor"])),
-                 ("north corridor", (core[0], core[3] - settings["corridor"], core[2], core[3]))]
+                 ("north corridor", (core[0], core[3] - settings["north_corridor"], core[2], core[3]))]
     keep_outs = []
     for name, component in layout["components"].items():
         macro = lef.get(component["master"])
@@ -635,7 +624,8 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="placed or routed DEF")
     parser.add_argument("--netlist", required=True, help="the netlist written with the DEF")
     parser.add_argument("--chains", required=True, help="scan chain list of the layout")
-    parser.add_argument("--settings", required=True, help="the flow's settings (Tcl)")
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="the flow's settings (Tcl): the common file, then the level's own")
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 

@@ -6,6 +6,8 @@ import re
 import sys
 from collections import defaultdict
 
+import layout_settings
+
 EAST_FACING = {"CAP0", "CAP1", "CAP2", "CAP3", "CAP4", "WS0", "WS1", "WS2", "WS3", "TW2", "TW3"}
 WEST_FACING = {"WS4", "WS5", "WS6", "WS7", "TW0", "TW1"}
 ORIENT = {("west", "lower"): "N", ("west", "upper"): "FS", ("east", "lower"): "FN", ("east", "upper"): "S"}
@@ -20,17 +22,13 @@ class CheckError(Exception):
     pass
 
 
-def read_settings(path):
-    settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"^set (\w+) (\S.*)$", line.strip())
-            if match:
-                settings[match.group(1)] = match.group(2).strip("{}")
-    for key in ("die_width", "die_height", "utilization", "aspect", "macro_halo", "south_corridor", "scan_chains", "scan_balance", "signal_layers", "spare_prefix"):
-        if key not in settings:
-            raise CheckError(f"{path}: no setting {key}")
-    return settings
+def read_settings(paths):
+    try:
+        return layout_settings.require(layout_settings.read(paths), (
+            "die_width", "die_height", "utilization", "aspect", "macro_halo", "south_corridor", "scan_chains",
+            "scan_balance", "signal_layers", "spare_prefix"), paths)
+    except layout_settings.SettingsError as error:
+        raise CheckError(str(error)) from None
 
 
 def read_lef(paths):
@@ -395,7 +393,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
-    parser.add_argument("--settings", required=True, help="the flow's settings (Tcl)")
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="the flow's settings (Tcl): the common file, then the level's own")
     parser.add_argument("--interface", required=True, help="the interface specification, for the pin edges")
     parser.add_argument("--lef", nargs="+", required=True)
     arguments = parser.parse_args()

@@ -121,7 +121,7 @@ $(HANDOFF_DIR)/$(TOP)_clock.rpt: $(HANDOFF_WORK)/clock_sinks.tsv flow/clock_repo
 HANDOFF_ARC_TOLERANCE ?= 8
 HANDOFF_LOAD_FF ?= 10
 HANDOFF_CHECK_LEF = python3 checks/handoff/check_lef.py --def $(HANDOFF_LAYOUT)/6_final.def \
-  --interface doc/interface.rst --settings flow/config.tcl
+  --interface doc/interface.rst --settings $(LEVEL_SETTINGS)
 # $(1) the view, $(2) the corner, $(3) the port timing
 HANDOFF_CHECK_LIBERTY = python3 checks/handoff/liberty_ports.py $(1) $(3) --load $(HANDOFF_LOAD_FF) \
   --clocks $(HANDOFF_WORK)/port_clocks_$(2).tsv --sdc $(HANDOFF_WORK)/$(TOP)_no_driver_$(2).sdc \

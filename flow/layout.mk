@@ -53,7 +53,7 @@ endif
 
 layout-check: $(LAYOUT_RESULTS)/4_place.odb
 	python3 flow/check_floorplan.py --def $(LAYOUT_RESULTS)/4_place.def \
-	  --floorplan $(LAYOUT_RESULTS)/2_floorplan.def --settings flow/config.tcl \
+	  --floorplan $(LAYOUT_RESULTS)/2_floorplan.def --settings $(LEVEL_SETTINGS) \
 	  --interface doc/interface.rst --lef $(LAYOUT_LEFS)
 
 # The check must refuse a layout whose first capture SRAM faces the wrong way,
@@ -64,12 +64,12 @@ layout-check-fails: $(LAYOUT_RESULTS)/4_place.odb
 	  > $(LAYOUT_SCRATCH)/flipped.def
 	grep -Eq 'CAP0\.u_ram fakeram_256x128 .*\) N ;' $(LAYOUT_SCRATCH)/flipped.def
 	! python3 flow/check_floorplan.py --def $(LAYOUT_SCRATCH)/flipped.def \
-	  --floorplan $(LAYOUT_RESULTS)/2_floorplan.def --settings flow/config.tcl \
+	  --floorplan $(LAYOUT_RESULTS)/2_floorplan.def --settings $(LEVEL_SETTINGS) \
 	  --interface doc/interface.rst --lef $(LAYOUT_LEFS)
 	sed -E 's/^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \) ;/DIEAREA ( 0 0 ) ( \1 196000 ) ;/' $(LAYOUT_RESULTS)/4_place.def \
 	  > $(LAYOUT_SCRATCH)/shrunk.def
 	! python3 flow/check_floorplan.py --def $(LAYOUT_SCRATCH)/shrunk.def \
-	  --floorplan $(LAYOUT_RESULTS)/2_floorplan.def --settings flow/config.tcl \
+	  --floorplan $(LAYOUT_RESULTS)/2_floorplan.def --settings $(LEVEL_SETTINGS) \
 	  --interface doc/interface.rst --lef $(LAYOUT_LEFS) | tee $(LAYOUT_SCRATCH)/shrunk.log
 	grep -q 'not the fixed' $(LAYOUT_SCRATCH)/shrunk.log
 

@@ -9,17 +9,18 @@ import subprocess
 import sys
 import tempfile
 
+import layout_settings
+
 
 class PictureError(Exception):
     pass
 
 
-def read_settings(path):
-    text = open(path).read()
-    found = re.search(r"^set spare_prefix (\S+)", text, re.M)
-    if not found:
-        raise PictureError(f"{path}: no spare_prefix")
-    return found.group(1)
+def read_settings(paths):
+    try:
+        return layout_settings.require(layout_settings.read(paths), ["spare_prefix"], paths)["spare_prefix"]
+    except layout_settings.SettingsError as error:
+        raise PictureError(str(error)) from None
 
 
 def read_sizes(paths):
@@ -65,7 +66,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="the common settings, then the level's own")
     parser.add_argument("--pixels-per-um", type=float, default=3.0)
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()

@@ -2,8 +2,12 @@
 """Check the LEF abstract against the routed DEF and the interface's pin table."""
 
 import argparse
+import pathlib
 import re
 import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "flow"))
+import layout_settings  # noqa: E402
 
 EDGES = ("north", "south", "east", "west")
 DIRECTIONS = {"in": "INPUT", "out": "OUTPUT"}
@@ -23,12 +27,11 @@ def read_text(path):
         raise CheckError(f"{path}: {error.strerror}")
 
 
-def read_settings(path):
-    settings = dict(re.findall(r"^set (\w+) (\S+)", read_text(path), re.M))
-    for key in ("pin_hor_layer", "pin_ver_layer"):
-        if key not in settings:
-            raise CheckError(f"{path}: no setting {key}")
-    return settings
+def read_settings(paths):
+    try:
+        return layout_settings.require(layout_settings.read(paths), ("pin_hor_layer", "pin_ver_layer"), paths)
+    except layout_settings.SettingsError as error:
+        raise CheckError(str(error)) from None
 
 
 # {port bit: (direction, edge)} from the interface's port table
@@ -223,7 +226,8 @@ def main():
     parser.add_argument("lef", help="the LEF abstract")
     parser.add_argument("--def", dest="design", required=True, help="routed DEF")
     parser.add_argument("--interface", required=True, help="document with the port table")
-    parser.add_argument("--settings", required=True, help="layout settings with the pin layers")
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="layout settings with the pin layers: the common file, then the level's own")
     options = parser.parse_args()
     try:
         lef = read_lef(options.lef)
