@@ -8,9 +8,10 @@ from collections import defaultdict
 
 import layout_settings
 
-EAST_FACING = {"CAP0", "CAP1", "CAP2", "CAP3", "CAP4", "WS0", "WS1", "WS2", "WS3", "TW2", "TW3"}
-WEST_FACING = {"WS4", "WS5", "WS6", "WS7", "TW0", "TW1"}
 ORIENT = {("west", "lower"): "N", ("west", "upper"): "FS", ("east", "lower"): "FN", ("east", "upper"): "S"}
+# Read data toward the midline turns every macro of a split stack over.
+TURNED = {"N": "FS", "FS": "N", "FN": "S", "S": "FN"}
+MACRO_Y_ROWS = 8
 EDGE_NAMES = {"south", "north", "east", "west"}
 CLOCK_PIN_REACH = 3.0
 ESTIMATE_REACH = 25.0
@@ -24,11 +25,63 @@ class CheckError(Exception):
 
 def read_settings(paths):
     try:
-        return layout_settings.require(layout_settings.read(paths), (
+        found = layout_settings.read(paths)
+        settings = layout_settings.require(found, (
             "die_width", "die_height", "utilization", "aspect", "macro_halo", "south_corridor", "scan_chains",
-            "scan_balance", "signal_layers", "spare_prefix"), paths)
+            "scan_balance", "signal_layers", "spare_prefix", "macro_stack", "macro_columns"), paths)
+        if settings["macro_stack"] not in ("centred", "split"):
+            raise CheckError(f"macro_stack {settings['macro_stack']} is neither centred nor split")
+
+        # The floorplan turns macros for their read data only in split stacks.
+        settings["sram_data_side"] = "ends"
+        if settings["macro_stack"] == "split":
+            settings.update(layout_settings.require(found, ("north_corridor", "sram_data_side"), paths))
+        else:
+            settings["north_corridor"] = settings["south_corridor"]
+        if settings["sram_data_side"] not in ("ends", "midline"):
+            raise CheckError(f"sram_data_side {settings['sram_data_side']} is neither ends nor midline")
+
+        settings["centred_macros"] = ""
+        settings["island_side"] = "midline"
+        if "centred_macros" in found:
+            settings.update(layout_settings.require(found, ("centred_macros", "island_side"), paths))
+        if settings["island_side"] not in ("south", "midline"):
+            raise CheckError(f"island_side {settings['island_side']} is neither south nor midline")
+        settings["plan"] = macro_plan(settings)
     except layout_settings.SettingsError as error:
         raise CheckError(str(error)) from None
+    return settings
+
+
+def macro_plan(settings):
+    """Each wrapper's facing and place in its stack (lower, upper or single),
+    from the level's macro columns."""
+    columns = layout_settings.words_of(settings["macro_columns"])
+    if not columns or len(columns) % 4:
+        raise CheckError("macro_columns is no list of x, facing, lower and upper wrapper")
+    singles = set(layout_settings.words_of(settings["centred_macros"]))
+    plan = {}
+    for _, facing, lower, upper in zip(*[iter(columns)] * 4):
+        if facing not in ("east", "west"):
+            raise CheckError(f"macro_columns: facing {facing} is neither east nor west")
+        for wrapper, position in ((lower, "lower"), (upper, "upper")):
+            if not wrapper:
+                continue
+            if wrapper in plan:
+                raise CheckError(f"macro_columns names {wrapper} twice")
+            plan[wrapper] = (facing, "single" if wrapper in singles else position)
+    if singles - set(plan):
+        raise CheckError(f"centred_macros {sorted(singles - set(plan))} are in no macro column")
+    return plan
+
+
+def expected_orient(settings, facing, position):
+    if position == "single":
+        return ORIENT[(facing, "lower")]
+    orient = ORIENT[(facing, position)]
+    if settings["macro_stack"] == "split" and settings["sram_data_side"] == "midline":
+        orient = TURNED[orient]
+    return orient
 
 
 def read_lef(paths):
@@ -215,7 +268,11 @@ def check_macros(check, design, settings, lef):
     core = core_box(design)
     middle = (core[1] + core[3]) / 2
     halo = float(settings["macro_halo"])
-    corridor = float(settings["south_corridor"])
+    south = core[1] + float(settings["south_corridor"])
+    north = core[3] - float(settings["north_corridor"])
+    split = settings["macro_stack"] == "split"
+    macro_y_step = MACRO_Y_ROWS * min(row[3] for row in design["rows"])
+    plan = settings["plan"]
     boxes = {}
     for name, component in design["components"].items():
         wrapper = wrapper_of(name)
@@ -224,33 +281,68 @@ def check_macros(check, design, settings, lef):
         box = placed_box(component, lef)
         boxes[wrapper] = box
         check.expect(component["status"] in ("FIXED", "FIRM", "PLACED"), f"{wrapper} is not placed")
-        check.expect(box[0] >= core[0] and box[2] <= core[2] and box[1] >= core[1] + corridor - 1e-6 and box[3] <= core[3],
+        check.expect(box[0] >= core[0] and box[2] <= core[2] and box[1] >= south - 1e-6 and box[3] <= core[3],
                      f"{wrapper} lies outside the core or in the south corridor")
-        position = "lower" if (box[1] + box[3]) / 2 < middle else "upper"
-        facing = "east" if wrapper in EAST_FACING else "west"
-        expected = ORIENT[(facing, position)]
+        check.expect(box[3] <= north + 1e-6, f"{wrapper} lies in the north corridor")
+        if wrapper not in plan:
+            continue
+        facing, position = plan[wrapper]
+        expected = expected_orient(settings, facing, position)
         check.expect(component["orient"] == expected, f"{wrapper} ({position}, facing {facing}) is {component['orient']}, not {expected}")
 
+        # place in its stack
+        centre = (box[1] + box[3]) / 2
+        if position == "lower":
+            check.expect(centre < middle, f"{wrapper} is a lower macro above the midline")
+        elif position == "upper":
+            check.expect(centre > middle, f"{wrapper} is an upper macro below the midline")
+        elif settings["island_side"] == "south":
+            check.expect(box[1] < south + macro_y_step, f"{wrapper} stands {box[1] - south:.2f} um above the south end")
+        else:
+            check.expect(abs(centre - middle) <= macro_y_step / 2 + 1e-6, f"{wrapper} is {abs(centre - middle):.2f} um off the midline")
+
+        # The clock pin is near the midline in a centred stack, on the edge
+        # toward the midline in a split stack with its read data at the ends,
+        # and at the core's edge with its read data toward the midline. A
+        # single macro is never turned over, so its clock pin is on its north
+        # edge.
         clock = lef[component["master"]]["pins"].get("clk")
         if clock:
             pin_y = (clock[1] + clock[3]) / 2
             if component["orient"] in ("FS", "S"):
                 pin_y = lef[component["master"]]["size"][1] - pin_y
             pin_y += component["y"]
-            check.expect(abs(pin_y - middle) <= CLOCK_PIN_REACH, f"{wrapper} clock pin at y {pin_y:.2f}, {abs(pin_y - middle):.2f} um off the midline")
+            if position == "single":
+                target, place = box[3], "its north edge"
+            elif not split:
+                target, place = middle, "the midline"
+            elif settings["sram_data_side"] == "ends":
+                target, place = box[3] if position == "lower" else box[1], "its edge toward the midline"
+            else:
+                target, place = (south, "the core's south edge") if position == "lower" else (north, "the core's north edge")
+            check.expect(abs(pin_y - target) <= CLOCK_PIN_REACH, f"{wrapper} clock pin at y {pin_y:.2f}, {abs(pin_y - target):.2f} um off {place}")
 
         covered = any(block[0] <= box[0] - halo + 1e-3 and block[1] <= box[1] - halo + 1e-3 and
                       block[2] >= box[2] + halo - 1e-3 and block[3] >= box[3] + halo - 1e-3
                       for block in design["blockages"])
         check.expect(covered, f"{wrapper} has no placement blockage of {halo} um around it")
 
-    expected_names = {f"CAP{index}" for index in range(5)} | {f"WS{index}" for index in range(8)} | {f"TW{index}" for index in range(4)}
-    check.expect(set(boxes) == expected_names, f"macros found: {sorted(boxes)}")
+    check.expect(set(boxes) == set(plan), f"macros found: {sorted(boxes)}, planned: {sorted(plan)}")
     names = sorted(boxes)
     for index, first in enumerate(names):
         for second in names[index + 1:]:
             a, b = boxes[first], boxes[second]
             check.expect(not (a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]), f"{first} overlaps {second}")
+
+    # the channel that a split stack leaves at the midline
+    channel = None
+    if split:
+        lower = [boxes[name][3] for name, (_, position) in plan.items() if position == "lower" and name in boxes]
+        upper = [boxes[name][1] for name, (_, position) in plan.items() if position == "upper" and name in boxes]
+        channel = (max(lower, default=core[1]), min(upper, default=core[3]))
+        check.expect(channel[0] + halo <= middle <= channel[1] - halo,
+                     f"the channel between lower and upper macros, y {channel[0]:.2f} to {channel[1]:.2f}, "
+                     f"does not hold the midline {middle:.2f} clear of the keep-outs")
 
     # region order west to east
     def span(group):
@@ -270,7 +362,7 @@ def check_macros(check, design, settings, lef):
         for wrapper, box in boxes.items():
             if cell[0] < box[2] + halo - 1e-3 and box[0] - halo + 1e-3 < cell[2] and cell[1] < box[3] + halo - 1e-3 and box[1] - halo + 1e-3 < cell[3]:
                 check.expect(False, f"{name} lies in the keep-out of {wrapper}")
-    return boxes
+    return boxes, channel
 
 
 def check_pins(check, design, edges, settings):
@@ -407,7 +499,7 @@ def main():
         floorplan = read_def(arguments.floorplan, sites)
         design = read_def(arguments.placed, sites)
         utilization, aspect = check_outline(check, design, floorplan, settings, lef)
-        check_macros(check, design, settings, lef)
+        boxes, channel = check_macros(check, design, settings, lef)
         check_pins(check, design, edges, settings)
         check_layers(check, design, settings)
         lengths = check_scan(check, design, settings)
@@ -416,6 +508,10 @@ def main():
         return 1
 
     print(f"utilization at the floorplan {100 * utilization:.1f}%, aspect {aspect:.3f}")
+    stack = f"{settings['macro_stack']} stacks, read data at the {settings['sram_data_side']}"
+    if channel:
+        stack += f", channel from y {channel[0]:.2f} to {channel[1]:.2f} um"
+    print(f"macros: {len(boxes)} of {len(settings['plan'])} planned, {stack}")
     print(f"scan chains: {len(lengths)}, {min(lengths)} to {max(lengths)} flops")
     for miss in check.misses[:50]:
         print(f"MISS: {miss}")
