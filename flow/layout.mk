@@ -51,27 +51,45 @@ $(LAYOUT_RESULTS)/4_place.odb: $(LAYOUT_RESULTS)/3_pdn.odb $(STAMPS)/place.hash
 	$(call layout_stage,place,4_place)
 endif
 
+LAYOUT_CHECK = python3 flow/check_floorplan.py --floorplan $(LAYOUT_RESULTS)/2_floorplan.def \
+  --interface doc/interface.rst --lef $(LAYOUT_LEFS)
+
 layout-check: $(LAYOUT_RESULTS)/4_place.odb
-	python3 flow/check_floorplan.py --def $(LAYOUT_RESULTS)/4_place.def \
-	  --floorplan $(LAYOUT_RESULTS)/2_floorplan.def --settings $(LEVEL_SETTINGS) \
-	  --interface doc/interface.rst --lef $(LAYOUT_LEFS)
+	$(LAYOUT_CHECK) --def $(LAYOUT_RESULTS)/4_place.def --settings $(LEVEL_SETTINGS)
 
 # The check must refuse a layout whose first capture SRAM faces the wrong way,
-# and one whose die has moved off the fixed outline.
+# one whose first capture SRAM has its read data and clock pin at the other
+# ends (the other level's turn), one whose die is 0.56 um lower than the fixed
+# outline, and settings that name a setting in both files. Each case holds
+# at both levels, so none names an orientation or a height.
+LAYOUT_FACING_TURN := N FN FN N FS S S FS
+LAYOUT_ENDS_TURN := N FS FS N FN S S FN
+
+# $(1) pairs of DEF orientations, $(2) the copy
+define layout_turn_cap0
+	awk -v turn='$(1)' 'BEGIN {count = split(turn, pair, " "); for (i = 1; i < count; i += 2) to[pair[i]] = pair[i + 1]} \
+	  $$1 == "-" && $$2 == "CAP0.u_ram" && $$(NF - 1) in to {$$(NF - 1) = to[$$(NF - 1)]} {print}' \
+	  $(LAYOUT_RESULTS)/4_place.def > $(2)
+	! cmp -s $(LAYOUT_RESULTS)/4_place.def $(2)
+endef
+
 layout-check-fails: $(LAYOUT_RESULTS)/4_place.odb
 	@mkdir -p $(LAYOUT_SCRATCH)
-	sed -E 's/^( *- CAP0\.u_ram fakeram_256x128 .*\)) FN ;/\1 N ;/' $(LAYOUT_RESULTS)/4_place.def \
-	  > $(LAYOUT_SCRATCH)/flipped.def
-	grep -Eq 'CAP0\.u_ram fakeram_256x128 .*\) N ;' $(LAYOUT_SCRATCH)/flipped.def
-	! python3 flow/check_floorplan.py --def $(LAYOUT_SCRATCH)/flipped.def \
-	  --floorplan $(LAYOUT_RESULTS)/2_floorplan.def --settings $(LEVEL_SETTINGS) \
-	  --interface doc/interface.rst --lef $(LAYOUT_LEFS)
-	sed -E 's/^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \) ;/DIEAREA ( 0 0 ) ( \1 196000 ) ;/' $(LAYOUT_RESULTS)/4_place.def \
-	  > $(LAYOUT_SCRATCH)/shrunk.def
-	! python3 flow/check_floorplan.py --def $(LAYOUT_SCRATCH)/shrunk.def \
-	  --floorplan $(LAYOUT_RESULTS)/2_floorplan.def --settings $(LEVEL_SETTINGS) \
-	  --interface doc/interface.rst --lef $(LAYOUT_LEFS) | tee $(LAYOUT_SCRATCH)/shrunk.log
+	$(call layout_turn_cap0,$(LAYOUT_FACING_TURN),$(LAYOUT_SCRATCH)/flipped.def)
+	! $(LAYOUT_CHECK) --def $(LAYOUT_SCRATCH)/flipped.def --settings $(LEVEL_SETTINGS) | tee $(LAYOUT_SCRATCH)/flipped.log
+	grep -H '^MISS: CAP0 (lower, facing east) is ' $(LAYOUT_SCRATCH)/flipped.log
+	$(call layout_turn_cap0,$(LAYOUT_ENDS_TURN),$(LAYOUT_SCRATCH)/turned.def)
+	! $(LAYOUT_CHECK) --def $(LAYOUT_SCRATCH)/turned.def --settings $(LEVEL_SETTINGS) | tee $(LAYOUT_SCRATCH)/turned.log
+	grep -H '^MISS: CAP0 (lower, facing east) is ' $(LAYOUT_SCRATCH)/turned.log
+	grep -H '^MISS: CAP0 clock pin at y ' $(LAYOUT_SCRATCH)/turned.log
+	awk '$$1 == "DIEAREA" {$$8 -= 560} {print}' $(LAYOUT_RESULTS)/4_place.def > $(LAYOUT_SCRATCH)/shrunk.def
+	! cmp -s $(LAYOUT_RESULTS)/4_place.def $(LAYOUT_SCRATCH)/shrunk.def
+	! $(LAYOUT_CHECK) --def $(LAYOUT_SCRATCH)/shrunk.def --settings $(LEVEL_SETTINGS) | tee $(LAYOUT_SCRATCH)/shrunk.log
 	grep -q 'not the fixed' $(LAYOUT_SCRATCH)/shrunk.log
+	grep -h '^set macro_halo ' $(LEVEL_SETTINGS) > $(LAYOUT_SCRATCH)/again.tcl
+	! $(LAYOUT_CHECK) --def $(LAYOUT_RESULTS)/4_place.def --settings $(LEVEL_SETTINGS) $(LAYOUT_SCRATCH)/again.tcl \
+	  | tee $(LAYOUT_SCRATCH)/again.log
+	grep -H 'macro_halo is set in both' $(LAYOUT_SCRATCH)/again.log
 
 # The viewer skips cells under a pixel, so the picture is drawn large and scaled.
 layout-picture: runs/placement.png
