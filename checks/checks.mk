@@ -22,20 +22,31 @@ CHECK_RTL_MODELS := tb/models/ICGx2_ASAP7_75t_R.v tb/models/TIEHIx1_ASAP7_75t_R.
 CHECK_LEFS ?= $(LAYOUT_LEFS)
 CHECK_HOLD_MAX_PCT ?= 10
 CHECK_SLVT_MAX_PCT ?= $(or $(SLVT_MAX_PCT),35)
-BENCH_FIELD = $(shell python3 -c 'import json, sys; value = json.load(open("design.json"))["bench"][sys.argv[1]]; print(" ".join(value) if isinstance(value, list) else value)' $(1) 2>/dev/null)
+BENCH_FIELD = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[2]))["bench"][sys.argv[1]]; print(" ".join(value) if isinstance(value, list) else value)' $(1) $(DESIGN_JSON) 2>/dev/null)
 CHECK_BENCH_TOP ?= $(call BENCH_FIELD,top)
 CHECK_BENCH_FILES ?= $(call BENCH_FIELD,files)
+# The bench's defines as NAME=VALUE words (DUT_TOP for the derivative). A
+# design file that cannot be read stops make here, so that the bench is never
+# built without them.
+BENCH_DEFINES := $(shell python3 -c 'import json, sys; defines = json.load(open(sys.argv[1]))["bench"].get("defines", {}); \
+  print(" ".join(f"{name}={value}" for name, value in defines.items()))' $(DESIGN_JSON) || echo BENCH_DEFINES_UNREADABLE)
+ifneq ($(filter BENCH_DEFINES_UNREADABLE,$(BENCH_DEFINES)),)
+$(error $(DESIGN_JSON): the bench's defines cannot be read)
+endif
+CHECK_DEFINES ?= $(foreach define,$(BENCH_DEFINES),$(call CHECK_SIM_DEFINE,$(define)))
 
 # COMMANDS
 SCAN_SHIFT = python3 checks/scan_shift.py --chains $(CHECK_CHAINS) --settings $(LEVEL_SETTINGS) --models $(CHECK_CELL_MODELS) \
-  --memories $(CHECK_MEMORY_MODELS) --simulator '$(CHECK_SIM_NETLIST)'
-RESET_RTL = python3 checks/reset_check.py --simulator '$(CHECK_SIM_RTL)'
-RESET_NETLIST = python3 checks/reset_check.py --simulator '$(CHECK_SIM_NETLIST)' \
+  --memories $(CHECK_MEMORY_MODELS) --simulator '$(call sim_command,$(CHECK_SIM_NETLIST))'
+RESET_RTL = python3 checks/reset_check.py --simulator '$(call sim_command,$(CHECK_SIM_RTL))'
+RESET_NETLIST = python3 checks/reset_check.py --simulator '$(call sim_command,$(CHECK_SIM_NETLIST))' \
   --sources $(CHECK_CELL_MODELS) $(CHECK_MEMORY_MODELS)
 HOLD_AREA = python3 checks/hold_area.py --max-pct $(CHECK_HOLD_MAX_PCT) --lef $(CHECK_LEFS)
 SLVT_SHARE = python3 checks/slvt_share.py --max-pct $(CHECK_SLVT_MAX_PCT)
+# $(1) a simulator command with the bench's defines filled in
+sim_command = $(subst {defines},$(CHECK_DEFINES),$(1))
 # $(1) the simulator command, $(2) the source list, $(3) the plusargs
-bench_command = $(subst {files},$(2),$(subst {top},$(CHECK_BENCH_TOP),$(subst {plusargs},$(3),$(1))))
+bench_command = $(subst {files},$(2),$(subst {top},$(CHECK_BENCH_TOP),$(subst {plusargs},$(3),$(call sim_command,$(1)))))
 
 .PHONY: checks check-scan check-reset check-hold check-slvt check-bus-hold
 
@@ -60,15 +71,16 @@ check-slvt:
 	@test -n "$(CHECK_DEF)" || { echo "slvt share: no layout in $(CHECKS_FLOW)"; exit 1; }
 	$(SLVT_SHARE) $(CHECK_DEF)
 
-# Every run of the bench, as design.json lists them, with RESET_PROBES. Each
-# must end with BENCH PASS and report the hold flop's changes.
+# Every run of the bench, as the level's design file lists them, with
+# RESET_PROBES and the bench's defines. Each must end with BENCH PASS and
+# report the hold flop's changes.
 check-bus-hold:
-	@test -n "$(CHECK_BENCH_TOP)" -a -n "$(CHECK_BENCH_FILES)" || { echo "bus hold: no bench in design.json"; exit 1; }
+	@test -n "$(CHECK_BENCH_TOP)" -a -n "$(CHECK_BENCH_FILES)" || { echo "bus hold: no bench in $(DESIGN_JSON)"; exit 1; }
 	@mkdir -p $(CHECKS_BUILD)/bus_hold
 	printf '%s\n' $(abspath $(CHECK_RTL) $(CHECK_RTL_MODELS) $(CHECK_BENCH_FILES)) > $(CHECKS_BUILD)/bus_hold/sources.f
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON) \
 	  > $(CHECKS_BUILD)/bus_hold/runs.txt
-	@test -s $(CHECKS_BUILD)/bus_hold/runs.txt || { echo "bus hold: design.json lists no runs"; exit 1; }
+	@test -s $(CHECKS_BUILD)/bus_hold/runs.txt || { echo "bus hold: $(DESIGN_JSON) lists no runs"; exit 1; }
 	@while read -r plusargs; do \
 	  log=$(CHECKS_BUILD)/bus_hold/$$(echo "$$plusargs" | tr -c 'a-z0-9\n' '_').log; \
 	  if ! $(call bench_command,$(CHECK_SIM_RTL),$(CHECKS_BUILD)/bus_hold/sources.f,$$plusargs) < /dev/null > $$log 2>&1; then \

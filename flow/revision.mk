@@ -63,11 +63,11 @@ revision-layout: $(REVISION_DIR)/flow/5_eco.odb
 # Each reads what is in the folders, so that the bad cases can name theirs.
 revision-id-base:
 	python3 checks/id_read.py --netlist $(REVISION_BASE)/6_final.v --expected $(call revision_id,$(REVISION_FROM)) \
-	  --sources $(REVISION_MODELS) --simulator '$(CHECK_SIM_NETLIST)' --work $(REVISION_BASE)/id_read
+	  --sources $(REVISION_MODELS) --simulator '$(call sim_command,$(CHECK_SIM_NETLIST))' --work $(REVISION_BASE)/id_read
 
 revision-id:
 	python3 checks/id_read.py --netlist $(REVISION_FLOW)/6_final.v --expected $(call revision_id,$(REVISION)) \
-	  --sources $(REVISION_MODELS) --simulator '$(CHECK_SIM_NETLIST)' --work $(REVISION_FLOW)/id_read
+	  --sources $(REVISION_MODELS) --simulator '$(call sim_command,$(CHECK_SIM_NETLIST))' --work $(REVISION_FLOW)/id_read
 
 # The netlists differ in exactly the pins that the stage reports, and in at
 # least one.
