@@ -178,13 +178,17 @@ hold-groups-fails:
 
 # CONTINUOUS INTEGRATION
 # The function checks, the model's quick tests, the flow through placement with
-# its own checks, equivalence of the placed netlist, and the early sign-off.
+# its own checks, equivalence of the placed netlist, and the early sign-off,
+# then the same in part for the two-lane derivative.
 CI_OUT ?= $(BUILD)/ci
 # Coverage and mutants join from RTL freeze on.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_DERIVATIVE := cd_estimator_l2
+# The derivative's coverage and mutants run in its own sign-off.
+CI_DERIVATIVE_CHECKS ?= lock,design,bench
 
-.PHONY: ci ci-function ci-model ci-layout ci-spares ci-early
-ci: ci-function ci-model ci-layout ci-spares ci-early
+.PHONY: ci ci-function ci-model ci-layout ci-spares ci-early ci-derivative ci-placed
+ci: ci-function ci-model ci-layout ci-spares ci-early ci-derivative
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function
@@ -203,4 +207,13 @@ ci-spares: ci-layout
 	  SPARES_NETLIST=$(FLOW_DIR)/4_place.v SPARES_CHAINS=$(FLOW_DIR)/scan_chains.txt
 
 ci-early: ci-layout
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.def --out $(CI_OUT)/early
+
+# The derivative's synthesis and flow through placement with the floorplan
+# check and its failure cases, its early sign-off, then its function checks.
+# Its spare check, constrained check and equivalence run in its sign-off.
+ci-derivative:
+	$(MAKE) --no-print-directory ci-placed ci-function LEVEL=$(CI_DERIVATIVE) CI_FUNCTION_CHECKS=$(CI_DERIVATIVE_CHECKS)
+
+ci-placed: synth place layout-check layout-check-fails
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.def --out $(CI_OUT)/early
