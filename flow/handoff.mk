@@ -77,7 +77,7 @@ $(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_STAMP)
 # $(1) the view, $(2) the SDC that the session reads
 define handoff_view
 	@mkdir -p $(HANDOFF_LOGS)
-	LAYOUT_RESULTS=$(HANDOFF_LAYOUT) LAYOUT_SDC=$(2) THREADS=$(THREADS) VIEW=$(1) VIEW_DIR=$(HANDOFF_DIR) \
+	LAYOUT_TOP=$(TOP) LAYOUT_RESULTS=$(HANDOFF_LAYOUT) LAYOUT_SDC=$(2) THREADS=$(THREADS) VIEW=$(1) VIEW_DIR=$(HANDOFF_DIR) \
 	  VIEW_WORK=$(HANDOFF_WORK) $(PNR) -exit flow/views.tcl > $(HANDOFF_LOGS)/handoff_$(1).log 2>&1 \
 	  || (grep -E 'FLOW-FAIL|ERROR|Error' $(HANDOFF_LOGS)/handoff_$(1).log | tail -20; exit 1)
 endef
@@ -101,7 +101,7 @@ $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_WORK)/$(TOP)_no_driver_%.sdc: $(HANDOFF_ST
 # The clock report times the finished layout on its extracted parasitics.
 $(HANDOFF_WORK)/clock_sinks.tsv: $(HANDOFF_STAMP) $(HANDOFF_FUNC_SDC) flow/clock_sinks.tcl flow/clock_tree.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	LAYOUT_RESULTS=$(HANDOFF_LAYOUT) LAYOUT_SDC=$(HANDOFF_FUNC_SDC) THREADS=$(THREADS) CLOCK_STAGE=6_final \
+	LAYOUT_TOP=$(TOP) LAYOUT_RESULTS=$(HANDOFF_LAYOUT) LAYOUT_SDC=$(HANDOFF_FUNC_SDC) THREADS=$(THREADS) CLOCK_STAGE=6_final \
 	  CLOCK_SPEF=$(HANDOFF_LAYOUT)/views/$(TOP).spef CLOCK_SINKS=$@ \
 	  $(PNR) -exit flow/clock_sinks.tcl > $(HANDOFF_LOGS)/handoff_clock_sinks.log 2>&1 \
 	  || (grep -E 'FLOW-FAIL|ERROR|Error' $(HANDOFF_LOGS)/handoff_clock_sinks.log | tail -20; exit 1)
@@ -146,7 +146,7 @@ handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_STAMP) $(HANDOFF_DEVIATIONS) $(HANDOFF
 $(HANDOFF_WORK)/port_timing_%.tsv $(HANDOFF_WORK)/port_clocks_%.tsv: $(HANDOFF_DIR)/$(TOP).v \
     $(HANDOFF_DIR)/$(TOP).spef $(HANDOFF_WORK)/$(TOP)_no_driver_%.sdc checks/handoff/port_timing.tcl
 	@mkdir -p $(@D)
-	CORNER=$* PORT_TIMING=$(HANDOFF_WORK)/port_timing_$*.tsv PORT_CLOCKS=$(HANDOFF_WORK)/port_clocks_$*.tsv \
+	LAYOUT_TOP=$(TOP) CORNER=$* PORT_TIMING=$(HANDOFF_WORK)/port_timing_$*.tsv PORT_CLOCKS=$(HANDOFF_WORK)/port_clocks_$*.tsv \
 	  PORT_NETLIST=$(HANDOFF_DIR)/$(TOP).v PORT_SPEF=$(HANDOFF_DIR)/$(TOP).spef \
 	  PORT_SDC=$(HANDOFF_WORK)/$(TOP)_no_driver_$*.sdc PORT_WORK=$(HANDOFF_WORK) THREADS=$(THREADS) \
 	  $(PNR) -exit checks/handoff/port_timing.tcl > $(HANDOFF_WORK)/port_timing_$*.log 2>&1 \
