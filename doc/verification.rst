@@ -414,3 +414,84 @@ its own seed: ``reset_core`` (seed 1, 2,902 checks), ``single`` (seed 3,
 43,378 checks) and ``reset_bus`` (seed 2, 8,897 checks). They took 10 to 35
 minutes each. More seeds and the other runs were not tried, and no target of
 the project runs them.
+
+Continuous integration
+----------------------
+
+CI runs ``make ci`` on every landing. It should finish in 20 minutes and is
+stopped after 180. The four-lane block's part is listed in the README
+(Building and testing). We also run the two-lane derivative
+(``LEVEL=cd_estimator_l2``), because it shares the RTL below its top, the
+flow scripts, the common layout settings and every project check with the
+four-lane block, so a change made for one level can break the other without
+any sign in the four-lane results. For the derivative CI runs, in this
+order:
+
+- synthesis and the flow through placement, the floorplan check and its
+  failure cases;
+- ``signoff run --early`` on the placed DEF;
+- sign-off's lock, design and bench checks on ``signoff/cd_estimator_l2.toml``.
+
+The layout part comes first so that a landing still shows the derivative's
+floorplan when its bench check fails. That check builds the testbench with
+the design file's defines (``DUT_TOP=cd_estimator_l2``), and so does our
+``make check-bus-hold LEVEL=cd_estimator_l2``. Both need a testbench that
+instantiates ```DUT_TOP`` and reads its lane count from ID[7:0]. Until it
+does, the bench check fails with "cd_estimator_l2 must stand once, as dut",
+our bus hold runs fail to build, and CI fails with them.
+
+These are left out of CI for the derivative and run in its own sign-off:
+
+- Coverage and mutants. They took 2.3 of the 8 minutes of the four-lane
+  part, and judge the RTL below the top that both levels share.
+- The spare check. On the derivative's placed DEF, 73 of its 29,700
+  standard cells lie further than the 40 um reach from a complete cluster,
+  the farthest 50.9 um away beside the twiddle SRAMs at the south edge.
+  Placement reports the same cells. The check's failure cases behave at
+  the derivative as at the four-lane block.
+- The constrained check and the equivalence of the placed netlist, which
+  run the same scripts and jobs as in the four-lane part.
+
+One run from an empty build folder took 11.4 minutes:
+
+=====================================================  =========  ==========
+part, minutes                                          four-lane  derivative
+=====================================================  =========  ==========
+sign-off's function checks                             3.2        0.8
+model's quick tests                                    0.1
+synthesis and the flow through placement               0.5        0.7
+floorplan check, constrained check, failure cases      0.3        0.2
+equivalence of the placed netlist                      0.5
+spare check with its test case and damaged copies      1.4
+``signoff run --early`` on the placed DEF              2.2        1.7
+total                                                  8.0        3.4
+=====================================================  =========  ==========
+
+Floorplan check at both levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's checks read the layout's settings from the common file and
+the level's own (``flow/config.tcl`` and ``flow/levels/``), and refuse a
+setting that both name and any command that they cannot read. The
+floorplan check takes the wrappers, their facing and their place in a
+stack from the level's macro columns:
+
+=============================  ==========================  ==========================
+rule                           four-lane block             derivative
+=============================  ==========================  ==========================
+wrappers                       CAP0-4, WS0-7, TW0-3        CAP0-4, WS0-7, TW0-1
+stacks                         centred on the midline      split to the core's edges
+free bands                     10 um corridor at each end  channel at the midline
+read data                      at the ends                 toward the midline
+clock pins                     within 3 um of the midline  within 3 um of the core's
+                                                           edge
+single macros                  none                        TW0 and TW1 upright at the
+                                                           south end, clock pin on
+                                                           their north edge
+=============================  ==========================  ==========================
+
+On the placed DEF the derivative's channel runs from y 87.24 to 97.20 um.
+Its failure cases turn CAP0 to face the other way, turn it over so that its
+read data and clock pin change ends (the four-lane turn at the derivative),
+lower the die by 0.56 um and name ``macro_halo`` in a second file. Each
+one is refused at both levels.
