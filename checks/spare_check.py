@@ -32,8 +32,8 @@ class CheckError(Exception):
 
 # SETTINGS
 def read_settings(paths):
-    """Each wanted setting as (path, line, value), from the common file and
-    the level's own."""
+    """The spare settings, read from the common file and the level's own. A
+    bad value is named by its file and line."""
     try:
         found = layout_settings.read(paths)
     except layout_settings.SettingsError as error:
