@@ -43,8 +43,11 @@ def read_settings(paths):
 
         settings["centred_macros"] = ""
         settings["island_side"] = "midline"
+        settings["island_lift"] = "0.0"
         if "centred_macros" in found:
             settings.update(layout_settings.require(found, ("centred_macros", "island_side"), paths))
+        if "island_lift" in found:
+            settings.update(layout_settings.require(found, ("island_lift",), paths))
         if settings["island_side"] not in ("south", "midline"):
             raise CheckError(f"island_side {settings['island_side']} is neither south nor midline")
         settings["plan"] = macro_plan(settings)
@@ -297,7 +300,9 @@ def check_macros(check, design, settings, lef):
         elif position == "upper":
             check.expect(centre > middle, f"{wrapper} is an upper macro below the midline")
         elif settings["island_side"] == "south":
-            check.expect(box[1] < south + macro_y_step, f"{wrapper} stands {box[1] - south:.2f} um above the south end")
+            lift = float(settings["island_lift"])
+            check.expect(lift - 1e-6 <= box[1] - south < lift + macro_y_step,
+                         f"{wrapper} stands {box[1] - south:.2f} um above the south end, not {lift:.2f} um")
         else:
             check.expect(abs(centre - middle) <= macro_y_step / 2 + 1e-6, f"{wrapper} is {abs(centre - middle):.2f} um off the midline")
 

@@ -37,19 +37,19 @@ set macro_columns {
 
 # FLOORPLAN STUDY
 # The floorplans that the study compared at this outline, which
-# LAYOUT_FLOORPLAN selects in place of the settings above.
+# LAYOUT_FLOORPLAN selects in place of the settings above. Their spare count
+# is left open.
 set floorplan_study {
-  ends        {macro_stack centred south_corridor 4.0 north_corridor 4.0 sram_data_side ends store_channel_width 8.0 island_side midline island_lift 0.0}
-  midline     {macro_stack split south_corridor 0.0 north_corridor 0.0 sram_data_side ends store_channel_width 8.0 island_side midline island_lift 0.0}
-  data        {macro_stack split south_corridor 0.0 north_corridor 0.0 sram_data_side midline store_channel_width 8.0 island_side midline island_lift 0.0}
-  data_wide   {macro_stack split south_corridor 0.0 north_corridor 0.0 sram_data_side midline store_channel_width 12.0 island_side midline island_lift 0.0}
-  data_island {macro_stack split south_corridor 0.0 north_corridor 0.0 sram_data_side midline store_channel_width 8.0 island_side south island_lift 0.0}
+  ends        {macro_stack centred south_corridor 4.0 north_corridor 4.0 sram_data_side ends store_channel_width 8.0 island_side midline island_lift 0.0 spare_count_open 1}
+  midline     {macro_stack split south_corridor 0.0 north_corridor 0.0 sram_data_side ends store_channel_width 8.0 island_side midline island_lift 0.0 spare_count_open 1}
+  data        {macro_stack split south_corridor 0.0 north_corridor 0.0 sram_data_side midline store_channel_width 8.0 island_side midline island_lift 0.0 spare_count_open 1}
+  data_wide   {macro_stack split south_corridor 0.0 north_corridor 0.0 sram_data_side midline store_channel_width 12.0 island_side midline island_lift 0.0 spare_count_open 1}
+  data_island {macro_stack split south_corridor 0.0 north_corridor 0.0 sram_data_side midline store_channel_width 8.0 island_side south island_lift 0.0 spare_count_open 1}
 }
 if {[info exists ::env(LAYOUT_FLOORPLAN)]} {
   dict for {name value} [dict get $floorplan_study $::env(LAYOUT_FLOORPLAN)] {
     set $name $value
   }
-  set spare_count_of_study 1
 }
 
 # SPARE GRID
@@ -60,6 +60,6 @@ set spare_offset_y 9.0
 # room beyond the halo of each working store's pin edge
 set spare_pin_edge_room 6.0
 # A study's floorplan gets as many clusters as its grid gives.
-if {![info exists spare_count_of_study]} {
+if {![info exists spare_count_open]} {
   set spare_clusters 124
 }
