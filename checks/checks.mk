@@ -33,7 +33,9 @@ BENCH_DEFINES := $(shell python3 -c 'import json, sys; defines = json.load(open(
 ifneq ($(filter BENCH_DEFINES_UNREADABLE,$(BENCH_DEFINES)),)
 $(error $(DESIGN_JSON): the bench's defines cannot be read)
 endif
-CHECK_DEFINES ?= $(foreach define,$(BENCH_DEFINES),$(call CHECK_SIM_DEFINE,$(define)))
+# The lane count is the level's, for the checks' own benches, which expect the
+# ID register to report it.
+CHECK_DEFINES ?= $(foreach define,$(BENCH_DEFINES) DUT_LANES=$(LANE_COUNT),$(call CHECK_SIM_DEFINE,$(define)))
 
 # COMMANDS
 SCAN_SHIFT = python3 checks/scan_shift.py --chains $(CHECK_CHAINS) --settings $(LEVEL_SETTINGS) --models $(CHECK_CELL_MODELS) \

@@ -1,5 +1,8 @@
 `timescale 1ns/1ps
 // ID register read on a netlist, from X through both resets.
+`ifndef DUT_TOP
+`define DUT_TOP cd_estimator
+`endif
 module id_read_tb;
 
   localparam int RESET_CYCLES = 10;
@@ -18,7 +21,7 @@ module id_read_tb;
   logic [31:0]  rdata;
   logic [1:0]   rresp;
 
-  cd_estimator dut (
+  `DUT_TOP dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .sample_valid   (1'b0),

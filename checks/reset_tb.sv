@@ -1,5 +1,11 @@
 `timescale 1ns/1ps
 // Four-state reset bench: from X through both resets, then register reads.
+`ifndef DUT_TOP
+`define DUT_TOP cd_estimator
+`endif
+`ifndef DUT_LANES
+`define DUT_LANES 4
+`endif
 module reset_tb;
 
   localparam int RESET_CYCLES = 10;
@@ -33,7 +39,7 @@ module reset_tb;
   logic [31:0]  rdata;
   logic [1:0]   rresp;
 
-  cd_estimator dut (
+  `DUT_TOP dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .sample_valid   (1'b0),
@@ -252,7 +258,7 @@ module reset_tb;
     rready = 1'b1;
     probe_state();
 
-    bus_read(12'h000, 32'hCDE1_0004, "ID");
+    bus_read(12'h000, {16'hCDE1, 8'h00, 8'(`DUT_LANES)}, "ID");
     bus_read(12'h004, 32'd0, "CONTROL");
     bus_read(12'h008, 32'd0, "STATUS");
     bus_read(12'h00C, 32'd0, "IRQ_STATUS");

@@ -1,5 +1,8 @@
 `timescale 1ns/1ps
 // Shift bench: random bits into every scan chain, both ports printed each cycle.
+`ifndef DUT_TOP
+`define DUT_TOP cd_estimator
+`endif
 module scan_shift_tb;
 
   logic        clk = 1'b0;
@@ -13,7 +16,7 @@ module scan_shift_tb;
   // SHIFT MODE
   // The SRAMs see test_mode and keep their chip enables low, and every clock
   // gate is open through scan_en.
-  cd_estimator dut (
+  `DUT_TOP dut (
     .clk            (clk),
     .rst_n          (1'b1),
     .sample_valid   (1'b0),
