@@ -75,6 +75,9 @@ MEM_DATA0 to 3    0x090   RO                 bits 32 j + 31 to 32 j of the addre
 TWIDDLE           0x800   RW                 entry e at 0x800 + 4 e (e = 0 to 511), [15:0] C, [31:16] S
 ================  ======  ====  ===========  ==========================================================
 
+ID[7:0] is the lane count. The two-lane derivative ``cd_estimator_l2`` has
+the same ports and registers, and its ID reads 0xCDE1_0002.
+
 Unmapped addresses read as 0 with SLVERR and ignore writes with SLVERR. A
 write with WSTRB other than 1111 gets SLVERR and has no effect. A write to a
 read-only register gets OKAY and is ignored, and so is a CONTROL write of 0.
@@ -100,6 +103,33 @@ place that the specification's memory section gives.
 One hypothesis is evaluated alone by a grid of one point with a tolerance of at
 least twice the step.
 
+Twiddle tables
+--------------
+
+Each lane has a twiddle table of its own, TW0 to TW3 on four lanes and TW0
+and TW1 on two. The bus reaches them only together, through the TWIDDLE
+window. An odd entry that completes a staged pair writes the word into every
+table at once, and a read returns the entry from TW0. No address selects a
+single table, and the memory field of MEM_ADDRESS does not number them, so
+memories 13 to 15 select nothing.
+
+The two-lane derivative has no TW2 and TW3. An access meant for them has no
+address of its own and gets exactly what the same access gets on four lanes.
+
+=========================================================  ===============================================
+access while idle, on either top                           outcome
+=========================================================  ===============================================
+TWIDDLE write that completes a staged pair                 OKAY, written to every table that exists
+TWIDDLE read                                               OKAY, the entry from TW0
+MEM_ADDRESS write with memory 13, 14 or 15                 OKAY, and MEM_ADDRESS reads back as written
+MEM_DATA0 to 3 read with memory 13, 14 or 15               0 with OKAY
+MEM_DATA0 to 3 write                                       OKAY, ignored, as for every read-only register
+=========================================================  ===============================================
+
+While capturing or searching, TWIDDLE and MEM_DATA accesses get SLVERR and
+reads return 0, as below. No response depends on whether TW2 and TW3 exist,
+so software tells the tops apart by ID[7:0].
+
 Requests that meet
 ------------------
 
@@ -112,7 +142,7 @@ write to 0x020 to 0x038 while capturing or searching        SLVERR, no effect
 MEM_DATA or TWIDDLE access while capturing or searching     SLVERR, reads return 0, no effect; other reads are allowed
 SEARCH without a valid record                               SLVERR, no effect
 TWIDDLE write of an even entry                              OKAY; the entry and its word address are staged, nothing is written
-TWIDDLE write of an odd entry of the staged word            OKAY; the word is written to TW0 to TW3 and the staging cleared
+TWIDDLE write of an odd entry of the staged word            OKAY; the word is written to every twiddle table and the staging cleared
 TWIDDLE write of an odd entry of another word, or unstaged  SLVERR, nothing written, staging kept
 a second even entry                                         replaces the staged one
 IRQ_STATUS clear on the edge on which a search ends         DONE stays set

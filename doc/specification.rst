@@ -8,7 +8,8 @@ compensation leaves the output closest to constant modulus. The block is built
 flat in ASAP7 at 1.0625 GHz (941 ps) at the SS corner (0.63 V, 100 C), with 17
 SRAMs and about 50,000 standard cells. The ports and registers are specified in
 the interface specification, and the reference model in ``model/`` is the
-arithmetic's definition.
+arithmetic's definition. A two-lane derivative, ``cd_estimator_l2``, is built
+from the same units and is described in the last section.
 
 Algorithm
 ---------
@@ -124,7 +125,7 @@ Sample time ``t`` of beat ``j`` lies in bits ``32 t + 31`` to ``32 t`` of the
 beat, XI lowest. Capture word ``w`` of ``CAPb`` holds sample times ``1024 b + 4
 w`` to ``1024 b + 4 w + 3``, and point ``j`` of a working or capture word lies in
 bits ``32 j + 31`` to ``32 j``. Twiddle entry ``2 w + h`` lies in bits ``32 h
-+ 31`` to ``32 h`` of word ``w``.
++ 31`` to ``32 h`` of word ``w``. The two-lane derivative has no TW2 and TW3.
 
 X points live in WS0 to WS3 and Y points in WS4 to WS7. Half A is WS0, WS1,
 WS4 and WS5, half B the rest. Within one polarization and half, point ``n`` lies
@@ -241,6 +242,7 @@ module                 contents
 =====================  =======================================================================
 ``cd_estimator``       top: ports, the 17 SRAM wrappers (CAP0 to CAP4, WS0 to WS7, TW0 to TW3)
                        and the choice of which unit drives each SRAM
+``cd_estimator_l2``    the same at two lanes, with 15 SRAM wrappers (no TW2 and TW3)
 ``capture``            sample port and capture-store writes
 ``transform``          the pass engine: ``bank_address``, LANES ``butterfly_lane`` and
                        ``cost_accumulator``, with the working store's data permutation
@@ -262,7 +264,8 @@ module                 contents
 
 Only one unit drives an SRAM at a time. While idle the register file owns
 every SRAM; while capturing, ``capture`` owns CAP0 to CAP4; while searching,
-``transform`` owns all 17. ``test_mode`` forces every chip enable low.
+``transform`` owns all 17 (15 at two lanes). ``test_mode`` forces every chip
+enable low.
 
 The ``transform`` boundary:
 
@@ -306,7 +309,8 @@ the cost's 8-cycle offset add 15 once, so ``transform`` takes 12,288 B + 15
 cycles from ``start`` to ``done`` for B blocks (12,303 for one). The limit is
 12,600 a hypothesis-block at 4 lanes (50,400 lane-cycles).
 
-The length of a whole search is exact at 4 lanes. We count it in core cycles
+The length of a whole search is exact. We give it here at 4 lanes, and at 2
+in the section on the two-lane derivative. We count it in core cycles
 from the edge that starts the search at the ports to the edge that raises
 ``estimate_valid``. A SEARCH write starts it on the bus edge that accepts the
 write (the later of its AW and W handshakes), and CAPTURE | SEARCH on the
@@ -596,7 +600,9 @@ Release 1.2 changed the RTL after the freeze, for two reasons. ECO 1's change
 (the hold flop on ``axi_clk``, the multicycle removed) moved from the release
 1.1 patches into ``rtl/``, ``tb/`` and ``constraints/``, following the ECO 1
 record. The metal revision was added, following B8 of the design review. The
-RTL is frozen again as of commit 95158f8, the last to change ``rtl/``.
+RTL is frozen again as of commit 95158f8, the last to change a file of the
+four-lane block in ``rtl/``. The two-lane derivative's top was added after it
+as a file of its own and changed none of them.
 
 The outline is fixed from the floorplan of the frozen RTL: 5,975 um2 of
 standard cells after scan and 21,067 um2 of macros at 52% give a core of
@@ -670,3 +676,120 @@ The core reset lasts one bus cycle, and another for each bus cycle in which
 the hold completes, and the first transfer after the reset can be accepted at
 the bus edge after the one that ends it. The bench runs ``reset_bus`` and
 ``reset_core`` check this sequence at the ports.
+
+Two-lane derivative
+-------------------
+
+``cd_estimator_l2`` is the estimator with two butterfly lanes instead of four
+(its ``LANES`` is 2). It has the ports, registers, arithmetic, search and
+memory layout of ``cd_estimator``, so every estimate, cost, trace and
+compensated output is the same bit for bit, and only the time that a search
+takes changes. By the count in Sizes and margins it has about 27,000 cells
+against 39,792.
+
+=============================  ================  ===================
+item                           ``cd_estimator``  ``cd_estimator_l2``
+=============================  ================  ===================
+butterfly lanes                4                 2
+SRAMs                          17                15
+twiddle tables                 TW0 to TW3        TW0 and TW1
+ID                             0xCDE1_0004       0xCDE1_0002
+butterfly pass                 256 cycles        512 cycles
+chirp pass                     512 cycles        1,024 cycles
+pass latency                   8 cycles          9 cycles
+transform, one block           12,303 cycles     24,591 cycles
+=============================  ================  ===================
+
+The differences follow from the lane count.
+
+- Every lane looks up a twiddle in every cycle, and a 256x64 macro has one
+  port, so each lane has a table of its own. At two lanes TW2 and TW3 would
+  have no reader, and they are left out. The top ties the transform's read
+  data from them to 0, which no lane uses. The other 15 SRAMs keep the
+  four-lane instance names, by which the floorplan finds its macros.
+- The register file is the four-lane one. A TWIDDLE write enables every
+  table, and the top connects the enables of TW0 and TW1 only. A TWIDDLE
+  read comes from TW0 on both tops. What the bus sees is given in the
+  interface specification (Twiddle tables).
+- ID[7:0] is ``LANES``, so it reads 2. ID[15:8] is the metal revision, built
+  from the same tie-cell pairs and ``METAL_REVISION`` parameter as on four
+  lanes and 0 in the base layers, so ID reads 0xCDE1_0002.
+- A working-store word holds four points, so at two lanes each word pair is
+  worked on in two cycles. The lanes take slots 0 and 1 in the first cycle,
+  while slots 2 and 3 wait one cycle in a holding register, because the SRAM
+  output is valid for one cycle only. On the write side the first cycle's
+  results are held, and the word pair is written after the second cycle.
+  Every pass takes twice the cycles, and the write of a word pair comes 9
+  cycles after its read address instead of 8.
+- The cost takes two kept samples a cycle. Its X word is read once in the
+  first of the two cycles, and its upper half is held for the second.
+
+Search length at two lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At L lanes a butterfly pass takes 1,024 / L cycles and the chirp pass
+2,048 / L, so both polarizations of one block take 2 x (22 x 1,024 + 2,048) /
+L = 49,152 / L cycles, 24,576 at two lanes. The drain does not grow with
+them. The last cycle issued is the second cycle of the last word pair, and its
+write and the cost's last samples follow it through the same stages as at
+four lanes, so the last pass's drain and the cost's offset still add 15
+cycles once. The transform takes 24,576 B + 15 cycles for B blocks (24,591
+for one).
+
+The sequencer's states do not depend on the lane count, so the search length
+keeps every term of Sizes and margins except the passes:
+
+.. code-block:: text
+
+   N = 6 + H (24,576 B + 40) + 22 S + 4 R + Q + 2 C
+
+One hypothesis on one block takes 24,622 cycles, and the 13 hypotheses of
+case ``workload`` (7 golden steps, 7 rounds, the grid minimum outside the
+final bracket) take 320,198. A default search on four blocks takes
+10,522,946 cycles with the grid minimum outside the final bracket and 2 more
+with it inside, which is 9.90 ms at 1.0625 GHz. As at four lanes, every term
+but Q is even.
+
+Cycle figure at two lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's figure for one hypothesis on one block is taken on case
+``workload``. It runs from the bus edge that accepts CONTROL with CAPTURE and
+SEARCH to the edge on which ``estimate_irq`` rises, divided by the
+hypotheses times the blocks (13) and rounded down. With every beat offered,
+the last beat is accepted 1,282 cycles after the write, the search takes N
+cycles from that edge, and the interrupt rises one cycle after
+``estimate_valid``.
+
+==================================================  =========  =========
+term                                                4 lanes    2 lanes
+==================================================  =========  =========
+capture, from the write to the last beat            1,282      1,282
+passes, 13 x 49,152 / L                             159,744    319,488
+sequencer steps and drain, 13 x 40                  520        520
+search start and end, golden steps, rounds          190        190
+``estimate_valid`` to ``estimate_irq``              1          1
+total                                               161,737    321,481
+figure, total / 13                                  12,441     24,729
+limit                                               12,600     25,200
+==================================================  =========  =========
+
+Only the passes double. Capture, the search's start and end, the golden
+steps and rounds, the sequencer's steps and the drain take 1,993 cycles at
+either lane count, 153 for each hypothesis-block. The two-lane figure is
+therefore 24,729, not twice 12,441 (24,882), and it lies 471 cycles (1.9%)
+under the limit of 25,200, which is the four-lane limit's 50,400
+lane-cycles.
+
+=============================================  ============  ==============
+figure at two lanes                            limit         design
+=============================================  ============  ==============
+pass latency, read address to write            10 cycles     9
+hypothesis on one block, start to done                       24,591
+hypothesis on one block, bench (with capture)  25,200        24,729
+lanes read from ID                             2             2
+=============================================  ============  ==============
+
+Only the RTL of the derivative and its function checks exist so far. Its
+sign-off configuration names build files of its own, and the layout sections
+above describe the four-lane block.
