@@ -299,7 +299,7 @@ class SearchResult:
     rounds: int = 0
     bounded: bool = False
     final_compares: int = 0
-    cycles: int = None
+    cycles: dict = None
 
 
 def golden_step(width):
@@ -383,9 +383,11 @@ def run_search(evaluate_hypotheses, registers):
 
 
 # SEARCH LENGTH
-# Core cycles at 4 lanes, from the search's start at the ports to the edge
-# that raises estimate_valid, counted over the sequencer's states.
-BLOCK_CYCLES = 12288            # 2 x (22 x 256 + 512)
+# Core cycles from the search's start at the ports to the edge that raises
+# estimate_valid, counted over the sequencer's states. Only the passes
+# depend on the lane count.
+LANE_COUNTS = (4, 2)
+BLOCK_LANE_CYCLES = 49152       # 2 x (22 x 1024 + 2048), butterflies and chirp points
 TRANSFORM_TAIL = 15             # last pass's drain and the cost's offset
 HYPOTHESIS_STEPS = 25           # evaluate, chirp multiply, launch, wait, compare, decide
 GOLDEN_STEP_CYCLES = 22         # multiply, step and point
@@ -394,16 +396,16 @@ FINAL_COMPARE_CYCLES = 2
 SEARCH_STEPS = 6                # start, bracket, first width, final and finish
 
 
-def transform_cycles(blocks):
+def transform_cycles(blocks, lanes=4):
     """Cycles of one hypothesis in the transform, from start to done."""
-    return BLOCK_CYCLES * blocks + TRANSFORM_TAIL
+    return BLOCK_LANE_CYCLES // lanes * blocks + TRANSFORM_TAIL
 
 
-def search_cycles(result, blocks):
-    """Length of a search in core cycles, from its SearchResult and the block count (1 to 4)."""
+def search_cycles(result, blocks, lanes=4):
+    """Length of a search in core cycles, from its SearchResult, the block count (1 to 4) and the lanes."""
     golden_steps = max(result.golden_points - 1, 0)
     return (SEARCH_STEPS
-            + result.evaluations * (transform_cycles(blocks) + HYPOTHESIS_STEPS)
+            + result.evaluations * (transform_cycles(blocks, lanes) + HYPOTHESIS_STEPS)
             + golden_steps * GOLDEN_STEP_CYCLES
             + result.rounds * ROUND_CYCLES
             + int(result.bounded)
@@ -417,7 +419,7 @@ def search(record, registers, table=None):
     RADIUS and CHIRP_SCALE to their register values (BLOCKS is blocks less
     one). The result carries every evaluation in order (trace), the last
     hypothesis's outputs for its last block (x_out, y_out, natural order) and
-    the search's length in core cycles (cycles).
+    the search's length in core cycles for each lane count (cycles).
     """
     blocks = (registers["BLOCKS"] & 3) + 1
     radius = registers["RADIUS"] & 0xFFFFFF
@@ -434,5 +436,5 @@ def search(record, registers, table=None):
     result = run_search(evaluate_hypotheses, registers)
     result.x_out = last["output"][0]
     result.y_out = last["output"][1]
-    result.cycles = search_cycles(result, blocks)
+    result.cycles = {lanes: search_cycles(result, blocks, lanes) for lanes in LANE_COUNTS}
     return result

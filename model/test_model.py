@@ -194,7 +194,7 @@ def test_cases(figures):
         signed = [value - (1 << 64) if value >> 63 else value for value in expect]
         ok &= signed[:5] == [result.estimate, result.evaluations, result.last_dispersion,
                              result.last_cost, result.best_cost]
-        ok &= expect[6] == result.cycles
+        ok &= expect[6:8] == [result.cycles[4], result.cycles[2]]
         ok &= [(model.wrap20(int(line[:5], 16)), int(line[5:], 16)) for line in lines("trace.hex")] == result.trace
         if expect[5]:
             words = [int(line, 16) for line in lines("output.hex")]
@@ -220,7 +220,7 @@ STATE_CYCLES = {
 START_CYCLES = 2
 
 
-def sequencer_walk(cost_of, registers, blocks):
+def sequencer_walk(cost_of, registers, blocks, lanes):
     """Step through the sequencer's states as the RTL does: (trace, estimate, cycles)."""
     mask = model.MASK20
     start = registers["GRID_START"] & mask
@@ -240,7 +240,7 @@ def sequencer_walk(cost_of, registers, blocks):
     golden_first = golden_ran = golden_lower = middle_inside = final_second = False
     iterations = 0
     while state != "DONE":
-        cycles += model.transform_cycles(blocks) + 1 if state == "WAIT" else STATE_CYCLES[state]
+        cycles += model.transform_cycles(blocks, lanes) + 1 if state == "WAIT" else STATE_CYCLES[state]
         if state == "EVALUATE":
             state = "CHIRP"
         elif state == "CHIRP":
@@ -325,7 +325,8 @@ def test_search_length(figures):
     ok = True
     single = model.run_search(lambda dispersions: [5] * len(dispersions),
                               {"GRID_START": 0, "GRID_STEP": 10, "GRID_COUNT": 1, "TOLERANCE": 20})
-    ok &= model.search_cycles(single, 1) == 12334
+    single_cycles = [model.search_cycles(single, 1, lanes) for lanes in model.LANE_COUNTS]
+    ok &= single_cycles == [12334, 24622]
 
     searches = differ = bounded = golden = outside = 0
     for number in range(400):
@@ -348,19 +349,21 @@ def test_search_length(figures):
             return 7
 
         result = model.run_search(lambda dispersions: [cost_of(D) for D in dispersions], registers)
-        trace, estimate, cycles = sequencer_walk(cost_of, registers, blocks)
-        same = (trace == result.trace and estimate == result.estimate
-                and cycles == model.search_cycles(result, blocks))
-        differ += not same
+        for lanes in model.LANE_COUNTS:
+            trace, estimate, cycles = sequencer_walk(cost_of, registers, blocks, lanes)
+            same = (trace == result.trace and estimate == result.estimate
+                    and cycles == model.search_cycles(result, blocks, lanes))
+            differ += not same
         searches += 1
         bounded += result.bounded
         golden += result.golden_points > 0
         outside += result.final_compares == 1
     ok &= differ == 0 and bounded > 0 and outside > 0
-    figures.append(f"search length: one hypothesis on one block {model.search_cycles(single, 1)} cycles; "
-                   f"{searches} random searches ({golden} with a golden section, {bounded} at the round bound, "
-                   f"{outside} with the grid point outside the bracket) walked through the sequencer's states, "
-                   f"{differ} differ from the model's trace, estimate or length")
+    figures.append(f"search length: one hypothesis on one block {single_cycles[0]} cycles at 4 lanes and "
+                   f"{single_cycles[1]} at 2; {searches} random searches ({golden} with a golden section, "
+                   f"{bounded} at the round bound, {outside} with the grid point outside the bracket) walked "
+                   f"through the sequencer's states at both lane counts, {differ} walks differ from the model's "
+                   f"trace, estimate or length")
     return ok
 
 
