@@ -1,5 +1,10 @@
 `timescale 1ns / 1ps
 
+// The design file of each top names it; the four-lane block is the default.
+`ifndef DUT_TOP
+`define DUT_TOP cd_estimator
+`endif
+
 module cd_estimator_tb;
 
   // REGISTER MAP
@@ -44,6 +49,7 @@ module cd_estimator_tb;
   localparam int BEATS = 1280;
   localparam int POINTS = 2048;
   localparam int HYPOTHESIS_LIMIT = 12600;   // cycles for one hypothesis on one block at 4 lanes
+  localparam int BLOCK_LANE_CYCLES = 49152;  // passes of both polarizations on one block, times the lanes
   localparam int BUS_LIMIT = 4000;           // bus cycles before a transfer counts as hung
 
   // CLOCKS
@@ -108,7 +114,7 @@ module cd_estimator_tb;
   logic [1:0]   s_axi_rresp;
   logic [15:0]  scan_out;
 
-  cd_estimator dut (
+  `DUT_TOP dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .sample_valid   (sample_valid),
@@ -777,23 +783,34 @@ module cd_estimator_tb;
       bus_slot();
     monitors_on = 1'b1;
 
+    // Every lane-dependent expectation follows from ID[7:0]: the cycle limits,
+    // the ID itself, the search lengths and the watchdogs.
     read_okay(ID_ADDRESS, data);
     lanes = int'(data[7:0]);
     check(data[31:8] == 24'hCDE100 && (lanes == 2 || lanes == 4),
           $sformatf("ID reads 0x%08h (0xCDE100 and a lane count of 2 or 4)", data));
-    if (lanes < 2)
-      lanes = 2;
+    if (lanes != 2 && lanes != 4)
+      stop_on_failure($sformatf("no cycle counts are known for a lane count of %0d", lanes));
+    $display("%0d lanes, %0d cycles of passes a block", lanes, block_cycles());
   endtask
 
+  function automatic int block_cycles();
+    return BLOCK_LANE_CYCLES / lanes;
+  endfunction
+
+  function automatic int hypothesis_limit();
+    return HYPOTHESIS_LIMIT * 4 / lanes;
+  endfunction
+
   function automatic int hypothesis_budget(int hypotheses, int blocks);
-    return (hypotheses * blocks * HYPOTHESIS_LIMIT * 4 / lanes) * 5 / 4 + 4000;
+    return (hypotheses * blocks * hypothesis_limit()) * 5 / 4 + 4000;
   endfunction
 
   // SEARCH LENGTH
   // Every search that ends must take exactly the core cycles that the
   // model gives, counted from the bus edge that accepts its SEARCH write, or
   // from the edge that accepts the last beat of a CAPTURE | SEARCH, to the edge
-  // that raises estimate_valid. The figures hold for 4 lanes.
+  // that raises estimate_valid. Only the passes depend on the lane count.
   logic previous_length_valid = 1'b0;
 
   task automatic expect_search_cycles(input longint cycles, input bit from_capture);
@@ -802,13 +819,12 @@ module cd_estimator_tb;
     search_write_edge = -1;
   endtask
 
-  // search length at 4 lanes
   function automatic longint search_length(input int evaluations, input int grid_points, input int blocks,
                                            input int rounds, input bit bounded, input int final_compares);
     int golden_steps;
     golden_steps = (evaluations - grid_points > 0) ? evaluations - grid_points - 1 : 0;
-    return 6 + longint'(evaluations) * (12288 * blocks + 40) + 22 * golden_steps + 4 * rounds + int'(bounded)
-           + 2 * final_compares;
+    return 6 + longint'(evaluations) * (block_cycles() * blocks + 40) + 22 * golden_steps + 4 * rounds
+           + int'(bounded) + 2 * final_compares;
   endfunction
 
   always @(negedge clk) begin
@@ -828,17 +844,14 @@ module cd_estimator_tb;
       if (expected_cycles < 0 || origin < 0) begin
         report_failure("estimate_valid ends a search whose length the bench does not know");
         $error("estimate_valid on core edge %0d ends a search whose length the bench does not know", edge_count);
-      end else if (lanes != 4) begin
-        report_failure($sformatf("search lengths are known for 4 lanes only, and ID reports %0d", lanes));
-        $error("search lengths are known for 4 lanes only, and ID reports %0d", lanes);
       end else if (measured != expected_cycles) begin
         report_failure($sformatf("search took %0d core cycles from %s on edge %0d to estimate_valid, expected %0d",
                                  measured, start, origin, expected_cycles));
         $error("search took %0d core cycles from %s on edge %0d to estimate_valid, expected %0d", measured, start,
                origin, expected_cycles);
       end else begin
-        $display("ok   search of %0d core cycles from %s on edge %0d to estimate_valid, as the model gives",
-                 measured, start, origin);
+        $display("ok   search of %0d core cycles from %s on edge %0d to estimate_valid, as the model gives at %0d lanes",
+                 measured, start, origin, lanes);
       end
       expected_cycles = -1;
     end
@@ -924,7 +937,7 @@ module cd_estimator_tb;
   int          case_blocks = 1;
   int          case_evaluations = 1;
   bit          case_has_output = 1'b0;
-  longint      case_cycles = 0;              // search length at 4 lanes
+  longint      case_cycles = 0;              // search length at the lane count that ID reports
 
   task automatic require_file(input string path);
     int handle;
@@ -967,9 +980,9 @@ module cd_estimator_tb;
     case_name = name;
     case_evaluations = int'(expect_lines[1]);
     case_has_output = (expect_lines[5] == 64'd2048);
-    case_cycles = longint'(expect_lines[6]);
+    case_cycles = longint'(lanes == 2 ? expect_lines[7] : expect_lines[6]);
     if (case_cycles == 0)
-      stop_on_failure({"expect.hex of ", name, " gives no search length"});
+      stop_on_failure($sformatf("expect.hex of %s gives no search length at %0d lanes", name, lanes));
     case_blocks = 0;
     for (line = 0; line < 32 && setup_lines[line] != 48'hFFFF_FFFF_FFFF; line++)
       if (setup_lines[line][43:32] == BLOCKS_ADDRESS)
@@ -983,8 +996,8 @@ module cd_estimator_tb;
       if (output_points[2*POINTS-1] == 32'hDEAD_BEEF)
         stop_on_failure({"short output.hex in ", folder});
     end
-    $display("case %s: %0d hypotheses, %0d blocks, expected estimate %0d after %0d core cycles", name,
-             case_evaluations, case_blocks, $signed(expect_lines[0][19:0]), case_cycles);
+    $display("case %s: %0d hypotheses, %0d blocks, expected estimate %0d after %0d core cycles at %0d lanes", name,
+             case_evaluations, case_blocks, $signed(expect_lines[0][19:0]), case_cycles, lanes);
   endtask
 
   task automatic apply_setup();
@@ -1256,9 +1269,9 @@ module cd_estimator_tb;
     cycles = (search_irq_edge - search_start_edge) / (case_evaluations * case_blocks);
     $display("FIGURE hypothesis_cycles %0d", cycles);
     $display("FIGURE lanes %0d", lanes);
-    check(cycles <= HYPOTHESIS_LIMIT * 4 / lanes,
-          $sformatf("%0d cycles a hypothesis-block from start to interrupt, capture included (limit %0d)",
-                    cycles, HYPOTHESIS_LIMIT * 4 / lanes));
+    check(cycles <= hypothesis_limit(),
+          $sformatf("%0d cycles a hypothesis-block from start to interrupt, capture included (limit %0d at %0d lanes)",
+                    cycles, hypothesis_limit(), lanes));
   endtask
 
   task automatic test_case(input string name);
@@ -1820,7 +1833,7 @@ module cd_estimator_tb;
     check(cost_low != '0 && dispersion == 32'd0,
           $sformatf("first default hypothesis at %0d ps/nm, done after %0d cycles", $signed(dispersion),
                     first_done_edge - search_edge));
-    check(first_done_edge - search_edge > 4 * 12288 * 4 / lanes * 9 / 10,
+    check(first_done_edge - search_edge > 4 * block_cycles() * 9 / 10,
           "the first default hypothesis takes four blocks");
     deadline = edge_count + hypothesis_budget(1, 4);
     while (dispersion == 32'd0 && edge_count < deadline) begin
@@ -1992,7 +2005,10 @@ module cd_estimator_tb;
       @(negedge clk);
     check(estimate_irq, "the search ends with the interrupt despite the conflicts");
     @(negedge clk);
-    check(last_valid_edge - start_edge <= HYPOTHESIS_LIMIT * 4 / lanes * case_blocks * case_evaluations,
+    check(irq_rise_edge % 2 == 1,
+          $sformatf("a search started by SEARCH alone sets DONE on core edge %0d, an odd one, which no clear can meet",
+                    irq_rise_edge));
+    check(last_valid_edge - start_edge <= hypothesis_limit() * case_blocks * case_evaluations,
           $sformatf("SEARCH to estimate_valid in %0d cycles for %0d hypothesis-blocks", last_valid_edge - start_edge,
                     case_blocks * case_evaluations));
     repeat (6) @(negedge clk);
@@ -2085,6 +2101,40 @@ module cd_estimator_tb;
                 $sformatf("TWIDDLE entry %0d %s", entry, note));
   endtask
 
+  // TABLES THAT NO ADDRESS SELECTS
+  // The TWIDDLE window writes every lane's table and reads TW0, and MEM_ADDRESS
+  // numbers no table, so memories 13 to 15 read 0 with OKAY. Two lanes have no
+  // TW2 and TW3, and an access meant for them must get what it gets on four.
+  task automatic twiddle_tables_unselected();
+    logic [7:0] words [0:2];
+    logic [11:0] selected;
+    int memory;
+    int index;
+    int slot;
+
+    words = '{8'h00, 8'h5A, 8'hFF};
+    for (memory = 13; memory < 16; memory++) begin
+      for (index = 0; index < 3; index++) begin
+        selected = 12'(memory << 8) | 12'(words[index]);
+        write_expect(MEM_ADDRESS_ADDRESS, 32'(selected), OKAY, $sformatf("MEM_ADDRESS = memory %0d", memory));
+        read_expect(MEM_ADDRESS_ADDRESS, 32'(selected), 32'hFFFF_FFFF, OKAY,
+                    $sformatf("MEM_ADDRESS with memory %0d", memory));
+        for (slot = 0; slot < 4; slot++)
+          read_expect(MEM_DATA_ADDRESS + 12'(4 * slot), 32'h0, 32'hFFFF_FFFF, OKAY,
+                      $sformatf("MEM_DATA%0d of memory %0d word %0d at %0d lanes", slot, memory, words[index], lanes));
+      end
+      write_expect(MEM_DATA_ADDRESS, 32'hA5A5_0000 | 32'(memory), OKAY,
+                   $sformatf("MEM_DATA0 of memory %0d (read-only, ignored)", memory));
+      read_expect(MEM_DATA_ADDRESS, 32'h0, 32'hFFFF_FFFF, OKAY,
+                  $sformatf("MEM_DATA0 of memory %0d after a write", memory));
+    end
+    write_okay(MEM_ADDRESS_ADDRESS, 32'h0);
+    for (index = 0; index < 3; index++) begin
+      twiddle_expect(2 * int'(words[index]), twiddle_words[2 * int'(words[index])], "from TW0, unchanged");
+      twiddle_expect(2 * int'(words[index]) + 1, twiddle_words[2 * int'(words[index]) + 1], "from TW0, unchanged");
+    end
+  endtask
+
   task automatic test_twiddle();
     int entry;
     int mismatches;
@@ -2106,6 +2156,7 @@ module cd_estimator_tb;
       end
     end
     check(mismatches == 0, $sformatf("twiddle table read back: %0d of 512 entries differ", mismatches));
+    twiddle_tables_unselected();
 
     twiddle_write(6, 32'h1111_0006, 4'hF, OKAY, "even of a matched pair");
     twiddle_write(7, 32'h1111_0007, 4'hF, OKAY, "odd of a matched pair");
