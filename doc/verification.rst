@@ -21,7 +21,8 @@ file              contents
 ``expect.hex``    16 lines of 16 hex digits: ESTIMATE (sign-extended to 64 bits),
                   EVALUATIONS, LAST_DISPERSION (sign-extended), LAST_COST, BEST_COST, then
                   the number of output points stored in ``output.hex`` (0 or 2,048), the
-                  search's length in core cycles at 4 lanes, and 0 for the rest
+                  search's length in core cycles at 4 lanes, the same at 2 lanes, and 0
+                  for the rest
 ``output.hex``    only where ``expect.hex`` says so: the compensated output of the last
                   hypothesis's last block, 4,096 lines of 8 hex digits ({Q, I}), X points 0
                   to 2,047 then Y points 0 to 2,047
@@ -37,6 +38,15 @@ Testbench
 ---------
 
 The testbench ``cd_estimator_tb`` drives the block through its ports alone.
+One bench file serves both tops. The define ``DUT_TOP`` names the design
+(``cd_estimator`` when it is not set), and the design file of the two-lane
+derivative sets it to ``cd_estimator_l2``. The bench reads the lane count from
+ID[7:0] right after the first reset, checks that ID reads 0xCDE100 above it
+with 2 or 4 lanes, and stops otherwise. Every lane-dependent expectation
+follows from that count: the ID in every later read, the cycle limits, the
+watchdogs, the search lengths (the case's own for that count, or the
+specification's formula with 49,152 / L cycles of passes a block) and the
+check that the first default hypothesis takes four blocks.
 It makes the core clock from ``+period_ns`` and its own bus clock from the
 DSP's definition: the bus clock rises on every even core edge, and
 ``axi_phase`` is high in the core cycle before each of those edges. Every
@@ -100,10 +110,10 @@ The bench has these parts:
   length runs from the bus edge that accepts the SEARCH write, or the edge
   that accepts the last beat of a CAPTURE | SEARCH, to the edge that raises
   ``estimate_valid``. Case runs take the length from ``expect.hex``, and
-  ``golden`` computes it with its own prediction. A mismatch fails the run
-  with ``$error``, and so does a search whose length the bench does not know
-  or a lane count other than 4. A search that a core reset ends has no
-  length.
+  ``golden`` computes it with its own prediction, both at the lane count that
+  ID reports. A mismatch fails the run with ``$error``, and so does a search
+  whose length the bench does not know. A search that a core reset ends has
+  no length.
 - Each run has a watchdog in core cycles, scaled by the lane count that ID
   reports, and each transfer fails after 4,000 bus cycles without a
   handshake.
@@ -171,7 +181,7 @@ run              checks                                                      rev
                  output. Prints ``FIGURE hypothesis_cycles`` (start write
                  to interrupt over hypotheses times blocks, capture
                  included) and ``FIGURE lanes``, and fails above 12,600
-                 cycles at 4 lanes.
+                 cycles at 4 lanes or 25,200 at 2.
 ``single``       Case ``single``, one hypothesis: LAST_COST and the whole    R1, R3                        0.45
                  compensated output bit for bit.
 ``four_blocks``  Case ``four_blocks``, four blocks a hypothesis.             R3                            0.69
@@ -200,7 +210,7 @@ run              checks                                                      rev
                  default read back. Then a search on the defaults: the
                  first hypothesis at 0 ps/nm over four blocks, the second
                  at 500 ps/nm, after which a core reset ends the search to
-                 save about 5 million cycles.
+                 save about 5 million cycles (10 million at 2 lanes).
 ``conflicts``    SEARCH without a record, unmapped addresses, partial        twiddle writes, memory        0.15
                  strobes, writes to read-only registers, byte addresses,     reads, a second start and
                  a write and a read of one register at one bus edge;         parameter writes in a
@@ -208,13 +218,16 @@ run              checks                                                      rev
                  capture and search (SLVERR, reads 0, no effect, the         clear on the edge on which
                  estimate still right) with status reads allowed; an         a search ends
                  IRQ_STATUS clear aimed at the edge on which a search ends
-                 (DONE stays set).
-``twiddle``      Table read back, a matched pair and a second odd entry      R8, R6 (staging gate)         0.04
-                 after it (SLVERR), a mismatched odd entry, a lone even
-                 entry, a second even entry, partial strobes, a write and a
-                 read of one entry at one bus edge, and the staging cleared
-                 by core resets of four, one and two cycles, the last with
-                 word 0 staged, the staged word's reset value.
+                 (DONE stays set), and DONE of a SEARCH on an odd edge.
+``twiddle``      Table read back, MEM_ADDRESS memories 13 to 15 (MEM_DATA    R8, R6 (staging gate),        0.04
+                 reads 0 with OKAY, a MEM_DATA write ignored, the table      no address for one table
+                 unchanged and read from TW0), a matched pair and a second
+                 odd entry after it (SLVERR), a mismatched odd entry, a
+                 lone even entry, a second even entry, partial strobes, a
+                 write and a read of one entry at one bus edge, and the
+                 staging cleared by core resets of four, one and two
+                 cycles, the last with word 0 staged, the staged word's
+                 reset value.
 ``golden``       Capture alone, then on the held record three cost           ties at different             1.42
                  measurements and four searches: a tie between ``x2`` and    dispersions in the grid and
                  the grid point, a search that meets the bound of 32         the final compare; the bound
@@ -228,7 +241,9 @@ one holds the last beat back until the search will end on a bus edge. The
 clear's own delay from acceptance to ``estimate_irq`` is measured beforehand.
 A search started by SEARCH alone sets DONE on an odd core edge with this
 RTL, since its length is even unless the bound of 32 rounds ends it, so no
-bus request can meet the end of the case's search.
+bus request can meet the end of the case's search. This holds at both lane
+counts, because the passes add an even number of cycles at either, and
+``conflicts`` checks it on the case's SEARCH.
 
 The runs for ``bench.plusargs`` are ``+test=workload``, ``+test=single``,
 ``+test=four_blocks``, ``+test=midway``, ``+test=ends``, ``+test=samples
