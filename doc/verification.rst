@@ -389,6 +389,62 @@ so it checks the metal revision's 0, and ``make revision-test`` reads
 0xCDE1_0104 from a revision-1 netlist with its own small bench
 (``checks/id_read_tb.sv``).
 
+Two-lane derivative
+~~~~~~~~~~~~~~~~~~~
+
+The derivative's design file runs the same bench with ``DUT_TOP`` set to
+``cd_estimator_l2``. Before the bench took its lengths from ID and the case,
+we ran it on the derivative in our simulator with only the define added. Ten
+of the twelve runs ended with BENCH FAIL at the first completed search, with
+"search lengths are known for 4 lanes only, and ID reports 2". Only
+``reset_bus`` and ``twiddle``, whose searches a core reset ends or which have
+none, passed. The measured lengths were those of the specification's
+two-lane formula, to the cycle.
+
+The sign-off command's checks (signoff 1.6d, Verilator 5.046) then gave the
+following on both design files.
+
+==========================================  ==================  ==================
+check                                       4 lanes             2 lanes
+==========================================  ==================  ==================
+lock, design, bench                         PASS, 12 of 12      PASS, 12 of 12
+simulation of the twelve runs               8.0 s               10.6 s
+``bench_hypothesis_cycles``                 12,441              24,729
+``bench_lanes``                             4                   2
+lines covered                               844 of 846          862 of 864
+branches covered                            362 of 364          374 of 376
+mutants caught, all modules                 29 of 30            29 of 30
+mutants caught, control logic               17 of 20            17 of 20
+==========================================  ==================  ==================
+
+The figure at two lanes is the specification's 24,729, and every search
+length matched the model's at two lanes: 24,622 for ``single`` and
+``short``, 320,198 for ``workload``, 491,756 for ``four_blocks``, 221,656
+for ``midway`` and 172,424 for each of ``low_end`` and ``high_end``. The
+round-bound search of ``golden`` took 862,425 cycles, as the bench's own
+prediction gave. The whole check took 46 s of wall time at two lanes and
+50 s at four, on a shared machine.
+
+Coverage misses the same two places at both lane counts: the sequencer's
+default state, which no state code reaches, and the low branch of the hold
+flop's bus-edge enable. The mutant draws left the four survivors of the run
+record above, in the same places (``read_block``, the grid index's reset
+value, the memory read's holding register and the chirp coefficient in a
+core reset). We checked the first at two lanes as well. At a block change the
+older record is the second cycle of Y's pass 23, which reads no capture
+word, and in the second cycle of a word pair the lanes take slots 2 and 3
+from the holding register, so no capture data of that cycle is used. Each
+draw set one mutant aside by rule, and at two lanes the control draw proved
+one equivalent. All were redrawn. The four-lane coverage and mutants were run
+again because the bench changed for both tops, and gave release 1.2's
+figures.
+
+In our simulator the twelve runs with ``RESET_PROBES`` passed at two lanes
+with the hold flop counts of the table in Bus hold checks, and ``make
+check-bus-hold`` and ``make check-bus-hold-fails`` passed at four lanes. The
+derivative has no netlist yet, so its gate-level runs, the random starts and
+every layout check were not run.
+
 Equivalence
 ~~~~~~~~~~~
 
