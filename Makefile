@@ -169,11 +169,17 @@ CI_OUT ?= $(BUILD)/ci
 # Coverage and mutants join from RTL freeze on.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-model ci-layout ci-spares ci-early
-ci: ci-function ci-model ci-layout ci-spares ci-early
+.PHONY: ci ci-function ci-function-l2 ci-model ci-layout ci-spares ci-early
+ci: ci-function ci-function-l2 ci-model ci-layout ci-spares ci-early
 
 ci-function:
 	$(SIGNOFF) run signoff/cd_estimator.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function
+
+# The two-lane derivative runs the same bench, so a change to it is checked on both tops.
+CI_L2_CHECKS ?= lock,design,bench
+
+ci-function-l2:
+	$(SIGNOFF) run signoff/cd_estimator_l2.toml --only $(CI_L2_CHECKS) --out $(CI_OUT)/function_l2
 
 ci-model:
 	python3 model/test_model.py --quick
