@@ -214,10 +214,14 @@ ci-early: ci-layout
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.def --out $(CI_OUT)/early
 
 # The derivative's synthesis and flow through placement with the floorplan
-# check and its failure cases, its early sign-off, then its function checks.
-# Its spare check, constrained check and equivalence run in its sign-off.
+# check and its failure cases, its constrained check, equivalence of its
+# placed netlist, its spare clusters, its early sign-off, then its function
+# checks. The failure cases of the constrained and spare checks do not
+# depend on the level and run on the four-lane block alone.
 ci-derivative:
 	$(MAKE) --no-print-directory ci-placed ci-function LEVEL=$(CI_DERIVATIVE) CI_FUNCTION_CHECKS=$(CI_DERIVATIVE_CHECKS)
 
-ci-placed: synth place layout-check layout-check-fails
+ci-placed: synth place layout-check layout-check-fails constrained-check equiv
+	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(FLOW_DIR)/4_place.def \
+	  SPARES_NETLIST=$(FLOW_DIR)/4_place.v SPARES_CHAINS=$(FLOW_DIR)/scan_chains.txt
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.def --out $(CI_OUT)/early
