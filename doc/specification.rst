@@ -790,6 +790,47 @@ hypothesis on one block, bench (with capture)  25,200        24,729
 lanes read from ID                             2             2
 =============================================  ============  ==============
 
-Only the RTL of the derivative and its function checks exist so far. Its
-sign-off configuration names build files of its own, and the layout sections
-above describe the four-lane block.
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the four-lane rule. Its first synthesis gave 26,858
+cells and 4,122.9 um2 after scan, and the 15 macros are 19,662.7 um2, so
+52% at 1.4 to 1 gives a core of 253.80 x 180.09 um and a die of 258.12 x
+184.41 um with the 2.16 um margin. The outline is fixed there. Two stacked
+84 um macros take 169.08 um with their gap, which leaves 11 um of the
+core's height, too little for a 10 um corridor at each end. The floorplan
+was therefore chosen by global route and placed timing among six at this
+outline (the run record of the floorplan study), and differs from the
+four-lane one in four ways:
+
+- Each pair of stacked macros is split to the core's south and north edges,
+  which leaves a 10 um channel at the midline from the capture channel to
+  the east channel.
+- Each macro is turned over, lower ones MX or R180 and upper ones R0 or MY,
+  so that its read data pins, which take 37 um of its pin edge, face that
+  channel. Every word read from an outer column and from the
+  capture store crosses the next column in it on the way to the lanes. The
+  clock, enable and address pins are then at the core's edges.
+- The two columns of each working store are 12 um apart, because every word
+  of the outer column passes between them.
+- TW0 (facing west) and TW1 (facing east) stand back to back at the south
+  end of the lane channel, 8.64 um off the core's edge, off the midline
+  that the read data crosses. Lane 0 is west of them and lane 1 east. A spare
+  cluster under them reaches the cells between the island and the working
+  stores' pin edges.
+
+The regions keep the four-lane order and their share of the width: capture
+channel 20.2 um, capture store (CAP0 to CAP4 in three columns, the bus logic
+above CAP4), working store X, lane channel 60.4 um, working store Y, east
+channel 16.1 um. The pins are placed by the same groups and edges. The
+soft blockages keep cells off a 3 um strip beside every working store's pin
+edge and out of the midline channel from the capture store to the lanes.
+
+The tree has the four-lane shape. Its spine runs in the midline channel, and
+the SRAM clock pins at the core's edges hang on it through their column
+channels. Insertion to the latest core sink after the tree was 341.4 ps at
+SS, against 350, over 330.5 um of tree at 1.03 ps/um, against 0.77 ps/um in
+the four-lane block. The latest sinks are lane 0's registers beside the
+island. The margin is under the 30 ps that the first design review asked
+for, and the routed layout's figure is given in the run record of the
+derivative's closure.
