@@ -110,6 +110,22 @@ $(HANDOFF_DIR)/$(TOP)_clock.rpt: $(HANDOFF_WORK)/clock_sinks.tsv flow/clock_repo
 	@mkdir -p $(@D)
 	python3 flow/clock_report.py --srams $(SRAM_COUNT) $< --output $@
 
+# TWO-INSTANCE WRAPPER
+# Every level's wrapper is the four-lane one with the block's name changed,
+# so the two cannot drift apart. For the four-lane block it is a plain copy.
+HANDOFF_PAIR_SOURCE := checks/handoff/pair/cd_estimator_pair.v
+HANDOFF_PAIR_WRAPPER = $(HANDOFF_WORK)/pair/$(TOP)_pair.v
+
+# $(1) the four-lane wrapper, $(2) the level's
+HANDOFF_RENAME_PAIR = sed -E 's/^module cd_estimator_pair \(/module $(TOP)_pair (/; s/^  cd_estimator (u_line[01]) \(/  $(TOP) \1 (/' \
+  $(1) > $(2).new \
+  && test "$$(grep -Ec '^(module $(TOP)_pair|  $(TOP) u_line[01]) \($$' $(2).new)" = 3 && mv $(2).new $(2) \
+  || { echo "HANDOFF-FAIL: $(1) lacks the module line or one of the two cd_estimator instances that $(2) renames"; exit 1; }
+
+$(HANDOFF_PAIR_WRAPPER): $(HANDOFF_PAIR_SOURCE)
+	@mkdir -p $(@D)
+	$(call HANDOFF_RENAME_PAIR,$<,$@)
+
 # CHECKS OF THE VIEWS
 # Liberty arcs may differ from the routed netlist's timing by 8 ps, under 1%
 # of the clock period and a seventh of the smallest output hold slack of the
@@ -127,12 +143,13 @@ HANDOFF_CHECK_LIBERTY = python3 checks/handoff/liberty_ports.py $(1) $(3) --load
   --clocks $(HANDOFF_WORK)/port_clocks_$(2).tsv --sdc $(HANDOFF_WORK)/$(TOP)_no_driver_$(2).sdc \
   --tolerance $(HANDOFF_ARC_TOLERANCE) --deviations $(HANDOFF_DEVIATIONS) --corner $(2)
 # $(1) the folder of the LEF and the Liberty views, $(2) the log's name
-HANDOFF_CHECK_PAIR = PAIR_VIEWS=$(1) PAIR_SDC=$(HANDOFF_PAIR_SDC) $(PNR) -exit checks/handoff/pair_layout.tcl \
+HANDOFF_PAIR_ENV = PAIR_TOP=$(TOP) PAIR_WRAPPER=$(HANDOFF_PAIR_WRAPPER) PAIR_SDC=$(HANDOFF_PAIR_SDC)
+HANDOFF_CHECK_PAIR = PAIR_VIEWS=$(1) $(HANDOFF_PAIR_ENV) $(PNR) -exit checks/handoff/pair_layout.tcl \
   > $(HANDOFF_WORK)/$(2)_layout.log 2>&1 \
-  && PAIR_VIEWS=$(1) PAIR_SDC=$(HANDOFF_PAIR_SDC) $(STA) -no_init -exit checks/handoff/pair_timing.tcl \
+  && PAIR_VIEWS=$(1) $(HANDOFF_PAIR_ENV) $(STA) -no_init -exit checks/handoff/pair_timing.tcl \
   > $(HANDOFF_WORK)/$(2)_timing.log 2>&1
 
-handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_STAMP) $(HANDOFF_DEVIATIONS) $(HANDOFF_PAIR_SDC) \
+handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_STAMP) $(HANDOFF_DEVIATIONS) $(HANDOFF_PAIR_WRAPPER) $(HANDOFF_PAIR_SDC) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/port_timing_$(corner).tsv)
 	$(HANDOFF_CHECK_LEF) $(HANDOFF_DIR)/$(TOP).lef
 	$(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_CHECK_LIBERTY,$(HANDOFF_DIR)/$(TOP)_$(corner).lib,$(corner),$(HANDOFF_WORK)/port_timing_$(corner).tsv) \
@@ -158,9 +175,10 @@ $(HANDOFF_WORK)/port_timing_%.tsv $(HANDOFF_WORK)/port_clocks_%.tsv: $(HANDOFF_D
 # two clocks reach whose arcs are compared with one clock's paths only (the
 # SS port timing without its rows from axi_clk), and an abstract without its
 # M9 blockage, which the LEF check refuses and across which the DSP's grid in
-# the wrapper runs its own straps.
+# the wrapper runs its own straps. The wrapper's renaming must refuse a
+# four-lane wrapper whose second instance is no longer a cd_estimator.
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
-handoff-fails: $(HANDOFF_VIEWS) $(HANDOFF_STAMP) $(HANDOFF_WORK)/port_timing_ss.tsv
+handoff-fails: $(HANDOFF_VIEWS) $(HANDOFF_STAMP) $(HANDOFF_WORK)/port_timing_ss.tsv $(HANDOFF_PAIR_WRAPPER)
 	@mkdir -p $(HANDOFF_BAD)/no_m9_blockage
 	awk '/^  PIN clk$$/ {pin = 1} pin && /LAYER M5/ {sub(/M5/, "M4"); pin = 0} {print}' \
 	  $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_BAD)/clock_on_m4.lef
@@ -188,6 +206,11 @@ handoff-fails: $(HANDOFF_VIEWS) $(HANDOFF_STAMP) $(HANDOFF_WORK)/port_timing_ss.
 	! ($(call HANDOFF_CHECK_PAIR,$(HANDOFF_BAD)/no_m9_blockage,bad_pair))
 	grep -h 'PAIR-FAIL' $(HANDOFF_WORK)/bad_pair_layout.log
 	grep -q "PAIR-FAIL: the DSP's M9 strap of V[DS][DS] crosses u_line" $(HANDOFF_WORK)/bad_pair_layout.log
+	rm -f $(HANDOFF_BAD)/$(TOP)_pair.v
+	sed 's/^  cd_estimator u_line1 (/  cd_estimator_core u_line1 (/' $(HANDOFF_PAIR_SOURCE) > $(HANDOFF_BAD)/other_pair.v
+	! ($(call HANDOFF_RENAME_PAIR,$(HANDOFF_BAD)/other_pair.v,$(HANDOFF_BAD)/$(TOP)_pair.v)) > $(HANDOFF_BAD)/other_pair.log
+	grep -H 'HANDOFF-FAIL' $(HANDOFF_BAD)/other_pair.log
+	test ! -e $(HANDOFF_BAD)/$(TOP)_pair.v
 
 # FLAT TIMING
 # The wrapper with both instances as routed netlists, each with its own SPEF,

@@ -1,11 +1,12 @@
 source [file dirname [info script]]/../../flow/config.tcl
 set views $::env(PAIR_VIEWS)
+set block_name $::env(PAIR_TOP)
 
 # The block's abstract over the kit's technology, and the cells' LEF for the
 # site of the rows
 read_lef $tech_lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef $views/cd_estimator.lef
+read_lef $views/$block_name.lef
 
 # The timing part is the same as in the timing tool, and links the wrapper.
 source [file dirname [info script]]/pair_timing.tcl
@@ -14,9 +15,9 @@ source [file dirname [info script]]/pair_timing.tcl
 # Both blocks stand in one row, the second mirrored so that their sample
 # ports face each other.
 set block [ord::get_db_block]
-set master [[ord::get_db] findMaster cd_estimator]
+set master [[ord::get_db] findMaster $block_name]
 if {$master eq "NULL" || [$master getType] ne "BLOCK"} {
-  pair_fail "the LEF gives no block cd_estimator"
+  pair_fail "the LEF gives no block $block_name"
 }
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set width [expr {[$master getWidth] / $dbu}]

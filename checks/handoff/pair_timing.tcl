@@ -1,5 +1,6 @@
-set pair [file dirname [info script]]/pair
 set views $::env(PAIR_VIEWS)
+set block_name $::env(PAIR_TOP)
+set wrapper $::env(PAIR_WRAPPER)
 set corners {ss tt ff}
 
 proc pair_fail {message} {
@@ -10,16 +11,16 @@ proc pair_fail {message} {
 # VIEWS AND WRAPPER
 define_corners {*}$corners
 foreach corner $corners {
-  read_liberty -corner $corner $views/cd_estimator_$corner.lib
+  read_liberty -corner $corner $views/${block_name}_$corner.lib
 }
-read_verilog $pair/cd_estimator_pair.v
-link_design cd_estimator_pair
+read_verilog $wrapper
+link_design [file rootname [file tail $wrapper]]
 set instances [get_cells *]
 if {[llength $instances] != 2} {
   pair_fail "[llength $instances] instances linked, not two"
 }
 foreach inst $instances {
-  if {[get_property $inst ref_name] ne "cd_estimator"} {
+  if {[get_property $inst ref_name] ne $block_name} {
     pair_fail "[get_full_name $inst] is linked to [get_property $inst ref_name]"
   }
 }
