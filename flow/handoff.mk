@@ -8,7 +8,8 @@ HANDOFF_LAYOUT ?= $(LAYOUT_RESULTS)
 HANDOFF_LAYOUT_LOGS ?= $(HANDOFF_LAYOUT)/logs
 HANDOFF_FUNC_SDC ?= $(FUNC_SDC)
 HANDOFF_SHIFT_SDC ?= $(SHIFT_SDC)
-HANDOFF_DEVIATIONS ?= checks/handoff/liberty_deviations.tsv
+# Each level lists its own known deviations.
+HANDOFF_DEVIATIONS ?= checks/handoff/liberty_deviations$(if $(filter-out cd_estimator,$(LEVEL)),_$(LEVEL)).tsv
 HANDOFF_PAIR_SDC ?= checks/handoff/pair/cd_estimator_pair.sdc
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)/report.json
 HANDOFF_RUN ?= $(HANDOFF_LAYOUT)
