@@ -11,7 +11,7 @@ HANDOFF_SHIFT_SDC ?= $(SHIFT_SDC)
 # Each level lists its own known deviations.
 HANDOFF_DEVIATIONS ?= checks/handoff/liberty_deviations$(if $(filter-out cd_estimator,$(LEVEL)),_$(LEVEL)).tsv
 HANDOFF_PAIR_SDC ?= checks/handoff/pair/cd_estimator_pair.sdc
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)/report.json
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)/report.json
 HANDOFF_RUN ?= $(HANDOFF_LAYOUT)
 
 # Outputs: the views, the checks' work and the view sessions' logs
@@ -27,10 +27,13 @@ STA ?= sta
 
 .PHONY: handoff handoff-views handoff-check handoff-fails
 
+# The command that checked the views, as the manifest gives it
+HANDOFF_CHECK_COMMAND = make handoff-check$(if $(filter-out cd_estimator,$(LEVEL)), LEVEL=$(LEVEL))
+
 handoff: handoff-check
-	python3 checks/handoff/manifest.py --folder $(HANDOFF_DIR) --run '$(HANDOFF_RUN)' \
+	python3 checks/handoff/manifest.py --top $(TOP) --folder $(HANDOFF_DIR) --run '$(HANDOFF_RUN)' \
 	  --layout $(HANDOFF_LAYOUT)/6_final.def --signoff $(HANDOFF_SIGNOFF) \
-	  --checked 'make handoff-check: LEF, Liberty at $(HANDOFF_CORNERS) with $(HANDOFF_DEVIATIONS), two-instance wrapper' \
+	  --checked '$(HANDOFF_CHECK_COMMAND): LEF, Liberty at $(HANDOFF_CORNERS) with $(HANDOFF_DEVIATIONS), two-instance wrapper' \
 	  --view '$(TOP).gds|flow/gds.py|$(HANDOFF_LAYOUT_LOGS)/6_gds.log' \
 	  --view '$(TOP).v|flow/finish.tcl, without fill, decap and taps|$(HANDOFF_LAYOUT_LOGS)/6_final.log' \
 	  --view '$(TOP).spef|flow/finish.tcl, extracted with the platform rules|$(HANDOFF_LAYOUT_LOGS)/6_final.log' \
@@ -177,7 +180,8 @@ $(HANDOFF_WORK)/port_timing_%.tsv $(HANDOFF_WORK)/port_clocks_%.tsv: $(HANDOFF_D
 # SS port timing without its rows from axi_clk), and an abstract without its
 # M9 blockage, which the LEF check refuses and across which the DSP's grid in
 # the wrapper runs its own straps. The wrapper's renaming must refuse a
-# four-lane wrapper whose second instance is no longer a cd_estimator.
+# four-lane wrapper whose second instance is no longer a cd_estimator, and
+# the manifest a sign-off report that does not exist.
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 handoff-fails: $(HANDOFF_VIEWS) $(HANDOFF_STAMP) $(HANDOFF_WORK)/port_timing_ss.tsv $(HANDOFF_PAIR_WRAPPER)
 	@mkdir -p $(HANDOFF_BAD)/no_m9_blockage
@@ -207,11 +211,16 @@ handoff-fails: $(HANDOFF_VIEWS) $(HANDOFF_STAMP) $(HANDOFF_WORK)/port_timing_ss.
 	! ($(call HANDOFF_CHECK_PAIR,$(HANDOFF_BAD)/no_m9_blockage,bad_pair))
 	grep -h 'PAIR-FAIL' $(HANDOFF_WORK)/bad_pair_layout.log
 	grep -q "PAIR-FAIL: the DSP's M9 strap of V[DS][DS] crosses u_line" $(HANDOFF_WORK)/bad_pair_layout.log
-	rm -f $(HANDOFF_BAD)/$(TOP)_pair.v
+	rm -f $(HANDOFF_BAD)/$(TOP)_pair.v $(HANDOFF_BAD)/manifest.txt
 	sed 's/^  cd_estimator u_line1 (/  cd_estimator_core u_line1 (/' $(HANDOFF_PAIR_SOURCE) > $(HANDOFF_BAD)/other_pair.v
 	! ($(call HANDOFF_RENAME_PAIR,$(HANDOFF_BAD)/other_pair.v,$(HANDOFF_BAD)/$(TOP)_pair.v)) > $(HANDOFF_BAD)/other_pair.log
 	grep -H 'HANDOFF-FAIL' $(HANDOFF_BAD)/other_pair.log
 	test ! -e $(HANDOFF_BAD)/$(TOP)_pair.v
+	! python3 checks/handoff/manifest.py --top $(TOP) --folder $(HANDOFF_BAD) --run '$(HANDOFF_RUN)' \
+	  --layout $(HANDOFF_LAYOUT)/6_final.def --signoff $(HANDOFF_BAD)/no_signoff/report.json \
+	  --checked 'none' --view '$(TOP).lef|-|-' 2> $(HANDOFF_BAD)/no_signoff.log
+	grep -H 'manifest: no sign-off report' $(HANDOFF_BAD)/no_signoff.log
+	test ! -e $(HANDOFF_BAD)/manifest.txt
 
 # FLAT TIMING
 # The wrapper with both instances as routed netlists, each with its own SPEF,

@@ -28,20 +28,28 @@ def commit():
     return head.stdout.strip() + ("-dirty" if status.stdout.strip() else "")
 
 
-# The sign-off run that judged this very layout, found by the DEF's hash
+# The sign-off run that judged this very layout, found by the DEF's hash. A
+# missing or unreadable report stops the manifest.
 def signoff_run(report, layout_hash):
     if not os.path.exists(report):
-        return "no sign-off report"
+        raise RuntimeError(f"no sign-off report {report}: run the level's sign-off first, or name its "
+                           "report with HANDOFF_SIGNOFF")
     with open(report) as handle:
-        record = json.load(handle)
-    judged = [path for path, value in record.get("inputs", {}).items() if value == layout_hash]
+        try:
+            record = json.load(handle)
+        except json.JSONDecodeError as error:
+            raise RuntimeError(f"{report}: not JSON ({error})")
+    if not isinstance(record.get("inputs"), dict) or not record.get("verdict"):
+        raise RuntimeError(f"{report} gives no inputs or no verdict")
+    judged = [path for path, value in record["inputs"].items() if value == layout_hash]
     if not judged:
         return f"{report} judged another layout"
-    return f"{os.path.dirname(report)}, SIGNOFF {record.get('verdict', '?')}, on this DEF as {judged[0]}"
+    return f"{os.path.dirname(report)}, SIGNOFF {record['verdict']}, on this DEF as {judged[0]}"
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top", required=True, help="the block the views describe")
     parser.add_argument("--folder", required=True)
     parser.add_argument("--run", required=True, help="the layout run's folder")
     parser.add_argument("--layout", required=True, help="the finished DEF")
@@ -67,7 +75,7 @@ def main():
 
     made = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
     lines = [
-        "cd_estimator hand-off",
+        f"{options.top} hand-off",
         "",
         f"commit     {revision}",
         f"run        {options.run}, layout {os.path.basename(options.layout)} sha256 {layout_hash[:12]}",
