@@ -249,6 +249,12 @@ FLAT_RUN = FLAT_CORNER=$(1) FLAT_NETLIST=$(HANDOFF_DIR)/$(TOP).v FLAT_WRAPPER=$(
 
 .PHONY: flat-timing flat-timing-fails
 
+# Flat timing is set against the block's own sign-off, and only the
+# four-lane block has one, so another level is refused.
+ifneq ($(LEVEL),cd_estimator)
+flat-timing flat-timing-fails:
+	@echo "FLAT-FAIL: flat timing serves LEVEL=cd_estimator only, not $(LEVEL), whose sign-off FLAT_SIGNOFF does not hold"; exit 1
+else
 flat-timing: $(foreach corner,$(HANDOFF_CORNERS),$(FLAT_DIR)/pair_$(corner).tsv $(FLAT_DIR)/block_$(corner).tsv)
 	python3 checks/handoff/flat_summary.py --folder $(FLAT_DIR) --signoff $(FLAT_SIGNOFF) \
 	  --output $(FLAT_DIR)/flat_timing.rpt
@@ -291,3 +297,4 @@ flat-timing-fails:
 	  $(STA) -no_init -exit checks/handoff/flat_timing.tcl > $(FLAT_BAD)/unclocked.log 2>&1
 	grep -q 'FLAT-FAIL: unconstrained endpoints, unclocked registers or loops' $(FLAT_BAD)/unclocked.log
 	grep -q 'u_axi_lite_slave.active' $(FLAT_BAD)/unclocked.log
+endif
