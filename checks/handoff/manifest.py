@@ -73,6 +73,7 @@ def main():
         print(f"manifest: {error}", file=sys.stderr)
         return 1
 
+    width = max([24] + [len(name) + 1 for name, *_ in rows])
     made = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
     lines = [
         f"{options.top} hand-off",
@@ -83,9 +84,9 @@ def main():
         f"checked    {options.checked}",
         f"written    {made}",
         "",
-        f"{'view':<24} {'sha256':<12}  {'made by':<52} log",
+        f"{'view':<{width}} {'sha256':<12}  {'made by':<52} log",
     ]
-    lines += [f"{name:<24} {short:<12}  {made_by:<52} {log}" for name, short, made_by, log in rows]
+    lines += [f"{name:<{width}} {short:<12}  {made_by:<52} {log}" for name, short, made_by, log in rows]
     text = "\n".join(lines) + "\n"
     with open(os.path.join(options.folder, "manifest.txt"), "w") as handle:
         handle.write(text)
