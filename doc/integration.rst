@@ -16,11 +16,15 @@ gives each view's hash, the commit, the layout run and the sign-off run that
 judged the same DEF. Releases 1.0 and 1.1 are built from their own commits,
 as the README says.
 
-Release 1.2 is new base layers, and for the DSP nothing changes at the
-ports: the pins, their edges, layers and positions, the outline, the supply
-straps and every port's function are those of release 1.1. What changes is
-the following.
+Release 1.2 is new base layers. The outline, the supply straps, each pin's
+edge and layer and every port's function are those of release 1.1. What
+changes is the following.
 
+- The pins were placed again along their edges, so the DSP must route to
+  release 1.2's positions, which its LEF gives. Against release 1.0's layout
+  (rebuilt at commit a7c9547, ``6_final.def`` sha256 451029775244), on which
+  release 1.1 is built, 256 of the 296 signal pins moved, by up to 40.3 um
+  (``s_axi_araddr[0]``), and ``clk`` and ``rst_n`` changed places.
 - ID[15:8] is the metal revision. It reads 0 in release 1.2, so ID still
   reads 0xCDE1_0004, and a metal-only change that alters function raises it.
 - The views are new, since every cell was placed and routed again. Clock
@@ -86,17 +90,21 @@ with ``clk``'s edge.
 Pins
 ----
 
-Positions are along the edge from the block's origin, upright.
+Positions are pin centres along the edge from the block's origin, upright,
+in release 1.2's LEF (layout ``6_final.def`` sha256 18877eae67dc, that of runs
+13 and 14, rebuilt at commit f28d6b0). An earlier version of this table gave
+spans for the scan outputs, ``scan_en``, ``test_mode`` and the sample and
+estimate ports that fit neither release 1.0's layout nor release 1.2's.
 
 =======  =====  =========================================================  ==============
 edge     layer  ports                                                      span (um)
 =======  =====  =========================================================  ==============
 south    M5     ``clk``, ``rst_n``                                         24.8 to 24.9
 south    M5     ``scan_in``, one by each chain's first flop                26.9 to 270.8
-south    M5     ``scan_out``, ``scan_en``                                  92.8 to 94.9
-south    M5     ``test_mode``                                              146.6
-west     M4     ``sample_valid``, ``sample_data``, ``sample_ready``        91.8 to 121.8
-east     M4     ``estimate_data``, ``estimate_valid``, ``estimate_irq``    78.3 to 118.2
+south    M5     ``scan_out``, ``scan_en``                                  87.8 to 90.3
+south    M5     ``test_mode``                                              151.9
+west     M4     ``sample_valid``, ``sample_data``, ``sample_ready``        99.3 to 125.3
+east     M4     ``estimate_data``, ``estimate_valid``, ``estimate_irq``    115.6 to 118.2
 north    M5     ``s_axi_*``, ``axi_phase``                                 66.3 to 107.1
 north    M9     ``VSS`` and ``VDD``, 25 straps each over the whole height  3.36 to 267.36
 =======  =====  =========================================================  ==============
