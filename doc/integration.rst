@@ -14,7 +14,9 @@ Views
 into ``build/flow/handoff``, checks them and writes ``manifest.txt``, which
 gives each view's hash, the commit, the layout run and the sign-off run that
 judged the same DEF. Releases 1.0 and 1.1 are built from their own commits,
-as the README says.
+as the README says. ``make handoff LEVEL=cd_estimator_l2`` does the same for
+the two-lane derivative, whose differences are in section Two-lane
+derivative.
 
 Release 1.2 is new base layers. The outline, the supply straps, each pin's
 edge and layer and every port's function are those of release 1.1. What
@@ -275,6 +277,9 @@ the same tool, to 0.1 ps: setup +29.9 ps at SS, hold +40.7, +29.3 and +20.7
 ps at SS, TT and FF. Against the sign-off figures above that is -5.7 ps of
 setup and +0.6, +0.3 and +0.6 ps of hold, which the block alone shows too
 and which come from the two extractions. Only port paths lose slack flat.
+``make flat-timing`` serves the four-lane block alone and refuses
+``LEVEL=cd_estimator_l2``, because it sets flat slack against the four-lane
+block's sign-off.
 
 Caveats of the views
 --------------------
@@ -313,3 +318,97 @@ Caveats of the views
   first bracket of a register's name and read outputs without the view's pin
   capacitance. Both are mended, and the scan ports' arcs lie within 0.5 ps in
   every release.
+
+Two-lane derivative
+-------------------
+
+``cd_estimator_l2`` has two butterfly lanes in place of four, so every pass
+takes twice as long (Specification, section Schedule). Its ports, clocks,
+modes, resets, port budgets, pin edges and layers, allowed orientations,
+bus multicycles and the wrapper's SDC are those of ``cd_estimator``, and the
+notes above hold for it except where this section differs. ``make handoff
+LEVEL=cd_estimator_l2`` writes its views into
+``build/cd_estimator_l2/flow/handoff`` and runs the same checks, with a
+Liberty deviation list of its own, which is empty.
+
+The derivative has not been signed off. The figures here come from the
+views that ``make handoff LEVEL=cd_estimator_l2`` wrote at commit 53b2912
+from the layout that ``make final gds layout-views LEVEL=cd_estimator_l2``
+built in ``build/cd_estimator_l2/flow`` at four threads (``6_final.def``
+sha256 ea0f48c55a00), and from sign-off's slack check alone on that DEF
+(``signoff run --only slack``, SIGNOFF PARTIAL), which the manifest names.
+
+=====================  =====================================  =====================================
+item                   ``cd_estimator``                       ``cd_estimator_l2``
+=====================  =====================================  =====================================
+ID at 0x000            0xCDE1_0004                            0xCDE1_0002
+SRAMs                  17, CAP0 to CAP4, WS0 to WS7,          15, without TW2 and TW3
+                       TW0 to TW3
+die                    275.022 x 196.56 um                    258.12 x 184.41 um
+M9 supply straps       25 of each net, x 3.36 to 267.36 um,   24 of each net, x 3.36 to 256.56 um,
+                       y 2.151 to 194.409 um                  y 2.151 to 182.259 um
+spare clusters         97                                     124
+views                  ``cd_estimator.*``, libraries          ``cd_estimator_l2.*``, libraries
+                       ``cd_estimator_ss`` to ``_ff``         ``cd_estimator_l2_ss`` to ``_ff``
+=====================  =====================================  =====================================
+
+ID[7:0] is the lane count, so software tells the two blocks apart by it. The
+straps keep the four-lane width, pitch and order.
+
+The pins were placed for the derivative's own floorplan, so only their
+edges and layers carry over. Positions are pin centres along the edge from
+the block's origin, upright, in the derivative's LEF. Here ``test_mode``
+lies west of ``scan_out`` and ``scan_en``.
+
+=======  =====  =========================================================  ==============
+edge     layer  ports                                                      span (um)
+=======  =====  =========================================================  ==============
+south    M5     ``clk``, ``rst_n``                                         20.5 to 20.6
+south    M5     ``scan_in``, one by each chain's first flop                22.7 to 253.9
+south    M5     ``test_mode``                                              119.8
+south    M5     ``scan_out``, ``scan_en``                                  176.4 to 194.3
+west     M4     ``sample_valid``, ``sample_data``, ``sample_ready``        88.4 to 102.8
+east     M4     ``estimate_data``, ``estimate_valid``, ``estimate_irq``    72.3 to 112.1
+north    M5     ``s_axi_*``, ``axi_phase``                                 62.1 to 102.7
+north    M9     ``VSS`` and ``VDD``, 24 straps each over the whole height  3.36 to 256.56
+=======  =====  =========================================================  ==============
+
+Pin centres lie on the same 48 nm grid, 12 nm from the upright origin in x
+and y. The die is 24 nm over a multiple of 48 nm wide and 42 nm over one
+high, so the offsets are 12, 12 nm for ``N`` and ``FN`` and 12, 30 nm for
+``FS`` and ``S``. A mirrored ``MY`` instance then needs no shift in x
+against an upright one.
+
+The wrapper check placed two derivatives ``R0`` and ``MY``, found ``clk``
+at the south edge's west and east end and the sample port on the west and
+east edge, gave 580 of the 592 block pins an arc (all but ``test_mode``,
+``scan_en`` and the byte-address bits), and landed the DSP's grid on all 96
+M9 straps of both instances.
+
+==================================================  ==============  ==============  ==============  ===========
+figure                                              SS              TT              FF              source
+==================================================  ==============  ==============  ==============  ===========
+mean arrival at the core registers, balance to it   315.0 ps        241.7 ps        201.8 ps        hand-off
+mean arrival at the bus registers                   298.5 ps        229.7 ps        193.4 ps        hand-off
+insertion to core sinks with SRAMs, min to max      271.8 to 333.5  208.5 to 257.0  168.7 to 215.4  hand-off
+insertion to bus sinks, min to max                  297.0 to 300.0  227.0 to 231.2  188.9 to 194.8  hand-off
+skew over core sinks with SRAMs                     61.7 ps         48.5 ps         46.7 ps         hand-off
+views' clock-tree path, min and max (rise, 0 slew)  258.1, 330.2    199.4, 255.5    162.0, 214.6    hand-off
+view against layout, clock-to-output                1.14 ps         0.48 ps         0.49 ps         hand-off
+view against layout, setup and hold at the inputs   0.53 ps         0.54 ps         0.49 ps         hand-off
+worst setup and hold slack, functional mode         +34.9, +41.9    +231.9, +26.6   +285.4, +14.9   slack check
+worst hold slack, shift mode                        +42.0           +27.4           +14.7           slack check
+==================================================  ==============  ==============  ==============  ===========
+
+The clock report counts 4,302 core registers and 100 bus registers. The
+mean arrival is 26 ps later at SS than in the four-lane block, on a smaller
+die, and the latest core sink leaves 16.5 ps to the 350 ps insertion limit
+where the four-lane block leaves 39.9 ps. We did not trace why. The slack
+rests on the SRAMs' typical view, so it is an estimate, and it is the worst
+over every endpoint, port paths included.
+
+Not known for the derivative, because its sign-off has not run: power, the
+static drop on each rail and what it leaves for the DSP's grid, DRC, LVS and
+the other checks of a whole sign-off. The four-lane figures do not stand
+for them. Flat timing of two derivatives was not run (``make flat-timing``
+refuses the level), and every caveat of the views above applies.
