@@ -51,7 +51,7 @@ that the deck has judged is not known, and at most 336 of the 560 windows.
 Release 1.1
 ===========
 
-Release 1.1 is commit 52bd7c1 (tag ``v1.1``), release 1.0's database with
+Release 1.1 is commit 52bd7c1, release 1.0's database with
 ECO 1 (``runs/eco1.rst``). Run 11 is ``make signoff SIGNOFF_RECORD=--release``
 in a clean clone of that commit with an empty build folder and an empty home
 folder. It rebuilt release 1.0's database (``6_final.def`` with run 7's hash),
