@@ -16,7 +16,7 @@ REVISION_SDC = $(REVISION_BASE)/1_synth.sdc
 REVISION_MODELS = $(CHECK_CELL_MODELS) $(CHECK_MEMORY_MODELS)
 
 # ID register value of a revision: 0xCDE1, the revision, the lane count
-revision_id = $(shell printf 'CDE1%02X04' $(1))
+revision_id = $(shell printf 'CDE1%02X%02X' $(1) $(LANE_COUNT))
 
 .PHONY: revision-base revision-layout revision-id revision-id-base revision-difference revision-cells \
   revision-equiv revision-timing revision-test revision-test-fails
@@ -162,7 +162,7 @@ revision-test-fails: revision-base
 	$(call revision_stage,$(REVISION_UNCHANGED)/flow,flow/revision.tcl,$(REVISION_FROM))
 	$(call revision_finish,$(REVISION_UNCHANGED)/flow)
 	! $(MAKE) --no-print-directory revision-id REVISION_FLOW=$(REVISION_UNCHANGED)/flow > $(REVISION_UNCHANGED)/id_read.log 2>&1
-	grep -H 'reads ID 0x$(shell printf 'CDE1_%02X04' $(REVISION_FROM)), not 0x$(shell printf 'CDE1_%02X04' $(REVISION))' \
+	grep -H 'reads ID 0x$(shell printf 'CDE1_%02X%02X' $(REVISION_FROM) $(LANE_COUNT)), not 0x$(shell printf 'CDE1_%02X%02X' $(REVISION) $(LANE_COUNT))' \
 	  $(REVISION_UNCHANGED)/id_read.log
 	! $(MAKE) --no-print-directory revision-difference REVISION_FLOW=$(REVISION_UNCHANGED)/flow \
 	  > $(REVISION_UNCHANGED)/difference.log 2>&1
