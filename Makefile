@@ -16,6 +16,8 @@ DESIGN_JSON := $(if $(filter cd_estimator,$(LEVEL)),design.json,designs/$(LEVEL)
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SRAM_COUNT := $(if $(filter cd_estimator,$(LEVEL)),17,15)
 LANE_COUNT := $(if $(filter cd_estimator,$(LEVEL)),4,2)
+# the derivative's pictures in runs/ carry a prefix
+PICTURE_PREFIX := $(if $(filter cd_estimator,$(LEVEL)),,l2_)
 # the flow's settings common to both levels, then the level's own
 LEVEL_SETTINGS := flow/config.tcl flow/levels/$(LEVEL).tcl
 BUILD := $(if $(filter cd_estimator,$(LEVEL)),build,build/$(LEVEL))

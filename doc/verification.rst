@@ -499,44 +499,27 @@ any sign in the four-lane results. For the derivative CI runs, in this
 order:
 
 - synthesis and the flow through placement, the floorplan check and its
-  failure cases;
+  failure cases, the layout's constrained check, the equivalence of the
+  placed netlist and the spare check on the placed DEF;
 - ``signoff run --early`` on the placed DEF;
 - sign-off's lock, design and bench checks on ``signoff/cd_estimator_l2.toml``.
 
 The layout part comes first so that a landing still shows the derivative's
-floorplan when its bench check fails. That check builds the testbench with
-the design file's defines (``DUT_TOP=cd_estimator_l2``), and so does our
-``make check-bus-hold LEVEL=cd_estimator_l2``. Both need a testbench that
-instantiates ```DUT_TOP`` and reads its lane count from ID[7:0]. Until it
-does, the bench check fails with "cd_estimator_l2 must stand once, as dut",
-our bus hold runs fail to build, and CI fails with them.
+floorplan when its bench check fails. The bench check and our ``make
+check-bus-hold LEVEL=cd_estimator_l2`` build the testbench with the design
+file's defines (``DUT_TOP=cd_estimator_l2``).
 
-These are left out of CI for the derivative and run in its own sign-off:
+The derivative's coverage and mutants are left out of CI and run in its
+own sign-off. They took 2.3 of the 8 minutes of the four-lane part, and
+judge the RTL below the top, which both levels share, with the bench that
+both share. The failure cases of the constrained and spare checks do not
+depend on the level and run in the four-lane part alone.
 
-- Coverage and mutants. They took 2.3 of the 8 minutes of the four-lane
-  part, and judge the RTL below the top that both levels share.
-- The spare check. On the derivative's placed DEF, 73 of its 29,700
-  standard cells lie further than the 40 um reach from a complete cluster,
-  the farthest 50.9 um away beside the twiddle SRAMs at the south edge.
-  Placement reports the same cells. The check's failure cases behave at
-  the derivative as at the four-lane block.
-- The constrained check and the equivalence of the placed netlist, which
-  run the same scripts and jobs as in the four-lane part.
-
-One run from an empty build folder took 11.4 minutes:
-
-=====================================================  =========  ==========
-part, minutes                                          four-lane  derivative
-=====================================================  =========  ==========
-sign-off's function checks                             3.2        0.8
-model's quick tests                                    0.1
-synthesis and the flow through placement               0.5        0.7
-floorplan check, constrained check, failure cases      0.3        0.2
-equivalence of the placed netlist                      0.5
-spare check with its test case and damaged copies      1.4
-``signoff run --early`` on the placed DEF              2.2        1.7
-total                                                  8.0        3.4
-=====================================================  =========  ==========
+The four-lane part took 8.0 minutes from an empty build folder. The
+derivative's part (``make ci-derivative``) took 4.8 minutes by itself from
+an empty build folder on commit c868bb2, of which sign-off's function checks
+were about 0.8, synthesis and the flow through placement 0.7, and
+``signoff run --early`` 1.7.
 
 Floorplan check at both levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

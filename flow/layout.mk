@@ -92,8 +92,8 @@ layout-check-fails: $(LAYOUT_RESULTS)/4_place.odb
 	grep -H 'macro_halo is set in both' $(LAYOUT_SCRATCH)/again.log
 
 # The viewer skips cells under a pixel, so the picture is drawn large and scaled.
-layout-picture: runs/placement.png
-runs/placement.png: $(LAYOUT_RESULTS)/4_place.odb flow/picture.tcl
+layout-picture: runs/$(PICTURE_PREFIX)placement.png
+runs/$(PICTURE_PREFIX)placement.png: $(LAYOUT_RESULTS)/4_place.odb flow/picture.tcl
 	@mkdir -p $(LAYOUT_SCRATCH)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_RESULTS)/4_place.def \
 	  PICTURE_PNG=$(LAYOUT_SCRATCH)/placement_full.png \
@@ -200,8 +200,8 @@ route-seeds: $(LAYOUT_RESULTS)/5_cts.odb
 # Nets through each gcell over its tracks, at the fullest layer, from the
 # route guides of the draw that detailed routing takes
 .PHONY: congestion-picture
-congestion-picture: runs/congestion.png
-runs/congestion.png: $(LAYOUT_RESULTS)/5_route.odb flow/congestion_map.py
+congestion-picture: runs/$(PICTURE_PREFIX)congestion.png
+runs/$(PICTURE_PREFIX)congestion.png: $(LAYOUT_RESULTS)/5_route.odb flow/congestion_map.py
 	python3 flow/congestion_map.py --guides $(LAYOUT_RESULTS)/reports/5_route.guide \
 	  --def $(LAYOUT_RESULTS)/5_cts.def --tech-lef $(word 1,$(LAYOUT_LEFS)) \
 	  --macro-lef $(filter %fakeram_256x128.lef %fakeram_256x64.lef,$(LAYOUT_LEFS)) \
@@ -261,8 +261,8 @@ $(LAYOUT_VIEW_DIR)/$(TOP).lef: $(LAYOUT_RESULTS)/6_final.odb $(STAMPS)/views.has
 	$(call layout_stage,views,6_views_lef)
 
 # ROUTED PICTURE
-routing-picture: runs/routing.png
-runs/routing.png: $(LAYOUT_RESULTS)/6_final.def flow/picture.tcl
+routing-picture: runs/$(PICTURE_PREFIX)routing.png
+runs/$(PICTURE_PREFIX)routing.png: $(LAYOUT_RESULTS)/6_final.def flow/picture.tcl
 	@mkdir -p $(LAYOUT_SCRATCH)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_RESULTS)/6_final.def \
 	  PICTURE_PNG=$(LAYOUT_SCRATCH)/routing_full.png \

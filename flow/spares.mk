@@ -26,6 +26,6 @@ constrained-check-fails: $(LAYOUT_RESULTS)/4_place.odb
 
 # PICTURE
 .PHONY: spare-picture
-spare-picture: runs/spares.png
-runs/spares.png: $(LAYOUT_RESULTS)/6_final.def flow/spare_picture.py flow/layout_settings.py $(LEVEL_SETTINGS)
+spare-picture: runs/$(PICTURE_PREFIX)spares.png
+runs/$(PICTURE_PREFIX)spares.png: $(LAYOUT_RESULTS)/6_final.def flow/spare_picture.py flow/layout_settings.py $(LEVEL_SETTINGS)
 	python3 flow/spare_picture.py --def $< --lef $(LAYOUT_LEFS) --settings $(LEVEL_SETTINGS) -o $@
