@@ -108,6 +108,19 @@ scan input in shift mode at FF (``make hold-groups``):
    shift  FF          28.8      23.5      28.5      23.3      14.7      47.7
    hold groups: 0 groups under 10 ps
 
+Metal revision
+--------------
+
+``make revision-test LEVEL=cd_estimator_l2`` raised the metal revision to 1
+on a copy of run 16's database: one bit changed, one pin moved and two nets
+were routed again in 4.5 s, with all 135,368 cells kept where they were. The
+finished netlists read ID 0xCDE1_0002 (base) and 0xCDE1_0102 (revision) in
+gate simulation, the revision-1 RTL was proved equal to the revised netlist,
+and setup and hold at SS and FF came out unchanged in the flow's own timing
+sessions (21.9 and 42.5 ps at SS, 268.6 and 18.7 ps at FF). ``make
+revision-test-fails LEVEL=cd_estimator_l2`` refused a moved tie cell and an
+unchanged revision, as for the four-lane block.
+
 Not checked
 -----------
 
