@@ -21,7 +21,27 @@ Runs
   ``record``, since ``runs/signoff.csv`` had no row for the derivative yet.
 - Run 17 is ``make signoff LEVEL=cd_estimator_l2 SIGNOFF_RECORD=--record``
   in a clean clone of commit 086e7da, with an empty build folder and an
-  empty home folder. Its results are in the section Record run below.
+  empty home folder, beside a four-lane run. It built every stage from the
+  RTL to the same DEF, synthesized netlist (988c58e9696b) and SPEF
+  (72901d416727) as run 16, ran the project's own checks, and gave SIGNOFF
+  PASS with 27 checks passed in 43 minutes. It wrote the derivative's 14
+  figures to ``runs/signoff.csv``. The clone stood where sign-off finds no
+  locked limits, so its lock check was not applicable; CI and the release
+  run judge the lock.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 507 s
+   PASS  ir           2 of 2 items passed, 1361 s
+   PASS  gatesim      24 of 24 items passed, 1915 s
+   PASS  drc          3 of 3 items passed, 2154 s
+   PASS  mutants      2 of 2 items passed, 2346 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cd_estimator_l2: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   hold groups: 0 groups under 10 ps
+
+Run 16's log, for the same layout:
 
 .. code-block:: text
 

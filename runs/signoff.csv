@@ -14,3 +14,17 @@ cd_estimator,setup_slack_ns,0.035625
 cd_estimator,synth_cells,39747
 cd_estimator,timed_endpoints,27357
 cd_estimator,wire_length_um,629882
+cd_estimator_l2,bench_hypothesis_cycles,24729
+cd_estimator_l2,bench_lanes,2
+cd_estimator_l2,cell_area_um2,4925.97
+cd_estimator_l2,core_area_um2,45706.8
+cd_estimator_l2,die_area_um2,47599.9
+cd_estimator_l2,excepted_endpoints,0
+cd_estimator_l2,exceptions,5
+cd_estimator_l2,hold_slack_ns,0.014748
+cd_estimator_l2,period_ns,0.941
+cd_estimator_l2,power_mw,144.233
+cd_estimator_l2,setup_slack_ns,0.034908
+cd_estimator_l2,synth_cells,26858
+cd_estimator_l2,timed_endpoints,21727
+cd_estimator_l2,wire_length_um,421161

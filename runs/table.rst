@@ -23,6 +23,9 @@ run    commit    stage reached     WNS     TNS     hold    overflow  DRC    area
 12     e2601d2   1.0 alone again   +33.0   0       +16.4   0         0      7,005       release.rst
 13     e9395c0   1.2, sign-off     +35.6   0       +12.1   0         0      6,944       base_1_2.rst
 14     f6cb6fb   release 1.2       +35.6   0       +12.1   0         0      6,944       release.rst
+15     e7c3012   l2, floorplans    +31.1   0       +24.4   0         --     4,562       l2_floorplan.rst
+16     086e7da   l2, sign-off      +34.9   0       +14.7   0         0      4,926       l2_closure.rst
+17     086e7da   l2, record        +34.9   0       +14.7   0         0      4,926       l2_closure.rst
 =====  ========  ================  ======  ======  ======  ========  =====  ==========  =================
 
 Run 1 is the synthesis tool's estimate of the layout, and its hold figure is
@@ -43,4 +46,9 @@ record 18 of 18). Run 13 is the whole sign-off of release 1.2's new base layers
 setup repair only), built from the RTL by ``make signoff`` in a clean
 checkout with ``--record``. It gave SIGNOFF PASS, and its area includes the
 157.0 um2 of spare cells. Run 14 is release 1.2's run on the same layout, with the release
-bars.
+bars. Runs 15 to 17 are the two-lane derivative's (``l2``). Run 15 is its
+floorplan study: the row gives the chosen floorplan at placement (hold
+before the tree) with no overflow at any draw, and the record gives all six
+floorplans. Run 16 is its whole sign-off in the working tree, which failed
+only its record check, since the record had no row for it yet; run 17 is
+the same from a clean checkout with ``--record``, which gave SIGNOFF PASS.
