@@ -601,8 +601,10 @@ Release 1.2 changed the RTL after the freeze, for two reasons. ECO 1's change
 1.1 patches into ``rtl/``, ``tb/`` and ``constraints/``, following the ECO 1
 record. The metal revision was added, following B8 of the design review. The
 RTL is frozen again as of commit 95158f8, the last to change a file of the
-four-lane block in ``rtl/``. The two-lane derivative's top was added after it
-as a file of its own and changed none of them.
+four-lane block in ``rtl/``. Release 1.3 added the two-lane derivative's top
+(``rtl/cd_estimator_l2.sv``, commit e048fa6) as a file of its own, following
+D1 of the design review, and changed none of the four-lane files, so the
+four-lane synthesized netlist is still run 13's.
 
 The outline is fixed from the floorplan of the frozen RTL: 5,975 um2 of
 standard cells after scan and 21,067 um2 of macros at 52% give a core of
