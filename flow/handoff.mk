@@ -141,7 +141,7 @@ $(HANDOFF_PAIR_WRAPPER): $(HANDOFF_PAIR_SOURCE)
 HANDOFF_ARC_TOLERANCE ?= 8
 HANDOFF_LOAD_FF ?= 10
 HANDOFF_CHECK_LEF = python3 checks/handoff/check_lef.py --def $(HANDOFF_LAYOUT)/6_final.def \
-  --interface doc/interface.rst --settings $(LEVEL_SETTINGS)
+  --settings $(LEVEL_SETTINGS) --interface doc/interface.rst
 # $(1) the view, $(2) the corner, $(3) the port timing
 HANDOFF_CHECK_LIBERTY = python3 checks/handoff/liberty_ports.py $(1) $(3) --load $(HANDOFF_LOAD_FF) \
   --clocks $(HANDOFF_WORK)/port_clocks_$(2).tsv --sdc $(HANDOFF_WORK)/$(TOP)_no_driver_$(2).sdc \
