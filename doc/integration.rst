@@ -331,12 +331,11 @@ LEVEL=cd_estimator_l2`` writes its views into
 ``build/cd_estimator_l2/flow/handoff`` and runs the same checks, with a
 Liberty deviation list of its own, which is empty.
 
-The derivative has not been signed off. The figures here come from the
-views that ``make handoff LEVEL=cd_estimator_l2`` wrote at commit 53b2912
-from the layout that ``make final gds layout-views LEVEL=cd_estimator_l2``
-built in ``build/cd_estimator_l2/flow`` at four threads (``6_final.def``
-sha256 ea0f48c55a00), and from sign-off's slack check alone on that DEF
-(``signoff run --only slack``, SIGNOFF PARTIAL), which the manifest names.
+The derivative is signed off in release 1.3 (run 17 from a clean checkout,
+and the release run). The figures here come from its hand-off views, which
+``make handoff LEVEL=cd_estimator_l2`` writes from the signed-off layout
+(``6_final.def`` sha256 ea0f48c55a00, built at four threads), and from its
+sign-off.
 
 =====================  =====================================  =====================================
 item                   ``cd_estimator``                       ``cd_estimator_l2``
@@ -396,8 +395,8 @@ skew over core sinks with SRAMs                     61.7 ps         48.5 ps     
 views' clock-tree path, min and max (rise, 0 slew)  258.1, 330.2    199.4, 255.5    162.0, 214.6    hand-off
 view against layout, clock-to-output                1.14 ps         0.48 ps         0.49 ps         hand-off
 view against layout, setup and hold at the inputs   0.53 ps         0.54 ps         0.49 ps         hand-off
-worst setup and hold slack, functional mode         +34.9, +41.9    +231.9, +26.6   +285.4, +14.9   slack check
-worst hold slack, shift mode                        +42.0           +27.4           +14.7           slack check
+worst setup and hold slack, functional mode         +34.9, +41.9    +231.9, +26.6   +285.4, +14.9   sign-off
+worst hold slack, shift mode                        +42.0           +27.4           +14.7           sign-off
 ==================================================  ==============  ==============  ==============  ===========
 
 The clock report counts 4,302 core registers and 100 bus registers. The
@@ -407,8 +406,10 @@ where the four-lane block leaves 39.9 ps. We did not trace why. The slack
 rests on the SRAMs' typical view, so it is an estimate, and it is the worst
 over every endpoint, port paths included.
 
-Not known for the derivative, because its sign-off has not run: power, the
-static drop on each rail and what it leaves for the DSP's grid, DRC, LVS and
-the other checks of a whole sign-off. The four-lane figures do not stand
-for them. Flat timing of two derivatives was not run (``make flat-timing``
-refuses the level), and every caveat of the views above applies.
+Its sign-off gave 144.2 mW on the workload at TT (four lanes: 161.2 mW)
+and a static drop of 1.53% on VDD and 1.29% on VSS, both with the macros'
+estimated power, which leaves 1.47% of the 3% limit to the DSP's grid on
+VDD. DRC was clean on the deck's draw of 99 of the die's 494 windows, and
+LVS passed with the SRAMs taken as their LEF pins. Flat timing of two
+derivatives was not run (``make flat-timing`` refuses the level), and every
+caveat of the views above applies.
