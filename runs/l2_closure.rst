@@ -28,6 +28,13 @@ Runs
   figures to ``runs/signoff.csv``. The clone stood where sign-off finds no
   locked limits, so its lock check was not applicable; CI and the release
   run judge the lock.
+- Run 19 is release 1.3's run (``runs/release.rst``), ``make signoff
+  LEVEL=cd_estimator_l2 SIGNOFF_RECORD=--release`` in a clean clone of
+  commit 21c001a where the lock is judged, with an empty build folder and
+  an empty home folder. It built the same three files again, passed the
+  project's own checks, and gave SIGNOFF PASS with 29 checks passed (lock
+  and record 16 of 16 among them) in 53 minutes, and ``make handoff
+  handoff-fails LEVEL=cd_estimator_l2`` passed after it.
 
 .. code-block:: text
 
@@ -145,8 +152,12 @@ Not checked
 -----------
 
 - Sign-off's RTL check proves 4,058 of 4,402 registers' next states, and the
-  other 344 of its 15,227 compare points (the lanes' real and imaginary
-  parts behind the multipliers) rest on 64 random runs of 20,000 cycles. The
+  other 344 of its 15,227 compare points rest on 64 random runs of 20,000
+  cycles. In release run 19 (``runs/release.rst``) 384 points rested on
+  them: the lanes' ``real_high``, ``imaginary_high``, ``real_low`` and
+  ``imaginary_low`` (172), the cost accumulator's ``square``, ``power_x``,
+  ``power_y`` and ``error`` (210) and two bits of the sequencer's
+  ``product``. The
   project's own equivalence proves the RTL against the synthesized netlist,
   and that netlist against the placed one, with no undecided point (in CI).
 - The DRC deck judged 99 of the die's 494 windows in each run.

@@ -144,3 +144,130 @@ figures by clock with no miss and no deviation listed (worst 0.94 ps), and a
 two-instance wrapper with every endpoint constrained in both tools. Two more
 draws of the DRC deck on the same layout (seeds 2 and 3, in the working tree)
 were clean, and the overlap of the draws was not measured.
+
+Release 1.3
+===========
+
+Release 1.3 is commit 21c001a. It adds the two-lane derivative
+``cd_estimator_l2`` (``runs/l2_floorplan.rst``, ``runs/l2_closure.rst``)
+beside the four-lane block, whose RTL, scripts' results and layout are
+release 1.2's.
+
+- Run 18 is ``make signoff`` for the four-lane block in a clean clone of
+  commit 086e7da, beside run 17, with an empty build folder and an empty
+  home folder. It gave SIGNOFF PASS with 28 checks passed and the record
+  check at 17 of 17, and the synthesized netlist, DEF and SPEF have run
+  13's hashes.
+- Run 19 is the release run of both levels at commit 21c001a, each in a
+  clean clone of its own beside the other, with an empty build folder and
+  an empty home folder, on four threads each: ``make signoff
+  LEVEL=cd_estimator_l2 SIGNOFF_RECORD=--release`` and ``make signoff
+  SIGNOFF_RECORD=--release``, then ``make handoff handoff-fails`` at each
+  level. Each built every stage from the RTL, ran the project's own checks
+  and signed off with the release bars: the derivative in 53 minutes, the
+  four-lane block in 65, and the hand-offs in under two minutes each.
+
+Two earlier tries of run 19 did not count. At commit 2215b48 both
+sign-offs passed with the release bars, but ``make handoff`` stopped,
+since the LEF check read the LEF as a second settings file; commit 301a435
+mended the make rule. A try at 21c001a was cut off when its machine shut
+down, and its build folders were lost with it, so run 19 started again
+from empty folders.
+
+The derivative's sign-off in run 19 (excerpt):
+
+.. code-block:: text
+
+   signoff run signoff/cd_estimator_l2.toml -j 4 --out build/cd_estimator_l2/signoff/cd_estimator_l2 --release
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 724 s
+   PASS  ir           2 of 2 items passed, 1267 s
+   PASS  rtl          7 of 7 items passed, 1459 s
+           note: not a full proof: 384 of 15227 compare points rest on 20000 random cycles
+   PASS  drc          3 of 3 items passed, 2685 s
+           note: the deck ran on 99 of the die's 494 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 2860 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cd_estimator_l2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The four-lane block's sign-off in run 19 (excerpt):
+
+.. code-block:: text
+
+   signoff run signoff/cd_estimator.toml -j 4 --out build/signoff/cd_estimator --release
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 921 s
+   PASS  rtl          7 of 7 items passed, 2702 s
+           note: not a full proof: 835 of 19337 compare points rest on 20000 random cycles
+   PASS  drc          3 of 3 items passed, 3342 s
+           note: the deck ran on 112 of the die's 560 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 3504 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cd_estimator: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both records passed, so every recorded figure of each level came out
+within its record's tolerance of runs 13 and 17. The project's own checks
+ran ahead of each sign-off in the same make run and passed: scan shift (16
+chains), the four-state reset check on the RTL and the finished netlist,
+the bus hold probe, hold area (5.52% at two lanes), SLVT share (13.8% at two
+lanes), the floorplan check, the clock report (every limit met; 333.5 ps
+and 61.7 ps of skew at two lanes), the route under seeds 1 and 2 (no
+overflow), the scan-enable check (fanout 45, 241.5 ps at two lanes), the
+constrained check and the spare check (124 clusters, 38.6 um at two lanes).
+After them, ``make hold-groups`` found no group under 10 ps at either
+level.
+
+The files that make the layout are the same as run 13's at four lanes and
+run 17's at two (first 12 hex digits of the SHA-256):
+
+========================  ============  ============  ============
+four-lane file            run 13 (1.2)  run 18        run 19
+========================  ============  ============  ============
+``1_synth.v``             b8d0146db07f  b8d0146db07f  b8d0146db07f
+``6_final.def``           18877eae67dc  18877eae67dc  18877eae67dc
+``cd_estimator.spef``     4475275cddb1  4475275cddb1  4475275cddb1
+========================  ============  ============  ============
+
+========================  ============  ============  ============
+two-lane file             run 16        run 17        run 19
+========================  ============  ============  ============
+``1_synth.v``             988c58e9696b  988c58e9696b  988c58e9696b
+``6_final.def``           ea0f48c55a00  ea0f48c55a00  ea0f48c55a00
+``cd_estimator_l2.spef``  72901d416727  72901d416727  72901d416727
+========================  ============  ============  ============
+
+From the derivative's hand-off manifest in run 19:
+
+.. code-block:: text
+
+   commit     21c001a1c9b5cd0961eb6dd4cef2a065d20e6521
+   run        build/cd_estimator_l2/flow, layout 6_final.def sha256 ea0f48c55a00
+   sign-off   build/cd_estimator_l2/signoff/cd_estimator_l2, SIGNOFF PASS, on this DEF as build/cd_estimator_l2/flow/6_final.def
+   checked    make handoff-check LEVEL=cd_estimator_l2: LEF, Liberty at ss tt ff with checks/handoff/liberty_deviations_cd_estimator_l2.tsv, two-instance wrapper
+
+   view                       sha256        made by
+   cd_estimator_l2.gds        da305d152bf6  flow/gds.py
+   cd_estimator_l2.v          43f7f6756153  flow/finish.tcl, without fill, decap and taps
+   cd_estimator_l2.spef       72901d416727  flow/finish.tcl, extracted with the platform rules
+   cd_estimator_l2.lef        ec67bf823eee  flow/views.tcl VIEW=lef
+   cd_estimator_l2_ss.lib     4a3a3970074c  flow/views.tcl VIEW=ss, constraints/func.sdc
+   cd_estimator_l2_tt.lib     bbfbfa536fe9  flow/views.tcl VIEW=tt, constraints/func.sdc
+   cd_estimator_l2_ff.lib     317b0e4cb39c  flow/views.tcl VIEW=ff, constraints/func.sdc
+
+The four-lane manifest names the same commit and run 13's DEF and SPEF
+hashes. At each level the hand-off checks gave 296 LEF pins with no miss,
+blockages on M1 to M9, ``rst_n`` as the one port that both clocks reach,
+1,156 Liberty arcs a corner compared with 1,160 figures by clock with no
+miss and no deviation listed (worst 1.14 ps at two lanes, 0.94 ps at four),
+and a two-instance wrapper with every endpoint constrained. Each Liberty
+view was written in a session of its own with one corner loaded, and
+``make handoff-fails`` showed the Liberty check refusing the fast view
+judged against the slow corner's figures, the mismatch that a view written
+with several corners loaded would carry (941 misses and worst -279.98 ps
+at two lanes, 940 and -306.44 ps at four), besides its other bad views.
+
+CI (``.ci/run`` in a clean clone with an empty home folder) passed on
+commit 21c001a in 8 minutes 21 seconds, with the derivative's part
+included.

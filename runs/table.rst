@@ -26,6 +26,9 @@ run    commit    stage reached     WNS     TNS     hold    overflow  DRC    area
 15     e7c3012   l2, floorplans    +31.1   0       +24.4   0         --     4,562       l2_floorplan.rst
 16     086e7da   l2, sign-off      +34.9   0       +14.7   0         0      4,926       l2_closure.rst
 17     086e7da   l2, record        +34.9   0       +14.7   0         0      4,926       l2_closure.rst
+18     086e7da   1.2 layout again  +35.6   0       +12.1   0         0      6,944       release.rst
+19     21c001a   release 1.3, l2   +34.9   0       +14.7   0         0      4,926       release.rst
+19     21c001a   release 1.3       +35.6   0       +12.1   0         0      6,944       release.rst
 =====  ========  ================  ======  ======  ======  ========  =====  ==========  =================
 
 Run 1 is the synthesis tool's estimate of the layout, and its hold figure is
@@ -52,3 +55,8 @@ before the tree) with no overflow at any draw, and the record gives all six
 floorplans. Run 16 is its whole sign-off in the working tree, which failed
 only its record check, since the record had no row for it yet; run 17 is
 the same from a clean checkout with ``--record``, which gave SIGNOFF PASS.
+Run 18 is the four-lane block's whole sign-off at the derivative's commit,
+from a clean checkout with its record, which gave release 1.2's layout
+again (the same netlist, DEF and SPEF hashes as run 13). Run 19 is release
+1.3's run of both levels, each from a clean checkout with the release bars,
+followed by each level's hand-off; it has a row for each level.
