@@ -268,6 +268,12 @@ judged against the slow corner's figures, the mismatch that a view written
 with several corners loaded would carry (941 misses and worst -279.98 ps
 at two lanes, 940 and -306.44 ps at four), besides its other bad views.
 
+After the hand-off, ``make revision-test revision-test-fails
+LEVEL=cd_estimator_l2`` passed on run 19's database in the same clone: the
+raised revision read ID 0xCDE1_0102 against 0xCDE1_0002, both equivalence
+proofs passed, and the test refused a moved tie cell and an unchanged
+revision.
+
 CI (``.ci/run`` in a clean clone with an empty home folder) passed on
 commit 21c001a in 8 minutes 21 seconds, with the derivative's part
-included.
+included, and on commit 3c42b9e, which records run 19, in 13 minutes.
