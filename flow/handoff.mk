@@ -224,77 +224,117 @@ handoff-fails: $(HANDOFF_VIEWS) $(HANDOFF_STAMP) $(HANDOFF_WORK)/port_timing_ss.
 
 # FLAT TIMING
 # The wrapper with both instances as routed netlists, each with its own SPEF,
-# under the wrapper's flat SDC, one corner a session. The block alone is timed
-# the same way, so that a difference is the wrapper's and not the extraction's
-# or the timer's. Hold inside a block must keep 10 ps, the margin the block
-# was closed with for this run.
+# under the wrapper's flat SDC, one corner a session, in each mode. The block
+# alone is timed the same way, so that a difference is the wrapper's and not
+# the extraction's or the timer's. Hold inside a block must keep 10 ps, the
+# margin the block was closed with for this run.
 FLAT_DIR ?= $(HANDOFF_LAYOUT)/flat_timing
 FLAT_WORK ?= $(HANDOFF_WORK)/flat
 FLAT_THREADS ?= 6
 FLAT_HOLD_FLOOR ?= 10
-FLAT_WRAPPER := checks/handoff/pair/cd_estimator_pair.v
-FLAT_SDC ?= checks/handoff/pair/cd_estimator_pair_flat.sdc
-# The block's own sign-off (run 13), setup and hold inside it in ps
-FLAT_SIGNOFF ?= ss:35.6:40.1 tt:283.2:29.0 ff:331.5:20.1
+FLAT_MODES := func shift
+# The level's own wrapper, the four-lane one with its module and instances
+# renamed
+FLAT_WRAPPER = $(HANDOFF_PAIR_WRAPPER)
+# Functional mode needs a bus clock on each instance's divider. Shift mode
+# has one clock at the shared port and budgets every input and output from
+# the mean arrival over both blocks' registers, so the block's own shift SDC
+# serves the wrapper as it stands.
+FLAT_SDC_func ?= checks/handoff/pair/cd_estimator_pair_flat.sdc
+FLAT_SDC_shift ?= $(HANDOFF_SHIFT_SDC)
+FLAT_BLOCK_SDC_func = $(HANDOFF_FUNC_SDC)
+FLAT_BLOCK_SDC_shift = $(HANDOFF_SHIFT_SDC)
+# Each level's sign-off, setup and hold in ps between the block's own
+# registers and macros, in each mode, from the sign-off's timing tables: the
+# four-lane block's run 13 (run 19 has the same DEF and SPEF) and the
+# derivative's run 19 (run 17 has the same DEF and SPEF). In shift mode the
+# clock is 10 ns, and the worst hold of the mode is a port path.
+FLAT_SIGNOFF_cd_estimator_func := ss:35.6:40.1 tt:283.2:29.0 ff:331.5:20.1
+FLAT_SIGNOFF_cd_estimator_shift := ss:9094.6:40.1 tt:9342.2:29.0 ff:9390.5:20.1
+FLAT_SIGNOFF_cd_estimator_l2_func := ss:34.9:42.0 tt:288.0:27.4 ff:395.0:20.0
+FLAT_SIGNOFF_cd_estimator_l2_shift := ss:9093.9:42.0 tt:9347.0:27.4 ff:9454.0:20.0
+# Run-time copies of the sequential libraries, one folder a corner, with no
+# condition on the clock gates' output arcs
+FLAT_GATE_LIBS = $(FLAT_WORK)/gate_liberty
 FLAT_PAIR_SPEFS = u_line0=$(HANDOFF_DIR)/$(TOP).spef u_line1=$(HANDOFF_DIR)/$(TOP).spef
 # The views are not prerequisites, so that this run never starts a view
 # session of its own.
 FLAT_VIEWS = test -s $(HANDOFF_DIR)/$(TOP).v -a -s $(HANDOFF_DIR)/$(TOP).spef \
   || { echo "FLAT-FAIL: no netlist or SPEF in $(HANDOFF_DIR): run make handoff first"; exit 1; }
-# $(1) the corner, $(2) the wrapper or nothing, $(3) the SDC, $(4) the SPEFs, $(5) the table, $(6) the log
-FLAT_RUN = FLAT_CORNER=$(1) FLAT_NETLIST=$(HANDOFF_DIR)/$(TOP).v FLAT_WRAPPER=$(2) FLAT_SDC=$(3) \
-  FLAT_SPEFS='$(4)' FLAT_REPORT=$(5) FLAT_WORK=$(FLAT_WORK)/$(basename $(notdir $(5))) \
+# $(1) the mode, $(2) the corner, $(3) the wrapper or nothing, $(4) the SDC,
+# $(5) the SPEFs, $(6) the table, $(7) the log
+FLAT_RUN = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_GATE_LIBS=$(FLAT_GATE_LIBS)/$(2) FLAT_NETLIST=$(HANDOFF_DIR)/$(TOP).v FLAT_WRAPPER=$(3) FLAT_SDC=$(4) \
+  FLAT_SPEFS='$(5)' FLAT_REPORT=$(6) FLAT_WORK=$(FLAT_WORK)/$(1)_$(basename $(notdir $(6))) \
   FLAT_HOLD_FLOOR=$(FLAT_HOLD_FLOOR) THREADS=$(FLAT_THREADS) \
-  $(STA) -no_init -exit checks/handoff/flat_timing.tcl > $(6) 2>&1
+  $(STA) -no_init -exit checks/handoff/flat_timing.tcl > $(7) 2>&1
 
 .PHONY: flat-timing flat-timing-fails
 
-# Flat timing is set against the block's own sign-off, and only the
-# four-lane block has one, so another level is refused.
-ifneq ($(LEVEL),cd_estimator)
-flat-timing flat-timing-fails:
-	@echo "FLAT-FAIL: flat timing serves LEVEL=cd_estimator only, not $(LEVEL), whose sign-off FLAT_SIGNOFF does not hold"; exit 1
-else
-flat-timing: $(foreach corner,$(HANDOFF_CORNERS),$(FLAT_DIR)/pair_$(corner).tsv $(FLAT_DIR)/block_$(corner).tsv)
-	python3 checks/handoff/flat_summary.py --folder $(FLAT_DIR) --signoff $(FLAT_SIGNOFF) \
-	  --output $(FLAT_DIR)/flat_timing.rpt
-
-$(FLAT_DIR)/pair_%.tsv: $(FLAT_WRAPPER) $(FLAT_SDC) checks/handoff/flat_timing.tcl
-	@$(FLAT_VIEWS)
+$(FLAT_GATE_LIBS)/%.log: checks/handoff/gate_conditions.py
 	@mkdir -p $(@D)
-	$(call FLAT_RUN,$*,$(FLAT_WRAPPER),$(FLAT_SDC),$(FLAT_PAIR_SPEFS),$@,$(FLAT_DIR)/pair_$*.log) \
-	  || (grep -E 'FLAT-FAIL|Error' $(FLAT_DIR)/pair_$*.log | tail -20; exit 1)
-	grep '^flat:' $(FLAT_DIR)/pair_$*.log | tail -1
+	python3 checks/handoff/gate_conditions.py --libraries $(ASAP7_LIB_DIR) --corner $* --output $(@D)/$* > $@.new
+	mv $@.new $@
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(FLAT_GATE_LIBS)/$(corner).log)
 
-$(FLAT_DIR)/block_%.tsv: $(HANDOFF_FUNC_SDC) checks/handoff/flat_timing.tcl
-	@$(FLAT_VIEWS)
-	@mkdir -p $(@D)
-	$(call FLAT_RUN,$*,,$(HANDOFF_FUNC_SDC),=$(HANDOFF_DIR)/$(TOP).spef,$@,$(FLAT_DIR)/block_$*.log) \
-	  || (grep -E 'FLAT-FAIL|Error' $(FLAT_DIR)/block_$*.log | tail -20; exit 1)
-	grep '^flat:' $(FLAT_DIR)/block_$*.log | tail -1
+# $(1) the mode: the pair's and the block's sessions, one a corner
+define FLAT_MODE_RULES
+$(FLAT_DIR)/$(1)/pair_%.tsv: $(FLAT_WRAPPER) $(FLAT_SDC_$(1)) checks/handoff/flat_timing.tcl $(FLAT_GATE_LIBS)/%.log
+	@$$(FLAT_VIEWS)
+	@mkdir -p $$(@D)
+	$$(call FLAT_RUN,$(1),$$*,$(FLAT_WRAPPER),$(FLAT_SDC_$(1)),$$(FLAT_PAIR_SPEFS),$$@,$$(@D)/pair_$$*.log) \
+	  || (grep -E 'FLAT-FAIL|Error' $$(@D)/pair_$$*.log | tail -20; exit 1)
+	grep '^flat:' $$(@D)/pair_$$*.log | tail -1
+
+$(FLAT_DIR)/$(1)/block_%.tsv: $(FLAT_BLOCK_SDC_$(1)) checks/handoff/flat_timing.tcl $(FLAT_GATE_LIBS)/%.log
+	@$$(FLAT_VIEWS)
+	@mkdir -p $$(@D)
+	$$(call FLAT_RUN,$(1),$$*,,$(FLAT_BLOCK_SDC_$(1)),=$$(HANDOFF_DIR)/$$(TOP).spef,$$@,$$(@D)/block_$$*.log) \
+	  || (grep -E 'FLAT-FAIL|Error' $$(@D)/block_$$*.log | tail -20; exit 1)
+	grep '^flat:' $$(@D)/block_$$*.log | tail -1
+
+$(FLAT_DIR)/flat_timing_$(1).rpt: $(foreach corner,$(HANDOFF_CORNERS),$(FLAT_DIR)/$(1)/pair_$(corner).tsv $(FLAT_DIR)/$(1)/block_$(corner).tsv) \
+    checks/handoff/flat_summary.py
+	python3 checks/handoff/flat_summary.py --folder $(FLAT_DIR)/$(1) --mode $(1) \
+	  --signoff $(FLAT_SIGNOFF_$(LEVEL)_$(1)) --output $$@
+endef
+$(foreach mode,$(FLAT_MODES),$(eval $(call FLAT_MODE_RULES,$(mode))))
+
+flat-timing: $(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/flat_timing_$(mode).rpt)
 
 # The flat run must refuse a wrapper whose second instance has no SPEF, a
-# flat SDC whose hold uncertainty no path inside the blocks can meet, and a
-# block whose bus slave flop is left unclocked (its clock pin held at 0 in
-# the SDC), which the spare flops' allowance must not hide.
+# flat SDC whose hold uncertainty no path inside the blocks can meet (in
+# each mode), and a block whose bus slave flop is left unclocked (its clock
+# pin held at 0 in the SDC), which the spare flops' allowance must not hide.
+# The library copy must refuse a group that holds no clock gate, and shift
+# mode with the kit's own sequential libraries must leave registers
+# unclocked, which is why the copies are read.
 FLAT_BAD = $(FLAT_WORK)/bad
-flat-timing-fails:
+flat-timing-fails: $(FLAT_WRAPPER) $(FLAT_GATE_LIBS)/ff.log
 	@$(FLAT_VIEWS)
 	@mkdir -p $(FLAT_BAD)
-	! $(call FLAT_RUN,ff,$(FLAT_WRAPPER),$(FLAT_SDC),u_line0=$(HANDOFF_DIR)/$(TOP).spef,$(FLAT_BAD)/no_line1_spef.tsv,$(FLAT_BAD)/no_line1_spef.log)
+	! python3 checks/handoff/gate_conditions.py --libraries $(ASAP7_LIB_DIR) --corner ff --group INVBUF \
+	  --output $(FLAT_BAD)/no_gate > $(FLAT_BAD)/no_gate.log 2>&1
+	grep -q 'GATE-FAIL: .*INVBUF.* holds no ICG cell' $(FLAT_BAD)/no_gate.log
+	! FLAT_MODE=shift FLAT_CORNER=ff FLAT_GATE_LIBS=$(ASAP7_LIB_DIR) FLAT_NETLIST=$(HANDOFF_DIR)/$(TOP).v FLAT_WRAPPER= \
+	  FLAT_SDC=$(FLAT_BLOCK_SDC_shift) FLAT_SPEFS='=$(HANDOFF_DIR)/$(TOP).spef' FLAT_REPORT=$(FLAT_BAD)/kit_gates.tsv \
+	  FLAT_WORK=$(FLAT_BAD)/kit_gates FLAT_HOLD_FLOOR=$(FLAT_HOLD_FLOOR) THREADS=$(FLAT_THREADS) \
+	  $(STA) -no_init -exit checks/handoff/flat_timing.tcl > $(FLAT_BAD)/kit_gates.log 2>&1
+	grep -q 'FLAT-FAIL: unconstrained endpoints, unclocked registers or loops' $(FLAT_BAD)/kit_gates.log
+	! $(call FLAT_RUN,func,ff,$(FLAT_WRAPPER),$(FLAT_SDC_func),u_line0=$(HANDOFF_DIR)/$(TOP).spef,$(FLAT_BAD)/no_line1_spef.tsv,$(FLAT_BAD)/no_line1_spef.log)
 	grep 'FLAT-FAIL' $(FLAT_BAD)/no_line1_spef.log
 	grep -Eq '^FLAT-FAIL: [0-9]+ drivers without parasitics, such as \{u_line1/' $(FLAT_BAD)/no_line1_spef.log
-	sed -E 's/^(set_clock_uncertainty -hold) 8 /\1 80 /' $(FLAT_SDC) > $(FLAT_BAD)/hold_80.sdc
-	grep -q 'uncertainty -hold 80 .get_clocks clk' $(FLAT_BAD)/hold_80.sdc
-	! $(call FLAT_RUN,ff,$(FLAT_WRAPPER),$(FLAT_BAD)/hold_80.sdc,$(FLAT_PAIR_SPEFS),$(FLAT_BAD)/hold_80.tsv,$(FLAT_BAD)/hold_80.log)
-	grep 'FLAT-FAIL' $(FLAT_BAD)/hold_80.log
-	grep -Eq '^FLAT-FAIL: hold inside u_line0 -[0-9.]+ ps, under 10' $(FLAT_BAD)/hold_80.log
+	sed -E 's/^(set_clock_uncertainty -hold) 8 /\1 80 /' $(FLAT_SDC_func) > $(FLAT_BAD)/hold_80_func.sdc
+	grep -q 'uncertainty -hold 80 .get_clocks clk' $(FLAT_BAD)/hold_80_func.sdc
+	! $(call FLAT_RUN,func,ff,$(FLAT_WRAPPER),$(FLAT_BAD)/hold_80_func.sdc,$(FLAT_PAIR_SPEFS),$(FLAT_BAD)/hold_80_func.tsv,$(FLAT_BAD)/hold_80_func.log)
+	grep 'FLAT-FAIL' $(FLAT_BAD)/hold_80_func.log
+	grep -Eq '^FLAT-FAIL: hold inside u_line0 -[0-9.]+ ps, under 10' $(FLAT_BAD)/hold_80_func.log
+	sed -E 's/^(set_clock_uncertainty -hold) 8 /\1 80 /' $(FLAT_SDC_shift) > $(FLAT_BAD)/hold_80_shift.sdc
+	grep -q 'uncertainty -hold 80 .get_clocks clk' $(FLAT_BAD)/hold_80_shift.sdc
+	! $(call FLAT_RUN,shift,ff,$(FLAT_WRAPPER),$(FLAT_BAD)/hold_80_shift.sdc,$(FLAT_PAIR_SPEFS),$(FLAT_BAD)/hold_80_shift.tsv,$(FLAT_BAD)/hold_80_shift.log)
+	grep 'FLAT-FAIL' $(FLAT_BAD)/hold_80_shift.log
+	grep -Eq '^FLAT-FAIL: hold inside u_line0 -[0-9.]+ ps, under 10' $(FLAT_BAD)/hold_80_shift.log
 	{ cat $(HANDOFF_FUNC_SDC); echo 'set_case_analysis 0 [get_pins {u_axi_lite_slave.active$$_DFF_P_/CLK}]'; } \
 	  > $(FLAT_BAD)/unclocked.sdc
-	! FLAT_CORNER=ff FLAT_NETLIST=$(HANDOFF_DIR)/$(TOP).v FLAT_WRAPPER= FLAT_SDC=$(FLAT_BAD)/unclocked.sdc \
-	  FLAT_SPEFS='=$(HANDOFF_DIR)/$(TOP).spef' FLAT_REPORT=$(FLAT_BAD)/unclocked.tsv FLAT_WORK=$(FLAT_BAD)/unclocked \
-	  FLAT_HOLD_FLOOR=$(FLAT_HOLD_FLOOR) THREADS=$(FLAT_THREADS) \
-	  $(STA) -no_init -exit checks/handoff/flat_timing.tcl > $(FLAT_BAD)/unclocked.log 2>&1
+	! $(call FLAT_RUN,func,ff,,$(FLAT_BAD)/unclocked.sdc,=$(HANDOFF_DIR)/$(TOP).spef,$(FLAT_BAD)/unclocked.tsv,$(FLAT_BAD)/unclocked.log)
 	grep -q 'FLAT-FAIL: unconstrained endpoints, unclocked registers or loops' $(FLAT_BAD)/unclocked.log
 	grep -q 'u_axi_lite_slave.active' $(FLAT_BAD)/unclocked.log
-endif

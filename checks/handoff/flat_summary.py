@@ -29,13 +29,15 @@ def worst(rows, line, kind, check):
 
 parser = argparse.ArgumentParser(description='Tables of flat timing against the block alone and its sign-off.')
 parser.add_argument('--folder', required=True, help='folder of pair_CORNER.tsv and block_CORNER.tsv')
+parser.add_argument('--mode', required=True, choices=('func', 'shift'), help='the mode the folder was timed in')
 parser.add_argument('--signoff', nargs='+', required=True, help='CORNER:SETUP:HOLD in ps, inside the block')
 parser.add_argument('--output', required=True)
 arguments = parser.parse_args()
 
-lines = []
-# The sign-off's figure is the worst over every endpoint of the block, port
-# paths included, so it is set against the worst of all three kinds.
+lines = [f'mode: {arguments.mode}']
+# The sign-off's figures given are its worst paths between the block's own
+# registers and macros, so they are set against the paths inside each block.
+# "all" is the worst of the three kinds, port paths included, for reference.
 lines.append(f"{'corner':6} {'check':5} {'line':8} {'inside':>7} {'alone':>7} {'vs alone':>8} "
              f"{'from ports':>10} {'to ports':>8} {'all':>7} {'sign-off':>8} {'vs sign-off':>11}")
 times = []
@@ -54,7 +56,7 @@ for item in arguments.signoff:
             every = min(inside, inputs, outputs)
             lines.append(f"{corner.upper():6} {check:5} {line:8} {inside:7.1f} {alone[check]:7.1f} "
                          f"{inside - alone[check]:+8.1f} {inputs:10.1f} {outputs:8.1f} {every:7.1f} "
-                         f"{signoff[check]:8.1f} {every - signoff[check]:+11.1f}")
+                         f"{signoff[check]:8.1f} {inside - signoff[check]:+11.1f}")
 lines.append('session time: ' + '; '.join(times))
 text = '\n'.join(lines) + '\n'
 with open(arguments.output, 'w') as handle:

@@ -4,24 +4,38 @@ sta::set_thread_count $threads
 # kit's own, and would drown the SDC's.
 sta::suppress_msg 1212
 
+proc flat_fail {message} {
+  puts "FLAT-FAIL: $message"
+  exit 1
+}
+
 set corner [string toupper $::env(FLAT_CORNER)]
+# Functional mode has a bus clock for each block, shift mode clk alone.
+set mode $::env(FLAT_MODE)
+if {$mode ni {func shift}} {
+  flat_fail "FLAT_MODE is $mode, neither func nor shift"
+}
 set wrapper $::env(FLAT_WRAPPER)
 set work $::env(FLAT_WORK)
 set hold_floor $::env(FLAT_HOLD_FLOOR)
 set started [clock milliseconds]
 file mkdir $work
 
-proc flat_fail {message} {
-  puts "FLAT-FAIL: $message"
-  exit 1
-}
-
 # LIBRARIES
 # One corner a session, because a divided clock's latency mixes corners
-# when several are loaded.
+# when several are loaded. The sequential group is the run-time copy whose
+# clock gates' output arcs have no condition (gate_conditions.py): with the
+# kit's own, shift mode, which holds SE at 1, leaves every register behind a
+# gate unclocked.
+set gate_libraries $::env(FLAT_GATE_LIBS)
 foreach vt $vt_flavors {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*]] 0]
+    set folder [expr {$group eq "SEQ" ? $gate_libraries : "$platform/lib/NLDM"}]
+    set files [lsort [glob -nocomplain $folder/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*]]
+    if {![llength $files]} {
+      flat_fail "no $group ${vt}VT library at $corner in $folder"
+    }
+    read_liberty [lindex $files 0]
   }
 }
 foreach master $macro_masters {
@@ -138,7 +152,7 @@ if {[regexp -nocase {warning|error} $sdc_log]} {
   puts $sdc_log
   flat_fail "$::env(FLAT_SDC): a constraint matches nothing or does not run"
 }
-set clocks [expr {[dict size $lines] + 1}]
+set clocks [expr {$mode eq "func" ? [dict size $lines] + 1 : 1}]
 if {[llength [all_clocks]] != $clocks} {
   flat_fail "[llength [all_clocks]] clocks after the SDC, not $clocks"
 }
@@ -168,11 +182,35 @@ foreach line [split $setup_log "\n"] {
     lappend misses $item
   }
 }
+# check_setup names a register whose clock pin is held constant only through
+# the endpoints that this leaves unconstrained, and not always by its own
+# pins, so every register whose clock pin is constant, or that no clock
+# reaches, is named as well.
+set clocked [dict create]
+foreach cell [all_registers -cells -clock [all_clocks]] {
+  dict set clocked [get_full_name $cell] 1
+}
+set spare_registers 0
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  set value [sta::pin_sim_logic_value $pin]
+  if {[dict exists $clocked $name] && $value ni {0 1}} {
+    continue
+  }
+  if {[string match "${spare_prefix}*" [lindex [split $name /] end]]} {
+    incr spare_registers
+  } else {
+    lappend misses "unclocked register [get_full_name $pin] (held at [expr {$value in {0 1} ? $value : {no clock}}])"
+  }
+}
 if {[llength $misses]} {
   puts [join [lrange $misses 0 40] "\n"]
+  if {[llength $misses] > 41} {
+    puts "... and [expr {[llength $misses] - 41}] more"
+  }
   flat_fail "unconstrained endpoints, unclocked registers or loops"
 }
-puts "flat: $spare_pins pins of spare cells listed by check_setup"
+puts "flat: $spare_pins pins of spare cells listed by check_setup, $spare_registers spare registers unclocked"
 
 # SLACK BY LINE
 # Paths inside a block start at its own registers and SRAMs and end inside
@@ -246,8 +284,8 @@ dict for {line prefix} $lines {
 set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
 puts $report "# seconds [format %.0f $seconds]"
 close $report
-puts [format "flat: %s %s, %d cells, %d nets, %d spare outputs unannotated, every endpoint constrained, %.0f s" \
-  $corner $design [llength [get_cells -hierarchical *]] $driven $spare $seconds]
+puts [format "flat: %s %s %s, %d cells, %d nets, %d spare outputs unannotated, every endpoint constrained, %.0f s" \
+  $mode $corner $design [llength [get_cells -hierarchical *]] $driven $spare $seconds]
 if {[llength $misses]} {
   flat_fail [join $misses "; "]
 }
