@@ -272,14 +272,19 @@ and we did not trace which extraction of the divider's branch differs.
 
 Flat timing of the wrapper's two instances (``make flat-timing``, record
 "Flat timing of the DSP's two instances" in the runs, repeated on release
-1.2's views) gives the same slack inside each block as the block alone in
-the same tool, to 0.1 ps: setup +29.9 ps at SS, hold +40.7, +29.3 and +20.7
-ps at SS, TT and FF. Against the sign-off figures above that is -5.7 ps of
-setup and +0.6, +0.3 and +0.6 ps of hold, which the block alone shows too
-and which come from the two extractions. Only port paths lose slack flat.
-``make flat-timing`` serves the four-lane block alone and refuses
-``LEVEL=cd_estimator_l2``, because it sets flat slack against the four-lane
-block's sign-off.
+1.2's views and on release 1.3's) gives the same slack inside each block as
+the block alone in the same tool, to 0.1 ps, in functional and in shift
+mode: setup +29.9 ps at SS, hold +40.7, +29.3 and +20.7 ps at SS, TT and FF.
+Against the sign-off figures above that is -5.7 ps of setup and +0.6, +0.3
+and +0.6 ps of hold, which the block alone shows too and which come from
+the two extractions. Only port paths lose slack flat, about 1 ps of hold at
+FF from the inputs that the wrapper drives into both blocks from one
+buffer. With ``LEVEL=cd_estimator_l2`` the same target times two
+derivatives against the derivative's sign-off (section Two-lane
+derivative). In shift mode the timer needs the clock gates' output arcs
+without their conditions, or it clocks no register behind a gate while
+``scan_en`` is held at 1; the check reads such a copy of the kit's
+sequential libraries, made at run time.
 
 Caveats of the views
 --------------------
@@ -411,5 +416,8 @@ and a static drop of 1.53% on VDD and 1.29% on VSS, both with the macros'
 estimated power, which leaves 1.47% of the 3% limit to the DSP's grid on
 VDD. DRC was clean on the deck's draw of 99 of the die's 494 windows, and
 LVS passed with the SRAMs taken as their LEF pins. Flat timing of two
-derivatives was not run (``make flat-timing`` refuses the level), and every
-caveat of the views above applies.
+derivatives (``make flat-timing LEVEL=cd_estimator_l2`` on release 1.3's
+views) equals the derivative alone to 0.1 ps inside each block, in both
+modes: setup +25.6 ps at SS (9.3 ps under sign-off, from the two
+extractions, as the block alone shows), hold +42.5, +27.8 and +20.6 ps at
+SS, TT and FF. Every caveat of the views above applies.

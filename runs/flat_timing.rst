@@ -7,7 +7,9 @@ hand-off checks with both instances as the block's routed netlist, each with
 the block's SPEF read under its own instance path, in functional mode at SS,
 TT and FF. The netlist and SPEF are the hand-off copies of the release
 layout (DEF sha256 451029775244), and the run reads nothing else from the
-layout.
+layout. From release 1.3 the same check times the two-lane derivative too,
+and both levels in shift mode as well (section "Release 1.3: both levels,
+both modes").
 
 How it was timed
 ----------------
@@ -163,11 +165,128 @@ the block, from run 13's tables. The differences come from the two
 extractions, as in release 1.1. Port paths lose slack flat as before: the
 worst is 15.6 ps of hold at FF from ``scan_in[8]``.
 
+Release 1.3: both levels, both modes
+------------------------------------
+
+``make flat-timing`` and ``make flat-timing-fails`` ran at both levels on
+run 19's hand-off views (release 1.3, commit 21c001a: the four-lane block's
+layout is run 13's, the derivative's run 17's), with the scripts of commit
+5cd274f, four sessions of three threads side by side for the timing and two
+of six for the failure cases::
+
+  make -j2 flat-timing FLAT_THREADS=3 HANDOFF_LAYOUT=<run 19's flow folder>
+  make -j2 flat-timing FLAT_THREADS=3 HANDOFF_LAYOUT=<...> LEVEL=cd_estimator_l2
+  make flat-timing-fails FLAT_THREADS=6 HANDOFF_LAYOUT=<...> [LEVEL=cd_estimator_l2]
+
+What changed in the check:
+
+- The derivative is timed in its own wrapper, the four-lane wrapper with
+  the module and both instances renamed, against its own sign-off.
+- Shift mode is timed, with the block's own shift SDC, which serves the
+  wrapper unchanged: one clock at the shared ``clk`` port, ``test_mode``,
+  ``scan_en`` and ``rst_n`` held at 1, and every input and output budgeted
+  from the mean arrival over both blocks' registers.
+- The kit's ICG cells carry ``when`` conditions on the falling arcs from
+  ``CLK`` to ``GCLK``. With the kit's libraries and ``SE`` held at 1, the
+  timer left every register behind a clock gate unclocked: 5,780 pins of
+  the derivative alone at SS, among them every scan input behind a gate and
+  every SRAM data input. The sessions now read run-time copies of the
+  sequential libraries in which only the conditions of those output arcs
+  are dropped (``checks/handoff/gate_conditions.py``, 40 lines of each of
+  three files a corner, into the build folder). In functional mode the
+  four-lane figures are those of release 1.2's flat run to 0.1 ps.
+- The check also names every register whose clock pin is constant, or that
+  no clock reaches, and lets through only the spare flops (388 pins in the
+  four-lane pair, 496 in the derivative's, half of them the flops' own
+  clock pins). Before, the derivative's unclocked bus flop was refused only
+  through the scan input of the next flop in its chain, since the timer's
+  own list did not name the flop.
+- The summary sets slack inside each block against the sign-off's worst
+  path between the block's registers and macros, as the release 1.2 table
+  above does by hand. The release 1.0 table set the worst of all three kinds
+  against sign-off's worst endpoint, and keeps its old columns.
+
+Slack inside each block in ps, both instances alike. "Flat - alone" is
+the wrapper against the block alone in the same session script, and
+"flat - sign-off" is set against the sign-off's figures inside the block
+(run 13 for four lanes, run 19 for the derivative; in shift mode the clock
+is 10 ns, so setup is large). Paths through the SRAMs rest on their typical
+view, so these figures are estimates.
+
+======  =====  =====  ================  =================  =============  ===============
+level   mode   corner setup inside      hold inside        flat - alone   flat - sign-off
+                                                                          (setup, hold)
+======  =====  =====  ================  =================  =============  ===============
+4 lane  func   SS     +29.9             +40.7              0.0, 0.0       -5.7, +0.6
+4 lane  func   TT     +280.2            +29.3              0.0, 0.0       -3.0, +0.3
+4 lane  func   FF     +348.9            +20.7              0.0, 0.0       +17.4, +0.6
+4 lane  shift  SS     +9,088.9          +40.7              0.0, 0.0       -5.7, +0.6
+4 lane  shift  TT     +9,339.2          +29.3              0.0, 0.0       -3.0, +0.3
+4 lane  shift  FF     +9,407.9          +20.7              0.0, 0.0       +17.4, +0.6
+2 lane  func   SS     +25.6             +42.5              0.0, 0.0       -9.3, +0.5
+2 lane  func   TT     +282.7            +27.8              0.0, 0.0       -5.3, +0.4
+2 lane  func   FF     +388.8            +20.6              0.0, 0.0       -6.2, +0.6
+2 lane  shift  SS     +9,084.6          +42.5              0.0, 0.0       -9.3, +0.5
+2 lane  shift  TT     +9,341.7          +27.8              0.0, 0.0       -5.3, +0.4
+2 lane  shift  FF     +9,447.8          +20.6              0.0, 0.0       -6.2, +0.6
+======  =====  =====  ================  =================  =============  ===============
+
+Inside each block, flat timing equals the block alone to 0.1 ps at both
+levels, in both modes and at every corner, so the 10 ps hold floor holds
+in the wrapper as it does alone: the least is +20.6 ps (derivative, FF).
+Hold inside is the same in both modes, since shift mode's worst hold
+between registers is the same path as functional mode's. Against sign-off,
+setup at SS is 9.3 ps worse for the derivative (four lanes: 5.7), and the
+block alone shows the same, so it comes from the layout tool's SPEF against
+sign-off's own extraction, not from the wrapper.
+
+Port paths lose a little, as before, because the wrapper drives both
+blocks' shared inputs from one buffer. Hold from the inputs at FF, flat
+against the block alone:
+
+======  =====  ============  ============  ========================
+level   mode   flat          alone         worst input
+======  =====  ============  ============  ========================
+4 lane  func   +15.6 ps      +16.5 ps      ``scan_in[8]``
+4 lane  shift  +15.1 ps      +16.0 ps      ``scan_in[8]``
+2 lane  func   +17.7 ps      +18.6 ps      ``scan_in[6]``
+2 lane  shift  +17.5 ps      +18.4 ps      ``scan_in[6]``
+======  =====  ============  ============  ========================
+
+Session times, flat and alone, with the four timing sessions side by side
+(the make log's own counts): four lanes 208 to 223 s and 81 to 95 s in
+functional mode, 184 to 188 s and 74 to 78 s in shift mode; the derivative
+142 to 151 s and 58 to 69 s, and 108 to 128 s and 54 to 59 s. The whole
+timing took 887 s for four lanes and 622 s for the derivative, and the
+failure cases 482 s and 339 s.
+
+``make flat-timing-fails`` passed at both levels. Each of its cases failed
+as it must:
+
+.. code-block:: text
+
+   (no u_line1 SPEF)      FLAT-FAIL: 37906 drivers without parasitics, such as {u_line1/CAP0._013_/Y (unannotated)} ...
+   (hold +80 ps, func)    FLAT-FAIL: hold inside u_line0 -51.4 ps, under 10; hold inside u_line1 -51.4 ps, under 10
+   (hold +80 ps, shift)   FLAT-FAIL: hold inside u_line0 -51.4 ps, under 10; hold inside u_line1 -51.4 ps, under 10
+   (bus flop held at 0)   unclocked register u_axi_lite_slave.active$_DFF_P_/CLK (held at 0)
+                          FLAT-FAIL: unconstrained endpoints, unclocked registers or loops
+   (INVBUF group)         GATE-FAIL: asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz holds no ICG cell
+   (kit's libraries)      FLAT-FAIL: unconstrained endpoints, unclocked registers or loops
+
+These are the derivative's lines; the four-lane block's differ only in the
+counts (54,524 drivers, -51.3 ps). With the kit's own libraries, shift mode
+listed 5,780 unclocked or unconstrained items at two lanes and 8,167 at
+four.
+
 What was not checked
 --------------------
 
-- Shift mode was not timed flat. The shift SDC would need the same
-  per-instance rewrite.
+- Shift mode was timed flat from release 1.3 on, with the clock gates'
+  output arcs read without their conditions. That copy of the libraries
+  also times both falling arcs of every gate whatever its enables are,
+  which can only make a path slower or faster by the spread between those
+  two arcs. The four-lane block's functional figures with it equal release
+  1.2's flat run without it; the derivative's were not compared so.
 - The wrapper's nets are ideal wires, and its ports are driven and loaded as
   the block's own SDC assumes. The DSP's tree, its wires to the blocks and
   its own registers are not modelled, so port slack here says nothing of the

@@ -161,6 +161,8 @@ Not checked
   project's own equivalence proves the RTL against the synthesized netlist,
   and that netlist against the placed one, with no undecided point (in CI).
 - The DRC deck judged 99 of the die's 494 windows in each run.
-- Flat timing of two derivatives in the DSP was not run; ``make
-  flat-timing`` refuses the derivative (Integration notes).
+- Flat timing of two derivatives was not run in this closure. It was run
+  later on release 1.3's views, in both modes, and equals the derivative
+  alone inside each block (record "Flat timing of the DSP's two
+  instances", section Release 1.3).
 - The study's floorplans that were not chosen were not routed in detail.
