@@ -86,3 +86,9 @@ max = 25200
 figure = "bench_lanes"
 min = 2
 max = 2
+
+# Outline fixed by the floorplan study: die 258.12 x 184.41 um (1.4:1), core 253.80 x 180.09 um at 52% starting utilization of cells after scan and macros
+[[goal]]
+figure = "die_area_um2"
+min = 47550
+max = 47650

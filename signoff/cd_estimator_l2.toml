@@ -31,10 +31,3 @@ reason = "scan flops are swapped in and stitched into 16 chains by placement, af
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "byte-address bits below the 32-bit register word, which the interface ignores"
-
-# Outline fixed by the floorplan study: die 258.12 x 184.41 um (1.4:1), core 253.80 x 180.09 um at 52%
-# starting utilization of cells after scan and macros
-[[goal]]
-figure = "die_area_um2"
-min = 47550
-max = 47650
