@@ -39,7 +39,9 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
 read_rtl -top $top {*}$parameters {*}$::env(SYNTH_RTL)
 
 # CONSTRAINTS
-read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
+# The SDC reads the level's row from the table of levels, outside the folders
+# that synthesis lets an SDC read by default.
+read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) -read_dir $::env(SYNTH_LEVEL_DIR) $::env(SYNTH_SDC)
 
 # Clock gates that the RTL places stay, even where an enable is constant
 set gates [get_cells -hierarchical *u_icg]
