@@ -4,23 +4,34 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := synth
 
 # LEVEL
-# The four-lane block, or its two-lane derivative with
-# LEVEL=cd_estimator_l2. The level selects the design file, the sign-off
-# configuration, the layout's settings and the build folder.
+# The level's name selects its row of the table of levels: the design file,
+# top, SRAM and lane counts, periods, picture names, layout settings and build
+# folder. The speed grade shares its top with the four-lane block, so nothing
+# is chosen by the top. The name goes to every session, whose constraints
+# read the same row.
 LEVEL ?= cd_estimator
-LEVELS := cd_estimator cd_estimator_l2
+LEVEL_TABLE := designs/levels.tsv
+LEVELS := $(shell awk -F'\t' 'NR > 1 {print $$1}' $(LEVEL_TABLE))
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
-$(error LEVEL $(LEVEL) is none of $(LEVELS))
+$(error LEVEL $(LEVEL) is none of $(LEVELS) ($(LEVEL_TABLE)))
 endif
-DESIGN_JSON := $(if $(filter cd_estimator,$(LEVEL)),design.json,designs/$(LEVEL).json)
+export LEVEL
+LEVEL_FIELD = $(shell awk -F'\t' -v level=$(LEVEL) -v column=$(1) \
+  'NR == 1 {for (i = 1; i <= NF; i++) index_of[$$i] = i; next} $$1 == level {print $$index_of[column]}' $(LEVEL_TABLE))
+DESIGN_JSON := $(call LEVEL_FIELD,design)
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
-SRAM_COUNT := $(if $(filter cd_estimator,$(LEVEL)),17,15)
-LANE_COUNT := $(if $(filter cd_estimator,$(LEVEL)),4,2)
-# the derivative's pictures in runs/ carry a prefix
-PICTURE_PREFIX := $(if $(filter cd_estimator,$(LEVEL)),,l2_)
-# the flow's settings common to both levels, then the level's own
-LEVEL_SETTINGS := flow/config.tcl flow/levels/$(LEVEL).tcl
-BUILD := $(if $(filter cd_estimator,$(LEVEL)),build,build/$(LEVEL))
+SRAM_COUNT := $(call LEVEL_FIELD,srams)
+LANE_COUNT := $(call LEVEL_FIELD,lanes)
+# pictures in runs/ carry the level's prefix, none for the four-lane block
+PICTURE_PREFIX := $(filter-out -,$(call LEVEL_FIELD,pictures))
+# the flow's settings common to every level, then the level's own
+LEVEL_SETTINGS := flow/config.tcl $(call LEVEL_FIELD,settings)
+BUILD := $(call LEVEL_FIELD,build)
+# the row itself, which the stages that read the constraints hold in their stamps
+LEVEL_ROW := $(shell awk -F'\t' -v level=$(LEVEL) '$$1 == level' $(LEVEL_TABLE))
+ifneq ($(words $(DESIGN_JSON) $(SRAM_COUNT) $(LANE_COUNT) $(LEVEL_SETTINGS) $(BUILD)),6)
+$(error $(LEVEL_TABLE) gives $(LEVEL) no design file, counts, settings or build folder)
+endif
 FLOW_DIR ?= $(BUILD)/flow
 REPORTS := $(FLOW_DIR)/reports
 LOGS := $(FLOW_DIR)/logs
@@ -28,15 +39,18 @@ STAMPS ?= $(BUILD)/stamps
 
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
+# the reader of the level's row, which both modes' constraints source
+LEVEL_SDC := constraints/level.tcl
 
 # DESIGN
 # Top and sources come from the level's design file; both can be given on the command
 # line for a unit alone (make synth TOP=transform RTL_FILES="...").
 DESIGN_FIELD = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[2]))[sys.argv[1]]; print(" ".join(value) if isinstance(value, list) else value)' $(1) $(DESIGN_JSON) 2>/dev/null)
-TOP ?= $(call DESIGN_FIELD,top)
+TOP ?= $(call LEVEL_FIELD,top)
 RTL_FILES ?= $(call DESIGN_FIELD,files)
 
-# Every layout session finds the level's settings by the top's name.
+# Every layout session takes the top by name and its settings from the
+# level's row, which LEVEL selects.
 export LAYOUT_TOP = $(TOP)
 
 include tools/tools.mk
@@ -65,8 +79,8 @@ FORCE:
 include checks/checks.mk
 
 # SYNTHESIS
-SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
-$(eval $(call content_stamp,synth,$(SYNTH_INPUTS),$(SYNTH_SETTINGS) $(TOOL_VERSIONS)))
+SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(LEVEL_SDC) tools/synth.tcl tools/tools.mk
+$(eval $(call content_stamp,synth,$(SYNTH_INPUTS),$(SYNTH_SETTINGS) $(LEVEL_ROW) $(TOOL_VERSIONS)))
 
 .PHONY: synth
 synth: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/1_synth.sdc

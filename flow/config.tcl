@@ -3,7 +3,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set results [expr {[info exists ::env(LAYOUT_RESULTS)] ? $::env(LAYOUT_RESULTS) : "build/flow"}]
 set netlist [expr {[info exists ::env(LAYOUT_NETLIST)] ? $::env(LAYOUT_NETLIST) : "$results/1_synth.v"}]
 set sdc_file [expr {[info exists ::env(LAYOUT_SDC)] ? $::env(LAYOUT_SDC) : "$results/1_synth.sdc"}]
-set top [expr {[info exists ::env(LAYOUT_TOP)] ? $::env(LAYOUT_TOP) : "cd_estimator"}]
+# The level's row of the table of levels, selected by LEVEL
+source constraints/level.tcl
+set top [expr {[info exists ::env(LAYOUT_TOP)] ? $::env(LAYOUT_TOP) : $level_row(top)}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # LIBRARIES
@@ -72,7 +74,7 @@ set spare_clearance 1.0
 set spare_fill_reach 33.0
 
 # LEVEL
-source [file join [file dirname [info script]] levels $top.tcl]
+source $level_row(settings)
 # the channel between the two columns of a working store
 if {![info exists store_channel_width]} {
   set store_channel_width $channel_width

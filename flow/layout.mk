@@ -38,7 +38,7 @@ place: $(LAYOUT_RESULTS)/4_place.odb
 # stages before finish, so that make never reaches back into them inside that
 # change's folder.
 ifeq ($(LAYOUT_START),)
-$(eval $(call content_stamp,floorplan,$(LEVEL_SETTINGS) flow/floorplan.tcl flow/pins.tcl flow/scan.tcl,$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,floorplan,$(LEVEL_SETTINGS) $(LEVEL_SDC) flow/floorplan.tcl flow/pins.tcl flow/scan.tcl,$(LEVEL_ROW) $(LAYOUT_VERSION)))
 $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(STAMPS)/floorplan.hash
 	$(call layout_stage,floorplan,2_floorplan)
 

@@ -1,7 +1,11 @@
+# LEVEL
+# The clocks' periods and the port budgets are the level's.
+source constraints/level.tcl
+
 # CORE CLOCK
 # The DSP's core clock enters at the wrapper's port and reaches both blocks
 # through their own trees, which the routed netlists carry.
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period $level_row(clk_ps) [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -52,14 +56,14 @@ set core [at_mean_arrival clk]
 
 # Sample port, west edge
 set sample_inputs [get_ports {sample_valid[*] sample_data[*]}]
-set_input_delay {*}$core -max 380 $sample_inputs
+set_input_delay {*}$core -max $level_row(sample_ps) $sample_inputs
 set_input_delay {*}$core -min 0 $sample_inputs
-set_output_delay {*}$core -max 380 [get_ports {sample_ready[*]}]
+set_output_delay {*}$core -max $level_row(sample_ps) [get_ports {sample_ready[*]}]
 set_output_delay {*}$core -min 0 [get_ports {sample_ready[*]}]
 
 # Estimate, east edge
 set estimate_outputs [get_ports {estimate_data[*] estimate_valid[*] estimate_irq[*]}]
-set_output_delay {*}$core -max 470 $estimate_outputs
+set_output_delay {*}$core -max $level_row(output_ps) $estimate_outputs
 set_output_delay {*}$core -min 0 $estimate_outputs
 
 # Bus, north edge
@@ -68,15 +72,15 @@ foreach line {line0 line1} {
   set bus [at_mean_arrival axi_clk_$line]
   set bus_inputs [get_ports -of_objects [get_nets -of_objects [get_pins u_$line/s_axi_* -filter "direction == input"]]]
   set bus_outputs [get_ports -of_objects [get_nets -of_objects [get_pins u_$line/s_axi_* -filter "direction == output"]]]
-  set_input_delay {*}$bus -max 850 -add_delay $bus_inputs
+  set_input_delay {*}$bus -max $level_row(bus_ps) -add_delay $bus_inputs
   set_input_delay {*}$bus -min 0 -add_delay $bus_inputs
-  set_output_delay {*}$bus -max 850 $bus_outputs
+  set_output_delay {*}$bus -max $level_row(bus_ps) $bus_outputs
   set_output_delay {*}$bus -min 0 $bus_outputs
 }
 
 # Reset, bus phase and test
 set other_inputs [get_ports {rst_n axi_phase test_mode scan_en scan_in[*]}]
-set_input_delay {*}$core -max 470 $other_inputs
+set_input_delay {*}$core -max $level_row(output_ps) $other_inputs
 set_input_delay {*}$core -min 0 $other_inputs
-set_output_delay {*}$core -max 470 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max $level_row(output_ps) [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
