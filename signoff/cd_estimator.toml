@@ -10,6 +10,7 @@ gds = "build/flow/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { LEVEL = "cd_estimator" }                # the row of designs/levels.tsv that the SDC reads
 
 [[mode]]
 name = "shift"

@@ -10,6 +10,7 @@ gds = "build/cd_estimator_l2/flow/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { LEVEL = "cd_estimator_l2" }                # the row of designs/levels.tsv that the SDC reads
 
 [[mode]]
 name = "shift"
