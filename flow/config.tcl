@@ -79,6 +79,13 @@ source $level_row(settings)
 if {![info exists store_channel_width]} {
   set store_channel_width $channel_width
 }
+# Setup slack in ps at each corner below which hold repair adds no cell. A
+# path that meets setup at FF or TT by less is one of those that set the
+# period at SS. These are the 941 ps levels' guards; a level with another
+# period sets its own.
+if {![info exists hold_setup_guard]} {
+  set hold_setup_guard {ff 320 tt 260 ss 0}
+}
 
 # HELPERS
 proc flow_fail {message} {

@@ -198,7 +198,7 @@ estimate_parasitics -placement
 repair_design
 # Setup is repaired in functional mode, with scan_en and test_mode at 0 as
 # func.sdc holds them, then freed again for hold. Left free, they put the
-# scan-enable tree and the SRAM enables on the 941 ps period, which no mode
+# scan-enable tree and the SRAM enables on the core period, which no mode
 # times, and the repair buys that with SLVT. Their trees stay as built.
 hold_test_inputs
 repair_timing -setup -skip_pin_swap

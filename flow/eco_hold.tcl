@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route_adjustments
 global_route -start_incremental
-set guard [dict get {ff 320 tt 260 ss 0} $corner]
+set guard [dict get $hold_setup_guard $corner]
 repair_timing -hold -skip_pin_swap -hold_margin [expr {$target + 4}] -setup_margin $guard
 
 # SCAN INPUTS LEFT UNDER THE TARGET

@@ -30,7 +30,7 @@ hold_groups "$corner before hold repair" $report
 # a path takes no hold cell, since a path that meets setup at FF or TT by less
 # than that is one of those that set the period at SS.
 set hold_margin [dict get {ff 20 tt 20 ss 15} $corner]
-set setup_guard [dict get {ff 320 tt 260 ss 0} $corner]
+set setup_guard [dict get $hold_setup_guard $corner]
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin -setup_margin $setup_guard
 
 # SETUP AT SS
