@@ -152,6 +152,25 @@ $(CLOCK_SINKS_FINAL): $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/views/$(TO
 	  $(PNR) -exit flow/clock_sinks.tcl > $(LAYOUT_LOGS)/6_final_clock_sinks.log 2>&1 \
 	  || (grep -E 'FLOW-FAIL|ERROR|Error' $(LAYOUT_LOGS)/6_final_clock_sinks.log | tail -20; exit 1)
 
+# Clock path at SS to the latest, median and earliest sinks, level by level,
+# with the windows of the branches below the spine taps
+.PHONY: clock-path clock-path-final
+CLOCK_PATH = $(LAYOUT_RESULTS)/reports/5_cts_clock_path.rpt
+CLOCK_PATH_FINAL = $(LAYOUT_RESULTS)/reports/6_final_clock_path.rpt
+clock-path: $(CLOCK_PATH)
+clock-path-final: $(CLOCK_PATH_FINAL)
+
+$(CLOCK_PATH): $(LAYOUT_RESULTS)/5_cts.odb flow/clock_path.tcl flow/clock_tree.tcl
+	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_RESULTS)/reports
+	$(LAYOUT_ENV) CLOCK_PATH=$@ $(PNR) -exit flow/clock_path.tcl > $(LAYOUT_LOGS)/5_cts_clock_path.log 2>&1 \
+	  || (grep -E 'FLOW-FAIL|ERROR|Error' $(LAYOUT_LOGS)/5_cts_clock_path.log | tail -20; exit 1)
+
+$(CLOCK_PATH_FINAL): $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/views/$(TOP).spef flow/clock_path.tcl flow/clock_tree.tcl
+	@mkdir -p $(LAYOUT_LOGS) $(LAYOUT_RESULTS)/reports
+	$(LAYOUT_ENV) CLOCK_STAGE=6_final CLOCK_SPEF=$(LAYOUT_VIEW_DIR)/$(TOP).spef CLOCK_PATH=$@ \
+	  $(PNR) -exit flow/clock_path.tcl > $(LAYOUT_LOGS)/6_final_clock_path.log 2>&1 \
+	  || (grep -E 'FLOW-FAIL|ERROR|Error' $(LAYOUT_LOGS)/6_final_clock_path.log | tail -20; exit 1)
+
 # The report must refuse a table that lost a column, one that lost an SRAM,
 # one that puts a register of the bus slave on clk and one without a
 # neighbor of the bus hold flop. A sink of axi_clk with another name must
