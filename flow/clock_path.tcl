@@ -137,7 +137,7 @@ proc path_lines {title sink} {
   lassign [term_xy $sink] sink_x sink_y
   set lines [list [format "%s: %s at %.1f ps, (%.1f, %.1f), %d levels" $title [$sink getName] $arrival \
     $sink_x $sink_y [expr {[llength $levels] - 1}]]]
-  lappend lines [format "%-5s %-8s %-22s %7s %7s %6s %7s %7s %-15s %7s %6s %6s %6s  %s" \
+  lappend lines [format "%-5s %-8s %-22s %7s %7s %6s %7s %7s %-23s %7s %6s %6s %6s  %s" \
     level part cell x y fanout net_um reach_um layers input cell wire adds instance]
   set level 0
   set parts {}
@@ -159,7 +159,7 @@ proc path_lines {title sink} {
     add_to parts [dict get $item part] $adds
     # An unrouted stage has no wires to measure.
     set net_length [expr {[llength $lengths] ? [format %.1f $total] : "-"}]
-    lappend lines [format "%-5d %-8s %-22s %7.1f %7.1f %6d %7s %7.1f %-15s %7.1f %6.1f %6.1f %6.1f  %s" \
+    lappend lines [format "%-5d %-8s %-22s %7.1f %7.1f %6d %7s %7.1f %-23s %7.1f %6.1f %6.1f %6.1f  %s" \
       $level [dict get $item part] [dict get $item master] $x $y [sink_count [dict get $item net]] \
       $net_length $reach $layers [dict get $item input] $cell $wire $adds [dict get $item name]]
     incr level
