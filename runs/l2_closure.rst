@@ -122,7 +122,7 @@ flow's own hold ECO stage. Three things came up on the way.
 - The tree reaches the latest core sink at 333.5 ps at SS, 16.5 ps under the
   limit, against 310.1 ps in the four-lane block on a larger die. The latest
   sinks are lane 0's registers beside the twiddle island, south of the
-  spine. We did not trace the tree's path to them further.
+  spine. Their path is traced in the next section.
 
 The derivative's hold ECO left 11.9 ps at FF on TW1's chip enable and
 18.5 ps on the scan inputs before sign-off; sign-off's worst is 14.7 ps, on a
@@ -134,6 +134,135 @@ scan input in shift mode at FF (``make hold-groups``):
    func   FF          28.8      23.5      20.1      23.3      14.9      54.0
    shift  FF          28.8      23.5      28.5      23.3      14.7      47.7
    hold groups: 0 groups under 10 ps
+
+Latest clock sinks
+------------------
+
+The latest core sinks at SS hang on the branch of lane 0's clock gate
+(``gate_4``). We traced the tree to them on run 17's finished database and
+SPEF (DEF ea0f48c55a00, SPEF 72901d416727, the files that run 19 rebuilt)
+with ``make clock-path-final LEVEL=cd_estimator_l2`` (``flow/clock_path.tcl``),
+and on the tree stage's placement estimates with ``make clock-path``. Both
+read the release build's files through links in a build folder of their own,
+at two threads, with the stage databases marked old (``make -o``) so that
+nothing was rebuilt. Arrivals are midway between early and late, as in the
+clock report, and the end points agree with it. The released layout is not
+changed.
+
+The path to ``u_transform.g_lane[0].u_lane.difference_cosine_i[4]`` at
+(156.9, 79.2) um, 26 um north of TW0, from
+``reports/6_final_clock_path.rpt`` (fanout, routed length and reach in um,
+times in ps, each level's delay counting the wire it drives):
+
+.. code-block:: text
+
+   level part     cell                         x       y fanout  net_um reach_um layers                    input   cell   wire   adds
+   0     port     port                      20.6     0.0      1     5.1     5.2 M6:3 M5:2                   0.0    0.0    5.7    5.7
+   1     trunk    BUFx16f_ASAP7_75t_SL      18.2     2.3      1    91.2    89.9 M5:90 M6:1                  5.7   19.3    8.8   28.1
+   2     trunk    BUFx16f_ASAP7_75t_SL      18.2    91.7      3   224.8    48.2 M5:177 M6:47               33.7   24.2    9.6   33.8
+   3     trunk    BUFx16f_ASAP7_75t_SL      66.7    91.4     11   261.7    24.2 M5:182 M6:79               67.5   30.5    6.6   37.1
+   4     pad      BUFx2_ASAP7_75t_L         90.7    91.1      1     0.6     0.7                           104.6   26.0    0.0   26.0
+   5     pad      BUFx2_ASAP7_75t_L         91.6    91.1      1     0.8     0.9                           130.7   18.3    0.0   18.3
+   6     pad      BUFx2_ASAP7_75t_L         91.6    91.9      1     1.2     1.1                           149.0   18.9    0.1   19.0
+   7     branch   BUFx8_ASAP7_75t_SL        91.1    91.7      1     1.2     1.3 M3:1                      168.0   20.5    0.2   20.7
+   8     tree     BUFx12f_ASAP7_75t_SL      91.7    92.7      3   166.5    92.7 M6:129 M7:37              188.7   19.3   12.5   31.8
+   9     tree     BUFx8_ASAP7_75t_SL       162.3    70.3      5    93.3    15.6 M7:47 M6:45               220.4   38.2    3.5   41.7
+   10    gate     ICGx4_ASAP7_75t_SL       158.9    82.5      1     4.1     3.7 M4:3 M5:1                 262.1   22.4    0.5   22.9
+   11    tree     BUFx12f_ASAP7_75t_SL     157.0    81.1      6    43.9     8.0 M6:18 M7:11 M5:10 M4:5    285.0   20.9    2.1   23.0
+   12    tree     BUFx12f_ASAP7_75t_SL     160.9    76.5     36    35.7     6.7 M4:22 M5:11 M3:2 M2:1     308.1   23.3    2.2   25.5
+
+Level 10 is ``u_lane_gate.u_icg_copy12``, the copy of lane 0's gate
+beside the island. By part of the tree, against a typical (median)
+register, the earliest register and the earliest core sink, in ps (the
+port adds 5.7 to each):
+
+=====================================  =======  ======  =====  =====  ======  =====  =====
+path                                   arrival  levels  trunk  pads   branch  tree   gate
+=====================================  =======  ======  =====  =====  ======  =====  =====
+latest, lane 0 beside TW0              333.5    12      99.0   63.3   20.7    121.9  22.9
+median, sequencer (tap_5)              313.4    11      142.0  64.5   26.8    74.5   --
+earliest register, ``g_read_two``      286.1    11      99.0   63.3   20.7    74.7   22.7
+earliest sink, WS1's clock pin         271.8    9       147.9  84.9   33.3    --     --
+=====================================  =======  ======  =====  =====  ======  =====  =====
+
+The branches of the clock gates against the widest register branch:
+
+.. code-block:: text
+
+   branch              root_x  root_y  pads  sinks   early  middle    late  spread
+   gate_0                91.2    91.9     2    677   290.7   308.5   326.3    35.6
+   gate_2                91.1    92.2     2    708   287.9   307.9   328.0    40.1
+   gate_4                91.1    91.7     3   1220   286.1   309.8   333.5    47.4
+   gate_8                91.2    92.5     0    100   297.0   298.5   300.0     3.0
+   tap_5                145.8    91.7     3    760   311.5   314.1   316.8     5.3
+
+Cause
+~~~~~
+
+The latest sink is late because its branch is wide, and the balance
+centres each branch on the aim.
+
+- Lane 0's gate clocks 1,220 registers from x = 69 um, where lane 0's and
+  ``g_read_two``'s registers sit above CAP4, to x = 223 um, where the write
+  staging (``g_write_two``) and the bank result registers sit in working
+  store Y's channel. All 17 copies hang on one branch, rooted at the spine
+  tap at x = 91 um, the tap nearest the gate before it was copied. The
+  core's earliest register (286.1 ps) is on the same branch, 20 um from
+  the root, so this branch alone is 47.4 ps wide.
+- 30.0 ps of that width is a second tree level. Copy 12 serves 195
+  registers in its 24 um square, which the tree builder hangs on a root and
+  six leaves (23.0 and 25.5 ps). Copy 16 drives its 15 registers from one
+  buffer (18.5 ps). Every lane 0 copy of 27 registers or fewer got one
+  level, and every one of 31 or more got two.
+- 17.3 ps is the run east from the root. The builder's root at the tap
+  reaches the leaf beside the island over 92.7 um of M6 and M7, with
+  12.5 ps of wire against 2.8 ps to the west leaf. That leaf is a BUFx8
+  driving five copies over 93.3 um with a 48 ps slew at its input, and it
+  takes 38.2 ps against 30.6 ps for the west leaf.
+- The balance evens out the middles of the branches, not their late ends.
+  Three BUFx2 pads (63.3 ps) put ``gate_4``'s middle at 309.8 ps, and its
+  late end lies half its width above that, at 333.5 ps. The register
+  branches are at most 5.3 ps wide, so the latest free register is at
+  316.8 ps (``tap_5``). The aim at the tree stage, 313.6 ps, was set by
+  the divider's gate (``gate_8``), the only branch without pads.
+
+The trunk, the island and the gate are not the cause. The latest and the
+earliest register share the same three trunk buffers, on M5 and M6 as
+specified (99.0 ps), and the median register passes one spine buffer more.
+The root's net is 166.5 um long, the half perimeter of the box around
+its three leaves (128.6 by 37.8 um), so it takes no detour around TW0 and
+TW1. The gate copy adds 22.9 ps here and 22.7 ps on the earliest
+register's path.
+
+Lane 1's gate and the cost gate have the same shape and come next, at
+328.0 ps (``gate_2``, 40.1 ps wide) and 326.3 ps (``gate_0``, 35.6 ps
+wide). A change to lane 0's branch alone would leave 22 ps. On the tree
+stage's estimates the latest sink, on the same gate copy, was at
+341.5 ps and ``gate_4`` was 52.6 ps wide, which routing narrowed to
+47.4 ps.
+
+What a later layout can change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both figures below are estimates from the traced delays. No tree was built
+with either change, and hold was not checked.
+
+- Balance a branch that is wider than a pad on its late end. A pad gives
+  18 to 19 ps (26 ps for the first behind a tap). One pad fewer on
+  ``gate_4``, ``gate_2`` and ``gate_0`` brings their late ends to about
+  314.5, 309 and 307 ps, so the latest sink becomes ``tap_5``'s at
+  316.8 ps, 33.2 ps under the limit, and core skew falls from 61.7 to about
+  50 ps. The near ends of those branches would then arrive about 19 ps
+  earlier (about 267 ps), so hold must be repaired again.
+- Make the gate branches as narrow as the register branches. Each gate is
+  copied so that no copy needs a second level (27 registers or fewer at
+  lane 0, about 45 copies in place of 17), and each copy hangs on the tap
+  nearest it, so that lane 0's copies east of x = 145 um hang on ``tap_5``
+  at x = 145.8 um. The latest sink would then sit a few ps above the aim,
+  at about 317 ps as ``tap_5`` does now.
+
+Either gives more than the 30 ps that the first design review asked for,
+provided lane 1's and the cost gate's branches are treated the same way.
 
 Metal revision
 --------------
@@ -166,3 +295,5 @@ Not checked
   alone inside each block (record "Flat timing of the DSP's two
   instances", section Release 1.3).
 - The study's floorplans that were not chosen were not routed in detail.
+- The clock path was traced at SS only, and the four-lane block's tree
+  (310.1 ps) was not traced.
