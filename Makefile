@@ -203,7 +203,7 @@ ci-model:
 	python3 model/test_model.py --quick
 
 # CI stops at placement: the stages after it run in make signoff.
-ci-layout: synth place layout-check layout-check-fails constrained-check constrained-check-fails equiv
+ci-layout: synth place layout-check layout-check-fails constrained-check constrained-check-fails port-buffers-fails equiv
 
 # The spare clusters of the placed layout, with the check's own failures on
 # damaged copies of it and on the small layout of its test case

@@ -549,3 +549,46 @@ Its failure cases turn CAP0 to face the other way, turn it over so that its
 read data and clock pin change ends (the four-lane turn at the derivative),
 lower the die by 0.56 um and name ``macro_halo`` in a second file. Each
 one is refused at both levels.
+
+Port buffer guard
+~~~~~~~~~~~~~~~~~
+
+Placement gives every switching port a buffer of its own: the layout tool's
+port buffering for the data ports, and one buffer each, placed by hand, for
+``test_mode`` and ``scan_en``. Repair may remove a buffer it judges
+useless, and placement's setup repair once did so at ``sample_valid`` in a
+layout of the derivative. The flow therefore checks the ports after each
+repair or resize: after placement's repair, after the repair that follows
+the tree, after hold repair at each corner, after routing's repair, after
+each corner's hold ECO that changes the layout, and in finish. A stage stops with FLOW-FAIL
+when a port breaks the rule below.
+
+- An input port that is not a clock and has loads drives exactly one pin,
+  the input of a buffer or inverter.
+- An output port is driven by exactly one buffer or inverter, which drives
+  nothing else.
+- A clock port gets its buffers from the tree, an input without loads and
+  an output on a tie cell never switch, and these are counted and skipped.
+
+Hold buffers that repair adds between a port and its buffer keep the rule.
+At both levels every stage reports 211 inputs and 80 outputs with their own
+buffers, and skips ``clk`` and the four unused address bits
+(``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]``). The port buffers are
+not put under ``set_dont_touch`` to prevent the removal, because that would
+also stop repair from sizing them. Port buffering inserts each as a
+``BUFx3_ASAP7_75t_SL``, and none of the four-lane block's 289 is left at
+that size in the released layout, so its layout would change.
+
+``make port-buffers`` runs the same check on the finished database.
+``make port-buffers-fails`` removes one buffer from each of two copies of
+the placed database and joins the port to the net beyond it. The check
+must refuse both:
+
+============================  ================================================
+copy                          refusal
+============================  ================================================
+``sample_valid`` unbuffered   the input drives a lone AND gate in the capture
+                              unit
+``s_axi_rvalid`` unbuffered   the output shares its inverter with the bus
+                              slave's logic
+============================  ================================================

@@ -248,3 +248,5 @@ proc write_stage {name} {
   write_db $results/$name.odb
   write_def $results/$name.def
 }
+
+source [file join [file dirname [info script]] port_buffers.tcl]

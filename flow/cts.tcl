@@ -203,6 +203,7 @@ repair_design
 hold_test_inputs
 repair_timing -setup -skip_pin_swap
 release_test_inputs
+check_port_buffers "repair after the tree"
 
 # LEGALIZATION
 detailed_placement

@@ -64,6 +64,7 @@ foreach pin [all_registers -data_pins] {
   incr scan_buffers
 }
 puts "eco: $scan_buffers scan inputs under [expr {$target + 4}] ps took a buffer of their own"
+check_port_buffers "hold ECO at $corner"
 
 # Cells that the repair left as they were are locked, so that only new and
 # resized ones move.

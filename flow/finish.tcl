@@ -97,6 +97,8 @@ if {$markers > 0} {
 # SPARE CELLS
 report_spares $results/reports/6_final_spares.rpt
 
+check_port_buffers finish
+
 # FINAL DATABASE
 # Written before extraction, which drops the router's patches.
 write_stage 6_final

@@ -48,6 +48,7 @@ if {$corner eq "ss"} {
     repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
   }
 }
+check_port_buffers "hold repair at $corner"
 
 detailed_placement
 tee -variable legal_log -quiet {check_placement -verbose}

@@ -309,3 +309,45 @@ $(LAYOUT_RESULTS)/reports/6_final_leakage_%.rpt: $(LAYOUT_RESULTS)/6_final.odb $
 	$(LAYOUT_ENV) LEAKAGE_CORNER=$* LEAKAGE_DB=$(LAYOUT_RESULTS)/6_final.odb LEAKAGE_SPEF=$(LAYOUT_VIEW_DIR)/$(TOP).spef \
 	  LEAKAGE_REPORT=$@ $(PNR) -exit flow/leakage.tcl > $(LAYOUT_LOGS)/6_final_leakage_$*.log 2>&1 \
 	  || (grep -E 'FLOW-FAIL|ERROR|Error' $(LAYOUT_LOGS)/6_final_leakage_$*.log | tail -20; exit 1)
+
+# PORT BUFFERS
+# Each stage that repairs or resizes ends with FLOW-FAIL when a switching port
+# has lost its buffer, so the guard's procs join those stages' stamps.
+$(eval $(call content_stamp,port_buffers,flow/port_buffers.tcl,$(LAYOUT_VERSION)))
+ifeq ($(LAYOUT_START),)
+$(addprefix $(LAYOUT_RESULTS)/,4_place.odb 5_cts.odb 5_route.odb 5_eco.odb): $(STAMPS)/port_buffers.hash
+endif
+$(LAYOUT_RESULTS)/6_final.odb: $(STAMPS)/port_buffers.hash
+
+PORT_BUFFERS_SCRATCH = $(LAYOUT_SCRATCH)/port_buffers
+PORT_BUFFERS_DB ?= $(LAYOUT_RESULTS)/6_final.odb
+define port_buffers_session
+$(LAYOUT_ENV) $(1) $(PNR) -exit flow/check_port_buffers.tcl > $(2) 2>&1
+endef
+
+.PHONY: port-buffers port-buffers-fails
+port-buffers: $(PORT_BUFFERS_DB)
+	@mkdir -p $(PORT_BUFFERS_SCRATCH)
+	$(call port_buffers_session,PORT_BUFFERS_INPUT=$<,$(PORT_BUFFERS_SCRATCH)/check.log) \
+	  || (grep -E '^(input|output) |FLOW-FAIL|ERROR|Error' $(PORT_BUFFERS_SCRATCH)/check.log | tail -20; exit 1)
+	grep -H '^port buffers' $(PORT_BUFFERS_SCRATCH)/check.log
+
+# $(1) the port whose buffer a copy of the placed database loses
+define port_buffers_remove
+	$(call port_buffers_session,PORT_BUFFERS_INPUT=$(LAYOUT_RESULTS)/4_place.odb PORT_BUFFERS_OUTPUT=$(PORT_BUFFERS_BAD)/$(1).odb \
+	  PORT_BUFFERS_REMOVE=$(1),$(PORT_BUFFERS_BAD)/$(1)_copy.log) \
+	  || (grep -E 'FLOW-FAIL|ERROR|Error' $(PORT_BUFFERS_BAD)/$(1)_copy.log | tail -20; exit 1)
+	! $(call port_buffers_session,PORT_BUFFERS_INPUT=$(PORT_BUFFERS_BAD)/$(1).odb,$(PORT_BUFFERS_BAD)/$(1).log)
+	grep -H 'FLOW-FAIL: .*: 1 switching ports without a buffer of their own' $(PORT_BUFFERS_BAD)/$(1).log
+endef
+
+# The guard must refuse a copy in which sample_valid drives its load
+# directly, as placement's repair once left the derivative, and one in which
+# s_axi_rvalid hangs on a driver that the bus slave's logic shares.
+PORT_BUFFERS_BAD = $(PORT_BUFFERS_SCRATCH)/bad
+port-buffers-fails: $(LAYOUT_RESULTS)/4_place.odb
+	rm -rf $(PORT_BUFFERS_BAD) && mkdir -p $(PORT_BUFFERS_BAD)
+	$(call port_buffers_remove,sample_valid)
+	grep -H '^input sample_valid drives .*, no buffer or inverter$$' $(PORT_BUFFERS_BAD)/sample_valid.log
+	$(call port_buffers_remove,s_axi_rvalid)
+	grep -H '^output s_axi_rvalid shares its driver .* with ' $(PORT_BUFFERS_BAD)/s_axi_rvalid.log

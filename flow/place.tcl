@@ -62,6 +62,7 @@ foreach port {test_mode scan_en} {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
+check_port_buffers "placement repair"
 
 # SPARE CELLS
 # After repair, so that the clusters added to the grid see the port and

@@ -81,6 +81,7 @@ repair_design
 hold_test_inputs
 repair_timing -setup -skip_pin_swap
 release_test_inputs
+check_port_buffers "repair at global route"
 detailed_placement
 
 # ROUTE FOR DETAILED ROUTING
