@@ -65,6 +65,32 @@ first:
   every endpoint and find an arc for every pin. In the layout tool a grid of
   the DSP's kind must land its vias on every M9 strap of both instances.
 
+A level that must replace the four-lane block in the DSP, with no change to
+the DSP's floorplan or grid, is held to the four-lane block's LEF by ``make
+dropin-check``. It compares the level's LEF with
+``build/flow/views/cd_estimator.lef``, which ``make layout-views`` and
+``make signoff`` write at the four-lane level (``DROPIN_REFERENCE`` names
+another file). Neither LEF is built by the check. It fails on any of
+these, naming each:
+
+- a changed size or origin;
+- a signal pin that is missing or added, or whose direction or use changed;
+- a pin shape that moved, or is missing or added, on its layer;
+- a VDD or VSS strap that moved, or is missing or added, on its layer.
+
+It also fails on a missing LEF and on any line of either LEF that it cannot
+read. Blockages are not compared, since the LEF check above already holds
+each level's blockages to its own layout. At the four-lane level the check
+compares the LEF with itself and passes on 296 signal pins with 296 shapes
+and 50 supply straps (25 on each net). ``make dropin-check-fails``
+moves ``sample_valid`` by 1.08 um along the west edge, removes
+``test_mode``, moves one VSS strap by 1.08 um and writes a polygon into
+``clk``, each in a copy of the reference, and the check refuses each copy
+with exactly one miss, or with the line it cannot read. The two-lane
+derivative, which is not meant as a drop-in, is refused with 348 misses:
+its macro name, its size, all 296 pin shapes and all 50 straps (48 moved,
+two missing, since it has 24 on each net).
+
 Placement
 ---------
 

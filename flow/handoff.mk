@@ -338,3 +338,43 @@ flat-timing-fails: $(FLAT_WRAPPER) $(FLAT_GATE_LIBS)/ff.log
 	! $(call FLAT_RUN,func,ff,,$(FLAT_BAD)/unclocked.sdc,=$(HANDOFF_DIR)/$(TOP).spef,$(FLAT_BAD)/unclocked.tsv,$(FLAT_BAD)/unclocked.log)
 	grep -q 'FLAT-FAIL: unconstrained endpoints, unclocked registers or loops' $(FLAT_BAD)/unclocked.log
 	grep -q 'u_axi_lite_slave.active' $(FLAT_BAD)/unclocked.log
+
+# DROP-IN CHECK
+# A level that replaces the four-lane block in the DSP must keep its LEF's
+# outline, pins and supply straps. The LEFs are read and never made here.
+DROPIN_REFERENCE ?= build/flow/views/cd_estimator.lef
+DROPIN_LEF ?= $(LAYOUT_VIEW_DIR)/$(TOP).lef
+DROPIN_CHECK = python3 checks/handoff/compare_lef.py
+DROPIN_BAD = $(HANDOFF_WORK)/dropin
+
+.PHONY: dropin-check dropin-check-fails
+dropin-check:
+	$(DROPIN_CHECK) $(DROPIN_REFERENCE) $(DROPIN_LEF)
+
+# The check must refuse copies of the reference with sample_valid moved by
+# 1.08 um along the west edge, with test_mode removed, with one VSS strap
+# moved by 1.08 um and with a polygon that it cannot read, and a LEF that does
+# not exist.
+dropin-check-fails:
+	rm -rf $(DROPIN_BAD) && mkdir -p $(DROPIN_BAD)
+	awk '/^  PIN sample_valid$$/ {pin = 1} pin && $$1 == "RECT" {$$3 += 1.08; $$5 += 1.08; pin = 0} {print}' \
+	  $(DROPIN_REFERENCE) > $(DROPIN_BAD)/pin_moved.lef
+	! $(DROPIN_CHECK) $(DROPIN_REFERENCE) $(DROPIN_BAD)/pin_moved.lef > $(DROPIN_BAD)/pin_moved.log
+	grep -H '^MISS: sample_valid: shape on M[0-9] moved from ' $(DROPIN_BAD)/pin_moved.log
+	grep -q ': 1 misses$$' $(DROPIN_BAD)/pin_moved.log
+	awk '/^  PIN test_mode$$/ {skip = 1} {if (!skip) print} /^  END test_mode$$/ {skip = 0}' \
+	  $(DROPIN_REFERENCE) > $(DROPIN_BAD)/pin_removed.lef
+	! $(DROPIN_CHECK) $(DROPIN_REFERENCE) $(DROPIN_BAD)/pin_removed.lef > $(DROPIN_BAD)/pin_removed.log
+	grep -H '^MISS: test_mode: pin is missing$$' $(DROPIN_BAD)/pin_removed.log
+	grep -q ': 1 misses$$' $(DROPIN_BAD)/pin_removed.log
+	awk '/^  PIN VSS$$/ {pin = 1} pin && $$1 == "RECT" {$$2 += 1.08; $$4 += 1.08; pin = 0} {print}' \
+	  $(DROPIN_REFERENCE) > $(DROPIN_BAD)/strap_moved.lef
+	! $(DROPIN_CHECK) $(DROPIN_REFERENCE) $(DROPIN_BAD)/strap_moved.lef > $(DROPIN_BAD)/strap_moved.log
+	grep -H '^MISS: VSS: strap on M9 moved from ' $(DROPIN_BAD)/strap_moved.log
+	grep -q ': 1 misses$$' $(DROPIN_BAD)/strap_moved.log
+	awk '/^  PIN clk$$/ {pin = 1} pin && $$1 == "RECT" {$$1 = "POLYGON"; pin = 0} {print}' \
+	  $(DROPIN_REFERENCE) > $(DROPIN_BAD)/polygon.lef
+	! $(DROPIN_CHECK) $(DROPIN_REFERENCE) $(DROPIN_BAD)/polygon.lef 2> $(DROPIN_BAD)/polygon.log
+	grep -H 'polygon.lef:[0-9]*: cannot parse: POLYGON ' $(DROPIN_BAD)/polygon.log
+	! $(DROPIN_CHECK) $(DROPIN_REFERENCE) $(DROPIN_BAD)/absent.lef 2> $(DROPIN_BAD)/absent.log
+	grep -H 'absent.lef: No such file or directory' $(DROPIN_BAD)/absent.log
