@@ -43,4 +43,4 @@ if {[info exists ::env(PORT_BUFFERS_OUTPUT)]} {
 # every stage.
 set ::clock_tree_built 0
 read_constraints
-check_port_buffers $::env(PORT_BUFFERS_INPUT)
+check_port_buffers $::env(PORT_BUFFERS_INPUT) 0

@@ -97,7 +97,7 @@ if {$markers > 0} {
 # SPARE CELLS
 report_spares $results/reports/6_final_spares.rpt
 
-check_port_buffers finish
+check_port_buffers finish 0
 
 # FINAL DATABASE
 # Written before extraction, which drops the router's patches.

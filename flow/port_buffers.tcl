@@ -94,8 +94,39 @@ proc port_buffer_misses {} {
   list $misses $counts
 }
 
-# Ends the session when a repair or resize has taken a port buffer away
-proc check_port_buffers {stage} {
+# An input whose buffer a repair took away gets a new one, which the stage's
+# legalization then places. Repair at 885 ps took sample_valid's. Outputs and
+# the finished layout are only checked.
+proc restore_input_buffers {stage} {
+  set block [ord::get_db_block]
+  set restored {}
+  set data_inputs [lmap port [all_inputs -no_clocks] {get_full_name $port}]
+  foreach port [$block getBTerms] {
+    set name [$port getName]
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $name ni $data_inputs || $net eq "NULL"} {
+      continue
+    }
+    set terms [$net getITerms]
+    if {![llength $terms] || ([llength $terms] == 1 && [is_buffer_cell [[lindex $terms 0] getInst]])} {
+      continue
+    }
+    set base [regsub -all {[][]} $name _]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_ports $name]] \
+      -buffer_name ${base}_port_buffer_again -net_name ${base}_buffered_again
+    lappend restored $name
+  }
+  if {[llength $restored]} {
+    puts "port buffers, $stage: restored the buffer of [join $restored { }]"
+  }
+}
+
+# Ends the session when a repair or resize has taken a port buffer away that
+# could not be restored
+proc check_port_buffers {stage {restore 1}} {
+  if {$restore} {
+    restore_input_buffers $stage
+  }
   lassign [port_buffer_misses] misses counts
   if {[llength $misses]} {
     puts [join [lrange $misses 0 19] "\n"]
