@@ -9,7 +9,8 @@ flat in ASAP7 at 1.0625 GHz (941 ps) at the SS corner (0.63 V, 100 C), with 17
 SRAMs and about 50,000 standard cells. The ports and registers are specified in
 the interface specification, and the reference model in ``model/`` is the
 arithmetic's definition. A two-lane derivative, ``cd_estimator_l2``, is built
-from the same units and is described in the last section.
+from the same units, and a 34 GBd speed grade, ``cd_estimator_34g``, is the
+four-lane block at a shorter period. Both are described in the last sections.
 
 Algorithm
 ---------
@@ -836,3 +837,178 @@ the four-lane block. The latest sinks are lane 0's registers beside the
 island. The margin is under the 30 ps that the first design review asked
 for, and the routed layout's figure is given in the run record of the
 derivative's closure.
+
+34 GBd speed grade
+------------------
+
+``cd_estimator_34g`` is the four-lane block for a DSP that runs at 34 GBd and
+therefore clocks its core 34/32 faster, at 1.1289 GHz (885.8 ps). It is built
+from the four-lane block's RTL with the same top, ``cd_estimator``, and is
+signed off at 885 ps (1.130 GHz) instead of 941 ps. It takes the four-lane
+block's place in the DSP's floorplan, and the DSP's netlist does not change.
+The four-lane block and the two-lane derivative stay as released, built from
+the same files as before.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bus clock is still ``clk`` divided by two. The DSP's logic beyond each
+port speeds up with the DSP, so every functional port budget keeps its share
+of the shorter period and is rounded up to the next picosecond, which leaves
+the fraction of a picosecond to the block:
+
+.. code-block:: text
+
+   samples              380 x 885 / 941     = 357.4  ->  358 ps
+   estimate and others  470 x 885 / 941     = 442.0  ->  443 ps
+   bus                  850 x 1,770 / 1,882 = 799.4  ->  800 ps
+
+==========================================================  ================  ====================
+item                                                        ``cd_estimator``  ``cd_estimator_34g``
+==========================================================  ================  ====================
+``clk``                                                     941 ps            885 ps
+``axi_clk``                                                 1,882 ps          1,770 ps
+sample port, in and out, west                               380 ps            358 ps
+estimate outputs, east                                      470 ps            443 ps
+``rst_n``, ``axi_phase``, test and scan ports               470 ps            443 ps
+bus, against ``axi_clk``, north                             850 ps            800 ps
+every port in shift mode (``clk`` 10 ns)                    3,000 ps          3,000 ps
+==========================================================  ================  ====================
+
+Clock uncertainty, derates, drivers and loads are those of the four-lane
+constraints.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+The grade is the four-lane block in everything but the period.
+
+- Function, ports and registers are the four-lane block's, and ID reads
+  0xCDE1_0004. A raised metal revision reads 0xCDE1_0104, as on four lanes.
+  The DSP tells the grades apart by its own part number.
+- The 17 SRAMs keep their instance names, and the schedule and cycle counts
+  are unchanged. One hypothesis on one block takes 12,441 cycles on the bench
+  against the limit of 12,600, and the testbench and its cases are the
+  released ones. A default search on four blocks takes 4.66 ms at 885 ps
+  instead of 4.95 ms.
+- The die is 275.02 x 196.56 um, and the macro columns, pins, layers and
+  supply straps are those of release 1.2's LEF.
+- Every other target holds in ps and percent: setup at SS with 5% OCV and
+  30 ps uncertainty, hold of at least 10 ps at SS, TT and FF in both modes,
+  insertion at most 350 ps (420 ps to bus sinks), skew at most 80 ps with the
+  SRAMs, hold buffers under 10% of the area, SLVT at most 35% of the cells,
+  signals on M1 to M7, a static drop of 3% on each rail, 16 scan chains
+  balanced within 10%, spares within 40 um of every cell, and the metal
+  revision field with its test.
+
+The SRAMs are accessed 941/885 times as often, so their power estimates
+scale to 6.38 mW for each 256x128 and 3.72 mW for each 256x64 macro (both
+estimates). Dynamic power rises by about 6% over release 1.2's 161.2 mW on
+the workload at TT, itself an estimate, and the static drop rises with it.
+Release 1.2 left 0.76% of the 3% on ``VDD`` to the DSP's grid, and the grade
+leaves less, so its integration notes give its own drop, its current per
+strap and the share that is left to the DSP.
+
+Area budget
+~~~~~~~~~~~
+
+The outline is fixed, and the floorplan check holds starting utilization
+between 51% and 53%. With 21,067 um2 of macros on the 52,040 um2 core, 53%
+leaves 6,514 um2 for the cells after scan, 9% above release 1.2's 5,975 um2
+(39,747 cells, 52.0%). We therefore give synthesis and scan a budget of about
+6,500 um2. At release 1.2's mean cell area, 44,000 cells would give 53.2%,
+over the check's limit before any upsizing.
+
+The speed must come mainly from the repair in placement, clock tree and
+routing, which adds cells after the floorplan and which starting utilization
+does not count. SLVT has room for it, since release 1.2 used 22.6% against
+35%. Useful skew is not counted on, because release 1.2's skew of 72.6 ps
+leaves about 7 ps under the 80 ps limit.
+
+Setup guards of hold repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold repair adds no cell on a path whose setup slack at FF or TT is under
+the corner's guard, because such a path is one of those that set the period
+at SS. At 941 ps the guards are 320 ps at FF and 260 ps at TT, which protect
+the paths whose delay exceeds 621 ps at FF and 681 ps at TT. The same paths have
+56 ps less slack at 885 ps, so the grade's guards are 264 ps at FF and
+204 ps at TT, and 0 at SS as before. Left at 941 ps values, the guards would
+also deny hold cells to paths 56 ps shorter, while release 1.2's worst hold
+at FF was only 2.1 ps over the 10 ps target.
+
+Retiming
+~~~~~~~~
+
+The grade is built from the released RTL, and no retiming is planned. The
+grade's timing study (run 20) timed release 1.2's routed layout under the
+grade's constraints at SS and found 38 failing endpoints, all in two groups:
+
+==================  =========  ==========  =============================================
+group               endpoints  worst (ps)  worst path
+==================  =========  ==========  =============================================
+cost accumulator    21         -36.0       error to square
+lanes               17         -26.3       partial products of the twiddle multiply
+==================  =========  ==========  =============================================
+
+Ports, bus, SRAM inputs and outputs and the sequencer kept positive slack.
+Release 1.2's synthesized netlist placed with repair at 885 ps left one lane
+endpoint 5.4 ps short at placement, with ideal clocks. Should closure show
+that a unit needs retiming after all, the change follows two rules.
+
+- A retimed unit is a file of the grade's own that defines the same module
+  name and ports, and only the grade's design file lists it. The released
+  blocks' files then stay as they are, and their synthesized netlists keep
+  the hashes of runs 13 and 17. A parameter passed down through
+  ``transform`` or a generate branch would rename registers in both released
+  netlists.
+- No pipeline cycle is added. The lane pipeline keeps its 8 stages, passes
+  stay back to back and the cost's X reads stay 8 cycles behind Y's, because
+  the locked testbench's search lengths and the cost's alignment rest on
+  them.
+
+The reason for a retimed unit and the study's figure behind it are then
+given in this section.
+
+When 885 ps is missed
+~~~~~~~~~~~~~~~~~~~~~
+
+If three different, well-founded attempts at closure miss 885 ps (for
+example physical closure alone, closure with a retimed multiplier, and
+closure with the accumulator's square split across its cycles), the constraints,
+the design file and the limits stay at 885 ps. Only the setup items are then
+listed as pending, with the best slack, the period that it implies and the
+paths that limit it, and the rest of the work goes on from the best routed
+database. A constraint at a longer period would fail sign-off's constraint,
+power and drop items against the locked limits, and its views would
+describe a part that the 358, 443 and 800 ps budgets do not.
+
+Selecting the level
+~~~~~~~~~~~~~~~~~~~
+
+The grade and the four-lane block share their top, so the flow tells the
+levels apart by the level's name. The make targets build the grade with
+``LEVEL=cd_estimator_34g``, which selects its row of the table of levels,
+``designs/levels.tsv``:
+
+==================  ============================  ================================  ================================
+column              ``cd_estimator``              ``cd_estimator_l2``               ``cd_estimator_34g``
+==================  ============================  ================================  ================================
+design file         ``design.json``               ``designs/cd_estimator_l2.json``  ``designs/cd_estimator_34g.json``
+top                 ``cd_estimator``              ``cd_estimator_l2``               ``cd_estimator``
+SRAMs, lanes        17, 4                         15, 2                             17, 4
+periods (ps)        941, 1,882                    941, 1,882                        885, 1,770
+port budgets (ps)   380, 470, 850                 380, 470, 850                     358, 443, 800
+picture prefix      none                          ``l2_``                           ``34g_``
+settings            ``flow/levels/``              ``flow/levels/``                  ``flow/levels/``
+                    ``cd_estimator.tcl``          ``cd_estimator_l2.tcl``           ``cd_estimator_34g.tcl``
+build folder        ``build``                     ``build/cd_estimator_l2``         ``build/cd_estimator_34g``
+==================  ============================  ================================  ================================
+
+The functional constraints and the two-instance constraints read the
+level's periods and budgets from its row through ``constraints/level.tcl``,
+which stops on a missing or unknown level rather than fall back to another
+level's. Sign-off's functional mode passes ``LEVEL`` through its mode
+variables. The clock report's SRAM count, the check benches' lane count,
+the revision test's ID and the pictures' names all come from the row, so no
+script holds a period or takes a lane count from the top.
