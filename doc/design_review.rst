@@ -241,3 +241,53 @@ D7    moderate    CI gets a second flow, early run and mutant draw, and       Th
 D8    moderate    The plan's cycle figures are schedule bounds, and the       The specification derives the two-lane figure,   the bench's ``FIGURE hypothesis_cycles`` and
                   start and drain do not double.                              and the bench measures it.                       sign-off's goal of at most 25,200
 ====  ==========  ==========================================================  ===============================================  ===========================================
+
+34 GBd speed grade
+------------------
+
+A reading of the plan for the speed grade ``cd_estimator_34g``, against the
+requirements, the grade's locked limits, the locked testbench and the
+released design, worked the outline, the flow's choice of level, the power
+grid and the rule for a missed period through by hand. It found five serious
+faults and three lesser ones, and the plan was changed for each. The lesser
+ones share the last row.
+
+=====  ==========  ==========================================================  ===============================================  ===========================================
+id     severity    failing case                                                fix                                              covered by
+=====  ==========  ==========================================================  ===============================================  ===========================================
+G1     serious     The plan's 40,000 to 44,000 cells overfill the fixed die.   An area budget of about 6,500 um2 after          synthesis's area and the floorplan check's
+                   With 21,067 um2 of macros on the 52,040 um2 core, the       synthesis and scan. The speed comes mainly from  utilization at 52% within 1% (``make
+                   utilization check (52% within 1%) allows about 6,514 um2    repair in placement, tree and routing, which     layout-check LEVEL=cd_estimator_34g``);
+                   of cells after scan, 9% above release 1.2's 5,975 um2, and  starting utilization does not count.             sign-off's goal ``die_area_um2``
+                   44,000 cells would be about 53.2% before any upsizing.
+G2     serious     A retiming parameter would pass through ``transform`` into  The grade's top is ``cd_estimator``. A retimed   the released levels' synthesized netlist,
+                   ``butterfly_lane`` or ``cost_accumulator``, which both      unit is a file of the grade's own with the same  DEF and SPEF hashes at the head of main,
+                   released blocks are built from, and a generate branch       module name and ports, listed only in the        against runs 13 and 17; were a unit
+                   renames registers (D1), so the released netlists would      grade's design file, and adds no pipeline        retimed, equivalence and the bench at
+                   lose their hashes. A top of the grade's own would rename    cycle.                                           885 ps
+                   the module that the DSP instantiates.
+G3     serious     The flow told levels apart by the top and by four lanes or  One table of levels, selected by the level's     ``make signoff LEVEL=cd_estimator_34g``
+                   not, and sourced the layout settings by top name. The       name, gives design file, top, SRAM and lane      with its own build folder; the clock
+                   grade would get the revision test's ID 0xCDE1_0102, a       counts, periods, port budgets, picture prefix,   report's 17 SRAM pins; the check benches at
+                   clock report expecting 15 SRAM pins, check benches built    settings and build folder, and every script      four lanes; the revision test's ID
+                   for two lanes, the four-lane settings and pictures that     reads the level's row.                           0xCDE1_0104; pictures with the ``34g_``
+                   overwrite another level's. The two-instance SDC held 941                                                     prefix
+                   and 1,882 ps.
+G4     serious     The DSP's share of the 3% static drop no longer fits.       The grade's limits scale the macro estimates to  the grade's integration notes (its own
+                   Release 1.2's integration notes leave the DSP's grid 0.76%  6.38 and 3.72 mW (941/885). Its integration      static drop, current per strap and the
+                   on ``VDD``, and with about 6% more current the block's and  notes give its own drop, its current per strap   DSP's share); sign-off's ir check with the
+                   the grid's drops grow to about 3.2% together (estimate).    and the DSP's remaining share.                   scaled macro estimates
+                   The locked macro estimates of 6.0 and 3.5 mW stay at their
+                   941 ps values.
+G5     serious     Going on at the best closed period after three missed       The SDC, design file and limits stay at 885 ps.  the SDC, design file and limits at 885 ps
+                   attempts moves the SDC off the locked 885 ps. Sign-off's    Only the setup items are listed as pending,      in every run; setup listed as pending only
+                   constraint, power and drop items then fail with it, and     with the best slack, the period it implies and   after three attempts
+                   the views would describe a part that the 358, 443 and       what limits it.
+                   800 ps budgets do not.
+other  lesser      The hold repair's setup guards (320 ps at FF, 260 ps at     Guards set again for 885 ps, 264 ps at FF and    the hold repair's setup guards in
+                   TT) were set for 941 ps, and FF hold was only 2.1 ps over   204 ps at TT. Useful skew is not counted on.     ``flow/levels/cd_estimator_34g.tcl``;
+                   the 10 ps target at release 1.2. Useful skew has about      The goal leaves the project's configuration      sign-off's slack check at FF in both modes;
+                   7 ps left under 80 ps (72.6 ps at release 1.2). The         when the lock is copied.                         the clock report's skew; the lock check
+                   derivative's outline goal, now locked, was also in the
+                   project's own configuration.
+=====  ==========  ==========================================================  ===============================================  ===========================================
