@@ -7,7 +7,7 @@ Ports
 ===================  ====  =====  =========  ======  ==============================================
 port                 dir   width  clock      edge    use
 ===================  ====  =====  =========  ======  ==============================================
-clk                  in    1                 south   core clock, 941 ps
+clk                  in    1                 south   core clock, period by level below
 rst_n                in    1      clk        south   core reset, active low, synchronous
 sample_valid         in    1      clk        west    beat valid
 sample_data          in    128    clk        west    four sample times, each {YQ, YI, XQ, XI}, XI lowest
@@ -45,6 +45,16 @@ are ignored. ``axi_clk`` rises on every other rising edge of ``clk``, on the
 edges that follow a core cycle in which ``axi_phase`` was high, as the DSP's
 bus clock does. Bus inputs are sampled and bus outputs change on those edges.
 
+======================================  ========  ===========
+level                                   ``clk``   ``axi_clk``
+======================================  ========  ===========
+``cd_estimator``, ``cd_estimator_l2``   941 ps    1,882 ps
+``cd_estimator_34g``                    885 ps    1,770 ps
+======================================  ========  ===========
+
+The port budgets at 941 ps are given in the integration notes (section Port
+budgets), and the grade's in the specification (section 34 GBd speed grade).
+
 Registers
 ---------
 
@@ -76,7 +86,10 @@ TWIDDLE           0x800   RW                 entry e at 0x800 + 4 e (e = 0 to 51
 ================  ======  ====  ===========  ==========================================================
 
 ID[7:0] is the lane count. The two-lane derivative ``cd_estimator_l2`` has
-the same ports and registers, and its ID reads 0xCDE1_0002.
+the same ports and registers, and its ID reads 0xCDE1_0002. The 34 GBd speed
+grade ``cd_estimator_34g`` is the four-lane block at a shorter period, and its
+ID reads 0xCDE1_0004 as well, so the DSP tells the grades apart by its own
+part number.
 
 Unmapped addresses read as 0 with SLVERR and ignore writes with SLVERR. A
 write with WSTRB other than 1111 gets SLVERR and has no effect. A write to a
