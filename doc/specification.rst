@@ -884,8 +884,8 @@ What stays the same
 The grade is the four-lane block in everything but the period.
 
 - Function, ports and registers are the four-lane block's, and ID reads
-  0xCDE1_0004. A raised metal revision reads 0xCDE1_0104, as on four lanes.
-  The DSP tells the grades apart by its own part number.
+  0xCDE1_0004. A raised metal revision reads 0xCDE1_0104, as on the
+  four-lane block. The DSP tells the grades apart by its own part number.
 - The 17 SRAMs keep their instance names, and the schedule and cycle counts
   are unchanged. One hypothesis on one block takes 12,441 cycles on the bench
   against the limit of 12,600, and the testbench and its cases are the
