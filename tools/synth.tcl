@@ -52,7 +52,11 @@ if {![llength $gates]} {
 set_dont_touch $gates
 
 # SYNTHESIS
-synthesize -stages $out/stages
+set effort {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    set effort [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize -stages $out/stages {*}$effort
 
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_cells_by_module.txt
