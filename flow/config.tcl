@@ -47,8 +47,6 @@ set clock_layers M4-M7
 set scan_chains 16
 set scan_balance 0.10
 
-# PLACEMENT
-set place_density 0.62
 
 # SPARE CELLS
 set spare_prefix spare_
@@ -85,6 +83,10 @@ if {![info exists store_channel_width]} {
 # period sets its own.
 if {![info exists hold_setup_guard]} {
   set hold_setup_guard {ff 320 tt 260 ss 0}
+}
+# Global placement's target density, unless the level sets its own
+if {![info exists place_density]} {
+  set place_density 0.62
 }
 
 # HELPERS

@@ -11,7 +11,45 @@ set_dont_use $dont_use
 file mkdir $results/reports
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+# A level may have the placer swell cells until routes need less than their
+# capacity, where its first global route is left with a few full edges.
+set routability_options {}
+if {[info exists place_routing_target]} {
+  lappend routability_options -routability_target_rc_metric $place_routing_target
+}
+# A level may also cap the density of a band beside the pin edges of the
+# working stores that face the lanes (WS2 and WS3 east, WS4 and WS5 west),
+# where timing-driven placement packs the lanes against the read data. The
+# caps serve global placement alone and are taken away after it, because
+# legalization refuses cells under a partial blockage.
+set edge_bands {}
+if {[info exists store_edge_band]} {
+  lassign $store_edge_band band_width band_density
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || ![regexp {^WS([2-5])\.} [$inst getName] -> store]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set ly [expr {[$box yMin] / double($dbu)}]
+    set uy [expr {[$box yMax] / double($dbu)}]
+    if {$store <= 3} {
+      set inner [expr {[$box xMax] / double($dbu) + $macro_halo + $pin_edge_room}]
+      set outer [expr {$inner + $band_width}]
+    } else {
+      set inner [expr {[$box xMin] / double($dbu) - $macro_halo - $pin_edge_room}]
+      set outer [expr {$inner - $band_width}]
+    }
+    lappend edge_bands [create_blockage -region [list [expr {min($inner, $outer)}] $ly \
+      [expr {max($inner, $outer)}] $uy] -max_density $band_density]
+  }
+  puts "placement: [llength $edge_bands] bands of $band_width um at $band_density% beside the stores' pin edges"
+}
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1 \
+  {*}$routability_options
+foreach band $edge_bands {
+  odb::dbBlockage_destroy $band
+}
 
 # METAL REVISION
 # Repair would give a revision bit tie cells of its own near its loads, which
