@@ -1,0 +1,65 @@
+# OUTLINE
+# The four-lane block's, which the DSP reserves: the grade is a drop-in, so
+# its outline, macro columns and pins must stay those of release 1.2. The
+# drop-in check compares the two LEFs.
+set die_width 275.022
+set die_height 196.560
+
+# MACRO COLUMNS
+# Each pair is centred on the midline with a corridor at both ends. A column
+# is an x position (an expression of the regions), the side its pins face,
+# and its lower and upper wrapper.
+set macro_stack centred
+set south_corridor 10.0
+set region_nominal {capture 24 lane 76 east 20}
+set macro_columns {
+  {$region(capture_x)} east CAP0 CAP1
+  {$region(capture_x) + $column} east CAP2 CAP3
+  {$region(capture_x) + 2 * $column} east CAP4 {}
+  {$region(store_x)} east WS0 WS1
+  {$region(store_x) + $column} east WS2 WS3
+  {$island - $sram_width - $macro_pair_gap / 2} west TW0 TW1
+  {$island + $macro_pair_gap / 2} east TW2 TW3
+  {$region(store_y_x)} west WS4 WS5
+  {$region(store_y_x) + $column} west WS6 WS7
+}
+
+# SPARE GRID
+# The grid is finer than the reach, because the working stores, their pin
+# edges and the corridors keep clusters out of a band 58 um wide from CAP4 to
+# the lanes, and the cells in the channel between WS1 and WS2 are reached
+# only from its two sides.
+set spare_pitch_x 20.0
+set spare_pitch_y 18.0
+# first grid point from the core's lower left corner
+set spare_offset_x 15.0
+set spare_offset_y 9.0
+# room beyond the halo of each working store's pin edge
+set spare_pin_edge_room 6.0
+# CLOSURE STUDY
+# The attempts that the grade's closure compared, which LAYOUT_CLOSURE
+# selects in place of the settings below. Their spare count is left open.
+set closure_study {
+  density_60  {place_density 0.60 spare_count_open 1}
+  pin_room_45 {pin_edge_room 4.5 spare_count_open 1}
+  pin_room_60 {pin_edge_room 6.0 spare_count_open 1}
+  open        {spare_count_open 1}
+  routes_95   {place_routing_target 0.95 spare_count_open 1}
+  routes_90   {place_routing_target 0.90 spare_count_open 1}
+  band_10_60  {store_edge_band {10.0 60} spare_count_open 1}
+  band_20_70  {store_edge_band {20.0 70} spare_count_open 1}
+}
+if {[info exists ::env(LAYOUT_CLOSURE)]} {
+  dict for {name value} [dict get $closure_study $::env(LAYOUT_CLOSURE)] {
+    set $name $value
+  }
+}
+if {![info exists spare_count_open]} {
+  set spare_clusters 101
+}
+
+# HOLD REPAIR
+# The four-lane block's guards, 320 ps at FF and 260 ps at TT, protect the
+# paths whose FF delay is over 621 ps and whose TT delay is over 681 ps. At
+# 885 ps the same paths have 56 ps less slack at every corner.
+set hold_setup_guard {ff 264 tt 204 ss 0}

@@ -1,0 +1,34 @@
+include = "signoff/cd_estimator_34g.limits.toml"
+design = "designs/cd_estimator_34g.json"
+patience = 3
+
+[files]
+synth = "build/cd_estimator_34g/flow/1_synth.v"
+def = "build/cd_estimator_34g/flow/6_final.def"
+gds = "build/cd_estimator_34g/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { LEVEL = "cd_estimator_34g" }             # the row of designs/levels.tsv that the SDC reads
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 16 chains by placement, after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "byte-address bits below the 32-bit register word, which the interface ignores"
