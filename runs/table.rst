@@ -29,6 +29,10 @@ run    commit    stage reached     WNS     TNS     hold    overflow  DRC    area
 18     086e7da   1.2 layout again  +35.6   0       +12.1   0         0      6,944       release.rst
 19     21c001a   release 1.3, l2   +34.9   0       +14.7   0         0      4,926       release.rst
 19     21c001a   release 1.3       +35.6   0       +12.1   0         0      6,944       release.rst
+20     41aacac   34g, 1.2 at 885   -36.0   -534.2  --      --        --     6,944       34g_study.rst
+21     d9b2de9   34g, global rt    +18.7   0       +20.0   1 to 9    --     6,488       34g_closure.rst
+22     d9b2de9   34g, 1.2 netlist  +15.3   0       +20.0   0         --     6,485       34g_closure.rst
+23     d9b2de9   34g, routed       +2.8    0       +20.6   0         0      6,870       34g_closure.rst
 =====  ========  ================  ======  ======  ======  ========  =====  ==========  =================
 
 Run 1 is the synthesis tool's estimate of the layout, and its hold figure is
@@ -60,3 +64,11 @@ from a clean checkout with its record, which gave release 1.2's layout
 again (the same netlist, DEF and SPEF hashes as run 13). Run 19 is release
 1.3's run of both levels, each from a clean checkout with the release bars,
 followed by each level's hand-off; it has a row for each level.
+
+Run 20 times release 1.2's routed layout at the grade's 885 ps, before any
+fix (the slack is the flow's, on its own extraction). Run 21 is the grade's
+closure attempts at synthesis's default effort, each judged by its first
+global route, all of which overflowed; run 22 is release 1.2's netlist under
+the grade's layout, which routed; run 23 is the grade's netlist at high
+synthesis effort taken to the finished layout. Their slacks are the flow's
+at SS and hold the flow's at FF.
