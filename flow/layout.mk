@@ -1,5 +1,7 @@
 # LAYOUT
 # PNR and THREADS come from the tools' make include.
+# a level that keeps another layout's pins has their table beside its settings
+LEVEL_PINS := $(wildcard flow/levels/$(LEVEL)_pins.tsv)
 LAYOUT_RESULTS ?= $(or $(FLOW_DIR),build/flow)
 LAYOUT_NETLIST ?= $(LAYOUT_RESULTS)/1_synth.v
 LAYOUT_SDC ?= $(LAYOUT_RESULTS)/1_synth.sdc
@@ -38,7 +40,7 @@ place: $(LAYOUT_RESULTS)/4_place.odb
 # stages before finish, so that make never reaches back into them inside that
 # change's folder.
 ifeq ($(LAYOUT_START),)
-$(eval $(call content_stamp,floorplan,$(LEVEL_SETTINGS) $(LEVEL_SDC) flow/floorplan.tcl flow/pins.tcl flow/scan.tcl,$(LEVEL_ROW) $(LAYOUT_VERSION)))
+$(eval $(call content_stamp,floorplan,$(LEVEL_SETTINGS) $(LEVEL_SDC) $(LEVEL_PINS) flow/floorplan.tcl flow/pins.tcl flow/scan.tcl,$(LEVEL_ROW) $(LAYOUT_VERSION)))
 $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(STAMPS)/floorplan.hash
 	$(call layout_stage,floorplan,2_floorplan)
 
@@ -46,7 +48,7 @@ $(eval $(call content_stamp,pdn,flow/pdn.tcl,$(LAYOUT_VERSION)))
 $(LAYOUT_RESULTS)/3_pdn.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(STAMPS)/pdn.hash
 	$(call layout_stage,pdn,3_pdn)
 
-$(eval $(call content_stamp,place,flow/place.tcl flow/pins.tcl flow/scan.tcl flow/spares.tcl,$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,place,flow/place.tcl flow/pins.tcl flow/scan.tcl flow/spares.tcl $(LEVEL_PINS),$(LAYOUT_VERSION)))
 $(LAYOUT_RESULTS)/4_place.odb: $(LAYOUT_RESULTS)/3_pdn.odb $(STAMPS)/place.hash
 	$(call layout_stage,place,4_place)
 endif

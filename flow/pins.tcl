@@ -31,6 +31,32 @@ proc edge_range {low high} {
   format "%.3f-%.3f" $low $high
 }
 
+# PINS FROM A TABLE
+# A level that must keep another layout's pins places each one where its
+# table gives it, and none is placed by connectivity.
+if {[info exists pin_table]} {
+  set table [open $pin_table]
+  set placed 0
+  while {[gets $table line] >= 0} {
+    if {[string match "#*" $line] || [string match "pin\t*" $line]} {
+      continue
+    }
+    lassign [split $line "\t"] name layer x y width height
+    if {[$block findBTerm $name] eq "NULL"} {
+      flow_fail "$pin_table: no port $name"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+    incr placed
+  }
+  close $table
+  set signal_ports [llength [ports_matching *]]
+  if {$placed != $signal_ports} {
+    flow_fail "$pin_table places $placed pins, the design has $signal_ports"
+  }
+  puts "pins: $placed placed from $pin_table"
+  return
+}
+
 # CLOCK AND RESET, SOUTH EDGE AT THE WEST END
 set clock_end [expr {$core_lx + $region(capture_width)}]
 set_io_pin_constraint -pin_names [ports_matching {clk rst_n}] \

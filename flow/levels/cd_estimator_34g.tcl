@@ -36,6 +36,11 @@ set spare_offset_x 15.0
 set spare_offset_y 9.0
 # room beyond the halo of each working store's pin edge
 set spare_pin_edge_room 6.0
+# PINS
+# Release 1.2's pin positions, which the DSP's floorplan reserves, from its
+# finished DEF. Placed by connectivity, the grade's netlist moved 274 of them.
+set pin_table flow/levels/cd_estimator_34g_pins.tsv
+
 # CLOSURE STUDY
 # The attempts that the grade's closure compared, which LAYOUT_CLOSURE
 # selects in place of the settings below. Their spare count is left open.
@@ -55,7 +60,7 @@ if {[info exists ::env(LAYOUT_CLOSURE)]} {
   }
 }
 if {![info exists spare_count_open]} {
-  set spare_clusters 101
+  set spare_clusters 99
 }
 
 # HOLD REPAIR
