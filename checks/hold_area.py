@@ -16,6 +16,8 @@ STANDARD_CLASSES = {"CORE", "CORE TIEHIGH", "CORE TIELOW"}
 # Names that the tree builder and the other repairs give their cells
 CLOCK_NAME = re.compile(r"^(clkbuf|clkload|clkinv|clkgate|cts|delaybuf)")
 REPAIR_NAME = re.compile(r"^(rebuffer|load_slew|split|wire|max_length|max_cap|fanout|input|output|gate_clone)\d")
+# the flow's own, for an input's buffer that a repair took away
+PORT_NAME = re.compile(r"_port_buffer_again\d*$")
 
 
 def prefix(name):
@@ -31,6 +33,8 @@ def classify(name, master, clocked):
         return "hold"
     if REPAIR_NAME.match(name):
         return "timing repair"
+    if PORT_NAME.search(name):
+        return "port buffer"
     return None
 
 
