@@ -105,7 +105,11 @@ set branch_cell BUFx8_ASAP7_75t_SL
 # Large clock gates are copied next to their registers, so that gated
 # registers hang at the same depth as free ones.
 set gate_copy_above 120
-set gate_cell_size 24.0
+# A copy serves the registers of one square of this side, unless the level
+# sets a smaller one.
+if {![info exists gate_cell_size]} {
+  set gate_cell_size 24.0
+}
 set gate_copy_cell ICGx4_ASAP7_75t_SL
 set branches {}
 set build_nets {}

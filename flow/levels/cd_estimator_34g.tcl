@@ -41,6 +41,13 @@ set spare_pin_edge_room 6.0
 # finished DEF. Placed by connectivity, the grade's netlist moved 274 of them.
 set pin_table flow/levels/cd_estimator_34g_pins.tsv
 
+# CLOCK GATE COPIES
+# Each copy of a large clock gate serves the registers of a 16 um square
+# (24 um at 941 ps). With 24 um squares the lane gates' branches spread over
+# up to 76 ps and the finished tree's skew was 83.5 ps at SS; with 16 um it
+# was 66.7 ps, and insertion 323.7 ps.
+set gate_cell_size 16.0
+
 # CLOSURE STUDY
 # The attempts that the grade's closure compared, which LAYOUT_CLOSURE
 # selects in place of the settings below. Their spare count is left open.
@@ -53,6 +60,8 @@ set closure_study {
   routes_90   {place_routing_target 0.90 spare_count_open 1}
   band_10_60  {store_edge_band {10.0 60} spare_count_open 1}
   band_20_70  {store_edge_band {20.0 70} spare_count_open 1}
+  gates_24    {gate_cell_size 24.0 spare_count_open 1}
+  gates_12    {gate_cell_size 12.0 spare_count_open 1}
 }
 if {[info exists ::env(LAYOUT_CLOSURE)]} {
   dict for {name value} [dict get $closure_study $::env(LAYOUT_CLOSURE)] {
