@@ -60,6 +60,7 @@ FORCE:
 -include flow/scan_enable.mk
 -include flow/revision.mk
 -include flow/spares.mk
+-include flow/drc_draws.mk
 
 # The project's own checks
 include checks/checks.mk
