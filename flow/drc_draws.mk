@@ -45,6 +45,7 @@ $(DRC_DRAWS_DIR)/seed%/draw.txt:
 DRC_DRAWS_BAD = $(DRC_DRAWS_DIR)/bad
 DRC_DRAWS_GOOD = $(DRC_DRAWS_DIR)/seed$(firstword $(DRC_SEEDS))
 drc_draws_copy = rm -rf $(DRC_DRAWS_BAD)/$(1) && cp -al $(DRC_DRAWS_GOOD) $(DRC_DRAWS_BAD)/$(1)
+comma := ,
 # $(1) the case, $(2) the message that the table must print
 drc_draws_fails = ! $(DRC_DRAWS) $(DRC_DRAWS_BAD)/$(1) > $(DRC_DRAWS_BAD)/$(1).log; grep -H '$(2)' $(DRC_DRAWS_BAD)/$(1).log
 
@@ -62,7 +63,8 @@ drc-draws-fails:
 	mv $(DRC_DRAWS_BAD)/violations.new $(DRC_DRAWS_BAD)/unread_line/drc/violations.txt
 	$(call drc_draws_fails,unread_line,violations.txt:[0-9]*: cannot read .M2.S.1 at 10.0 20.0.)
 	$(call drc_draws_copy,marker)
-	{ cat $(DRC_DRAWS_GOOD)/drc/violations.txt; echo 'M2.S.1 10.0 20.0 10.1 20.1'; } > $(DRC_DRAWS_BAD)/violations.new
+	{ cat $(DRC_DRAWS_GOOD)/drc/violations.txt; awk 'NR == 1 {print "M2.S.1", $$2, $$3, $$4, $$5}' \
+	  $(DRC_DRAWS_GOOD)/drc/violations.txt; } > $(DRC_DRAWS_BAD)/violations.new
 	rm $(DRC_DRAWS_BAD)/marker/drc/violations.txt
 	mv $(DRC_DRAWS_BAD)/violations.new $(DRC_DRAWS_BAD)/marker/drc/violations.txt
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); drc = report["checks"]["drc"]; \
@@ -71,7 +73,7 @@ drc-draws-fails:
 	  $(DRC_DRAWS_GOOD)/report.json > $(DRC_DRAWS_BAD)/report.new
 	rm $(DRC_DRAWS_BAD)/marker/report.json
 	mv $(DRC_DRAWS_BAD)/report.new $(DRC_DRAWS_BAD)/marker/report.json
-	$(call drc_draws_fails,marker,FAIL: seed [0-9]*: drc fail, 1 markers counted)
+	$(call drc_draws_fails,marker,FAIL: seed [0-9]*: drc fail$(comma) 1 markers counted)
 	$(call drc_draws_copy,other_layout)
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
 	  report["inputs"] = {name: "0" * 64 if name.endswith(".def") else value for name, value in report["inputs"].items()}; \
