@@ -207,9 +207,13 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_DERIVATIVE := cd_estimator_l2
 # The derivative's coverage and mutants run in its own sign-off.
 CI_DERIVATIVE_CHECKS ?= lock,design,bench
+# The speed grade shares the four-lane RTL, so CI gives it only what its own
+# constraints and level settings change.
+CI_GRADE := cd_estimator_34g
+CI_GRADE_CHECKS ?= lock,design,bench
 
-.PHONY: ci ci-function ci-model ci-layout ci-spares ci-early ci-derivative ci-placed
-ci: ci-function ci-model ci-layout ci-spares ci-early ci-derivative
+.PHONY: ci ci-function ci-model ci-layout ci-spares ci-early ci-derivative ci-grade ci-placed
+ci: ci-function ci-model ci-layout ci-spares ci-early ci-derivative ci-grade
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function
@@ -237,6 +241,11 @@ ci-early: ci-layout
 # depend on the level and run on the four-lane block alone.
 ci-derivative:
 	$(MAKE) --no-print-directory ci-placed ci-function LEVEL=$(CI_DERIVATIVE) CI_FUNCTION_CHECKS=$(CI_DERIVATIVE_CHECKS)
+
+# The grade's synthesis at 885 ps and the same placed checks as the
+# derivative's, then its lock, design and bench checks
+ci-grade:
+	$(MAKE) --no-print-directory ci-placed ci-function LEVEL=$(CI_GRADE) CI_FUNCTION_CHECKS=$(CI_GRADE_CHECKS)
 
 ci-placed: synth place layout-check layout-check-fails constrained-check equiv
 	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(FLOW_DIR)/4_place.def \

@@ -74,43 +74,118 @@ Synthesis at 885 ps at high effort, which searches the mapping longer,
 gave 38,611 cells, 1,587 fewer than at the default effort, with 885 ps met
 by 3 ps on its estimate. The ``-goal area`` setting gave the default
 netlist again. With the four-lane block's layout settings (the ``open``
-attempt) the layout then routed.
+attempt) the layout then routed at the first draw (2.0% of the die above
+100%) and finished at +2.8 ps in the flow. Sign-off's slack, electrical,
+clocks, sdc and constrained checks on that layout passed, with +13.6 ps of
+setup at SS and +20.0 ps of hold.
 
-==================================  =============  =============  =============
-figure                              default effort high effort    release 1.2
-==================================  =============  =============  =============
-cells after synthesis               40,198         38,611         39,747
-cell area after scan (um2)          --             5,905.6        5,975
-utilization at the floorplan        --             51.8%          52.0%
-placed WNS (ps, ideal clocks)       -24.2          -7.0           -42.5 at 941
-SS setup after hold repair (ps)     +18.7          +16.5          --
-first global route                  2 edges over   0, 2.0%        0, 1.4%
-seeds 1 and 2                       --             0, 0           0, 0
-flow's setup at SS, finished (ps)   --             +2.8           +20.0 at 941
-flow's hold after the ECO at FF     --             +20.6          --
-==================================  =============  =============  =============
+Its LEF did not match release 1.2's: the pins are placed by connectivity
+within their edge ranges, and the grade's netlist moved 274 of the 296
+signal pins (``make dropin-check LEVEL=cd_estimator_34g``):
 
-The slack of the finished layout in the flow is read on the flow's own
-extraction, which gave 15.6 ps less than sign-off on release 1.2. The
-project's own checks on the finished layout (``make checks layout-check
-clock-report-final route-seeds scan-enable-check constrained-check
-check-spares LEVEL=cd_estimator_34g``) all passed:
+.. code-block:: text
+
+   MISS: test_mode: shape on M5 moved from (151.872 0 151.896 0.084) to (116.16 0 116.184 0.084)
+   compare_lef: build/cd_estimator_34g/flow/views/cd_estimator.lef against build/flow/views/cd_estimator.lef: 274 misses
+
+Run 24: release 1.2's pins
+--------------------------
+
+The DSP reserves release 1.2's pin positions, so the grade places every
+signal pin from a table of release 1.2's finished pins
+(``flow/levels/cd_estimator_34g_pins.tsv``, written by
+``flow/pin_table.py`` from the finished DEF 18877eae67dc), and none by
+connectivity. Those pins were chosen for the same RTL's connectivity, and
+the layout came out better than with its own: 1.2% of the die above 100%
+at the first draw, and +10.7 ps in the flow.
+
+==================================  =============  =============  =============  =============
+figure                              run 21 (open)  run 23         run 24         release 1.2
+==================================  =============  =============  =============  =============
+synthesis effort                    default        high           high           default
+cells after synthesis               40,198         38,611         38,611         39,747
+cell area after scan (um2)          --             5,905.6        5,905.6        5,975
+utilization at the floorplan        --             51.8%          51.8%          52.0%
+pins                                by netlist     by netlist     release 1.2's  --
+placed WNS (ps, ideal clocks)       -24.2          -7.0           -9.7           -42.5 at 941
+SS setup after hold repair (ps)     +18.7          +16.5          +15.6          --
+first global route                  2 edges over   0, 2.0%        0, 1.2%        0, 1.4%
+flow's setup at SS, finished (ps)   --             +2.8           +10.7          +20.0 at 941
+flow's hold after the ECO at FF     --             +20.6          +20.5          --
+standard-cell area, finished (um2)  --             6,870.4        6,781.8        6,943.5
+==================================  =============  =============  =============  =============
+
+The finished DEF of run 24 has sha256 1000fd801419 and its SPEF
+0fb6655708eb, and its LEF matches release 1.2's:
+
+.. code-block:: text
+
+   compare_lef: build/cd_estimator_34g/flow/views/cd_estimator.lef matches build/flow/views/cd_estimator.lef:
+     outline 275.022 x 196.56 um, 296 signal pins with 296 shapes, 50 straps on 2 supply pins
+
+The SS hold session's setup repair took the port buffer of
+``s_axi_awaddr[3]``, which the flow put back. The hold-area check first
+refused that buffer as one of no known step, and now counts it as a port
+buffer.
+
+The clock report then failed. Every other own check passed.
+
+.. code-block:: text
+
+   ss: core insertion 257.1 to 340.6 ps, skew 83.5 ps (SRAMs included); bus insertion at most 305.9 ps
+   MISS: ss: skew 83.5 ps over 80
+
+Run 25: smaller clock gate copies
+---------------------------------
+
+The tree copies each clock gate of over 120 registers once for every 24 um
+square that holds at least eight of its registers, and balances the
+branches at the middle of their arrival windows. In run 24 the tree stage
+gave the lane gates' branches windows of up to 76 ps (lane 3: 262.2 to
+338.7 ps), and the latest lane registers set the skew. The trace of the derivative's
+tree (record "Two-lane derivative: closure and sign-off", section "Latest
+clock sinks") found the same cause there: a copy of over about 27
+registers gets a second tree level and arrives about 30 ps later than a
+small one. Smaller squares give more and smaller copies.
+
+==============  ================  =====================  ===============  ========================
+attempt         gate copies       finished SS insertion  skew at SS       first global route
+                (cost, lanes)     (ps)                   (ps)
+==============  ================  =====================  ===============  ========================
+24 um squares   18, 18/9/11/13    257.1 to 340.6         83.5             0, 1.2%
+16 um squares   26, 20/18/15/19   257.1 to 323.7         66.7             0, 1.4%
+12 um squares   42, 25/19/22/24   --                     --               1 edge over, 1.1%
+==============  ================  =====================  ===============  ========================
+
+We took 16 um. The tree-stage windows of the lane branches stayed wide,
+but the finished tree on extracted wires came out 16.8 ps narrower and 17
+ps earlier, and the flow's setup at SS rose to +28.4 ps. At 12 um the
+copies' own wires overflowed the first global route. The grade's settings
+now hold 16 um, and the released levels keep 24 um.
+
+The finished DEF of run 25 has sha256 83875dbda9f7, and the project's own
+checks on it (``make checks layout-check clock-report-final route-seeds
+scan-enable-check constrained-check check-spares LEVEL=cd_estimator_34g``)
+all passed:
 
 .. code-block:: text
 
    scan shift: all 16 chains pass
    reset: build/cd_estimator_34g/flow/6_final.v, 3080 checks, 0 failed
-   slvt share: 23.1%, at most 35%
-   hold area: 4.56% of the standard-cell area, at most 10%
+   slvt share: 30.3%, at most 35%
+   hold area: 4.64% of the standard-cell area, at most 10%
    utilization at the floorplan 51.8%, aspect 1.399
    scan chains: 16, 357 to 358 flops
-   ss: core insertion 227.6 to 297.3 ps, skew 69.7 ps (SRAMs included); bus insertion at most 266.9 ps
+   ss: core insertion 257.1 to 323.7 ps, skew 66.7 ps (SRAMs included); bus insertion at most 304.2 ps
    seed 1: 0 overflowing gcell edges
    seed 2: 0 overflowing gcell edges
-   largest fanout 43 (limit 64), worst slew 234.4 ps, worst load 40% of its driver's limit
-   largest distance to a complete cluster: 37.3 um, from rebuffer6823 to cluster 73 (spare_reach 40 um)
+   largest fanout 38 (limit 64), worst slew 230.8 ps, worst load 43% of its driver's limit
+   largest distance to a complete cluster: 37.8 um, from input5746 to cluster 84 (spare_reach 40 um)
 
-The finished DEF has sha256 77b3e090a7bf and the SPEF 9b97d8d3de92.
+The SLVT share rose from 22.4% in run 24 to 30.3%: routing's repair
+sizes every cell for slack and area, and at 885 ps it takes more SLVT, as
+it took the four-lane block from 11.8% to 23.5% at 941 ps. It stays under
+the 35% limit.
 
 .. image:: 34g_congestion.png
    :width: 500

@@ -33,6 +33,8 @@ run    commit    stage reached     WNS     TNS     hold    overflow  DRC    area
 21     d9b2de9   34g, global rt    +18.7   0       +20.0   1 to 9    --     6,488       34g_closure.rst
 22     d9b2de9   34g, 1.2 netlist  +15.3   0       +20.0   0         --     6,485       34g_closure.rst
 23     d9b2de9   34g, routed       +2.8    0       +20.6   0         0      6,870       34g_closure.rst
+24     f2eb7f2   34g, 1.2's pins   +10.7   0       +20.5   0         0      6,782       34g_closure.rst
+25     121b1ed   34g, gate copies  +28.4   0       +20.5   0         0      6,964       34g_closure.rst
 =====  ========  ================  ======  ======  ======  ========  =====  ==========  =================
 
 Run 1 is the synthesis tool's estimate of the layout, and its hold figure is
@@ -70,5 +72,7 @@ fix (the slack is the flow's, on its own extraction). Run 21 is the grade's
 closure attempts at synthesis's default effort, each judged by its first
 global route, all of which overflowed; run 22 is release 1.2's netlist under
 the grade's layout, which routed; run 23 is the grade's netlist at high
-synthesis effort taken to the finished layout. Their slacks are the flow's
-at SS and hold the flow's at FF.
+synthesis effort taken to the finished layout, whose pins moved; run 24 is
+the same with release 1.2's pins, whose tree missed the skew limit; run 25
+copies the clock gates per 16 um square and is the grade's layout. Their
+slacks are the flow's at SS and hold the flow's at FF.
