@@ -14,7 +14,7 @@ HOLD_NAME = re.compile(r"^(hold\d+|scan_hold_(ss|tt|ff)_\d+)$")  # repair's and 
 STANDARD_CLASSES = {"CORE", "CORE TIEHIGH", "CORE TIELOW"}
 
 # Names that the tree builder and the other repairs give their cells
-CLOCK_NAME = re.compile(r"^(clkbuf|clkload|clkinv|clkgate|cts|delaybuf)")
+CLOCK_NAME = re.compile(r"^(clkbuf|clkload|clkinv|clkgate|cts|delaybuf|port_pad_)")
 REPAIR_NAME = re.compile(r"^(rebuffer|load_slew|split|wire|max_length|max_cap|fanout|input|output|gate_clone)\d")
 # the flow's own, for an input's buffer that a repair took away
 PORT_NAME = re.compile(r"_port_buffer_again\d*$")

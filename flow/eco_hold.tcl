@@ -5,7 +5,9 @@ set_thread_count $threads
 
 # ONE CORNER
 # As after the tree, each corner is mended in a session of its own, so that
-# the divided bus clock keeps this corner's latency.
+# the divided bus clock keeps this corner's latency. The port pass comes
+# first, at SS, and pads the clock pins of early registers on port paths.
+set port_pass [expr {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) eq "ports"}]
 set corner [string tolower $::env(ECO_CORNER)]
 if {$corner ni {ss tt ff}} {
   flow_fail "ECO_CORNER is $corner, not ss, tt or ff"
@@ -25,10 +27,70 @@ set report $results/reports/5_eco_$corner.rpt
 close [open $report w]
 hold_groups "$corner routed, before the ECO" $report
 
+# PORT REGISTERS
+# Sign-off holds the clk registers on port paths to 5% of the period from
+# their mean arrival at SS. A level may set a tighter window, and a register
+# that arrives earlier than it gets a pad buffer in front of its clock pin,
+# or two where one would not do. Port paths are found as functional mode
+# times them, with scan_en and test_mode at 0. The tree's own estimate of
+# these arrivals was up to 18 ps off the extracted ones, so the pads go in
+# here, on the routed layout.
+set block [ord::get_db_block]
+set port_pads {}
+if {$port_pass && [info exists port_register_window]} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set port_registers {}
+  foreach port [all_inputs -no_clocks] {
+    foreach cell [get_fanout -from $port -endpoints_only -only_cells] {
+      lappend port_registers [get_full_name $cell]
+    }
+  }
+  foreach port [all_outputs] {
+    foreach cell [get_fanin -to $port -startpoints_only -only_cells] {
+      lappend port_registers [get_full_name $cell]
+    }
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set port_arrivals {}
+  foreach name [lsort -unique $port_registers] {
+    set inst [$block findInst $name]
+    # clock gates have a CLK pin too, but no register behind it
+    if {$inst eq "NULL" || [string match ICG* [[$inst getMaster] getName]] || [set term [$inst findITerm CLK]] eq "NULL"} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 [sta_pin $term]}
+    if {[regexp -line {^\(clk \^\) r -?[0-9]} $text]} {
+      dict set port_arrivals $term [clock_arrival [sta_pin $term] $corner]
+    }
+  }
+  if {![dict size $port_arrivals]} {
+    flow_fail "no register of clk on a port path"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $port_arrivals]] / double([dict size $port_arrivals])}]
+  set earliest [tcl::mathfunc::min {*}[dict values $port_arrivals]]
+  set latest [tcl::mathfunc::max {*}[dict values $port_arrivals]]
+  dict for {term arrival} $port_arrivals {
+    set short [expr {$mean - $port_register_window - $arrival}]
+    if {$short > 0} {
+      dict set port_pads $term [expr {$short > $port_pad_delay ? 2 : 1}]
+    }
+  }
+  puts [format "eco: %d registers of clk on port paths at %s, mean %.1f ps, %.1f to %+.1f ps from it, %d under the %.1f ps window" \
+    [dict size $port_arrivals] $corner $mean [expr {$earliest - $mean}] [expr {$latest - $mean}] \
+    [dict size $port_pads] $port_register_window]
+}
+if {$port_pass && ![dict size $port_pads]} {
+  puts "eco: no register on a port path needs a pad, no change"
+  file copy -force $results/$input.odb $results/$output.odb
+  file copy -force $results/$input.def $results/$output.def
+  file copy -force $results/$input.spef $results/$output.spef
+  exit
+}
+
 # A corner whose worst hold meets the target passes the layout on unchanged.
 set target [dict get {ff 14 tt 14 ss 14} $corner]
 set worst [corner_slack $corner min]
-if {$worst >= $target} {
+if {!$port_pass && $worst >= $target} {
   puts [format "eco: %s worst hold slack %.1f ps meets %d ps, no change" $corner $worst $target]
   file copy -force $results/$input.odb $results/$output.odb
   file copy -force $results/$input.def $results/$output.def
@@ -37,7 +99,6 @@ if {$worst >= $target} {
 }
 
 # REPAIR
-set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
@@ -45,8 +106,17 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route_adjustments
 global_route -start_incremental
-set guard [dict get $hold_setup_guard $corner]
-repair_timing -hold -skip_pin_swap -hold_margin [expr {$target + 4}] -setup_margin $guard
+dict for {term count} $port_pads {
+  set name [regsub -all {[^A-Za-z0-9_]} [[$term getInst] getName] _]
+  for {set pad 0} {$pad < $count} {incr pad} {
+    insert_buffer -buffer_cell $port_pad_cell -load_pins [sta_pin $term] \
+      -buffer_name port_pad_${name}_$pad -net_name port_pad_net_${name}_$pad
+  }
+}
+if {!$port_pass} {
+  set guard [dict get $hold_setup_guard $corner]
+  repair_timing -hold -skip_pin_swap -hold_margin [expr {$target + 4}] -setup_margin $guard
+}
 
 # SCAN INPUTS LEFT UNDER THE TARGET
 # Repair leaves some scan inputs short (RSZ-0064), where a hold buffer at
@@ -54,7 +124,7 @@ repair_timing -hold -skip_pin_swap -hold_margin [expr {$target + 4}] -setup_marg
 # the shift path, which has the 10 ns shift period, so each gets a buffer of
 # its own on that pin.
 set scan_buffers 0
-foreach pin [all_registers -data_pins] {
+foreach pin [expr {$port_pass ? {} : [all_registers -data_pins]}] {
   set name [get_full_name $pin]
   if {[lindex [split $name /] end] ne "SI" || [get_property $pin slack_min] >= $target + 4} {
     continue

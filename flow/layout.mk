@@ -231,8 +231,10 @@ runs/$(PICTURE_PREFIX)congestion.png: $(LAYOUT_RESULTS)/5_route.odb flow/congest
 # HOLD ECO
 # The routed layout is timed from its extraction one corner a session, and a
 # corner that misses the hold target gets hold cells and an incremental route.
+# A pass at SS before them pads the clock pins of early registers on port
+# paths, where the level asks for it, and passes the layout on otherwise.
 define layout_eco
-	$(LAYOUT_ENV) ECO_CORNER=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(PNR) -exit flow/eco_hold.tcl \
+	$(LAYOUT_ENV) ECO_CORNER=$(if $(4),ss,$(1)) ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(4) $(PNR) -exit flow/eco_hold.tcl \
 	  > $(LAYOUT_LOGS)/5_eco_$(1).log 2>&1 \
 	  || (grep -E 'FLOW-FAIL|ERROR|Error' $(LAYOUT_LOGS)/5_eco_$(1).log | tail -20; exit 1)
 endef
@@ -242,7 +244,8 @@ eco: $(LAYOUT_RESULTS)/5_eco.odb
 ifeq ($(LAYOUT_START),)
 $(eval $(call content_stamp,eco_hold,flow/eco_hold.tcl flow/clock_tree.tcl tools/layout_hooks.tcl,$(LAYOUT_VERSION)))
 $(LAYOUT_RESULTS)/5_eco.odb: $(LAYOUT_RESULTS)/5_route.odb $(STAMPS)/eco_hold.hash
-	$(call layout_eco,ff,5_route,5_eco_ff)
+	$(call layout_eco,ports,5_route,5_eco_ports,ECO_PASS=ports)
+	$(call layout_eco,ff,5_eco_ports,5_eco_ff)
 	$(call layout_eco,tt,5_eco_ff,5_eco_tt)
 	$(call layout_eco,ss,5_eco_tt,5_eco)
 endif
@@ -295,7 +298,7 @@ runs/$(PICTURE_PREFIX)routing.png: $(LAYOUT_RESULTS)/6_final.def flow/picture.tc
 # changed. Stages are read as they are and never built here.
 .PHONY: vt-by-stage vt-by-stage-fails
 VT_STAGES = 1_synth.v 2_floorplan.def 3_pdn.def 4_place.def 5_1_tree.def 5_2_hold_ff.def \
-  5_2_hold_tt.def 5_cts.def 5_route.def 5_eco_ff.def 5_eco_tt.def 5_eco.def 6_final.def
+  5_2_hold_tt.def 5_cts.def 5_route.def 5_eco_ports.def 5_eco_ff.def 5_eco_tt.def 5_eco.def 6_final.def
 VT_REPORT ?= $(LAYOUT_RESULTS)/reports/vt_by_stage.rpt
 VT_BAD = $(LAYOUT_SCRATCH)/vt_bad
 

@@ -48,6 +48,16 @@ set pin_table flow/levels/cd_estimator_34g_pins.tsv
 # was 66.7 ps, and insertion 323.7 ps.
 set gate_cell_size 16.0
 
+# PORT REGISTERS
+# Sign-off allows the registers on port paths 5% of the period from their
+# mean arrival, 44.25 ps at 885 ps. With the gate copies above, the last
+# flops of some scan chains sat on early gate branches, 45.2 ps ahead. The
+# ECO's port pass pads the clock pin of any that arrives over 30 ps early at
+# SS on the routed layout, with a buffer of about 19 ps.
+set port_register_window 30.0
+set port_pad_cell BUFx2_ASAP7_75t_L
+set port_pad_delay 19.0
+
 # CLOSURE STUDY
 # The attempts that the grade's closure compared, which LAYOUT_CLOSURE
 # selects in place of the settings below. Their spare count is left open.
