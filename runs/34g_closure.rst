@@ -166,26 +166,59 @@ now hold 16 um, and the released levels keep 24 um.
 The finished DEF of run 25 has sha256 83875dbda9f7, and the project's own
 checks on it (``make checks layout-check clock-report-final route-seeds
 scan-enable-check constrained-check check-spares LEVEL=cd_estimator_34g``)
-all passed:
+all passed, with 30.3% SLVT, 4.64% hold buffers, skew 66.7 ps and the
+spares within 37.8 um. The SLVT share rose from 22.4% in run 24: routing's
+repair sizes every cell for slack and area, and at 885 ps it swapped 5,685
+LVT cells to SLVT (``make vt-by-stage``), as it took the four-lane block
+from 11.8% to 23.5% at 941 ps. It stays under the 35% limit.
+
+Run 26: port registers
+----------------------
+
+A whole sign-off of run 25's layout from a clean checkout (``make signoff
+LEVEL=cd_estimator_34g SIGNOFF_RECORD=--record``, stopped once the verdict
+could no longer pass) failed one item of its clocks check:
 
 .. code-block:: text
 
-   scan shift: all 16 chains pass
-   reset: build/cd_estimator_34g/flow/6_final.v, 3080 checks, 0 failed
-   slvt share: 30.3%, at most 35%
-   hold area: 4.64% of the standard-cell area, at most 10%
-   utilization at the floorplan 51.8%, aspect 1.399
-   scan chains: 16, 357 to 358 flops
-   ss: core insertion 257.1 to 323.7 ps, skew 66.7 ps (SRAMs included); bus insertion at most 304.2 ps
-   seed 1: 0 overflowing gcell edges
-   seed 2: 0 overflowing gcell edges
-   largest fanout 38 (limit 64), worst slew 230.8 ps, worst load 43% of its driver's limit
-   largest distance to a complete cluster: 37.8 um, from input5746 to cluster 84 (spare_reach 40 um)
+   FAIL  clocks       12 of 13 items passed, 1578 s
+         fail port_skew/func/SS/clk: 0.045417 ns (at most 0.04425), u_transform.g_lane[3].u_lane.chirp_phase[9]$_DFFE_PP_/CLK at 0.2563, mean 0.3017; 1 of 187 port registers over
 
-The SLVT share rose from 22.4% in run 24 to 30.3%: routing's repair
-sizes every cell for slack and area, and at 885 ps it takes more SLVT, as
-it took the four-lane block from 11.8% to 23.5% at 941 ps. It stays under
-the 35% limit.
+The registers on port paths must lie within 5% of the period of their
+mean arrival, 44.25 ps at 885 ps (47.05 ps at 941 ps). The outlier is the
+last flop of scan chain 0, which drives ``scan_out[0]`` in functional mode
+too. The chains are stitched by location before the tree, so their last
+flops are wherever the strip ends, and four of them sat at the early end
+of lane gate branches (-45.2, -34.9, -34.9 and -31.7 ps against the mean).
+Release 1.2's worst port register was 25.7 ps off.
+
+A first fix padded such registers in the tree stage, on placement's wire
+estimates. The final arrivals came out up to 18 ps off those estimates,
+the whole tree 14 ps later, and the worst still 42.8 ps off, so that fix
+was taken out. The pads now go in on the routed layout, in a pass of the
+hold ECO at SS before its three corner sessions
+(``flow/eco_hold.tcl``, ``ECO_PASS=ports``): it finds the clk registers on
+port paths as functional mode times them (scan_en and test_mode at 0,
+clock gates left out), reads their arrivals on the extracted wires, and
+puts a ``BUFx2_ASAP7_75t_L`` (about 19 ps) in front of the clock pin of
+each that is more than 30 ps early, two where one would not reach. The
+corner sessions then repair hold with the pads in place. A level without
+``port_register_window`` passes the layout on unchanged.
+
+.. code-block:: text
+
+   eco: 187 registers of clk on port paths at ss, mean 302.9 ps, -45.1 to +13.7 ps from it, 5 under the 30.0 ps window
+   eco: 5 cells new or resized, 8 nets to route again
+
+The pass found the same 187 registers as sign-off. On the flow's
+extraction of the finished layout the worst port register is now 29.0 ps
+early (``chirp_phase[6]`` of lane 3), the tree unchanged at 257.1 to 323.7
+ps with 66.7 ps of skew, setup +28.4 ps at SS in the flow and hold +20.4
+ps at FF after the ECO. The own checks passed again on this layout (hold
+buffers 4.65%, SLVT 30.3%, spares within 37.8 um), and its finished DEF
+has sha256 a6722f7ef2a7 and its SPEF 98ecb7c04f2a. The released levels'
+pass found no register outside their 941 ps allowance to pad and changed
+nothing: their DEF and SPEF kept run 13's and run 17's hashes.
 
 .. image:: 34g_congestion.png
    :width: 500

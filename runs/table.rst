@@ -34,7 +34,8 @@ run    commit    stage reached     WNS     TNS     hold    overflow  DRC    area
 22     d9b2de9   34g, 1.2 netlist  +15.3   0       +20.0   0         --     6,485       34g_closure.rst
 23     d9b2de9   34g, routed       +2.8    0       +20.6   0         0      6,870       34g_closure.rst
 24     f2eb7f2   34g, 1.2's pins   +10.7   0       +20.5   0         0      6,782       34g_closure.rst
-25     121b1ed   34g, gate copies  +28.4   0       +20.5   0         0      6,964       34g_closure.rst
+25     121b1ed   34g, gate copies  +28.4   0       +20.4   0         0      6,964       34g_closure.rst
+26     99344f3   34g, port pads    +28.4   0       +20.4   0         0      6,965       34g_closure.rst
 =====  ========  ================  ======  ======  ======  ========  =====  ==========  =================
 
 Run 1 is the synthesis tool's estimate of the layout, and its hold figure is
@@ -74,5 +75,7 @@ global route, all of which overflowed; run 22 is release 1.2's netlist under
 the grade's layout, which routed; run 23 is the grade's netlist at high
 synthesis effort taken to the finished layout, whose pins moved; run 24 is
 the same with release 1.2's pins, whose tree missed the skew limit; run 25
-copies the clock gates per 16 um square and is the grade's layout. Their
-slacks are the flow's at SS and hold the flow's at FF.
+copies the clock gates per 16 um square, whose sign-off missed the port
+registers' skew by 1.2 ps; run 26 pads those registers on the routed
+layout and is the grade's layout. Their slacks are the flow's at SS and
+hold the flow's at FF.
