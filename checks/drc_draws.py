@@ -396,6 +396,11 @@ def table(grid, wires, draws, def_path, def_hash, counted, supplies):
     lines += ["", f"union: {len(union)} of the die's {grid.total} windows ({100 * len(union) / grid.total:.1f}%), "
                   f"{share(wires, union, total):.1f}% of the signal wire "
                   f"({sum(wires[square] for square in union) / grid.units:,.0f} of {total / grid.units:,.0f} um)"]
+    left = sorted((square for square in wires if square not in union), key=lambda square: -wires[square])
+    if left:
+        lines.append(f"left out: {grid.total - len(union)} windows, {len(left)} of them with signal wire; the most in "
+                     f"{left[0][0]},{left[0][1]} ({wires[left[0]] / grid.units:,.0f} um; the die's most: "
+                     f"{max(wires.values()) / grid.units:,.0f} um)")
     lines += ["", "windows judged, by number of draws (column i from the west, line j from the south; '.' none):"]
     times = Counter(square for draw in draws for square in draw["windows"])
     lines.append("         " + "".join(str(i % 10) for i in range(grid.columns)))
