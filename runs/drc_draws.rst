@@ -1,0 +1,149 @@
+Draws of the DRC deck on release 1.2's layout
+=============================================
+
+Sign-off's ASAP7 DRC deck cuts the die into a grid of windows of about 10 um
+and runs on a draw of them each run: 112 of the 560 windows of the four-lane
+block (28 x 20 windows of 9.822 x 9.828 um), drawn at random with a weight
+that favours windows with more signal wire. ``--seed N`` draws others.
+Release 1.2's sign-off (seed 0) and two more draws (seeds 2 and 3) were
+clean, and how far they overlap had not been measured (``runs/release.rst``).
+Here we ran four further draws, seeds 4 to 7, on the same layout, ran the
+draws of seeds 0, 2 and 3 again for their window lists (their earlier folders
+were gone), and measured the union of the draws.
+
+The layout is release 1.2's four-lane ``cd_estimator`` (run 13's, which
+release 1.3 rebuilds): ``build/flow/6_final.def`` sha256
+``18877eae67dcbfaec161ac7e8955f6ae99b8b75da0e63a41b969f52e8fd98487`` and
+``build/flow/6_final.gds`` sha256 ``d6a16335dfbd``, as every draw's
+``report.json`` gives them. The draws ran with signoff 1.6d in the worktree
+``h_drc`` from commit 4ec0460 on; the commits of this record change no file
+that sign-off reads. The table is from commit a956617, which holds
+``checks/drc_draws.py`` as used here.
+
+How it was run
+--------------
+
+Each draw is sign-off's drc check alone, two draws at a time on two cores
+each:
+
+::
+
+  signoff run signoff/cd_estimator.toml --only drc --seed N -j 2 --out build/drc/cd_estimator/seedN
+
+for N = 4, 5, 6, 7, 2, 3, and the plain run with no ``--seed`` for the
+default draw, which is seed 0 (sign-off's default), into
+``build/drc/cd_estimator/default``, renamed ``seed0`` afterwards. A small
+queue script outside the project ran these commands; ``draw.txt`` (``seed
+N``) was then written into each folder, as ``make drc-draws`` writes it
+after its own run of the same command. The table and the failure cases are
+make's:
+
+::
+
+  make drc-draws-table                  # DRC_SEEDS defaults to 0 2 3 4 5 6 7
+  make drc-draws-fails DRC_SEEDS=4      # damaged copies of seed 4's draw
+
+``make drc-draws DRC_SEEDS="4 5 6 7"`` runs the draws that have no folder
+yet and then the table; it was not run end to end here, since the draws
+already stood. ``checks/drc_draws.py`` reads each folder's ``report.json``,
+``drc/violations.txt`` and the cuts ``drc/window<K>.gds`` with their logs and
+marker databases. Sign-off writes no list of its windows, so the script
+finds each window from its cut: the grid square whose 0.6 um margin every
+shape of the cut touches (a cut also holds one tap cell, which may lie
+outside). As a one-off test outside the project, sign-off's own draw
+function, fed with one run's routing dump, gave the same windows in the same
+order for seeds 0, 2, 4, 5, 6 and 7. The signal wire is the routed wire of
+the DEF's NETS (clock nets included, SPECIALNETS not; vias and patches count
+nothing), each segment's length clipped to the windows.
+
+``make drc-draws-fails`` fails the table, each with a plain message, on a
+missing folder, a draw whose cuts were removed (``no window list``), a line
+added to ``violations.txt`` that does not read as a marker (``cannot
+read``), a marker added in a judged rule with its failing item in
+``report.json`` (``drc fail, 1 markers counted``), and a ``report.json``
+whose DEF hash is another layout's (``ran on another layout``).
+
+Draws
+-----
+
+Every draw passed with no marker in a judged rule. Seconds are the drc
+check's own, from ``report.json``. *New* counts the windows that no draw
+above it judged; *wire* is the draw's share of the die's signal wire
+(629,882 um on 54,596 nets).
+
+=====  =========  =======  =======  ======  =======  ====================
+seed   seconds    windows  new      wire    markers  stock markers
+=====  =========  =======  =======  ======  =======  ====================
+0      2238       112      112      39.9%   0        59,014
+2      2284       112      56       40.8%   0        60,329
+4      2225       112      37       38.1%   0        55,658
+5      2321       112      23       39.4%   0        58,197
+6      2206       112      19       39.2%   0        56,114
+7      2275       112      12       40.4%   0        58,547
+union             259                76.4%   0
+=====  =========  =======  =======  ======  =======  ====================
+
+The union of the six draws judged **259 of the die's 560 windows (46.2%),
+which hold 76.4% of the signal wire** (481,487 of 629,882 um). Each further
+draw added fewer windows, from 56 to 12, since every draw favours the same
+dense windows.
+
+*Stock markers* are those that sign-off counted in the 15 rules that stock
+ASAP7 blocks break too (the kit's cells and their abutment, M4 and M5
+spacing rules that the technology LEF does not give the router, and the via
+arrays of the supply grid), which it lists and does not judge. Each draw had
+them in the same 15 rules: GATE.S.1, LIG.LISD.S.7, LIG.S.4-5, M1.S.2, M4.S.3,
+M4.S.4, M4.S.5, M5.S.5, V0.S.1, V1.S.4, V2.M3.AUX.2, V4.M5.AUX.2,
+V5.M6.AUX.2, V6.M7.AUX.2 and V7.M8.AUX.2; the script's table lists them by
+rule and draw. No draw had a marker in
+any other rule.
+
+The windows judged, by how many of the six draws judged each (column i from
+the west, line j from the south; the lower-left corner of window i,j is at
+9.8222 i, 9.8280 j um; ``.`` none):
+
+.. code-block:: text
+
+            0123456789012345678901234567
+     j=19  ...43.3322......31351..1...1
+     j=18  ..21312551..11.555423.......
+     j=17  ....1.2522..1112325442......
+     j=16  ....1..34..13..1.44321......
+     j=15  ....1.152...1..1324242.1.1..
+     j=14  .....1243......421.154......
+     j=13  .1..3..344.....41.1.53..1...
+     j=12  .31.3.1544.11.151..242..1...
+     j=11  .32.4.1624..1.142..1512.1.2.
+     j=10  .12.41.455.22.243.1123......
+     j= 9  ....3..4.3..2.252...33......
+     j= 8  ....3..2.3..1.16...245.1....
+     j= 7  .......1.5.11.311...62......
+     j= 6  .1..1..2.3.1..132..211...1..
+     j= 5  ....1..21...1.211.1443......
+     j= 4  ....1113.2....1.354552......
+     j= 3  ...1...1.3.1..64363542......
+     j= 2  .....111.32.2.45121453......
+     j= 1  ..11326545..235653553...1...
+     j= 0  .1....335311..1..24521......
+
+Each draw's windows, in the order of its cuts, are in the table that ``make
+drc-draws-table`` writes (``build/drc/cd_estimator/table.txt``).
+
+What was not checked
+--------------------
+
+- 301 windows, 54% of the die and 23.6% of its signal wire, were in no
+  draw; 254 of them hold signal wire, the most 2,813 um (window 19,9), where
+  the densest window of the die holds 4,557 um. The east end, columns 22 to
+  27 over and beside WS4 to WS7, holds 3.5% of the wire and was hardly
+  drawn.
+- Markers in the stock rules are not judged by sign-off, and were only
+  counted here.
+- A marker is counted only in a window that it touches; one in a cut's
+  0.6 um margin counts only if the next window was drawn too. The cuts'
+  marker databases, margins included, held 72,275 to 78,952 markers a draw,
+  against 55,658 to 60,329 counted.
+- The SRAMs are black boxes (their LEF pins); their insides are not checked.
+- The draw's weight counts shapes, and the share here counts wire length, so
+  the two need not rank windows alike.
+- The derivative's layout and the speed grade's were not drawn here.
