@@ -52,7 +52,7 @@ finds each window from its cut: the grid square whose 0.6 um margin every
 shape of the cut touches (a cut also holds one tap cell, which may lie
 outside). As a one-off test outside the project, sign-off's own draw
 function, fed with one run's routing dump, gave the same windows in the same
-order for seeds 0, 2, 4, 5, 6 and 7. The signal wire is the routed wire of
+order for all seven seeds. The signal wire is the routed wire of
 the DEF's NETS (clock nets included, SPECIALNETS not; vias and patches count
 nothing), each segment's length clipped to the windows.
 
@@ -76,17 +76,19 @@ seed   seconds    windows  new      wire    markers  stock markers
 =====  =========  =======  =======  ======  =======  ====================
 0      2238       112      112      39.9%   0        59,014
 2      2284       112      56       40.8%   0        60,329
-4      2225       112      37       38.1%   0        55,658
-5      2321       112      23       39.4%   0        58,197
-6      2206       112      19       39.2%   0        56,114
-7      2275       112      12       40.4%   0        58,547
-union             259                76.4%   0
+3      1846       112      34       37.0%   0        54,541
+4      2225       112      29       38.1%   0        55,658
+5      2321       112      15       39.4%   0        58,197
+6      2206       112      18       39.2%   0        56,114
+7      2275       112      11       40.4%   0        58,547
+union             275                78.1%   0
 =====  =========  =======  =======  ======  =======  ====================
 
-The union of the six draws judged **259 of the die's 560 windows (46.2%),
-which hold 76.4% of the signal wire** (481,487 of 629,882 um). Each further
-draw added fewer windows, from 56 to 12, since every draw favours the same
-dense windows.
+The union of the seven draws judged **275 of the die's 560 windows (49.1%),
+which hold 78.1% of the signal wire** (492,011 of 629,882 um). The three
+earlier draws alone (seeds 0, 2 and 3) judged 202 windows, and seeds 4 to 7
+added 73, fewer with each seed (29, 15, 18, 11), since every draw favours the
+same dense windows.
 
 *Stock markers* are those that sign-off counted in the 15 rules that stock
 ASAP7 blocks break too (the kit's cells and their abutment, M4 and M5
@@ -98,33 +100,33 @@ V5.M6.AUX.2, V6.M7.AUX.2 and V7.M8.AUX.2; the script's table lists them by
 rule and draw. No draw had a marker in
 any other rule.
 
-The windows judged, by how many of the six draws judged each (column i from
+The windows judged, by how many of the seven draws judged each (column i from
 the west, line j from the south; the lower-left corner of window i,j is at
 9.8222 i, 9.8280 j um; ``.`` none):
 
 .. code-block:: text
 
             0123456789012345678901234567
-     j=19  ...43.3322......31351..1...1
-     j=18  ..21312551..11.555423.......
-     j=17  ....1.2522..1112325442......
-     j=16  ....1..34..13..1.44321......
-     j=15  ....1.152...1..1324242.1.1..
-     j=14  .....1243......421.154......
-     j=13  .1..3..344.....41.1.53..1...
-     j=12  .31.3.1544.11.151..242..1...
-     j=11  .32.4.1624..1.142..1512.1.2.
-     j=10  .12.41.455.22.243.1123......
-     j= 9  ....3..4.3..2.252...33......
-     j= 8  ....3..2.3..1.16...245.1....
-     j= 7  .......1.5.11.311...62......
-     j= 6  .1..1..2.3.1..132..211...1..
-     j= 5  ....1..21...1.211.1443......
-     j= 4  ....1113.2....1.354552......
-     j= 3  ...1...1.3.1..64363542......
-     j= 2  .....111.32.2.45121453......
-     j= 1  ..11326545..235653553...1...
-     j= 0  .1....335311..1..24521......
+     j=19  ...53.4332......42351..1...1
+     j=18  ..313125511.11.656523.......
+     j=17  ....1.2632..1122326552....1.
+     j=16  ....1.144..13..1145432.1....
+     j=15  ...11.153...1..1424352.1.1..
+     j=14  .....12431.....422.2641.....
+     j=13  .1..4..455....15111.63..1...
+     j=12  .31.4.1554.11.151..243..1...
+     j=11  .42.5.1734..1.143..1612.1.2.
+     j=10  .12.41.565.32.243.1234......
+     j= 9  ....3..5.4..2.362...44....1.
+     j= 8  ....3..3.3..2.16...245.1....
+     j= 7  .......1.5.11.321...63...1..
+     j= 6  .1..1.12.4.1..143..211...1..
+     j= 5  ....1..31...1.212.2443......
+     j= 4  ....1114.3....2.364562......
+     j= 3  ...11..2.3.1..75373652......
+     j= 2  .....112.32.2.56222464......
+     j= 1  ..11326646..235654664...1...
+     j= 0  .1...1446312..2..356211.....
 
 Each draw's windows, in the order of its cuts, are in the table that ``make
 drc-draws-table`` writes (``build/drc/cd_estimator/table.txt``).
@@ -132,17 +134,17 @@ drc-draws-table`` writes (``build/drc/cd_estimator/table.txt``).
 What was not checked
 --------------------
 
-- 301 windows, 54% of the die and 23.6% of its signal wire, were in no
-  draw; 254 of them hold signal wire, the most 2,813 um (window 19,9), where
+- 285 windows, 51% of the die and 21.9% of its signal wire, were in no
+  draw; 240 of them hold signal wire, the most 2,813 um (window 19,9), where
   the densest window of the die holds 4,557 um. The east end, columns 22 to
-  27 over and beside WS4 to WS7, holds 3.5% of the wire and was hardly
-  drawn.
+  27 over and beside WS4 to WS7, holds 3.5% of the wire, and 18 of its 120
+  windows were drawn.
 - Markers in the stock rules are not judged by sign-off, and were only
   counted here.
 - A marker is counted only in a window that it touches; one in a cut's
   0.6 um margin counts only if the next window was drawn too. The cuts'
-  marker databases, margins included, held 72,275 to 78,952 markers a draw,
-  against 55,658 to 60,329 counted.
+  marker databases, margins included, held 71,645 to 78,952 markers a draw,
+  against 54,541 to 60,329 counted.
 - The SRAMs are black boxes (their LEF pins); their insides are not checked.
 - The draw's weight counts shapes, and the share here counts wire length, so
   the two need not rank windows alike.
