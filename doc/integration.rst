@@ -433,7 +433,10 @@ worst hold slack, shift mode                        +42.0           +27.4       
 The clock report counts 4,302 core registers and 100 bus registers. The
 mean arrival is 26 ps later at SS than in the four-lane block, on a smaller
 die, and the latest core sink leaves 16.5 ps to the 350 ps insertion limit
-where the four-lane block leaves 39.9 ps. We did not trace why. The slack
+where the four-lane block leaves 39.9 ps. Its latest sinks hang on lane
+0's gate branch, 47.4 ps wide, because the gate copies that serve over
+about 27 registers get a second tree level (record "Two-lane derivative:
+closure and sign-off", section "Latest clock sinks"). The slack
 rests on the SRAMs' typical view, so it is an estimate, and it is the worst
 over every endpoint, port paths included.
 
@@ -447,3 +450,42 @@ views) equals the derivative alone to 0.1 ps inside each block, in both
 modes: setup +25.6 ps at SS (9.3 ps under sign-off, from the two
 extractions, as the block alone shows), hold +42.5, +27.8 and +20.6 ps at
 SS, TT and FF. Every caveat of the views above applies.
+
+34 GBd grade
+------------
+
+``cd_estimator_34g`` is the four-lane block for a DSP that clocks its core
+at 885 ps, 34/32 faster. The DSP instantiates the same module
+``cd_estimator``, with the same ports, registers, ID (0xCDE1_0004, raised
+to 0xCDE1_0104 by a metal revision), SRAMs and cycle counts, on the same
+die. The grades are told apart by the DSP's own part number. ``make handoff
+LEVEL=cd_estimator_34g`` writes its views into
+``build/cd_estimator_34g/flow/handoff`` under the four-lane block's names
+(``cd_estimator.*``, libraries ``cd_estimator_ss`` to ``_ff``) and runs the
+same checks, with a Liberty deviation list of its own, which is empty.
+
+The LEF is release 1.2's: ``make dropin-check LEVEL=cd_estimator_34g``
+compares the two abstracts and finds the same outline, the same 296 signal
+pins with one shape each, and the same 50 M9 straps. The pins were placed
+from a table of release 1.2's finished pins, so the section Pins above
+holds for the grade, and the DSP keeps its floorplan and its routes to the
+block. Nothing on the DSP's side moves. What changes is the timing it must
+meet and the supply it must deliver.
+
+Port budgets keep each neighbour's share of the shorter period, rounded up
+to the next picosecond (Specification, section 34 GBd speed grade):
+
+===============================================  ========  ==============  ==============
+ports                                            clock     four-lane (ps)  grade (ps)
+===============================================  ========  ==============  ==============
+``sample_valid``, ``sample_data`` in,            ``clk``   380             358
+``sample_ready`` out
+``estimate_*``, ``axi_phase``, ``rst_n``,        ``clk``   470             443
+``test_mode``, ``scan_en``, ``scan_in``,
+``scan_out``
+``s_axi_*``, in and out                          bus       850 of 1,882    800 of 1,770
+every port in shift mode (10 ns clock)           ``clk``   3,000           3,000
+===============================================  ========  ==============  ==============
+
+@FIGURES@
+

@@ -378,3 +378,23 @@ dropin-check-fails:
 	grep -H 'polygon.lef:[0-9]*: cannot parse: POLYGON ' $(DROPIN_BAD)/polygon.log
 	! $(DROPIN_CHECK) $(DROPIN_REFERENCE) $(DROPIN_BAD)/absent.lef 2> $(DROPIN_BAD)/absent.log
 	grep -H 'absent.lef: No such file or directory' $(DROPIN_BAD)/absent.log
+
+# CURRENT PER STRAP
+# The current that each M9 strap carries into the block, from the sign-off
+# run's static IR tables, for the integration notes. The bad case is a copy
+# of the VDD table with one line cut short.
+STRAP_CURRENT = python3 checks/strap_current.py
+STRAP_TABLES = $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv
+STRAP_BAD = $(LAYOUT_SCRATCH)/strap_current_bad
+
+.PHONY: strap-current strap-current-fails
+strap-current:
+	$(STRAP_CURRENT) $(STRAP_TABLES)
+
+strap-current-fails:
+	@mkdir -p $(STRAP_BAD)
+	head -20 $(SIGNOFF_OUT)/ir/VDD.current.csv | sed '5s/,[^,]*$$//' > $(STRAP_BAD)/VDD.current.csv
+	! $(STRAP_CURRENT) $(STRAP_BAD)/VDD.current.csv 2> $(STRAP_BAD)/run.log
+	grep -H 'VDD.current.csv:5: cannot parse line' $(STRAP_BAD)/run.log
+	! $(STRAP_CURRENT) $(STRAP_BAD)/absent.csv 2> $(STRAP_BAD)/absent.log
+	grep -H 'absent.csv' $(STRAP_BAD)/absent.log
