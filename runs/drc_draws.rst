@@ -15,8 +15,8 @@ The layout is release 1.2's four-lane ``cd_estimator`` (run 13's, which
 release 1.3 rebuilds): ``build/flow/6_final.def`` sha256
 ``18877eae67dcbfaec161ac7e8955f6ae99b8b75da0e63a41b969f52e8fd98487`` and
 ``build/flow/6_final.gds`` sha256 ``d6a16335dfbd``, as every draw's
-``report.json`` gives them. The draws ran with signoff 1.6d in the worktree
-``h_drc`` from commit 4ec0460 on; the commits of this record change no file
+``report.json`` gives them. The draws ran with signoff 1.6d in a working tree
+from commit 4ec0460 on; the commits of this record change no file
 that sign-off reads. The table is from commit a956617, which holds
 ``checks/drc_draws.py`` as used here.
 
@@ -149,3 +149,31 @@ What was not checked
 - The draw's weight counts shapes, and the share here counts wire length, so
   the two need not rank windows alike.
 - The derivative's layout and the speed grade's were not drawn here.
+
+Draws on the 34 GBd grade's layout
+----------------------------------
+
+The grade's layout is run 26's (``runs/34g_closure.rst``), the one that its
+sign-off judged: ``build/cd_estimator_34g/flow/6_final.def`` sha256
+a6722f7ef2a7, on the four-lane block's die and window grid. Four further
+draws ran at commit 99344f3 with ``make -j 4 drc-draws
+LEVEL=cd_estimator_34g DRC_SEEDS="4 5 6 7" DRC_JOBS=2``, four draws at a
+time on two cores each, beside other runs:
+
+.. code-block:: text
+
+    seed  drc   seconds windows  new wire % markers  stock in cuts  rules of the markers
+       4  pass     1577     112  112   39.8       0  57292   74071  none
+       5  pass     1656     112   64   42.2       0  59338   76972  none
+       6  pass     1608     112   35   42.7       0  57858   75519  none
+       7  pass     1619     112   29   42.2       0  57936   75700  none
+
+   union: 240 of the die's 560 windows (42.9%), 74.5% of the signal wire (475,266 of 638,126 um)
+   left out: 320 windows, 283 of them with signal wire; the most in 20,10 (3,942 um; the die's most: 6,644 um)
+
+No draw had a marker in a rule that sign-off judges. Each new draw added
+fewer windows than the last (112, 64, 35, 29), as on release 1.2's layout,
+because the weight draws the same dense windows again. As for release 1.2, markers in the
+stock rules were only counted, the SRAMs are black boxes, and 320 windows
+with 25.5% of the signal wire were in no draw.
+
