@@ -246,13 +246,16 @@ FLAT_BLOCK_SDC_func = $(HANDOFF_FUNC_SDC)
 FLAT_BLOCK_SDC_shift = $(HANDOFF_SHIFT_SDC)
 # Each level's sign-off, setup and hold in ps between the block's own
 # registers and macros, in each mode, from the sign-off's timing tables: the
-# four-lane block's run 13 (run 19 has the same DEF and SPEF) and the
-# derivative's run 19 (run 17 has the same DEF and SPEF). In shift mode the
-# clock is 10 ns, and the worst hold of the mode is a port path.
+# four-lane block's run 13 (run 19 has the same DEF and SPEF), the
+# derivative's run 19 (run 17 has the same DEF and SPEF) and the grade's
+# run 27. In shift mode the clock is 10 ns, and the worst hold of the mode
+# is a port path.
 FLAT_SIGNOFF_cd_estimator_func := ss:35.6:40.1 tt:283.2:29.0 ff:331.5:20.1
 FLAT_SIGNOFF_cd_estimator_shift := ss:9094.6:40.1 tt:9342.2:29.0 ff:9390.5:20.1
 FLAT_SIGNOFF_cd_estimator_l2_func := ss:34.9:42.0 tt:288.0:27.4 ff:395.0:20.0
 FLAT_SIGNOFF_cd_estimator_l2_shift := ss:9093.9:42.0 tt:9347.0:27.4 ff:9454.0:20.0
+FLAT_SIGNOFF_cd_estimator_34g_func := ss:31.5:43.3 tt:265.1:28.7 ff:327.3:19.8
+FLAT_SIGNOFF_cd_estimator_34g_shift := ss:9146.5:43.3 tt:9380.1:28.7 ff:9442.3:19.8
 # Run-time copies of the sequential libraries, one folder a corner, with no
 # condition on the clock gates' output arcs
 FLAT_GATE_LIBS = $(FLAT_WORK)/gate_liberty

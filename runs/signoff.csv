@@ -14,6 +14,20 @@ cd_estimator,setup_slack_ns,0.035625
 cd_estimator,synth_cells,39747
 cd_estimator,timed_endpoints,27357
 cd_estimator,wire_length_um,629882
+cd_estimator_34g,bench_hypothesis_cycles,12441
+cd_estimator_34g,bench_lanes,4
+cd_estimator_34g,cell_area_um2,6964.75
+cd_estimator_34g,core_area_um2,52039.8
+cd_estimator_34g,die_area_um2,54058.3
+cd_estimator_34g,excepted_endpoints,0
+cd_estimator_34g,exceptions,5
+cd_estimator_34g,hold_slack_ns,0.019844
+cd_estimator_34g,period_ns,0.885
+cd_estimator_34g,power_mw,172.032
+cd_estimator_34g,setup_slack_ns,0.031536
+cd_estimator_34g,synth_cells,38594
+cd_estimator_34g,timed_endpoints,27413
+cd_estimator_34g,wire_length_um,638126
 cd_estimator_l2,bench_hypothesis_cycles,24729
 cd_estimator_l2,bench_lanes,2
 cd_estimator_l2,cell_area_um2,4925.97
