@@ -487,5 +487,58 @@ ports                                            clock     four-lane (ps)  grade
 every port in shift mode (10 ns clock)           ``clk``   3,000           3,000
 ===============================================  ========  ==============  ==============
 
-@FIGURES@
+The grade is signed off by run 27 of the runs table (``make signoff
+LEVEL=cd_estimator_34g SIGNOFF_RECORD=--record`` from a clean checkout,
+SIGNOFF PASS). The figures here come from that sign-off and from the views
+that ``make handoff LEVEL=cd_estimator_34g`` wrote from the same layout
+(``6_final.def`` sha256 a6722f7ef2a7, built at four threads).
+
+==================================================  ==============  ==============  ==============  ===========
+figure                                              SS              TT              FF              source
+==================================================  ==============  ==============  ==============  ===========
+mean arrival at the core registers, balance to it   301.9 ps        232.4 ps        194.8 ps        hand-off
+mean arrival at the bus registers                   302.3 ps        228.8 ps        188.2 ps        hand-off
+insertion to core sinks with SRAMs, min to max      257.1 to 323.7  190.5 to 253.9  152.2 to 216.5  hand-off
+insertion to bus sinks, at most                     304.2 ps        230.8 ps        191.7 ps        hand-off
+skew over core sinks with SRAMs                     66.7 ps         63.4 ps         64.3 ps         hand-off
+view against layout, worst arc                      0.85 ps         0.54 ps         0.50 ps         hand-off
+worst setup and hold slack inside the block         +31.5, +43.3    +265.1, +28.7   +327.3, +19.8   sign-off
+worst setup and hold slack, functional mode         +31.5, +43.3    +215.7, +28.7   +252.7, +19.8   sign-off
+worst hold slack, shift mode                        +43.3           +28.7           +19.8           sign-off
+==================================================  ==============  ==============  ==============  ===========
+
+The mean arrival at SS is 13 ps later than in release 1.2, since the
+grade's gate copies are smaller and more numerous, so the DSP balances
+its clock pin against 301.9 ps. Every Liberty arc of the views lies
+within 0.85 ps of the layout, and the check refused the FF view read at
+SS with 985 misses.
+
+=================================================  ==================================  ==========================
+figure                                             value                               source
+=================================================  ==================================  ==========================
+power on the workload at TT                        172.0 mW                            sign-off, run 27
+of which SRAMs, estimate                           152.6 mW                            sign-off, run 27
+registers, logic, clock tree                       6.9, 7.8, 4.8 mW                    sign-off, run 27
+leakage                                            2.4 mW                              sign-off, run 27
+static drop, ``VDD``                               2.38% (16.7 mV)                     sign-off, run 27
+static drop, ``VSS``                               1.81% (12.7 mV)                     sign-off, run 27
+current into the block, each rail                  245.8 mA over 25 M9 straps          ``make strap-current``
+current per M9 strap                               1.4 to 21.0 mA (VDD), 0.1 to 27.0   ``make strap-current``
+                                                   mA (VSS), 9.8 mA on average
+left for the DSP's grid, ``VDD`` and ``VSS``       0.62% and 1.19% of the 3%           from the drops above
+=================================================  ==================================  ==========================
+
+The SRAMs' power is the grade's estimate of 6.38 and 3.72 mW for an
+active macro (6.0 and 3.5 mW scaled by 941/885), so the power, the
+currents and the drops are estimates. The drop was found with every M9
+strap held at the ideal supply, as for the four-lane block, so the DSP's
+grid from its bumps to the straps must keep within 0.62% on ``VDD``, 0.14
+points less than release 1.2 left it, and must deliver up to 21 mA through
+a ``VDD`` strap and 27 mA through a ``VSS`` strap. The straps that carry
+most lie over the working stores and the twiddle tables (x of 114 to 245
+um), whose estimated power is most of the block's.
+
+Flat timing of two grades in the wrapper (``make flat-timing
+LEVEL=cd_estimator_34g``) reads the two-instance SDC at the grade's
+periods and budgets. Every caveat of the views above applies.
 

@@ -560,8 +560,14 @@ useless, and placement's setup repair once did so at ``sample_valid`` in a
 layout of the derivative. The flow therefore checks the ports after each
 repair or resize: after placement's repair, after the repair that follows
 the tree, after hold repair at each corner, after routing's repair, after
-each corner's hold ECO that changes the layout, and in finish. A stage stops with FLOW-FAIL
-when a port breaks the rule below.
+each corner's hold ECO that changes the layout, and in finish. Before the
+check, every stage but finish puts back the buffer of an input that lost
+it, by the same insertion that placement uses, and logs the port; the
+stage's legalization then places the buffer. A stage stops with FLOW-FAIL
+when a port still breaks the rule below, and finish only checks. The
+grade's repairs at 885 ps took the buffers of ``sample_valid`` (placement,
+in a closure attempt) and ``s_axi_awaddr[3]`` (the SS hold session), and
+both were put back.
 
 - An input port that is not a clock and has loads drives exactly one pin,
   the input of a buffer or inverter.

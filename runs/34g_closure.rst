@@ -8,7 +8,10 @@ accumulator and the lanes miss, and that placement's repair at 885 ps
 reaches them, so closure started with the released RTL and no retiming.
 Every run below was made at four threads. ``LAYOUT_CLOSURE=NAME`` selects
 an attempt's settings in ``flow/levels/cd_estimator_34g.tcl``, and each
-attempt ran in a folder of its own from the same synthesized netlist.
+attempt ran in a folder of its own from the same synthesized netlist. At
+commit d9b2de9, ``SYNTH_EFFORT= LAYOUT_CLOSURE=NAME make route
+LEVEL=cd_estimator_34g`` repeats an attempt of run 21; at later commits the
+same name sets the attempt's setting on top of the grade's final ones.
 
 .. image:: 34g_routing.png
    :width: 500
@@ -28,19 +31,19 @@ With the four-lane block's settings the layout met setup after the tree
 overflowed. Every attempt below kept the hold repair's guards set for 885
 ps and judged the first draw, as the route stage does.
 
-==============  ========================================  ==========  ========  ===========================
-attempt         setting                                   placed WNS  SS after  first global route
-                                                          (ps)        hold      (edges over, die above 100%)
-==============  ========================================  ==========  ========  ===========================
-``open``        four-lane settings                        -24.2       +18.7     2, 2.3%
-``density_60``  placement density 0.60 (0.62)             -31.8       +16.0     6, 2.6%
-``pin_room_45`` 4.5 um keep-out at the stores' pin edges  -5.4        +15.3     1, 1.9%
-``pin_room_60`` 6.0 um keep-out                           -47.2       +19.5     7, 3.9%
-``routes_95``   placer aims routes at 95% of capacity     -15.3       +19.4     2, 2.1%
-``routes_90``   placer aims routes at 90%                 -30.2       +19.0     3, 2.7%
-``band_10_60``  60% density cap, 10 um beside pin edges   -46.8       +19.2     5, 3.4%
-``band_20_70``  70% density cap, 20 um beside pin edges   -6.5        +6.1      9, 3.7%
-==============  ========================================  ==========  ========  ===========================
+===============  ========================================  ==========  ========  ===========================
+attempt          setting                                   placed WNS  SS after  first global route
+                                                           (ps)        hold      (edges over, die above 100%)
+===============  ========================================  ==========  ========  ===========================
+``open``         four-lane settings                        -24.2       +18.7     2, 2.3%
+``density_60``   placement density 0.60 (0.62)             -31.8       +16.0     6, 2.6%
+``pin_room_45``  4.5 um keep-out at the stores' pin edges  -5.4        +15.3     1, 1.9%
+``pin_room_60``  6.0 um keep-out                           -47.2       +19.5     7, 3.9%
+``routes_95``    placer aims routes at 95% of capacity     -15.3       +19.4     2, 2.1%
+``routes_90``    placer aims routes at 90%                 -30.2       +19.0     3, 2.7%
+``band_10_60``   60% density cap, 10 um beside pin edges   -46.8       +19.2     5, 3.4%
+``band_20_70``   70% density cap, 20 um beside pin edges   -6.5        +6.1      9, 3.7%
+===============  ========================================  ==========  ========  ===========================
 
 Release 1.2's first draw had no overflow and 1.4% of the die above 100%.
 The overflowing edges were one track over, and they moved with every
@@ -219,6 +222,53 @@ buffers 4.65%, SLVT 30.3%, spares within 37.8 um), and its finished DEF
 has sha256 a6722f7ef2a7 and its SPEF 98ecb7c04f2a. The released levels'
 pass found no register outside their 941 ps allowance to pad and changed
 nothing: their DEF and SPEF kept run 13's and run 17's hashes.
+
+Run 27: sign-off
+----------------
+
+Run 27 is ``make signoff LEVEL=cd_estimator_34g SIGNOFF_RECORD=--record``
+in a clean clone of commit 99344f3, with an empty build folder and an
+empty home folder, at four threads beside other runs. It built every stage
+from the RTL to the same DEF as run 26 (a6722f7ef2a7), ran the project's
+own checks, and gave SIGNOFF PASS with 28 checks passed in 42 minutes of
+sign-off. It wrote the grade's 14 figures to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 662 s
+   PASS  ir           2 of 2 items passed, 1090 s
+   PASS  clocks       13 of 13 items passed, 1210 s
+   PASS  rtl          7 of 7 items passed, 1223 s
+           note: not a full proof: 834 of 19337 compare points rest on 20000 random cycles
+   PASS  coverage     3 of 3 items passed, 1410 s
+   PASS  drc          3 of 3 items passed, 2092 s
+           note: the deck ran on 112 of the die's 560 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 2199 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS cd_estimator_34g: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================================  ======================  ======================
+figure                                      run 27                  release 1.2 (run 13)
+==========================================  ======================  ======================
+period                                      885 ps                  941 ps
+setup at SS, functional                     +31.5 ps                +35.6 ps
+hold at SS, TT, FF, both modes              +43.3, +28.7, +19.8 ps  +28.0, +18.9, +12.1 ps
+port registers' largest offset at SS        26.6 ps (44.25)         25.7 ps (47.05)
+clock skew, sign-off's own                  74.9 ps                 --
+static drop, VDD and VSS                    2.38%, 1.81%            2.24%, 1.71%
+power on the workload at TT (estimate)      172.0 mW                161.2 mW
+cycles for one hypothesis on one block      12,441                  12,441
+mutants caught, all and control             29 of 30, 17 of 20      29 of 30, 17 of 20
+coverage of lines and branches              99.8%, 99.5%            99.8%, 99.5%
+==========================================  ======================  ======================
+
+The slack at SS is 3.1 ps more than the flow's own +28.4 ps, from the two
+extractions. Hold at FF is 19.8 ps, 9.8 ps over the 10 ps floor (release
+1.2: 12.1 ps); we did not trace which of the grade's changes gained it.
+The SRAMs' timing and power rest on their
+typical view, so these figures are estimates. Sign-off's RTL check left
+834 of 19,337 compare points to random simulation, as at four lanes
+before.
 
 .. image:: 34g_congestion.png
    :width: 500
