@@ -36,6 +36,7 @@ run    commit    stage reached     WNS     TNS     hold    overflow  DRC    area
 24     f2eb7f2   34g, 1.2's pins   +10.7   0       +20.5   0         0      6,782       34g_closure.rst
 25     121b1ed   34g, gate copies  +28.4   0       +20.4   0         0      6,964       34g_closure.rst
 26     99344f3   34g, port pads    +28.4   0       +20.4   0         0      6,965       34g_closure.rst
+27     99344f3   34g, record       +31.5   0       +19.8   0         0      6,965       34g_closure.rst
 =====  ========  ================  ======  ======  ======  ========  =====  ==========  =================
 
 Run 1 is the synthesis tool's estimate of the layout, and its hold figure is
@@ -78,4 +79,5 @@ the same with release 1.2's pins, whose tree missed the skew limit; run 25
 copies the clock gates per 16 um square, whose sign-off missed the port
 registers' skew by 1.2 ps; run 26 pads those registers on the routed
 layout and is the grade's layout. Their slacks are the flow's at SS and
-hold the flow's at FF.
+hold the flow's at FF. Run 27 is the grade's whole sign-off from a clean
+checkout with ``--record``, with sign-off's own slacks.
