@@ -270,5 +270,30 @@ typical view, so these figures are estimates. Sign-off's RTL check left
 834 of 19,337 compare points to random simulation, as at four lanes
 before.
 
+The level by its name
+---------------------
+
+Every target above ran with ``LEVEL=cd_estimator_34g``, which takes the
+grade's row of ``designs/levels.tsv``: its design file, the top
+``cd_estimator``, 17 SRAMs, four lanes, 885 and 1,770 ps, its port budgets,
+the picture prefix ``34g_`` and ``build/cd_estimator_34g/``. The clock
+report found the 17 SRAM clock pins, the check benches ran with
+``DUT_LANES=4``, and the pictures are ``runs/34g_routing.png`` and
+``runs/34g_congestion.png``, beside the four-lane block's. ``make
+revision-test revision-test-fails LEVEL=cd_estimator_34g`` on run 26's
+database (the DEF that run 27 signed off) raised the metal revision to 1:
+
+.. code-block:: text
+
+   revision: 1 bits changed, 1 pins moved, 2 nets routed again, 165627 cells kept, 4.9 s
+   id read: build/cd_estimator_34g/revision/base/6_final.v reads ID 0xCDE1_0004, metal revision 0
+   id read: build/cd_estimator_34g/revision/flow/6_final.v reads ID 0xCDE1_0104, metal revision 1
+   corner    base setup   revision setup    base hold    revision hold
+   ss           28.4 ps          28.4 ps      45.2 ps          45.2 ps
+   ff          239.5 ps         239.5 ps      20.4 ps          20.4 ps
+
+The revision's netlist was proved equal to the revision's RTL, and the
+failure cases (a moved cell, an unchanged revision) failed as they must.
+
 .. image:: 34g_congestion.png
    :width: 500
