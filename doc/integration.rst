@@ -540,5 +540,8 @@ um), whose estimated power is most of the block's.
 
 Flat timing of two grades in the wrapper (``make flat-timing
 LEVEL=cd_estimator_34g``) reads the two-instance SDC at the grade's
-periods and budgets. Every caveat of the views above applies.
+periods and budgets, and equals the grade alone to 0.1 ps inside each
+block, in both modes: setup +28.9 ps at SS (2.6 ps under sign-off, from
+the two extractions), hold +45.2, +29.6 and +20.4 ps at SS, TT and FF.
+Every caveat of the views above applies.
 

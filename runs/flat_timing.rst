@@ -298,3 +298,41 @@ What was not checked
   an enable is held at 1. Every endpoint was constrained here.
 - Signal integrity between the two instances is out of reach of the timer,
   and the blocks abut only through the DSP's wiring.
+
+Release 1.4: the 34 GBd grade
+-----------------------------
+
+``make handoff flat-timing flat-timing-fails LEVEL=cd_estimator_34g`` ran
+on the grade's views from run 26's layout (DEF a6722f7ef2a7, the one that
+run 27 signed off), at commit f634748's scripts with the sign-off report
+of run 27. The wrapper's SDC reads the grade's row of the table of levels:
+885 and 1,770 ps, and budgets of 358, 443 and 800 ps. The sessions ran one
+after another on one thread each, beside other runs.
+
+Slack inside each block in ps, both instances alike, against the grade
+alone in the same script and against its sign-off (run 27) inside the
+block:
+
+======  =====  ================  =================  =============  ===============
+mode    corner setup inside      hold inside        flat - alone   flat - sign-off
+                                                                   (setup, hold)
+======  =====  ================  =================  =============  ===============
+func    SS     +28.9             +45.2              0.0, 0.0       -2.6, +1.9
+func    TT     +253.5            +29.6              0.0, 0.0       -11.6, +0.9
+func    FF     +309.8            +20.4              0.0, 0.0       -17.5, +0.6
+shift   SS     +9,143.9          +45.2              0.0, 0.0       -2.6, +1.9
+shift   TT     +9,368.5          +29.6              0.0, 0.0       -11.6, +0.9
+shift   FF     +9,424.8          +20.4              0.0, 0.0       -17.5, +0.6
+======  =====  ================  =================  =============  ===============
+
+Inside each block flat timing equals the grade alone, so the 10 ps hold
+floor holds in the wrapper as it does alone: the least is +20.4 ps at FF.
+Against sign-off, setup is 2.6 ps worse at SS and hold 0.6 to 1.9 ps
+better, from the layout tool's SPEF against sign-off's own extraction.
+Hold from the ports at FF is 23.5 ps in functional mode. Paths through the
+SRAMs rest on their typical view, so these figures are estimates.
+``make flat-timing-fails LEVEL=cd_estimator_34g`` failed as it must on
+each bad case: a missing SPEF for ``u_line1``, hold cut by 80 ps in each
+mode (``hold inside u_line0 -51.6 ps, under 10``) and an unclocked
+register.
+
