@@ -213,23 +213,23 @@ the wrapper against the block alone in the same session script, and
 is 10 ns, so setup is large). Paths through the SRAMs rest on their typical
 view, so these figures are estimates.
 
-======  =====  =====  ================  =================  =============  ===============
-level   mode   corner setup inside      hold inside        flat - alone   flat - sign-off
-                                                                          (setup, hold)
-======  =====  =====  ================  =================  =============  ===============
-4 lane  func   SS     +29.9             +40.7              0.0, 0.0       -5.7, +0.6
-4 lane  func   TT     +280.2            +29.3              0.0, 0.0       -3.0, +0.3
-4 lane  func   FF     +348.9            +20.7              0.0, 0.0       +17.4, +0.6
-4 lane  shift  SS     +9,088.9          +40.7              0.0, 0.0       -5.7, +0.6
-4 lane  shift  TT     +9,339.2          +29.3              0.0, 0.0       -3.0, +0.3
-4 lane  shift  FF     +9,407.9          +20.7              0.0, 0.0       +17.4, +0.6
-2 lane  func   SS     +25.6             +42.5              0.0, 0.0       -9.3, +0.5
-2 lane  func   TT     +282.7            +27.8              0.0, 0.0       -5.3, +0.4
-2 lane  func   FF     +388.8            +20.6              0.0, 0.0       -6.2, +0.6
-2 lane  shift  SS     +9,084.6          +42.5              0.0, 0.0       -9.3, +0.5
-2 lane  shift  TT     +9,341.7          +27.8              0.0, 0.0       -5.3, +0.4
-2 lane  shift  FF     +9,447.8          +20.6              0.0, 0.0       -6.2, +0.6
-======  =====  =====  ================  =================  =============  ===============
+======  =====  ======  ================  =================  =============  ===============
+level   mode   corner  setup inside      hold inside        flat - alone   flat - sign-off
+                                                                           (setup, hold)
+======  =====  ======  ================  =================  =============  ===============
+4 lane  func   SS      +29.9             +40.7              0.0, 0.0       -5.7, +0.6
+4 lane  func   TT      +280.2            +29.3              0.0, 0.0       -3.0, +0.3
+4 lane  func   FF      +348.9            +20.7              0.0, 0.0       +17.4, +0.6
+4 lane  shift  SS      +9,088.9          +40.7              0.0, 0.0       -5.7, +0.6
+4 lane  shift  TT      +9,339.2          +29.3              0.0, 0.0       -3.0, +0.3
+4 lane  shift  FF      +9,407.9          +20.7              0.0, 0.0       +17.4, +0.6
+2 lane  func   SS      +25.6             +42.5              0.0, 0.0       -9.3, +0.5
+2 lane  func   TT      +282.7            +27.8              0.0, 0.0       -5.3, +0.4
+2 lane  func   FF      +388.8            +20.6              0.0, 0.0       -6.2, +0.6
+2 lane  shift  SS      +9,084.6          +42.5              0.0, 0.0       -9.3, +0.5
+2 lane  shift  TT      +9,341.7          +27.8              0.0, 0.0       -5.3, +0.4
+2 lane  shift  FF      +9,447.8          +20.6              0.0, 0.0       -6.2, +0.6
+======  =====  ======  ================  =================  =============  ===============
 
 Inside each block, flat timing equals the block alone to 0.1 ps at both
 levels, in both modes and at every corner, so the 10 ps hold floor holds
@@ -313,17 +313,17 @@ Slack inside each block in ps, both instances alike, against the grade
 alone in the same script and against its sign-off (run 27) inside the
 block:
 
-======  =====  ================  =================  =============  ===============
-mode    corner setup inside      hold inside        flat - alone   flat - sign-off
-                                                                   (setup, hold)
-======  =====  ================  =================  =============  ===============
-func    SS     +28.9             +45.2              0.0, 0.0       -2.6, +1.9
-func    TT     +253.5            +29.6              0.0, 0.0       -11.6, +0.9
-func    FF     +309.8            +20.4              0.0, 0.0       -17.5, +0.6
-shift   SS     +9,143.9          +45.2              0.0, 0.0       -2.6, +1.9
-shift   TT     +9,368.5          +29.6              0.0, 0.0       -11.6, +0.9
-shift   FF     +9,424.8          +20.4              0.0, 0.0       -17.5, +0.6
-======  =====  ================  =================  =============  ===============
+======  ======  ================  =================  =============  ===============
+mode    corner  setup inside      hold inside        flat - alone   flat - sign-off
+                                                                    (setup, hold)
+======  ======  ================  =================  =============  ===============
+func    SS      +28.9             +45.2              0.0, 0.0       -2.6, +1.9
+func    TT      +253.5            +29.6              0.0, 0.0       -11.6, +0.9
+func    FF      +309.8            +20.4              0.0, 0.0       -17.5, +0.6
+shift   SS      +9,143.9          +45.2              0.0, 0.0       -2.6, +1.9
+shift   TT      +9,368.5          +29.6              0.0, 0.0       -11.6, +0.9
+shift   FF      +9,424.8          +20.4              0.0, 0.0       -17.5, +0.6
+======  ======  ================  =================  =============  ===============
 
 Inside each block flat timing equals the grade alone, so the 10 ps hold
 floor holds in the wrapper as it does alone: the least is +20.4 ps at FF.
