@@ -145,6 +145,64 @@ two-instance wrapper with every endpoint constrained in both tools. Two more
 draws of the DRC deck on the same layout (seeds 2 and 3, in the working tree)
 were clean, and the overlap of the draws was not measured.
 
+Release 1.4
+===========
+
+Release 1.4 is commit f634748. It adds the 34 GBd grade
+``cd_estimator_34g`` (``runs/34g_study.rst``, ``runs/34g_closure.rst``)
+beside the four-lane block (release 1.2's layout) and the two-lane
+derivative (release 1.3's), whose synthesized netlists, DEFs and SPEFs are
+unchanged.
+
+Run 28 is the release run of all three levels at commit f634748, each in a
+clean clone of its own beside the other two, where the lock is judged,
+with an empty build folder and an empty home folder, on four threads each:
+``make signoff SIGNOFF_RECORD=--release``, ``make signoff
+LEVEL=cd_estimator_l2 SIGNOFF_RECORD=--release`` and ``make signoff
+LEVEL=cd_estimator_34g SIGNOFF_RECORD=--release``, then ``make handoff
+handoff-fails`` with the same ``LEVEL``. Each built every stage from the
+RTL, ran the project's own checks and gave SIGNOFF PASS with the release
+bars, 29 checks each: the four-lane block in 39 minutes of sign-off, the
+derivative in 33 and the grade in 40, and each hand-off in under a minute.
+
+=====================  =============  =============  =============  ===============  ===============
+level                  1_synth.v      6_final.def    SPEF           record           same as
+=====================  =============  =============  =============  ===============  ===============
+``cd_estimator``       b8d0146db07f   18877eae67dc   4475275cddb1   17 of 17         run 13
+``cd_estimator_l2``    988c58e9696b   ea0f48c55a00   72901d416727   16 of 16         run 17
+``cd_estimator_34g``   814a8a6f05c5   a6722f7ef2a7   98ecb7c04f2a   16 of 16         run 27
+=====================  =============  =============  =============  ===============  ===============
+
+The grade's sign-off in run 28 (excerpt):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 741 s
+   PASS  rtl          7 of 7 items passed, 1270 s
+           note: not a full proof: 834 of 19337 compare points rest on 20000 random cycles
+   PASS  clocks       13 of 13 items passed, 1306 s
+   PASS  ir           2 of 2 items passed, 1401 s
+   PASS  drc          3 of 3 items passed, 2126 s
+           note: the deck ran on 112 of the die's 560 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 2208 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cd_estimator_34g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The four-lane block's and the derivative's gave the same verdict, with
+their records at 17 of 17 and 16 of 16 and their random compare points at
+835 of 19,337 and 344 of 15,227. The hand-off checks passed at every
+level: 296 LEF pins with no miss, 1,156 Liberty arcs a corner with no
+miss, the FF view read at SS refused with 940, 941 and 985 misses, and the
+DSP's grid landed on every M9 strap of both instances in the wrapper. The
+grade's hand-off LEF matches the four-lane block's of the same run
+(``checks/handoff/compare_lef.py``): the same outline, 296 pins with one
+shape each and 50 straps.
+
+CI (``.ci/run``, a clean clone of commit f634748 with an empty home
+folder) passed in 948 s beside run 28, with the grade's part in it.
+
 Release 1.3
 ===========
 

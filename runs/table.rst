@@ -37,6 +37,9 @@ run    commit    stage reached     WNS     TNS     hold    overflow  DRC    area
 25     121b1ed   34g, gate copies  +28.4   0       +20.4   0         0      6,964       34g_closure.rst
 26     99344f3   34g, port pads    +28.4   0       +20.4   0         0      6,965       34g_closure.rst
 27     99344f3   34g, record       +31.5   0       +19.8   0         0      6,965       34g_closure.rst
+28     f634748   release 1.4, 34g  +31.5   0       +19.8   0         0      6,965       release.rst
+28     f634748   release 1.4, l2   +34.9   0       +14.7   0         0      4,926       release.rst
+28     f634748   release 1.4       +35.6   0       +12.1   0         0      6,944       release.rst
 =====  ========  ================  ======  ======  ======  ========  =====  ==========  =================
 
 Run 1 is the synthesis tool's estimate of the layout, and its hold figure is
@@ -80,4 +83,6 @@ copies the clock gates per 16 um square, whose sign-off missed the port
 registers' skew by 1.2 ps; run 26 pads those registers on the routed
 layout and is the grade's layout. Their slacks are the flow's at SS and
 hold the flow's at FF. Run 27 is the grade's whole sign-off from a clean
-checkout with ``--record``, with sign-off's own slacks.
+checkout with ``--record``, with sign-off's own slacks. Run 28 is release 1.4's run of all three levels,
+each from a clean checkout with the release bars, followed by each level's
+hand-off; it has a row for each level.
