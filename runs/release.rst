@@ -162,8 +162,9 @@ LEVEL=cd_estimator_l2 SIGNOFF_RECORD=--release`` and ``make signoff
 LEVEL=cd_estimator_34g SIGNOFF_RECORD=--release``, then ``make handoff
 handoff-fails`` with the same ``LEVEL``. Each built every stage from the
 RTL, ran the project's own checks and gave SIGNOFF PASS with the release
-bars, 29 checks each: the four-lane block in 39 minutes of sign-off, the
-derivative in 33 and the grade in 40, and each hand-off in under a minute.
+bars, 29 checks each. The whole make run took 39 minutes for the four-lane
+block, 33 for the derivative and 40 for the grade, and each hand-off under
+a minute.
 
 =====================  =============  =============  =============  ===============  ===============
 level                  1_synth.v      6_final.def    SPEF           record           same as
