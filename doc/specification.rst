@@ -970,6 +970,35 @@ that a unit needs retiming after all, the change follows two rules.
 The reason for a retimed unit and the study's figure behind it are then
 given in this section.
 
+Layout of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The grade closed at 885 ps with the released RTL and no retiming (runs 21
+to 27). Its layout differs from the four-lane block's in these settings,
+each for a reason that a run showed:
+
+============================  ==========================  ===========================================
+setting                       four-lane block             grade
+============================  ==========================  ===========================================
+synthesis effort              default                     high, which gives 38,611 cells where the
+                                                          default's 40,198 overflowed global routing
+pins                          placed by connectivity      release 1.2's finished pins, from a
+                                                          generated table, so the LEF is release 1.2's
+clock gate copies             one per 24 um square        one per 16 um square, for 66.7 ps of skew
+                                                          where 24 um gave 83.5 ps
+hold repair's setup guards    320 ps FF, 260 ps TT        264 ps FF, 204 ps TT
+port registers                as the tree leaves them     a pad in front of the clock pin of each
+                                                          register on a port path that arrives over
+                                                          30 ps before their mean at SS, in the
+                                                          routed ECO
+============================  ==========================  ===========================================
+
+Sign-off holds the registers on port paths to 5% of the period from their
+mean arrival, 44.25 ps at 885 ps, and the scan chains, stitched by
+location before the tree, can end on a flop at the early end of a gate
+branch. The pads bring those within 30 ps; they are not useful skew, and
+no path's slack counts on them.
+
 When 885 ps is missed
 ~~~~~~~~~~~~~~~~~~~~~
 
