@@ -4,6 +4,7 @@ module bank_address #(
 ) (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    scan_en,
   input  logic                    start,
   input  logic [1:0]              block_last,
   input  logic                    finished,
@@ -103,6 +104,18 @@ module bank_address #(
 
   assign launch = start && !busy;
 
+  // IDLE STOP
+  // Open from the launch until busy falls, by when the record pipeline has
+  // drained, and in reset.
+  logic gated_clk;
+
+  clock_gate u_idle_gate (
+    .clock_in    (clk),
+    .enable      (start | busy | reset),
+    .scan_enable (scan_en),
+    .clock_out   (gated_clk)
+  );
+
   always_comb begin
     issue_end = 1'b0;
     if (LANES == 4 || phase) begin
@@ -115,7 +128,7 @@ module bank_address #(
 
   assign word_end = (LANES == 4) || phase;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       busy         <= 1'b0;
       running      <= 1'b0;
@@ -176,7 +189,7 @@ module bank_address #(
       next_gap = 4'd0;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       pass_number    <= 5'd1;
       span_log       <= 4'd10;
@@ -293,7 +306,7 @@ module bank_address #(
 
   pass_record record [DEPTH];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       for (int i = 0; i < DEPTH; i++)
         record[i] <= '0;
@@ -305,7 +318,7 @@ module bank_address #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       lane_turn <= '0;
     end
@@ -371,7 +384,7 @@ module bank_address #(
       cost_request[3'(cost_bank)] = 1'b1;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!reset) begin
       for (int i = 0; i < 8; i++)
         assert (32'(write_request[i]) + 32'(read_request[i]) + 32'(cost_request[i]) <= 1)
@@ -379,7 +392,7 @@ module bank_address #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       ws_enable   <= '0;
       ws_write    <= '0;

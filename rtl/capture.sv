@@ -32,7 +32,17 @@ module capture (
   assign accept = sample_valid & sample_ready;
 
   // CONTROL
-  always_ff @(posedge clk) begin
+  // Open from the start through the edge that clears done, and in reset.
+  logic control_clk;
+
+  clock_gate u_idle_gate (
+    .clock_in    (clk),
+    .enable      (start | accepting | write_pending | done | reset),
+    .scan_enable (scan_en),
+    .clock_out   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (reset) begin
       accepting <= 1'b0;
       write_pending <= 1'b0;

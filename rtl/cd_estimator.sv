@@ -217,6 +217,7 @@ module cd_estimator #(
   search_sequencer u_search_sequencer (
     .clk             (clk),
     .reset           (core_reset),
+    .scan_en         (scan_en),
     .start           (search_start),
     .grid_start      (grid_start),
     .grid_step       (grid_step),

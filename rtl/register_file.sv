@@ -153,8 +153,29 @@ module register_file #(
   assign capture_start = control_capture;
   assign search_start = (control_search & ~control_capture) | (capture_done & search_pending);
 
+  // IDLE STOP
+  // Open on a bus edge with a request, on each edge while a read or a twiddle
+  // write is in the pipeline below, on the edge that takes a search's or a
+  // capture's done, and in reset. The pipeline flops are declared here
+  // because the enable reads them.
+  logic        idle_enable;
+  logic        gated_clk;
+  logic        read_taken;
+  logic        read_slice_load;
+  logic        memory_read_now;  // SRAM output valid this cycle
+
+  assign idle_enable = core_reset | (bus_edge & (write_request | read_request)) | read_taken |
+                       read_slice_load | memory_read_now | tw_write | search_done | capture_done;
+
+  clock_gate u_idle_gate (
+    .clock_in    (clk),
+    .enable      (idle_enable),
+    .scan_enable (scan_en),
+    .clock_out   (gated_clk)
+  );
+
   // REGISTERS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (core_reset) begin
       irq_enable <= 1'b0;
       grid_start <= 20'd0;
@@ -183,7 +204,7 @@ module register_file #(
   end
 
   // A new DONE event wins over a clear on the same edge.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (core_reset)
       irq_done <= 1'b0;
     else if (search_done)
@@ -192,7 +213,7 @@ module register_file #(
       irq_done <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (core_reset)
       search_pending <= 1'b0;
     else if (control_capture && control_search)
@@ -206,7 +227,7 @@ module register_file #(
   // TWIDDLE STAGING
   logic staging_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (core_reset)
       staged_valid <= 1'b0;
     else if (stage_load)
@@ -238,7 +259,6 @@ module register_file #(
   // still completes through a core reset. They follow the slave's request,
   // which the bus reset clears. The read is decoded one edge after the bus
   // edge, after a write on that edge has acted.
-  logic        read_taken;
   logic [9:0]  read_word;
   logic        read_twiddle;
   logic        read_memory;
@@ -247,7 +267,7 @@ module register_file #(
   logic        memory_go;
   logic [3:0]  memory_select;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     read_taken <= bus_edge & read_request;
     if (bus_edge)
       read_word <= read_address;
@@ -298,13 +318,12 @@ module register_file #(
 
   logic        read_refused;
   logic        read_from_memory;
-  logic        read_slice_load;
   logic [3:0]  read_select;      // 0 to 12 as MEM_ADDRESS, 13 the twiddle table
   logic [1:0]  read_slice;
   logic [31:0] register_value_q;
   logic [31:0] memory_value_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (read_taken) begin
       read_refused <= ~read_mapped | ((read_twiddle | read_memory) & engaged);
       read_from_memory <= memory_go;
@@ -321,7 +340,7 @@ module register_file #(
 
   assign write_word = write_address[8:1];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     tw_write <= twiddle_store;
     tw_enable <= {4{twiddle_store}} | {3'd0, memory_go & read_twiddle};
     for (int store = 0; store < 5; store++)
@@ -352,9 +371,8 @@ module register_file #(
         memory_word = ws_read_data[store];
   end
 
-  logic memory_read_now;         // SRAM output valid this cycle
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     memory_read_now <= read_slice_load;
     if (memory_read_now)
       memory_value_q <= memory_word[32 * read_slice +: 32];

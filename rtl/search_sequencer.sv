@@ -2,6 +2,7 @@
 module search_sequencer (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [19:0] grid_start,
   input  logic [15:0] grid_step,
@@ -75,6 +76,17 @@ module search_sequencer (
   logic [15:0] evaluated;
   logic        final_second;     // final compare is on x2
 
+  // IDLE STOP
+  // Open from the start through the edge that clears done, and in reset.
+  logic gated_clk;
+
+  clock_gate u_idle_gate (
+    .clock_in    (clk),
+    .enable      (start | busy | done | reset),
+    .scan_enable (scan_en),
+    .clock_out   (gated_clk)
+  );
+
   // MULTIPLIER
   // Shift and add, one multiplier bit a cycle, for c40 and for the golden
   // step: result = (multiplier * multiplicand + 2^15) >> 16, the multiplier
@@ -90,7 +102,7 @@ module search_sequencer (
 
   assign multiply_last = multiply_count == 5'd19;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (multiply_load) begin
       product <= 56'd32768;
       addend <= {24'd0, multiply_factor};
@@ -144,7 +156,7 @@ module search_sequencer (
   logic low_equal;
   logic dispersion_less;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     high_less <= left_cost[63:32] < right_cost[63:32];
     high_equal <= left_cost[63:32] == right_cost[63:32];
     low_less <= left_cost[31:0] < right_cost[31:0];
@@ -172,7 +184,7 @@ module search_sequencer (
   assign grid_last = grid_index + 10'd1 >= grid_count;
 
   // SEQUENCE
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       state <= IDLE;
       point <= POINT_GRID;

@@ -8,8 +8,21 @@ module sram_256x64 (
   output logic [63:0] read_data
 );
 
+  logic gated_clk;
+
+  // CLOCK GATE
+  // Opens only in a cycle with the chip enable, so the macro sees no clock
+  // edge without an access. The test input stays low: test mode already holds
+  // every chip enable low.
+  clock_gate u_clock_gate (
+    .clock_in    (clk),
+    .enable      (enable),
+    .scan_enable (1'b0),
+    .clock_out   (gated_clk)
+  );
+
   fakeram_256x64 u_ram (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -58,6 +58,7 @@ module transform #(
   ) u_bank_address (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .start             (start),
     .block_last        (block_last),
     .finished          (finished),
