@@ -173,9 +173,24 @@ proc arrival_spread {net corner} {
     [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]
 }
 
+# A branch root's input and output, for a buffer or a clock gate
+proc root_input {root} {
+  if {[string match ICG* [[$root getMaster] getName]]} {
+    return [$root findITerm CLK]
+  }
+  $root findITerm A
+}
+
+proc root_output {root} {
+  if {[string match ICG* [[$root getMaster] getName]]} {
+    return [$root findITerm GCLK]
+  }
+  $root findITerm Y
+}
+
 # Puts count buffers between a branch root and the tap that drives it
 proc pad_branch {key root count cell} {
-  set term [$root findITerm A]
+  set term [root_input $root]
   set tap [$term getNet]
   lassign [inst_xy $root] x y
   set input $tap
@@ -195,7 +210,7 @@ proc pad_branch {key root count cell} {
 
 # {early late} arrivals at a branch's sinks in one corner
 proc branch_window {branch corner} {
-  set net [[[dict get $branch root] findITerm Y] getNet]
+  set net [[root_output [dict get $branch root]] getNet]
   set times {}
   foreach term [clock_sinks $net] {
     set time [clock_arrival [sta_pin $term] $corner]
@@ -338,7 +353,7 @@ proc release_test_inputs {} {
 proc report_branches {branches corner} {
   puts [format "%-12s %-44s %8s %8s %6s" branch root early late sinks]
   dict for {key branch} $branches {
-    set net [[[dict get $branch root] findITerm Y] getNet]
+    set net [[root_output [dict get $branch root]] getNet]
     lassign [branch_window $branch $corner] early late
     puts [format "%-12s %-44s %8.1f %8.1f %6d" $key [dict get $branch name] $early $late [llength [clock_sinks $net]]]
   }

@@ -22,22 +22,29 @@ set core_mid [microns [expr {([$core yMin] + [$core yMax]) / 2}]]
 set row_height 0.27
 set spine_y [expr {$core_mid - 2 * $row_height}]
 
-# SRAM CLOCK PINS
-# They are taken off the clock before the tree is built and hung on the
-# register tree after it, because the builder gives macros a tree of their own.
+# SRAM CLOCK GATES
+# Each SRAM's clock pin hangs behind a gate of its own. The gates are taken
+# off the clock before the tree is built and hung on the register tree after
+# it, because the builder gives macros a tree of their own.
 set clock_root [[$block findBTerm clk] getNet]
-set sram_pins {}
+set sram_gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set term [$inst findITerm clk]
-    if {[$term getNet] ne $clock_root} {
-      flow_fail "[$inst getName]: clock pin not on clk"
-    }
-    $term disconnect
-    lappend sram_pins $term
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  set gate ""
+  foreach term [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$term isOutputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]]} {
+      set gate [$term getInst]
+    }
+  }
+  if {$gate eq "" || [[$gate findITerm CLK] getNet] ne $clock_root} {
+    flow_fail "[$inst getName]: clock pin not behind a gate on clk"
+  }
+  [$gate findITerm CLK] disconnect
+  lappend sram_gates [list $gate [$inst findITerm clk]]
 }
-puts "clock: [llength $sram_pins] SRAM clock pins taken off clk"
+puts "clock: [llength $sram_gates] SRAM clock gates taken off clk"
 
 # TRUNK
 # From the port north in the capture channel to the midline, then east
@@ -158,19 +165,23 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 
-# SRAM CLOCK PINS ON THE REGISTER TREE
-# Each SRAM gets a branch of its own from the tap nearest its clock pin.
-set sram_cell BUFx6f_ASAP7_75t_SL
-foreach term $sram_pins {
-  set inst [$term getInst]
+# SRAM CLOCK GATES ON THE REGISTER TREE
+# Each gate stands at its SRAM's clock pin and is fed from the nearest tap,
+# in the place of the buffer that each SRAM had before, so the pin stays one
+# cell below its tap.
+set sram_gate_cell ICGx4_ASAP7_75t_SL
+foreach pair $sram_gates {
+  lassign $pair gate term
   lassign [term_xy $term] x y
   lassign [nearest_tap $x] tap_x tap_net
   set side [expr {$x < $tap_x ? 1.0 : -1.0}]
-  set key sram_[lindex [split [$inst getName] .] 0]
-  set branch_net [clock_net clock_branch_$key]
-  set root [clock_buffer clock_branch_buf_$key $sram_cell [expr {$x + $side}] $y $tap_net $branch_net]
-  $term connect $branch_net
-  dict set branches $key [list root $root kind sram name [$inst getName]]
+  set key sram_[lindex [split [[$term getInst] getName] .] 0]
+  $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+  $gate setLocation [dbu [expr {$x + $side}]] [dbu $y]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $tap_net
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  dict set branches $key [list root $gate kind sram name [[$term getInst] getName]]
 }
 estimate_parasitics -placement
 
