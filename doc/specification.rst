@@ -219,7 +219,9 @@ asynchronous reset. ``rst_n`` belongs to ``clk`` and ``s_axi_aresetn`` to
   progress. The register file and a running search are not disturbed.
 - The register file is in the core domain. A bus request acts on exactly one
   core edge, the one that the phase flop marks as a bus edge.
-- Every clock gate is open while its domain's reset is asserted.
+- Every register clock gate is open while its domain's reset is asserted.
+  The SRAM clock gates follow their chip enables only, since the macros have
+  no reset.
 
 ========  ========================================  ====================================
 mode      clocks                                    held by case analysis
@@ -228,12 +230,72 @@ func      ``clk`` 941 ps, ``axi_clk`` 1,882 ps      ``test_mode`` 0, ``scan_en``
 shift     ``clk`` 10 ns                             ``test_mode`` 1, ``scan_en`` 1, ``rst_n`` 1
 ========  ========================================  ====================================
 
-In shift mode ``scan_en`` opens every ICG, the divider's too, and
-``test_mode`` holds every SRAM's chip enable low. Every flop of the design is
+In shift mode ``scan_en`` opens every register ICG, the divider's too, and
+``test_mode`` holds every SRAM's chip enable low, which keeps the SRAM clock
+gates closed. Every flop of the design is
 a scan flop in 16 chains of about equal length, stitched by placement. The
 rule covers the flops that synthesis maps from the RTL. The spare flops that
 the layout adds (``spare_`` prefix, see Spare cells) carry no function and
 stay out of the chains, and the SRAMs are not scanned.
+
+Clock gating
+------------
+
+From release 1.5 on, no clock edge reaches an SRAM or an idle register group
+without work to do. The function, ports, registers, ID and cycle counts are
+those of release 1.4.
+
+Each SRAM wrapper holds a clock gate (``u_clock_gate``) ahead of the macro's
+clock pin, enabled by the macro's own chip enable in the same cycle. The macro
+therefore sees an edge only in a cycle that reads or writes it. The enable is
+the one that the owning unit drives today (register file while idle, capture
+while capturing, transform while searching), after ``test_mode`` has masked
+it. The gate's test input is tied low.
+
+The idle stop puts each register group that holds its state while the block
+waits behind a gate of its own (``u_idle_gate``). A gate is open from the edge
+that starts the unit's work through the edge after its last output changes,
+and while its reset is asserted. ``scan_en`` opens every one of them.
+
+==========================  ======  =============================================================
+gate                        flops   enable
+==========================  ======  =============================================================
+``u_search_sequencer``      765     ``start``, ``busy``, ``done`` or reset
+``u_bank_address``          437     ``start``, ``busy`` or reset
+``u_capture`` control       5       ``start``, ``accepting``, ``write_pending``, ``done`` or reset
+``u_register_file``         about   a bus edge with a read or write request, a read in the
+                            310     pipeline (``read_taken``, ``read_slice_load``,
+                                    ``memory_read_now``), a twiddle write (``tw_write``),
+                                    ``search_done``, ``capture_done`` or core reset
+==========================  ======  =============================================================
+
+The lane, cost, capture-beat and twiddle-staging gates stay as they were.
+What still runs while the block waits is the tree down to the gates, the
+divider's phase flop, the reset flops and the bus domain (``axi_lite_slave``
+and ``bus_hold``).
+
+The following rules keep every cycle as it was.
+
+- ``done`` of the sequencer (``estimate_valid``) and of capture is set by the
+  edge that ends the work and cleared by the next one, when the unit is
+  already idle. ``done`` in the enable keeps the gate open for that edge.
+- The interrupt's DONE event and a pending search are taken in the register
+  file on the edge that samples ``search_done`` or ``capture_done``, so both
+  open its gate.
+- An indirect read is decoded on the core edge after the bus edge, reads the
+  SRAM one edge later and loads ``memory_value_q`` on the edge after that. A
+  twiddle write pulses the table's enable for one edge. The pipeline flops
+  hold the register file's gate open until the read or write has left.
+- The bank address's record pipeline has drained by the time ``busy`` falls,
+  since ``busy`` waits for the cost, which follows the last record.
+- The sequencer's shift-and-add multiplier is loaded before each use, so its
+  state while the gate is closed does not matter.
+- No register hangs behind two gates in series, and no gate is added at the
+  root of the tree.
+
+The enables are timed as the gates' setup and hold checks at every corner and
+in both modes. An SRAM gate's clock arrives before the SRAM's own clock pin,
+so its enable settles earlier than the chip enable did.
 
 Units
 -----
@@ -259,8 +321,8 @@ module                 contents
 ``reset_control``      core reset on bus edges, the slave's hold on ``axi_clk``
 ``clock_divider``      phase flop and ICG for ``axi_clk``
 ``clock_gate``         wrapper of the kit's ICG
-``sram_256x128``       wrapper of fakeram_256x128
-``sram_256x64``        wrapper of fakeram_256x64
+``sram_256x128``       wrapper of fakeram_256x128 and its clock gate
+``sram_256x64``        wrapper of fakeram_256x64 and its clock gate
 =====================  =======================================================================
 
 Only one unit drives an SRAM at a time. While idle the register file owns
@@ -275,7 +337,7 @@ signal                 dir   width              use
 =====================  ====  =================  ==============================================
 clk                    in    1
 reset                  in    1                  core reset, active high, synchronous
-scan_en                in    1                  SE of the lane and cost clock gates
+scan_en                in    1                  SE of the lane, cost and bank address gates
 start                  in    1                  pulse, starts one hypothesis when not busy
 block_last             in    2                  blocks less one
 chirp                  in    40                 ``c40`` of the hypothesis
@@ -440,9 +502,9 @@ buffers stand in the channels between macro columns, since no cell can sit on
 a macro, and each channel taps the spine through branch roots for its free
 registers, each clock gate and each SRAM. The lane, cost and capture gates are
 copied next to their registers, so that gated registers hang at the same depth
-as free ones. The SRAM clock pins are taken off the net before the tree is
-built and hang on the register tree after, each behind a buffer fed from the
-nearest tap, aimed 40 ps ahead of the registers so that the registers that
+as free ones. The SRAM clock gates are taken off the net before the tree is
+built and hang on the register tree after, each at its SRAM's clock pin and
+fed from the nearest tap, aimed 40 ps ahead of the registers so that the registers that
 launch into an SRAM start with hold slack. The divider's ICG stands beside the
 bus slave at the leaf level. Clock buffers are SLVT.
 
