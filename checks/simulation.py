@@ -24,8 +24,9 @@ def netlist_copy(netlist, work):
     return copy
 
 
-def run(template, sources, top, plusargs, work, timeout):
-    """Return the exit code and the log of one run of the bench."""
+def run(template, sources, top, plusargs, work, timeout, cwd=None):
+    """Return the exit code and the log of one run of the bench, run in cwd
+    (the work folder unless given) for a bench that reads files there."""
     for placeholder in ("{files}", "{top}", "{plusargs}"):
         if placeholder not in template:
             raise SimulationError(f"the simulator command has no {placeholder}: {template}")
@@ -46,7 +47,7 @@ def run(template, sources, top, plusargs, work, timeout):
     log_path = work / "simulation.log"
     try:
         with open(log_path, "w") as log:
-            result = subprocess.run(shlex.split(command), cwd=work, stdout=log,
+            result = subprocess.run(shlex.split(command), cwd=cwd or work, stdout=log,
                                     stderr=subprocess.STDOUT, timeout=timeout)
     except FileNotFoundError:
         raise SimulationError(f"no simulator: {command.split()[0]}") from None
