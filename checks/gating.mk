@@ -5,13 +5,16 @@
 # the environment) both lane counts run.
 GATING_LEVELS ?= cd_estimator cd_estimator_l2
 GATING_BUILD ?= $(BUILD)/gating
+GATING_CASES := tests/cases/gating
 GATING_RTL ?= $(CHECK_RTL)
+# a short run with a capture, a search and a core reset, for the bad inputs
+SAMPLES_RUN := '+test=samples +seed=1'
 GATING_CHECK = python3 checks/gating_check.py --level $(LEVEL) --design $(DESIGN_JSON) \
   --simulator '$(call sim_command,$(CHECK_SIM_RTL))'
 # $(1) the RTL files
 gating_sources = --sources $(1) $(CHECK_RTL_MODELS) $(CHECK_BENCH_FILES)
 
-.PHONY: gating gating-level
+.PHONY: gating gating-level gating-fails
 
 ifeq ($(origin LEVEL),file)
 gating:
@@ -23,3 +26,47 @@ endif
 gating-level:
 	@test -n "$(CHECK_BENCH_FILES)" || { echo "gating: no bench in $(DESIGN_JSON)"; exit 1; }
 	$(GATING_CHECK) $(call gating_sources,$(GATING_RTL)) --work $(GATING_BUILD)/rtl
+
+# BAD INPUTS
+# Each copy in tests/cases/gating stands in for its RTL file, and the checks
+# must fail on it with the message given: $(1) the RTL file, $(2) the copy,
+# $(3) the runs, $(4) that message.
+define gating_mutant
+	@test $(words $(filter $(1),$(GATING_RTL))) -eq 1 || { echo "gating: $(1) is not in the level's RTL"; exit 1; }
+	! cmp -s $(1) $(GATING_CASES)/$(2)
+	$(call expect_failure,$(GATING_CHECK) $(call gating_sources,$(patsubst $(1),$(GATING_CASES)/$(2),$(GATING_RTL))) \
+	  --work $(GATING_BUILD)/fails/$(basename $(2)) --runs $(3),$(4),$(GATING_BUILD)/fails/$(basename $(2)).txt)
+endef
+
+# $(1) the unit whose idle gate is shut, $(2) the message
+define gating_shut
+	$(call expect_failure,$(GATING_CHECK) $(call gating_sources,$(GATING_RTL)) --work $(GATING_BUILD)/fails/shut_$(1) \
+	  --runs $(SAMPLES_RUN) --plusargs +gating_shut=$(1) --no-scan,$(2),$(GATING_BUILD)/fails/shut_$(1).txt)
+endef
+
+# nineteen damaged copies of the RTL, then each idle gate held shut for two
+# edges that its enable asked for
+gating-fails:
+	$(call gating_mutant,rtl/register_file.sv,register_file_no_read_pipeline.sv,+test=twiddle,mismatches with the reference)
+	$(call gating_mutant,rtl/register_file.sv,register_file_writes_only.sv,+test=twiddle,mismatches with the reference)
+	$(call gating_mutant,rtl/register_file.sv,register_file_no_twiddle_write.sv,+test=twiddle,mismatches with the reference)
+	$(call gating_mutant,rtl/register_file.sv,register_file_no_search_done.sv,$(SAMPLES_RUN),IRQ_STATUS.DONE not set)
+	$(call gating_mutant,rtl/register_file.sv,register_file_no_capture_done.sv,$(SAMPLES_RUN),mismatches with the reference)
+	$(call gating_mutant,rtl/register_file.sv,register_file_no_reset.sv,+test=twiddle,u_register_file.u_idle_gate did not pass)
+	$(call gating_mutant,rtl/register_file.sv,register_file_every_bus_edge.sv,+test=twiddle,u_register_file.u_idle_gate passed an edge on which it must be shut)
+	$(call gating_mutant,rtl/search_sequencer.sv,search_sequencer_no_start.sv,$(SAMPLES_RUN),mismatches with the reference)
+	$(call gating_mutant,rtl/search_sequencer.sv,search_sequencer_no_done.sv,$(SAMPLES_RUN),done or estimate_valid high for a second cycle)
+	$(call gating_mutant,rtl/search_sequencer.sv,search_sequencer_no_reset.sv,+test=twiddle,u_search_sequencer.u_idle_gate did not pass)
+	$(call gating_mutant,rtl/search_sequencer.sv,search_sequencer_always_open.sv,+test=twiddle,GATING SCAN FAIL idle: u_search_sequencer.u_idle_gate)
+	$(call gating_mutant,rtl/bank_address.sv,bank_address_no_start.sv,$(SAMPLES_RUN),mismatches with the reference)
+	$(call gating_mutant,rtl/bank_address.sv,bank_address_no_reset.sv,+test=twiddle,u_transform.u_bank_address.u_idle_gate did not pass)
+	$(call gating_mutant,rtl/transform.sv,transform_bank_address_no_scan.sv,+test=twiddle,GATING SCAN FAIL shift: u_transform.u_bank_address.u_idle_gate)
+	$(call gating_mutant,rtl/capture.sv,capture_no_write_pending.sv,$(SAMPLES_RUN),mismatches with the reference)
+	$(call gating_mutant,rtl/capture.sv,capture_no_done.sv,$(SAMPLES_RUN),u_capture.done 1)
+	$(call gating_mutant,rtl/capture.sv,capture_no_scan.sv,+test=twiddle,GATING SCAN FAIL shift: u_capture.u_idle_gate)
+	$(call gating_mutant,rtl/sram_256x128.sv,sram_256x128_always_open.sv,+test=twiddle,SRAM clock edges without chip enable)
+	$(call gating_mutant,rtl/sram_256x64.sv,sram_256x64_always_open.sv,+test=twiddle,SRAM clock edges without chip enable)
+	$(call gating_shut,search_sequencer,mismatches with the reference)
+	$(call gating_shut,bank_address,mismatches with the reference)
+	$(call gating_shut,capture,mismatches with the reference)
+	$(call gating_shut,register_file,mismatches with the reference)
