@@ -486,6 +486,170 @@ its own seed: ``reset_core`` (seed 1, 2,902 checks), ``single`` (seed 3,
 minutes each. More seeds and the other runs were not tried, and no target of
 the project runs them.
 
+Clock gating checks
+~~~~~~~~~~~~~~~~~~~
+
+Commit 3cb280c gates each SRAM's clock by its chip enable and stops the
+clocks of four units while they are idle, through a gate named
+``u_idle_gate`` in the sequencer, the bank address unit, capture's control
+registers and the register file. Function and cycle counts must not change,
+which the locked bench alone cannot show, because it sees only the ports.
+``make gating`` runs our own checks of the gates at both lane counts, or at
+the level that ``LEVEL`` names, and ``make gating-fails`` runs them on bad
+inputs.
+
+The lockstep bench (``checks/gating_tb.sv``) instantiates the locked bench
+unchanged and a second copy of the same top, whose inputs are the bench's
+design ports by hierarchical reference. In that reference copy the enables
+of the four idle gates are forced high. The SRAM gates and the older gates
+(capture's beat gate, the staging, cost and lane gates and the bus clock
+gate) stay as they are in both copies. At every rising core edge the bench
+compares, four-state:
+
+- every output port of the two copies;
+- every output of the sequencer, capture and the register file, and the
+  bank address unit's busy, valid flags and chip enables. The register
+  file's memory address counts only while one of its chip enables is high;
+- at each SRAM macro, the chip enable and write enable, and the address and
+  write data where both copies enable it.
+
+It also counts the clock edges of each SRAM macro in the gated copy. An edge
+in a cycle without the chip enable fails, and so do a cycle with the chip
+enable and no edge and, after the first core reset, an edge to X. Before that
+reset the chip enables are unknown. Each gate of the gated copy is held to a
+rule read from its unit's ports:
+
+=============================  ===================================  ==================================
+gate                           must pass the edge when              must not pass it when
+=============================  ===================================  ==================================
+sequencer                      start, busy, done or reset is high   none of them is
+bank address                   start, busy or reset is high         none of them is
+capture control                start, busy, done or reset is high   none of them is
+register file                  core reset is high                   more than three edges have passed
+                                                                    since a bus edge with a request,
+                                                                    and core reset, search done and
+                                                                    capture done are low
+beat, staging, cost, lanes     core reset is high
+forced gates of the reference  always
+=============================  ===================================  ==================================
+
+The same bench makes three directed checks on the gated copy. On the edge
+after FINISH the sequencer must be IDLE with ``done`` and ``estimate_valid``
+high, and on the next edge both must fall while IRQ_STATUS.DONE is set.
+``estimate_valid`` must be low at every other time. Every MEM_DATA or
+TWIDDLE read answered with OKAY must return the word that the macro's array
+held on the edge where the read samples the memory (``R + 4`` in Control
+units, Bus timing), with MEM_ADDRESS as the register file held it then. Every
+odd twiddle entry that the register file takes must leave {odd, even} in
+every table two edges after its bus edge, and each table must be written
+once for each such pair. A run also fails if one of the idle gates passed
+every edge. A run passes only with ``BENCH PASS`` from the locked bench and
+``GATING PASS`` from the lockstep bench, and a level fails when its runs
+together checked no search end, no memory read or no twiddle pair.
+
+A small bench (``checks/gating_scan_tb.sv``) then drives the top alone
+without bus traffic for four windows of 40 cycles. In core reset every
+register gate passes every edge. While idle none passes. In shift mode
+(``test_mode`` and ``scan_en`` high) every register gate and the bus clock
+gate pass every edge and no SRAM is clocked. The last window repeats the
+idle one after the shift.
+
+Results
+^^^^^^^
+
+``make gating`` ran the twelve runs of each design file in our simulator on
+the RTL of commit 3cb280c, in 39 s for both levels:
+
+=============================================  ===========  ===========
+figure                                         4 lanes      2 lanes
+=============================================  ===========  ===========
+runs with BENCH PASS and GATING PASS           12 of 12     12 of 12
+core cycles compared                           2,085,688    3,586,722
+mismatches                                     0            0
+SRAM clock edges without chip enable           0            0
+SRAM cycles with chip enable and no edge       0            0
+gate edges due open, all passed                3,034,809    6,007,021
+idle gate edges outside the rule               0            0
+search ends checked                            20           20
+memory reads checked                           41,933       41,933
+twiddle pairs checked                          3,360        3,360
+small bench windows passed                     4 of 4       4 of 4
+=============================================  ===========  ===========
+
+We found no fault in the RTL. In ``workload`` at 4 lanes (259,691 core
+cycles) the idle gates passed these shares of the core edges:
+
+=================  ==================
+gate               edges passed
+=================  ==================
+sequencer          160,508 (61.8%)
+bank address       160,006 (61.6%)
+capture control    1,337 (0.5%)
+register file      37,214 (14.3%)
+=================  ==================
+
+Bad inputs
+^^^^^^^^^^
+
+``make gating-fails`` builds the checks around each of the nineteen copies
+in ``tests/cases/gating/``, each an RTL file with one enable term or test
+input changed, in place of its file. It then holds each idle gate of the
+correct RTL shut for two edges that its enable asked for, in ``samples``
+with seed 1. Every case must fail, with the message that the make include
+gives for it. All 23 failed at both lane counts (about 26 s at each, the
+derivative with ``LEVEL=cd_estimator_l2``):
+
+=====================================  ==========  ===================================================
+copy                                   run         caught by
+=====================================  ==========  ===================================================
+register file without the read         twiddle     mismatch (the ID read returns X)
+pipeline terms
+register file opened by writes only    twiddle     mismatch
+register file without ``tw_write``     twiddle     mismatch, TW0 written 82 times for 14 pairs
+register file without search done      samples     IRQ_STATUS.DONE not set after FINISH
+register file without capture done     samples     mismatch
+register file without core reset       twiddle     mismatch, gate shut in core reset, both benches
+register file open on every bus edge   twiddle     edges outside the rule, idle windows
+sequencer without ``start``            samples     mismatch
+sequencer without ``done``             samples     ``done`` high for a second cycle
+sequencer without reset                twiddle     gate shut in core reset, both benches
+sequencer enable tied high             twiddle     edges outside the rule, idle windows
+bank address without ``start``         samples     mismatch
+bank address without reset             twiddle     gate shut in core reset, both benches
+bank address with ``scan_en`` low      twiddle     shift window only
+capture without ``write_pending``      samples     mismatch
+capture without ``done``               samples     mismatch of capture's ``done``
+capture gate's test input low          twiddle     shift window only
+``sram_256x128`` gate enable high      twiddle     SRAM edges without chip enable, both benches
+``sram_256x64`` gate enable high       twiddle     SRAM edges without chip enable, both benches
+each idle gate held shut               samples     mismatch
+=====================================  ==========  ===================================================
+
+No copy survives. The capture gate without ``done`` passed a first version
+of the bench that compared the ports alone. Capture's ``done`` then stays
+high until the next capture, but it only clears the register file's pending
+search, and the next CAPTURE | SEARCH sets that flag on the same edge on
+which its start clears ``done``, so nothing reaches the ports. The
+comparison of the gated units' outputs was added for it. The copies with a
+gate always open, or open on every bus edge, change no function either and
+are caught only by the rules and the idle windows.
+
+What these checks leave open:
+
+- The SRAM gates are the same in both copies, so no ungated macro is
+  compared. The edge count and the SRAM model, whose read data goes to X in
+  a clocked cycle without the chip enable, stand for that.
+- The register file's rule is a bound. A gate that passed one edge too many
+  within three edges of a request would pass the check.
+- The bank address unit's pass records and exponents are compared only
+  through the SRAM pins and the ports, because they differ between the
+  copies while no record is valid.
+- Shift mode is checked for 40 cycles of an idle design, on the RTL. The
+  runs use the bench's regular ``axi_phase``. The netlist, the layout and
+  the timing of the new gates were not checked, and the sign-off command was
+  not run.
+- Each copy was run on one run only, ``twiddle`` or ``samples`` with seed 1.
+
 Continuous integration
 ----------------------
 
