@@ -79,6 +79,7 @@ FORCE:
 # The project's own checks
 include checks/checks.mk
 include checks/gating.mk
+include checks/power.mk
 
 # SYNTHESIS
 SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(LEVEL_SDC) tools/synth.tcl tools/tools.mk

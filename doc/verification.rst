@@ -762,3 +762,126 @@ copy                          refusal
 ``s_axi_rvalid`` unbuffered   the output shares its inverter with the bus
                               slave's logic
 ============================  ================================================
+
+Power checks
+------------
+
+Release 1.5 is to gate each SRAM's clock with its chip enable and to stop
+the register groups that run free while the block is idle. Three scripts
+measure that work on any level's finished layout, before and after the
+change. They read the level's build folder unless ``POWER_BUILD`` names
+another, such as a released run's, and read it in place. CI does not run
+them, because it builds no finished layout. Every SRAM figure rests on the
+kit's typical-only abstract views of the SRAMs or on the specification's
+estimates, so the scripts mark those figures and every total as estimates.
+
+SRAM clock edges
+~~~~~~~~~~~~~~~~
+
+``make sram-edges`` runs the testbench's ``workload`` run on the finished
+netlist (``6_final.v``) in our simulator, at the level's period and with the
+design file's defines, the kit's cell models (each cell as its RVT twin) and
+the SRAM models of ``tb/models``. A monitor, ``checks/sram_edge_count.sv``,
+is bound into every SRAM model. It counts the rising edges at ``clk`` and
+takes ``ce_in`` as it stood before the edge's time step. Without cell delays
+the flop that drives ``ce_in`` can switch in that time step before or after
+the edge, and a gated clock has no falling edge to sample on, so neither of
+those values would serve.
+
+The script prints each SRAM's edges, those with ``ce_in`` high, low and
+unknown, then the sums by kind (CAP, WS, TW) and in all. Edges with an
+unknown enable are not judged, and the script names the last of them. In run
+29 they were the first seven edges of each SRAM, before the reset reached
+the enable flops. The target is no edge with ``ce_in`` low. Any such edge
+makes the script exit 1, except with ``SRAM_EDGES_OPTIONS=--report-only``,
+where it exits 0 and still prints TARGET MISSED with the count. The
+simulator's Verilator mode ran the workload about six times slower than its
+event-driven mode in run 29, so the count uses the latter (Tools, section
+Power checks).
+
+Idle power
+~~~~~~~~~~
+
+``make idle-power`` runs our own bench, ``checks/idle_tb.sv``, on the
+finished netlist. It resets the block as the testbench does and writes
+GRID_START, GRID_STEP 500, GRID_COUNT 1, TOLERANCE 1000 and BLOCKS 0. A grid
+of one point with a tolerance of at least twice the step is a search of one
+hypothesis (Interface, section Operation), here on one block. It then writes
+CAPTURE | SEARCH and offers 1,280 random beats. The twiddle tables keep
+their reset contents, which do not change the power. From a quarter period
+after the first falling clock edge that sees ``estimate_valid`` low again,
+the bench dumps the block's nets and cell pins to a VCD for exactly 10,000
+core cycles at the level's period, with ``axi_phase`` and the bus clock
+running as the DSP drives them and no bus transfer. A marker in the bench
+closes the window, so that the VCD spans exactly the window.
+
+The script checks that the VCD holds 10,000 rising edges of ``clk`` over
+10,000 periods. It then runs ``checks/idle_power.tcl`` in OpenSTA at TT,
+with the TT libraries of the three flavors, the SRAMs' own views from the
+platform, the netlist, sign-off's TT parasitics of the layout, the
+functional SDC and the VCD. Every pin must take its activity from the VCD,
+and the timer must give no warning. The timer writes the power of every
+instance, which the script sums into groups:
+
+=============================  ============================================================
+group                          instances
+=============================  ============================================================
+leakage                        every instance, standard cells and SRAMs apart
+running clock tree             cells that drive a clock network: the tree's buffers and
+                               inverters and the clock gates, whose dynamic power includes
+                               their nets' switching; a branch behind a stopped gate adds
+                               nothing but leakage. The branch behind the divider's gate is
+                               also given alone.
+bus domain                     the registers on ``axi_clk`` and the logic cells that feed
+                               only them or the bus outputs
+rest                           SRAMs, other registers and other logic
+=============================  ============================================================
+
+The sum of the instances must match the timer's own total within 1%.
+
+Workload power split
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-split`` splits sign-off's power of the workload at TT
+(``power_mw``) by group, from the files of its power check. The SRAM
+estimates of the limits file (6.0 mW for each 256x128 and 3.5 mW for each
+256x64 macro, 6.38 and 3.72 mW for the grade) appear in neither
+``power/instances.tsv`` nor the macro views that sign-off writes, which are
+the kit's views. Sign-off adds them to the total alone, so the script takes
+the total less the instances as their share and requires it to equal the
+limits file's estimates for the level's macros. The SRAMs' kit power is
+split into the clock pin, from the views' clock-pin energy and the activity
+at each ``clk`` in sign-off's annotation, and the other pins. Clock tree and
+registers are sign-off's own clock and register groups.
+
+Failure cases
+~~~~~~~~~~~~~
+
+Each script fails on a missing input, an input it cannot parse, a crash or a
+time-out of a tool it runs (30 minutes each), and never reports a figure
+then. The failure targets show it on the level's layout and on the bad
+inputs that ``tests/cases/power/write_cases.py`` writes into the build
+folder:
+
+=====================  =================================================  ==================================
+target                 input                                              message
+=====================  =================================================  ==================================
+``sram-edges-fails``   absent netlist                                     cannot read
+``sram-edges-fails``   a netlist that the simulator refuses               the simulator ended with exit code
+``sram-edges-fails``   the workload run given 5 s                         ran over 5 s
+``sram-edges-fails``   a log without the bench's closing lines            no end of the workload run
+``sram-edges-fails``   a log with the CAP2 monitor line garbled           cannot parse the monitor line
+``sram-edges-fails``   a log without the WS3 monitor line                 missing from the monitor's output
+``idle-power-fails``   absent parasitics                                  cannot read the parasitics
+``idle-power-fails``   ``estimate_valid`` disconnected in a netlist copy  estimate_valid never fell
+``idle-power-fails``   a VCD of four core cycles                          fewer than the window's 10000
+``idle-power-fails``   parasitics that the timer refuses                  the timer failed
+``idle-power-fails``   the timer given 10 s                               the timer ran over 10 s
+``idle-power-fails``   a table of power with a garbled row                cannot parse
+``power-split-fails``  a folder without sign-off's files                  cannot read
+``power-split-fails``  a copy with a garbled row of the power table       cannot parse
+=====================  =================================================  ==================================
+
+The figures of release 1.4's three layouts, the baseline of the next
+release, and the scripts' run times are in the run record Power baseline of
+release 1.4 (run 29).

@@ -40,6 +40,7 @@ run    commit    stage reached     WNS     TNS     hold    overflow  DRC    area
 28     f634748   release 1.4, 34g  +31.5   0       +19.8   0         0      6,965       release.rst
 28     f634748   release 1.4, l2   +34.9   0       +14.7   0         0      4,926       release.rst
 28     f634748   release 1.4       +35.6   0       +12.1   0         0      6,944       release.rst
+29     38a6785   1.4, power base   --      --      --      --        --     --          power_baseline.rst
 =====  ========  ================  ======  ======  ======  ========  =====  ==========  =================
 
 Run 1 is the synthesis tool's estimate of the layout, and its hold figure is
@@ -85,4 +86,6 @@ layout and is the grade's layout. Their slacks are the flow's at SS and
 hold the flow's at FF. Run 27 is the grade's whole sign-off from a clean
 checkout with ``--record``, with sign-off's own slacks. Run 28 is release 1.4's run of all three levels,
 each from a clean checkout with the release bars, followed by each level's
-hand-off; it has a row for each level.
+hand-off; it has a row for each level. Run 29 measures the idle power, the SRAM clock
+edges of the workload and the split of sign-off's workload power on run
+28's three layouts, the baseline of release 1.5; it changes no layout.
