@@ -181,6 +181,15 @@ foreach pair $sram_gates {
   $gate setPlacementStatus PLACED
   [$gate findITerm CLK] connect $tap_net
   [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  # The tie cell of the gate's test input was placed beside the gate's old
+  # place and follows it, or its wire crosses a macro column.
+  foreach other [[[$gate findITerm SE] getNet] getITerms] {
+    set tie [$other getInst]
+    if {$tie ne $gate && [string match TIE* [[$tie getMaster] getName]]} {
+      $tie setLocation [dbu [expr {$x + 3 * $side}]] [dbu $y]
+      $tie setPlacementStatus PLACED
+    }
+  }
   dict set branches $key [list root $gate kind sram name [[$term getInst] getName]]
 }
 estimate_parasitics -placement

@@ -2,6 +2,7 @@
 # PNR and THREADS come from the tools' make include.
 # a level that keeps another layout's pins has their table beside its settings
 LEVEL_PINS := $(wildcard flow/levels/$(LEVEL)_pins.tsv)
+LEVEL_SEEDS := $(wildcard flow/levels/$(LEVEL)_seeds.tsv)
 LAYOUT_RESULTS ?= $(or $(FLOW_DIR),build/flow)
 LAYOUT_NETLIST ?= $(LAYOUT_RESULTS)/1_synth.v
 LAYOUT_SDC ?= $(LAYOUT_RESULTS)/1_synth.sdc
@@ -48,7 +49,7 @@ $(eval $(call content_stamp,pdn,flow/pdn.tcl,$(LAYOUT_VERSION)))
 $(LAYOUT_RESULTS)/3_pdn.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(STAMPS)/pdn.hash
 	$(call layout_stage,pdn,3_pdn)
 
-$(eval $(call content_stamp,place,flow/place.tcl flow/pins.tcl flow/scan.tcl flow/spares.tcl $(LEVEL_PINS),$(LAYOUT_VERSION)))
+$(eval $(call content_stamp,place,flow/place.tcl flow/pins.tcl flow/scan.tcl flow/spares.tcl $(LEVEL_PINS) $(LEVEL_SEEDS),$(LAYOUT_VERSION)))
 $(LAYOUT_RESULTS)/4_place.odb: $(LAYOUT_RESULTS)/3_pdn.odb $(STAMPS)/place.hash
 	$(call layout_stage,place,4_place)
 endif

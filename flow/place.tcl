@@ -45,8 +45,63 @@ if {[info exists store_edge_band]} {
   }
   puts "placement: [llength $edge_bands] bands of $band_width um at $band_density% beside the stores' pin edges"
 }
+# The registers behind an idle-stop gate hang on the gate's own clock during
+# global placement and go back behind the gate after it. A gate's net of
+# several hundred registers otherwise draws its unit into a heap, where the
+# first global route overflows.
+set idle_moves {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match *u_idle_gate.u_icg [$inst getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  foreach term [$gated getITerms] {
+    if {[$term getInst] ne $inst} {
+      $term disconnect
+      $term connect [[$inst findITerm CLK] getNet]
+      lappend idle_moves [list $term $gated]
+    }
+  }
+}
+puts "placement: [llength $idle_moves] registers of the idle-stop gates placed on their gates' clock"
+# A level may start its registers where its released layout placed them, so
+# that a changed netlist keeps the released placement's shape. Placement then
+# goes on from there, and places the other cells among them.
+set incremental {}
+if {[info exists placement_seed]} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set seeded 0
+  set missing 0
+  set file [open $placement_seed]
+  foreach line [split [string trim [read $file]] \n] {
+    if {[string match #* $line] || [string match register\t* $line]} {
+      continue
+    }
+    if {[llength [set fields [split $line \t]]] != 4} {
+      flow_fail "$placement_seed: cannot read '$line'"
+    }
+    lassign $fields name x y orient
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      incr missing
+      continue
+    }
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    incr seeded
+  }
+  close $file
+  puts "placement: $seeded registers start where $placement_seed places them, $missing of its names are not in the netlist"
+  set incremental -incremental
+}
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1 \
-  {*}$routability_options
+  {*}$routability_options {*}$incremental
+foreach move $idle_moves {
+  lassign $move term gated
+  $term disconnect
+  $term connect $gated
+}
 foreach band $edge_bands {
   odb::dbBlockage_destroy $band
 }

@@ -35,4 +35,6 @@ set spare_offset_x 15.0
 set spare_offset_y 9.0
 # room beyond the halo of each working store's pin edge
 set spare_pin_edge_room 6.0
-set spare_clusters 97
+set spare_clusters 96
+# registers start where the released layout placed them
+set placement_seed flow/levels/cd_estimator_seeds.tsv

@@ -79,7 +79,7 @@ if {[info exists ::env(LAYOUT_CLOSURE)]} {
   }
 }
 if {![info exists spare_count_open]} {
-  set spare_clusters 99
+  set spare_clusters 98
 }
 
 # HOLD REPAIR
@@ -87,3 +87,5 @@ if {![info exists spare_count_open]} {
 # paths whose FF delay is over 621 ps and whose TT delay is over 681 ps. At
 # 885 ps the same paths have 56 ps less slack at every corner.
 set hold_setup_guard {ff 264 tt 204 ss 0}
+# registers start where the released layout placed them
+set placement_seed flow/levels/cd_estimator_34g_seeds.tsv

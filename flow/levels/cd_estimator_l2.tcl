@@ -63,3 +63,5 @@ set spare_pin_edge_room 6.0
 if {![info exists spare_count_open]} {
   set spare_clusters 124
 }
+# registers start where the released layout placed them
+set placement_seed flow/levels/cd_estimator_l2_seeds.tsv
