@@ -214,14 +214,18 @@ CI_DERIVATIVE_CHECKS ?= lock,design,bench
 CI_GRADE := cd_estimator_34g
 CI_GRADE_CHECKS ?= lock,design,bench
 
-.PHONY: ci ci-function ci-model ci-layout ci-spares ci-early ci-derivative ci-grade ci-placed
-ci: ci-function ci-model ci-layout ci-spares ci-early ci-derivative ci-grade
+.PHONY: ci ci-function ci-model ci-layout ci-spares ci-early ci-derivative ci-grade ci-placed ci-gating
+ci: ci-function ci-model ci-gating ci-layout ci-spares ci-early ci-derivative ci-grade
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function
 
 ci-model:
 	python3 model/test_model.py --quick
+
+# The clock gating checks at both lane counts and their failure cases
+ci-gating:
+	$(MAKE) --no-print-directory gating gating-fails
 
 # CI stops at placement: the stages after it run in make signoff.
 ci-layout: synth place layout-check layout-check-fails constrained-check constrained-check-fails port-buffers-fails equiv

@@ -291,3 +291,35 @@ other  lesser      The hold repair's setup guards (320 ps at FF, 260 ps at     G
                    derivative's outline goal, now locked, was also in the
                    project's own configuration.
 =====  ==========  ==========================================================  ===============================================  ===========================================
+
+Power recovery
+--------------
+
+A reading of the plan for release 1.5 (SRAM clock gates and the idle stop),
+against the requirements, the locked limits, the locked testbench and the
+released RTL and flow, worked the idle stop, the SRAM gates' timing, scan and
+reset, and the power budgets through by hand. It found two serious faults and
+three lesser ones, and the plan was changed for each.
+
+=====  ==========  ==========================================================  ===============================================  ===========================================
+id     severity    failing case                                                fix                                              covered by
+=====  ==========  ==========================================================  ===============================================  ===========================================
+P1     serious     A register file that opens only on bus edges breaks its     The register file's gate opens on a bus edge     the gating lockstep and its directed memory
+                   read pipeline, which uses the core edge after each bus      with a request, on every core edge while a read  and twiddle reads while idle (``make
+                   edge: every indirect read would return the previous read's  or twiddle write is in its pipeline, on the      gating``); the mutant without the pipeline
+                   word, and the interrupt's DONE event would never be taken   edge after ``search_done`` or ``capture_done``,  terms fails (``make gating-fails``); the
+                   in a SEARCH-only run.                                       and in core reset.                               locked bench's read-back
+P2     serious     A gate that is closed whenever the block is idle leaves     A unit's gate is open from the edge that starts  the gating lockstep's compare of the gated
+                   ``done`` and ``estimate_valid`` high, since FINISH sets     its work through the edge after its last output  units' outputs and its directed search-end
+                   ``done`` and returns to IDLE on the same edge.              changes, and while its reset is asserted.        check; the mutants without ``done`` fail
+P3     lesser      The rule that every clock gate is open in reset would       The rule covers the register gates. The SRAM     the specification (Clocks, resets and
+                   clock the SRAMs without a chip enable in reset.             gates follow their chip enables only.            modes); ``make sram-edges`` on the final
+                                                                                                                                netlists and the lockstep's edge count
+P4     lesser      A wake-up step from the workload's average understates the  The step is given per block and for two blocks,  the integration notes of release 1.5
+                   search, and both blocks of the DSP can start together.      from the idle figure and a window of the search
+                                                                               alone.
+P5     lesser      An idle target of 5 mW lies within the estimate's error.    The target is 6 mW, the register file opens      ``make idle-power`` at the baseline (run 29)
+                                                                               only on bus edges with a request, and the idle   and on each new layout, with its split
+                                                                               figure is split into leakage, running tree and
+                                                                               bus domain.
+=====  ==========  ==========================================================  ===============================================  ===========================================

@@ -61,7 +61,7 @@ set spare_offset_y 9.0
 set spare_pin_edge_room 6.0
 # A study's floorplan gets as many clusters as its grid gives.
 if {![info exists spare_count_open]} {
-  set spare_clusters 124
+  set spare_clusters 121
 }
 # registers start where the released layout placed them
 set placement_seed flow/levels/cd_estimator_l2_seeds.tsv
