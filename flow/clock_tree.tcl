@@ -251,7 +251,7 @@ proc balance_branches {branches corner pad_cell unit lead rounds} {
         set gained [expr {$middle - [dict get $added $key before]}]
         set unit_here [expr {max(4.0, $gained / [dict get $added $key count])}]
       }
-      set count [expr {int(floor(($aim - $middle) / $unit_here + 0.3))}]
+      set count [expr {int(floor(($aim - $middle) / $unit_here + 0.5))}]
       if {$count > 0} {
         pad_branch $key [dict get $branch root] $count $pad_cell
         dict set added $key [list before $middle count $count]

@@ -138,10 +138,43 @@ foreach term [$clock_root getITerms] {
       set copies [clone_clock_gate $inst $gate_cell_size 8 $gate_copy_cell]
       lappend build_nets [$branch_net getName]
     }
+    # The copies of an idle-stop gate take their clock from the tap nearest
+    # each of them, as the free registers that they now gate did. From one
+    # tap, the copies of a unit spread over several channels came late.
+    set groups [dict create $tap_x [list $root $copies]]
+    if {[string match *u_idle_gate* [$inst getName]] && [llength $copies] > 1} {
+      set groups [dict create $tap_x [list $root {}]]
+      foreach copy $copies {
+        lassign [nearest_tap [lindex [inst_xy $copy] 0]] copy_tap_x copy_tap_net
+        if {![dict exists $groups $copy_tap_x]} {
+          set group_key gate_[llength $branches]_tap[lsearch -exact $taps [list $copy_tap_x $copy_tap_net]]
+          set group_net [clock_net clock_branch_$group_key]
+          set group_root [clock_buffer clock_branch_buf_$group_key $branch_cell $copy_tap_x \
+            [expr {$spine_y + $row_height}] $copy_tap_net $group_net]
+          lappend build_nets [$group_net getName]
+          dict set groups $copy_tap_x [list $group_root {}]
+        }
+        lassign [dict get $groups $copy_tap_x] group_root members
+        [$copy findITerm CLK] disconnect
+        [$copy findITerm CLK] connect [[$group_root findITerm Y] getNet]
+        dict set groups $copy_tap_x [list $group_root [concat $members [list $copy]]]
+      }
+    }
     foreach copy $copies {
       lappend build_nets [[[$copy findITerm GCLK] getNet] getName]
     }
-    dict set branches $key [list root $root kind gate name "[$inst getName] ([llength $copies])"]
+    dict for {group_x group} $groups {
+      lassign $group group_root members
+      if {![llength $members]} {
+        set empty_net [[$group_root findITerm Y] getNet]
+        set build_nets [lsearch -all -inline -not -exact $build_nets [$empty_net getName]]
+        odb::dbInst_destroy $group_root
+        odb::dbNet_destroy $empty_net
+        continue
+      }
+      set group_key [string range [$group_root getName] [string length clock_branch_buf_] end]
+      dict set branches $group_key [list root $group_root kind gate name "[$inst getName] ([llength $members])"]
+    }
   } else {
     set key tap_[lsearch -exact $taps [list $tap_x $tap_net]]
     if {![dict exists $branches $key]} {
@@ -166,9 +199,11 @@ estimate_parasitics -placement
 
 
 # SRAM CLOCK GATES ON THE REGISTER TREE
-# Each gate stands at its SRAM's clock pin and is fed from the nearest tap,
-# in the place of the buffer that each SRAM had before, so the pin stays one
-# cell below its tap.
+# Each gate stands 3 um from its SRAM's clock pin and is fed from the
+# nearest tap, in the place of the buffer that each SRAM had before, so the
+# pin stays one cell below its tap. Its pads then sit clear of the mouth of
+# the channel between WS2 and WS3, whose first global route overflowed with
+# the gate at 1 um.
 set sram_gate_cell ICGx4_ASAP7_75t_SL
 foreach pair $sram_gates {
   lassign $pair gate term
@@ -177,7 +212,7 @@ foreach pair $sram_gates {
   set side [expr {$x < $tap_x ? 1.0 : -1.0}]
   set key sram_[lindex [split [[$term getInst] getName] .] 0]
   $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
-  $gate setLocation [dbu [expr {$x + $side}]] [dbu $y]
+  $gate setLocation [dbu [expr {$x + 3 * $side}]] [dbu $y]
   $gate setPlacementStatus PLACED
   [$gate findITerm CLK] connect $tap_net
   [[$gate findITerm GCLK] getNet] setSigType CLOCK
@@ -186,7 +221,7 @@ foreach pair $sram_gates {
   foreach other [[[$gate findITerm SE] getNet] getITerms] {
     set tie [$other getInst]
     if {$tie ne $gate && [string match TIE* [[$tie getMaster] getName]]} {
-      $tie setLocation [dbu [expr {$x + 3 * $side}]] [dbu $y]
+      $tie setLocation [dbu [expr {$x + 5 * $side}]] [dbu $y]
       $tie setPlacementStatus PLACED
     }
   }
@@ -199,7 +234,11 @@ estimate_parasitics -placement
 # meets the latest. SRAMs lead their registers, so that hold at their inputs
 # starts with slack.
 set pad_cell BUFx2_ASAP7_75t_L
-set sram_lead 40.0
+# A level may set a shorter lead, where the SRAM branches' coarse pads leave
+# the earliest SRAM far enough ahead to break the skew limit.
+if {![info exists sram_lead]} {
+  set sram_lead 40.0
+}
 balance_branches $branches ss $pad_cell 20.0 $sram_lead 3
 report_branches $branches ss
 

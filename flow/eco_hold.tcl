@@ -87,10 +87,17 @@ if {$port_pass && ![dict size $port_pads]} {
   exit
 }
 
-# A corner whose worst hold meets the target passes the layout on unchanged.
+# The last pass, at SS, also mends setup that the hold cells of the other
+# corners took. Those passes guard setup at their own corner, where a path
+# that is critical at SS can still look long enough for a hold cell.
 set target [dict get {ff 14 tt 14 ss 14} $corner]
+set setup_target 10.0
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set setup_slack [corner_slack $corner max]
+unset_case_analysis [get_ports {scan_en test_mode}]
+set setup_pass [expr {$corner eq "ss" && !$port_pass && $setup_slack < $setup_target}]
 set worst [corner_slack $corner min]
-if {!$port_pass && $worst >= $target} {
+if {!$port_pass && !$setup_pass && $worst >= $target} {
   puts [format "eco: %s worst hold slack %.1f ps meets %d ps, no change" $corner $worst $target]
   file copy -force $results/$input.odb $results/$output.odb
   file copy -force $results/$input.def $results/$output.def
@@ -116,6 +123,15 @@ dict for {term count} $port_pads {
 if {!$port_pass} {
   set guard [dict get $hold_setup_guard $corner]
   repair_timing -hold -skip_pin_swap -hold_margin [expr {$target + 4}] -setup_margin $guard
+}
+# Setup is mended by sizing and buffering alone. No buffer is taken out, so
+# the hold cells of the fast corners stay.
+if {$setup_pass} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp \
+    -setup_margin $setup_target
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  puts [format "eco: ss setup mended from %.1f ps" $setup_slack]
 }
 
 # SCAN INPUTS LEFT UNDER THE TARGET

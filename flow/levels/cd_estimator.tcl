@@ -38,3 +38,7 @@ set spare_pin_edge_room 6.0
 set spare_clusters 96
 # registers start where the released layout placed them
 set placement_seed flow/levels/cd_estimator_seeds.tsv
+# clock gate copies of 16 um squares, as the grade has them
+set gate_cell_size 16.0
+# SRAM clock pins 35 ps ahead of the registers' mean
+set sram_lead 35.0

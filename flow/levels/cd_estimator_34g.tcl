@@ -79,7 +79,7 @@ if {[info exists ::env(LAYOUT_CLOSURE)]} {
   }
 }
 if {![info exists spare_count_open]} {
-  set spare_clusters 98
+  set spare_clusters 99
 }
 
 # HOLD REPAIR
@@ -89,3 +89,5 @@ if {![info exists spare_count_open]} {
 set hold_setup_guard {ff 264 tt 204 ss 0}
 # registers start where the released layout placed them
 set placement_seed flow/levels/cd_estimator_34g_seeds.tsv
+# placement swells cells until routes need 95% of their capacity
+set place_routing_target 0.95
