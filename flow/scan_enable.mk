@@ -32,5 +32,7 @@ scan-enable-check-fails: $(LAYOUT_RESULTS)/5_cts.odb $(SCAN_ENABLE_INPUTS) flow/
 	grep -H 'fails: scan_en_buffered[0-9]* loads .* over its capacitance limit' $(SCAN_ENABLE_SCRATCH)/no_tree.rpt
 	! $(call scan_enable_run,$(SCAN_ENABLE_SCRATCH)/unreached.odb,,$(SCAN_ENABLE_SCRATCH)/unreached.rpt,$(SCAN_ENABLE_SCRATCH)/unreached.log)
 	grep -H 'FLOW-FAIL: unreached: 1 faults in the scan_en network, first: 1 SE pins not reached from scan_en' $(SCAN_ENABLE_SCRATCH)/unreached.log
+	! $(call scan_enable_run,$(SCAN_ENABLE_SCRATCH)/sram_open.odb,,$(SCAN_ENABLE_SCRATCH)/sram_open.rpt,$(SCAN_ENABLE_SCRATCH)/sram_open.log)
+	grep -H 'fails: 1 SRAM clock gates whose SE is not tied low alone' $(SCAN_ENABLE_SCRATCH)/sram_open.rpt
 	! $(call scan_enable_run,$(SCAN_ENABLE_SCRATCH)/no_port.odb,,$(SCAN_ENABLE_SCRATCH)/no_port.rpt,$(SCAN_ENABLE_SCRATCH)/no_port.log)
 	grep -H 'FLOW-FAIL: no_port: no scan_en port' $(SCAN_ENABLE_SCRATCH)/no_port.log

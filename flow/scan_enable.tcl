@@ -73,11 +73,40 @@ while {[llength $nets]} {
 }
 
 # EVERY SE PIN
+# An SRAM's clock gate is the exception: its SE pin is tied low, so that the
+# macro sees no clock in test mode.
 set missing {}
+set sram_gates_open {}
+set sram_gates 0
 set se_count 0
 foreach inst [$block getInsts] {
   set se [$inst findITerm SE]
   if {$se eq "NULL"} {
+    continue
+  }
+  set sram_gate 0
+  set output [$inst findITerm GCLK]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    foreach load [[$output getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        set sram_gate 1
+      }
+    }
+  }
+  if {$sram_gate} {
+    set tied 0
+    if {[$se getNet] ne "NULL"} {
+      foreach driver [[$se getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+    }
+    if {$tied && ![dict exists $reached [$se getName]]} {
+      incr sram_gates
+    } else {
+      lappend sram_gates_open [$se getName]
+    }
     continue
   }
   incr se_count
@@ -142,6 +171,10 @@ foreach load [lrange $other_loads 0 19] {
 }
 if {[llength $missing]} {
   lappend failures "[llength $missing] SE pins not reached from scan_en, first [lindex $missing 0]"
+}
+lappend summary "$sram_gates SRAM clock gates with SE tied low"
+if {[llength $sram_gates_open]} {
+  lappend failures "[llength $sram_gates_open] SRAM clock gates whose SE is not tied low alone, first [lindex $sram_gates_open 0]"
 }
 foreach failure $failures {
   lappend summary "fails: $failure"

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/config.tcl
 
-# Three broken copies of a stage's database, for the scan_en check to refuse
+# Four broken copies of a stage's database, for the scan_en check to refuse
 set output $::env(SCAN_ENABLE_FAULTS)
 read_libraries
 read_db $::env(SCAN_ENABLE_DB)
@@ -25,6 +25,32 @@ set cut_net [$cut getNet]
 $cut disconnect
 write_db $output/unreached.odb
 $cut connect $cut_net
+
+# SRAM GATE ON SCAN_EN
+# One SRAM clock gate's SE pin is moved from its tie cell onto the port, so
+# that shift would clock the macro.
+set sram_gate ""
+foreach inst $flops {
+  set gate_output [$inst findITerm GCLK]
+  if {$gate_output eq "NULL" || [$gate_output getNet] eq "NULL"} {
+    continue
+  }
+  foreach load [[$gate_output getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set sram_gate $inst
+    }
+  }
+}
+if {$sram_gate eq ""} {
+  flow_fail "no SRAM clock gate"
+}
+set tie_net [[$sram_gate findITerm SE] getNet]
+$sram_gate setDoNotTouch 0
+[$sram_gate findITerm SE] disconnect
+[$sram_gate findITerm SE] connect [$port getNet]
+write_db $output/sram_open.odb
+[$sram_gate findITerm SE] disconnect
+[$sram_gate findITerm SE] connect $tie_net
 
 # NO TREE
 # Every SE pin hangs on the port buffer, as the layout would be if no repair
