@@ -21,7 +21,7 @@ SCOPE = ("idle_tb", "dut")
 COLUMNS = ["instance", "cell", "class", "bus", "internal_w", "switching_w", "leakage_w"]
 CLASSES = {"sram", "clock", "register", "logic"}
 FELL = re.compile(r"^idle: estimate_valid fell on core edge (\d+)$", re.M)
-WINDOW = re.compile(r"^idle: window of (\d+) core cycles from (\d+) ps, core edge \d+$", re.M)
+WINDOW = re.compile(r"^idle: (idle|search) window of (\d+) core cycles from (\d+) ps, core edge \d+$", re.M)
 WINDOW_END = re.compile(r"^idle: window ends at (\d+) ps, core edge \d+$", re.M)
 BENCH_FAIL = re.compile(r"^idle: FAIL (.*)$", re.M)
 UNANNOTATED = re.compile(r"^unannotated\s+(\d+)$", re.M)
@@ -44,6 +44,8 @@ def simulate(args, work):
     vcd = (work / "idle.vcd").resolve()
     vcd.unlink(missing_ok=True)
     plusargs = [f"+period_ns={args.period_ps / 1000:.3f}", f"+window={args.window}", f"+vcd={vcd}"]
+    if args.search_window:
+        plusargs.append(f"+search_window={args.search_window}")
     code, log = simulation.run(args.simulator, [*args.sources, netlist, BENCH], "idle_tb", plusargs, work,
                                args.timeout, cwd=ROOT)
     if code:
@@ -51,9 +53,9 @@ def simulate(args, work):
     return log, f"{work}/simulation.log", vcd
 
 
-def read_bench_log(log, log_name):
+def read_bench_log(log, log_name, kind):
     failure = BENCH_FAIL.findall(log)
-    if not FELL.search(log):
+    if kind == "idle" and not FELL.search(log):
         said = f": {failure[0]}" if failure else ""
         raise CheckError(f"estimate_valid never fell, so no idle window was recorded{said} ({log_name})")
     if failure:
@@ -61,7 +63,9 @@ def read_bench_log(log, log_name):
     start, end = WINDOW.findall(log), WINDOW_END.findall(log)
     if len(start) != 1 or len(end) != 1:
         raise CheckError(f"the idle bench reports no whole window ({log_name})")
-    return int(start[0][0]), int(start[0][1]), int(end[0])
+    if start[0][0] != kind:
+        raise CheckError(f"the bench recorded a {start[0][0]} window, not a {kind} one ({log_name})")
+    return int(start[0][1]), int(start[0][2]), int(end[0])
 
 
 def vcd_header(text, path):
@@ -222,6 +226,8 @@ def main():
     parser.add_argument("--level", required=True, help="the row of designs/levels.tsv, for the constraints")
     parser.add_argument("--period-ps", type=int, required=True, help="the level's core clock period")
     parser.add_argument("--window", type=int, default=10000, help="idle core cycles to record")
+    parser.add_argument("--search-window", type=int, default=0,
+                        help="record the search instead, from this many core cycles after the capture's last beat")
     parser.add_argument("--sources", nargs="+", help="cell and SRAM models")
     parser.add_argument("--simulator", help="command with {files}, {top} and {plusargs}")
     parser.add_argument("--timer", default="sta -no_splash -no_init -threads 1 -exit",
@@ -249,12 +255,13 @@ def main():
             if not (args.sources and args.simulator):
                 raise CheckError("a simulation needs --sources and --simulator")
             log, log_name, vcd = simulate(args, work)
-        window, start_ps, end_ps = read_bench_log(log, log_name)
+        kind = "search" if args.search_window else "idle"
+        window, start_ps, end_ps = read_bench_log(log, log_name, kind)
         if window != args.window or end_ps - start_ps != window * args.period_ps:
             raise CheckError(f"the bench recorded {window} cycles over {end_ps - start_ps} ps, not {args.window} "
                              f"cycles of {args.period_ps} ps ({log_name})")
         cycles, span_ps = check_vcd(vcd, args.window, args.period_ps)
-        source = f"{args.netlist} at TT, {cycles} idle core cycles over {span_ps} ps"
+        source = f"{args.netlist} at TT, {cycles} {kind} core cycles over {span_ps} ps"
         table, timer_total = run_timer(args, work, vcd)
         instances = read_table(table)
         summed = sum(sum(row[4:]) for row in instances)

@@ -176,12 +176,32 @@ module idle_tb;
   // window_end marks its last instant in the VCD.
   longint window_cycles = 10000;
   longint search_start;
+  longint search_window = 0;       // core cycles after the capture's last beat, or 0 for idle
+  logic   estimate_seen = 1'b0;
+
+  always @(posedge clk)
+    if (estimate_valid === 1'b1)
+      estimate_seen <= 1'b1;
   logic   window_end = 1'b0;
   string  vcd_file = "idle.vcd";
+
+  task automatic record_window(input string kind);
+    #(period_ps / 4 / 1000.0);
+    $dumpfile(vcd_file);
+    $dumpvars(2, dut);
+    $dumpvars(0, window_end);
+    $display("idle: %s window of %0d core cycles from %0d ps, core edge %0d", kind, window_cycles,
+             $rtoi($realtime * 1000.0 + 0.5), edge_count);
+    #(window_cycles * period_ps / 1000.0);
+    window_end = 1'b1;
+    $dumpflush;
+    $display("idle: window ends at %0d ps, core edge %0d", $rtoi($realtime * 1000.0 + 0.5), edge_count);
+  endtask
 
   initial begin
     void'($value$plusargs("window=%d", window_cycles));
     void'($value$plusargs("vcd=%s", vcd_file));
+    void'($value$plusargs("search_window=%d", search_window));
     repeat (24)
       bus_slot();
     s_axi_aresetn = 1'b1;
@@ -200,6 +220,19 @@ module idle_tb;
     search_start = edge_count;
     bus_write(CONTROL_ADDRESS, CAPTURE_AND_SEARCH);
 
+    // A window of the search alone starts once the capture has taken its
+    // last beat and must end before the estimate.
+    if (search_window > 0) begin
+      while (beats_taken < BEATS)
+        @(negedge clk);
+      repeat (search_window)
+        @(negedge clk);
+      record_window("search");
+      if (estimate_seen)
+        stop("the estimate came before the search window ended");
+      $finish;
+    end
+
     while (estimate_valid !== 1'b1) begin
       @(negedge clk);
       if (edge_count - search_start > SEARCH_LIMIT)
@@ -212,16 +245,7 @@ module idle_tb;
       stop("estimate_valid did not fall");
     $display("idle: estimate_valid fell on core edge %0d", edge_count);
 
-    #(period_ps / 4 / 1000.0);
-    $dumpfile(vcd_file);
-    $dumpvars(2, dut);
-    $dumpvars(0, window_end);
-    $display("idle: window of %0d core cycles from %0d ps, core edge %0d", window_cycles, $rtoi($realtime * 1000.0 + 0.5),
-             edge_count);
-    #(window_cycles * period_ps / 1000.0);
-    window_end = 1'b1;
-    $dumpflush;
-    $display("idle: window ends at %0d ps, core edge %0d", $rtoi($realtime * 1000.0 + 0.5), edge_count);
+    record_window("idle");
     $finish;
   end
 

@@ -55,6 +55,23 @@ idle-power: check-models
 	@mkdir -p $(IDLE_WORK)
 	$(IDLE_POWER) --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) --work $(IDLE_WORK) | tee $(POWER_WORK)/idle_power.txt
 
+# SEARCH POWER
+# The same bench and timer over 10,000 core cycles of the search alone, from
+# 500 after the capture's last beat, for the current step when a search
+# starts. The failure case asks for a window longer than the search.
+SEARCH_WORK := $(POWER_WORK)/search
+.PHONY: search-power search-power-fails
+search-power: check-models
+	@mkdir -p $(SEARCH_WORK)
+	$(IDLE_POWER) --search-window 500 --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) --work $(SEARCH_WORK) \
+	  | tee $(POWER_WORK)/search_power.txt
+
+search-power-fails: check-models
+	@mkdir -p $(POWER_FAILS)/search_long
+	! $(IDLE_POWER) --search-window 500 --window 30000 --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) \
+	  --work $(POWER_FAILS)/search_long > $(POWER_FAILS)/search_long.log 2>&1
+	grep -H 'the estimate came before the search window ended' $(POWER_FAILS)/search_long.log
+
 # missing parasitics, a netlist whose estimate_valid port is left undriven,
 # a VCD of four core cycles, parasitics that the timer refuses, a timer cut
 # short by the time limit, and a table of power with a garbled row
