@@ -839,6 +839,14 @@ rest                           SRAMs, other registers and other logic
 
 The sum of the instances must match the timer's own total within 1%.
 
+``make search-power`` runs the same bench and timer over 10,000 core cycles
+of the search alone, from 500 cycles after the capture's last beat, which
+lies inside the one hypothesis at both lane counts. With the idle figure it
+gives the current step when a search starts (Integration, section Power of
+release 1.5). The bench fails if the estimate comes before the window
+ends, and ``make search-power-fails`` asks for a window of 30,000 cycles to
+see that happen.
+
 Workload power split
 ~~~~~~~~~~~~~~~~~~~~
 
