@@ -17,7 +17,7 @@ power estimates, and is marked as an estimate, and so is every total.
 What was run
 ------------
 
-Commit 38a6785 with a clean work tree, one level after the other, with
+Commit b289280 with a clean work tree, one level after the other, with
 ``POWER_BUILD`` naming run 28's build folder of the level (the folder that
 holds its ``flow/`` and ``signoff/``), and ``LEVEL`` unset,
 ``cd_estimator_l2`` and ``cd_estimator_34g``:
@@ -31,11 +31,9 @@ holds its ``flow/`` and ``signoff/``), and ``LEVEL`` unset,
     make idle-power-fails
     make power-split-fails
 
-All eighteen calls exited 0. Each failure case failed with its message at
-every level. At commit a0aebfb, which writes the failure cases from
-``tests/cases/power/write_cases.py`` instead of keeping them as files, the
-three failure targets ran again at each level, and all 14 cases of each
-failed as before. The inputs, by sha256:
+All eighteen calls exited 0, and each failure case failed with its message
+at every level. The failure cases are written into the build folder by
+``tests/cases/power/write_cases.py`` at each run. The inputs, by sha256:
 
 ====================  =============  ===============  ======================  ============
 level                 ``6_final.v``  ``6_final.def``  sign-off's ``TT.spef``  ``power_mw``

@@ -40,7 +40,7 @@ run    commit    stage reached     WNS     TNS     hold    overflow  DRC    area
 28     f634748   release 1.4, 34g  +31.5   0       +19.8   0         0      6,965       release.rst
 28     f634748   release 1.4, l2   +34.9   0       +14.7   0         0      4,926       release.rst
 28     f634748   release 1.4       +35.6   0       +12.1   0         0      6,944       release.rst
-29     38a6785   1.4, power base   --      --      --      --        --     --          power_baseline.rst
+29     b289280   1.4, power base   --      --      --      --        --     --          power_baseline.rst
 =====  ========  ================  ======  ======  ======  ========  =====  ==========  =================
 
 Run 1 is the synthesis tool's estimate of the layout, and its hold figure is
