@@ -79,7 +79,7 @@ if {[info exists ::env(LAYOUT_CLOSURE)]} {
   }
 }
 if {![info exists spare_count_open]} {
-  set spare_clusters 99
+  set spare_clusters 101
 }
 
 # HOLD REPAIR
@@ -91,3 +91,7 @@ set hold_setup_guard {ff 264 tt 204 ss 0}
 set placement_seed flow/levels/cd_estimator_34g_seeds.tsv
 # placement swells cells until routes need 95% of their capacity
 set place_routing_target 0.95
+# Cells stay under 75% density in a band of 6 um beside the pin edges of the
+# working stores that face the lanes, where the gated netlist's routes under
+# the second seed overflowed on two gcell edges.
+set store_edge_band {6.0 75}
