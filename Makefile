@@ -198,6 +198,10 @@ hold-groups-fails:
 	  mv $$table.new $$table; done
 	! python3 flow/hold_groups.py $(HOLD_GROUPS_BAD) --sinks $(HOLD_GROUPS_SINKS) > $(HOLD_GROUPS_BAD)/moved.log
 	grep -H 'MISS: func FF bus 4.2 ps at u_reset_control.bus_hold' $(HOLD_GROUPS_BAD)/moved.log
+	grep -v 'u_ram/' $(HOLD_GROUPS_BAD)/timing/func/SS/sta.tsv > $(HOLD_GROUPS_BAD)/no_sram.tsv
+	mv $(HOLD_GROUPS_BAD)/no_sram.tsv $(HOLD_GROUPS_BAD)/timing/func/SS/sta.tsv
+	! python3 flow/hold_groups.py $(HOLD_GROUPS_BAD) --sinks $(HOLD_GROUPS_SINKS) > $(HOLD_GROUPS_BAD)/no_sram.log
+	grep -H 'func/SS/sta.tsv: no endpoint in sram' $(HOLD_GROUPS_BAD)/no_sram.log
 
 # CONTINUOUS INTEGRATION
 # The function checks, the model's quick tests, the flow through placement with

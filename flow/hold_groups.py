@@ -88,13 +88,15 @@ def compare_sinks(path, table, run):
                          f"({run.get(pin, 'absent')} in the run, {table.get(pin, 'absent')} in the table)")
 
 
-def worst_by_group(path, slacks, bus_registers):
+def worst_by_group(path, slacks, bus_registers, stopped=()):
+    """The groups in stopped may have no endpoint: their clocks do not run
+    in the mode."""
     worst = {}
     for slack, endpoint in slacks:
         group = group_of(endpoint, bus_registers)
         if group and (group not in worst or slack < worst[group][0]):
             worst[group] = (slack, endpoint)
-    missing = [group for group in GROUPS if group not in worst]
+    missing = [group for group in GROUPS if group not in worst and group not in stopped]
     if missing:
         raise TableError(f"{path}: no endpoint in {', '.join(missing)}")
     return worst
@@ -133,9 +135,17 @@ def main():
                     clocks = sorted({run_sinks.get(pin, "absent") for pin in bus_pins})
                     notes.append(f"{mode}: the run has no {BUS_CLOCK}; the bus group is the same registers, "
                                  f"clocked there by {', '.join(clocks)}")
-                worst = worst_by_group(path, slacks, bus_registers)
-                print(f"{mode:6} {corner:6} " + " ".join(f"{1000 * worst[group][0]:9.1f}" for group in GROUPS))
+                # In shift mode test_mode holds every chip enable low, so the
+                # SRAM clock gates stay closed and the SRAMs have no endpoint.
+                stopped = ("sram",) if mode == "shift" else ()
+                if stopped and corner == CORNERS[0]:
+                    notes.append(f"{mode}: the SRAM clock gates are closed, so the sram group may have no endpoint")
+                worst = worst_by_group(path, slacks, bus_registers, stopped)
+                print(f"{mode:6} {corner:6} " + " ".join(
+                    f"{1000 * worst[group][0]:9.1f}" if group in worst else f"{'--':>9}" for group in GROUPS))
                 for group in GROUPS:
+                    if group not in worst:
+                        continue
                     slack, endpoint = worst[group]
                     if 1000 * slack < args.min_ps:
                         misses += 1
