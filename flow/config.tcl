@@ -67,15 +67,17 @@ set spare_reach 40.0
 set spare_rows 3
 # space kept from blockages, keep-outs and the core's edge
 set spare_clearance 1.0
-# reach at placement that a cell or pin is given, short of spare_reach for the
-# cells that repair and hold fixing add later
-set spare_fill_reach 33.0
 
 # LEVEL
 source $level_row(settings)
 # the channel between the two columns of a working store
 if {![info exists store_channel_width]} {
   set store_channel_width $channel_width
+}
+# reach at placement that a cell or pin is given, short of spare_reach for the
+# cells that repair and hold fixing add later, unless the level sets another
+if {![info exists spare_fill_reach]} {
+  set spare_fill_reach 33.0
 }
 # Setup slack in ps at each corner below which hold repair adds no cell. A
 # path that meets setup at FF or TT by less is one of those that set the

@@ -79,7 +79,7 @@ if {[info exists ::env(LAYOUT_CLOSURE)]} {
   }
 }
 if {![info exists spare_count_open]} {
-  set spare_clusters 101
+  set spare_clusters 112
 }
 
 # HOLD REPAIR
@@ -95,3 +95,7 @@ set place_routing_target 0.95
 # working stores that face the lanes, where the gated netlist's routes under
 # the second seed overflowed on two gcell edges.
 set store_edge_band {6.0 75}
+# Cells and pins start within 31 um of a spare cluster, not 33: with the band
+# above, a scan output's buffer in the south corridor ended 41.1 um from the
+# nearest cluster.
+set spare_fill_reach 31.0
