@@ -545,3 +545,62 @@ block, in both modes: setup +28.9 ps at SS (2.6 ps under sign-off, from
 the two extractions), hold +45.2, +29.6 and +20.4 ps at SS, TT and FF.
 Every caveat of the views above applies.
 
+
+Power of release 1.5
+--------------------
+
+Release 1.5 gates each SRAM's clock with its chip enable and stops the
+register groups that hold their state while the block waits
+(Specification, section Clock gating). The ports, pins, straps, outline,
+function, registers, ID and cycle counts are those of the previous release
+of each level, and the LEF of each is compared with that release's by
+``make dropin-check``. The block now draws two clearly different currents:
+a small one while it waits, and the search's while it works. The step
+between them comes when software starts a capture or a search.
+
+The workload figure is sign-off's, over its whole workload at TT with the
+specification's SRAM estimates (6.0 and 3.5 mW an active macro) added to
+every macro. The idle and search figures are the project's own (``make
+idle-power`` and ``make search-power``, Verification, section Power
+checks): 10,000 core cycles after ``estimate_valid`` falls, with the bus
+clock running and no transfer, and 10,000 cycles of the search alone, on
+the finished netlist with its TT parasitics. They count each SRAM at its
+kit view only, clock pin and leakage, so the search figure adds the
+specification's estimates of the active macros. Every SRAM figure rests on
+a typical-only view or on those estimates, so every total is an estimate.
+The current is the power at the 0.7 V of TT.
+
+=================================================  ===============  ===============  ===============
+figure, run 31                                     ``cd_estimator``  ``cd_estimator_l2``  ``cd_estimator_34g``
+=================================================  ===============  ===============  ===============
+workload power at TT (sign-off, ``power_mw``)      125.3 mW         108.8 mW         GRADE_WORKLOAD
+of it SRAM clock pins, kit view                    13.9 mW          8.6 mW           GRADE_CLOCKPINS
+of it SRAM estimates                               92.0 mW          85.0 mW          97.8 mW
+idle power at TT                                   3.90 mW          3.16 mW          GRADE_IDLE
+of it leakage, cells and SRAMs                     0.11, 2.19 mW    0.07, 1.93 mW    GRADE_IDLELEAK
+of it the running tree                             1.51 mW          1.06 mW          GRADE_IDLETREE
+of it the bus domain                               0.07 mW          0.07 mW          GRADE_IDLEBUS
+search alone, kit view                             35.8 mW          22.8 mW          GRADE_SEARCH
+search alone, with the SRAM estimates              127.8 mW         107.8 mW         GRADE_SEARCHEST
+step when a search starts, one block               123.9 mW         104.6 mW         GRADE_STEP
+                                                   (177 mA)         (149 mA)         GRADE_STEPMA
+step when both blocks start together               247.8 mW         209.2 mW         GRADE_STEP2
+                                                   (354 mA)         (299 mA)         GRADE_STEP2MA
+current into the block on the workload, each rail  179.0 mA         155.4 mA         GRADE_STRAP
+current per M9 strap, ``VDD``                      0.9 to 17.9 mA   0.0 to 14.0 mA   GRADE_STRAPVDD
+current per M9 strap, ``VSS``                      0.1 to 23.0 mA   0.1 to 17.7 mA   GRADE_STRAPVSS
+static drop, ``VDD`` and ``VSS``                   1.87%, 1.53%     1.36%, 1.08%     GRADE_DROP
+left for the DSP's grid, ``VDD`` and ``VSS``       1.13%, 1.47%     1.64%, 1.92%     GRADE_LEFT
+=================================================  ===============  ===============  ===============
+
+The step assumes that a search starts from idle and that the capture that
+precedes it draws no more than the search. The workload's average lies
+below the search's level, since it includes twiddle loading and read-back,
+so a supply sized from it would be short. Both blocks of the DSP can start
+in the same cycle, and the DSP's grid must carry the two-block step.
+
+The static drop was found with every M9 strap held at the ideal supply, as
+for the earlier releases, so the DSP's grid from its bumps to the straps
+takes what is left of the 3% on each rail. The drop fell with the power
+(release 1.2 left the DSP 0.76% on ``VDD``), and the straps that carry
+most still lie over the working stores and the twiddle tables.

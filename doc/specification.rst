@@ -297,6 +297,23 @@ The enables are timed as the gates' setup and hold checks at every corner and
 in both modes. An SRAM gate's clock arrives before the SRAM's own clock pin,
 so its enable settles earlier than the chip enable did.
 
+The power targets hold at TT with the finished layout's parasitics. The
+workload figure is the sign-off's, with the SRAM estimates of the limits
+added to every macro. The idle figure is taken over 10,000 core cycles after
+``estimate_valid`` falls, with the bus clock running and no transfer, and
+counts each SRAM at its view's leakage. Both rest on typical-only SRAM views
+and are estimates.
+
+============================================  ==============  ==============  ==============
+figure                                        four-lane       two-lane        34 GBd grade
+============================================  ==============  ==============  ==============
+workload power, release 1.5                   141.2 mW        124.2 mW        152.0 mW
+                                              or less         or less         or less
+workload power, released                      161.2 mW        144.2 mW        172.0 mW
+idle power                                    6 mW or less    6 mW or less    6 mW or less
+SRAM clock edges without a chip enable        none            none            none
+============================================  ==============  ==============  ==============
+
 Units
 -----
 

@@ -130,3 +130,19 @@ check, which found the 17 SRAM gates' SE pins unreached from ``scan_en``.
 They are tied low by design. The check now holds each SRAM gate's SE to a
 tie-low cell and fails on one that ``scan_en`` reaches, and its failure
 cases include such a copy.
+
+Pins
+----
+
+The four-lane block and the derivative still placed their pins by
+connectivity, as at their releases. With the gated netlists the first
+record runs' LEFs, compared with the previous releases' by ``make
+dropin-check``, moved 254 pins at four lanes and 262 at two, where the LEF
+must stay as released. Both levels now take their pins from tables that
+``flow/pin_table.py`` wrote from their released finished DEFs (release
+1.2's, sha256 18877eae67dc, and release 1.3's, ea0f48c55a00), as the grade
+has done since release 1.4. Relaid out with them, the four-lane block kept
+its tree (insertion 327.7 ps, skew 72.4 ps) and the derivative improved
+(300.4 ps, 64.4 ps), and both routed with no overflow at all three draws.
+Their sign-offs were then run again, and their earlier record runs are
+superseded.

@@ -42,3 +42,7 @@ set placement_seed flow/levels/cd_estimator_seeds.tsv
 set gate_cell_size 16.0
 # SRAM clock pins 35 ps ahead of the registers' mean
 set sram_lead 35.0
+# PINS
+# Release 1.2's pin positions, which the DSP's floorplan reserves, from its
+# finished DEF. Placed by connectivity, the gated netlist moved 254 of them.
+set pin_table flow/levels/cd_estimator_pins.tsv

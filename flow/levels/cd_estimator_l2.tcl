@@ -61,9 +61,13 @@ set spare_offset_y 9.0
 set spare_pin_edge_room 6.0
 # A study's floorplan gets as many clusters as its grid gives.
 if {![info exists spare_count_open]} {
-  set spare_clusters 121
+  set spare_clusters 128
 }
 # registers start where the released layout placed them
 set placement_seed flow/levels/cd_estimator_l2_seeds.tsv
 # clock gate copies of 16 um squares, as the grade has them
 set gate_cell_size 16.0
+# PINS
+# Release 1.3's pin positions from its finished DEF. Placed by connectivity,
+# the gated netlist moved 262 of them.
+set pin_table flow/levels/cd_estimator_l2_pins.tsv
