@@ -27,6 +27,8 @@ module gating_sram_watch #(
   output int               missed_edges,         // chip enable without a clock edge
   output int               unknown_edges,        // clock pin to X once armed
   output int               writes,
+  output int               enabled_cycles,       // core cycles with the chip enable
+  output int               written_cycles,       // and with the write enable
   output int               mismatches
 );
 
@@ -44,6 +46,11 @@ module gating_sram_watch #(
   // PINS
   always @(posedge clk) begin
     edge_due = enable === 1'b1;
+    if (enable === 1'b1) begin
+      enabled_cycles++;
+      if (write === 1'b1)
+        written_cycles++;
+    end
     if (enable !== reference_enable)
       report($sformatf("chip enable %b, reference %b", enable, reference_enable));
     if (write !== reference_write)
@@ -329,9 +336,13 @@ module gating_tb;
   int sram_missed[SRAMS];
   int sram_unknown[SRAMS];
   int sram_writes[SRAMS];
+  int sram_enabled[SRAMS];
+  int sram_written[SRAMS];
   int sram_mismatches[SRAMS];
+  string sram_names[SRAMS];
 
   `define GATING_SRAM(index, name, width) \
+    initial sram_names[index] = `"name`"; \
     gating_sram_watch #(.NAME(`"name`"), .WIDTH(width)) watch_``name ( \
       .clk                  (bench.clk), \
       .armed                (armed), \
@@ -349,6 +360,8 @@ module gating_tb;
       .missed_edges         (sram_missed[index]), \
       .unknown_edges        (sram_unknown[index]), \
       .writes               (sram_writes[index]), \
+      .enabled_cycles       (sram_enabled[index]), \
+      .written_cycles       (sram_written[index]), \
       .mismatches           (sram_mismatches[index]) \
     );
 
@@ -759,6 +772,9 @@ module gating_tb;
              due, shut, extra);
     $display("gating: %0d FINISH ends checked, %0d memory reads checked (%0d refused or dropped), %0d twiddle pairs checked",
              finishes, memory_reads, refused_reads, twiddle_pairs);
+    for (int i = 0; i < SRAMS; i++)
+      $display("gating enables: %s %0d enabled, %0d written", sram_names[i], sram_enabled[i], sram_written[i]);
+    $display("gating enables: %0d SRAMs", SRAMS);
     if (problems.size() == 0)
       $display("GATING PASS %s", run);
     else begin
