@@ -7,25 +7,39 @@ GATING_LEVELS ?= cd_estimator cd_estimator_l2
 GATING_BUILD ?= $(BUILD)/gating
 GATING_CASES := tests/cases/gating
 GATING_RTL ?= $(CHECK_RTL)
+# each run's cycles with chip enable and write enable at every SRAM
+GATING_COUNTS ?= $(GATING_CASES)/enable_counts_$(LEVEL).tsv
 # a short run with a capture, a search and a core reset, for the bad inputs
 SAMPLES_RUN := '+test=samples +seed=1'
-GATING_CHECK = python3 checks/gating_check.py --level $(LEVEL) --design $(DESIGN_JSON) \
-  --simulator '$(call sim_command,$(CHECK_SIM_RTL))'
+GATING_SIMULATOR = --simulator '$(call sim_command,$(CHECK_SIM_RTL))'
+GATING_CHECK = python3 checks/gating_check.py --level $(LEVEL) --design $(DESIGN_JSON) $(GATING_SIMULATOR) \
+  --counts $(GATING_COUNTS)
 # $(1) the RTL files
 gating_sources = --sources $(1) $(CHECK_RTL_MODELS) $(CHECK_BENCH_FILES)
 
-.PHONY: gating gating-level gating-fails
+.PHONY: gating gating-level gating-fails gating-counts gating-counts-level
 
 ifeq ($(origin LEVEL),file)
 gating:
 	$(foreach level,$(GATING_LEVELS),$(MAKE) --no-print-directory gating-level LEVEL=$(level) &&) true
+gating-counts:
+	$(foreach level,$(GATING_LEVELS),$(MAKE) --no-print-directory gating-counts-level LEVEL=$(level) &&) true
 else
 gating: gating-level
+gating-counts: gating-counts-level
 endif
 
 gating-level:
 	@test -n "$(CHECK_BENCH_FILES)" || { echo "gating: no bench in $(DESIGN_JSON)"; exit 1; }
 	$(GATING_CHECK) $(call gating_sources,$(GATING_RTL)) --work $(GATING_BUILD)/rtl
+
+# ENABLE COUNT TABLES
+# Rewritten from the committed RTL and bench after a change that moves an
+# SRAM access, then committed with that change.
+gating-counts-level:
+	@test -n "$(CHECK_BENCH_FILES)" || { echo "gating: no bench in $(DESIGN_JSON)"; exit 1; }
+	python3 checks/enable_counts.py --level $(LEVEL) --design $(DESIGN_JSON) $(GATING_SIMULATOR) \
+	  $(call gating_sources,$(GATING_RTL)) --work $(GATING_BUILD)/counts --out $(GATING_COUNTS)
 
 # BAD INPUTS
 # Each copy in tests/cases/gating stands in for its RTL file, and the checks
