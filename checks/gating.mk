@@ -12,8 +12,8 @@ GATING_COUNTS ?= $(GATING_CASES)/enable_counts_$(LEVEL).tsv
 # a short run with a capture, a search and a core reset, for the bad inputs
 SAMPLES_RUN := '+test=samples +seed=1'
 GATING_SIMULATOR = --simulator '$(call sim_command,$(CHECK_SIM_RTL))'
-GATING_CHECK = python3 checks/gating_check.py --level $(LEVEL) --design $(DESIGN_JSON) $(GATING_SIMULATOR) \
-  --counts $(GATING_COUNTS)
+GATING_RUN = python3 checks/gating_check.py --level $(LEVEL) --design $(DESIGN_JSON) $(GATING_SIMULATOR)
+GATING_CHECK = $(GATING_RUN) --counts $(GATING_COUNTS)
 # $(1) the RTL files
 gating_sources = --sources $(1) $(CHECK_RTL_MODELS) $(CHECK_BENCH_FILES)
 
@@ -58,8 +58,18 @@ define gating_shut
 	  --runs $(SAMPLES_RUN) --plusargs +gating_shut=$(1) --no-scan,$(2),$(GATING_BUILD)/fails/shut_$(1).txt)
 endef
 
-# nineteen damaged copies of the RTL, then each idle gate held shut for two
-# edges that its enable asked for
+# $(1) the case, $(2) the sed script that damages the level's table, none
+# for a missing table, $(3) the message
+define gating_table
+	@mkdir -p $(GATING_BUILD)/fails
+	$(if $(2),sed '$(2)' $(GATING_COUNTS) > $(GATING_BUILD)/fails/$(1).tsv,rm -f $(GATING_BUILD)/fails/$(1).tsv)
+	$(if $(2),! cmp -s $(GATING_COUNTS) $(GATING_BUILD)/fails/$(1).tsv)
+	$(call expect_failure,$(GATING_RUN) --counts $(GATING_BUILD)/fails/$(1).tsv $(call gating_sources,$(GATING_RTL)) \
+	  --work $(GATING_BUILD)/fails/$(1) --runs +test=twiddle --no-scan,$(3),$(GATING_BUILD)/fails/$(1).txt)
+endef
+
+# twenty-one damaged copies of the RTL, each idle gate held shut for two
+# edges that its enable asked for, then four damaged count tables
 gating-fails:
 	$(call gating_mutant,rtl/register_file.sv,register_file_no_read_pipeline.sv,+test=twiddle,mismatches with the reference)
 	$(call gating_mutant,rtl/register_file.sv,register_file_writes_only.sv,+test=twiddle,mismatches with the reference)
@@ -80,7 +90,13 @@ gating-fails:
 	$(call gating_mutant,rtl/capture.sv,capture_no_scan.sv,+test=twiddle,GATING SCAN FAIL shift: u_capture.u_idle_gate)
 	$(call gating_mutant,rtl/sram_256x128.sv,sram_256x128_always_open.sv,+test=twiddle,SRAM clock edges without chip enable)
 	$(call gating_mutant,rtl/sram_256x64.sv,sram_256x64_always_open.sv,+test=twiddle,SRAM clock edges without chip enable)
+	$(call gating_mutant,rtl/bank_address.sv,bank_address_ws4_read.sv,$(SAMPLES_RUN),enable counts: WS4 chip enable high in)
+	$(call gating_mutant,rtl/$(TOP).sv,$(TOP)_cap4_search.sv,$(SAMPLES_RUN),enable counts: CAP4 chip enable high in)
 	$(call gating_shut,search_sequencer,mismatches with the reference)
 	$(call gating_shut,bank_address,mismatches with the reference)
 	$(call gating_shut,capture,mismatches with the reference)
 	$(call gating_shut,register_file,mismatches with the reference)
+	$(call gating_table,table_missing,,cannot read the enable count table)
+	$(call gating_table,table_unparsed,s/^+test=twiddle\tWS0\t[0-9]*/+test=twiddle\tWS0\tmany/,unparsed line: +test=twiddle)
+	$(call gating_table,table_no_sram,/^+test=twiddle\tWS4\t/d,WS4 has no row in)
+	$(call gating_table,table_no_run,/^+test=twiddle\t/d,the run has no rows in)

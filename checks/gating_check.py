@@ -136,8 +136,6 @@ def lockstep(args, plusargs, work):
             differences.append(f"the run has no rows in {args.counts}")
         elif found is not None:
             differences += count_problems(found, expected, args.counts)
-    if differences:
-        evidence = [*differences[1:], *evidence][:args.show]
 
     verdicts = VERDICT.findall(log)
     compared = COMPARED.findall(log)
@@ -158,8 +156,10 @@ def lockstep(args, plusargs, work):
         elif differences:
             more = f" (and {len(differences) - 1} more)" if len(differences) > 1 else ""
             problem = f"enable counts: {differences[0]}{more}"
+            differences = differences[1:]
         else:
             return counts, found
+    evidence = [*evidence, *differences][:args.show]
     raise CheckError("\n".join([f"{plusargs} failed: {problem} {where}", *(f"  {line}" for line in evidence)]))
 
 
