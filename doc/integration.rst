@@ -559,8 +559,8 @@ a small one while it waits, and the search's while it works. The step
 between them comes when software starts a capture or a search.
 
 The workload figure is sign-off's, over its whole workload at TT with the
-specification's SRAM estimates (6.0 and 3.5 mW an active macro) added to
-every macro. The idle and search figures are the project's own (``make
+specification's SRAM estimates (6.0 and 3.5 mW an active macro, 6.38 and
+3.72 mW at the grade's 885 ps) added to every macro. The idle and search figures are the project's own (``make
 idle-power`` and ``make search-power``, Verification, section Power
 checks): 10,000 core cycles after ``estimate_valid`` falls, with the bus
 clock running and no transfer, and 10,000 cycles of the search alone, on
@@ -570,28 +570,28 @@ specification's estimates of the active macros. Every SRAM figure rests on
 a typical-only view or on those estimates, so every total is an estimate.
 The current is the power at the 0.7 V of TT.
 
-=================================================  ===============  ===============  ===============
-figure, run 31                                     ``cd_estimator``  ``cd_estimator_l2``  ``cd_estimator_34g``
-=================================================  ===============  ===============  ===============
-workload power at TT (sign-off, ``power_mw``)      125.3 mW         108.8 mW         GRADE_WORKLOAD
-of it SRAM clock pins, kit view                    13.9 mW          8.6 mW           GRADE_CLOCKPINS
-of it SRAM estimates                               92.0 mW          85.0 mW          97.8 mW
-idle power at TT                                   3.90 mW          3.16 mW          GRADE_IDLE
-of it leakage, cells and SRAMs                     0.11, 2.19 mW    0.07, 1.93 mW    GRADE_IDLELEAK
-of it the running tree                             1.51 mW          1.06 mW          GRADE_IDLETREE
-of it the bus domain                               0.07 mW          0.07 mW          GRADE_IDLEBUS
-search alone, kit view                             35.8 mW          22.8 mW          GRADE_SEARCH
-search alone, with the SRAM estimates              127.8 mW         107.8 mW         GRADE_SEARCHEST
-step when a search starts, one block               123.9 mW         104.6 mW         GRADE_STEP
-                                                   (177 mA)         (149 mA)         GRADE_STEPMA
-step when both blocks start together               247.8 mW         209.2 mW         GRADE_STEP2
-                                                   (354 mA)         (299 mA)         GRADE_STEP2MA
-current into the block on the workload, each rail  179.0 mA         155.4 mA         GRADE_STRAP
-current per M9 strap, ``VDD``                      0.9 to 17.9 mA   0.0 to 14.0 mA   GRADE_STRAPVDD
-current per M9 strap, ``VSS``                      0.1 to 23.0 mA   0.1 to 17.7 mA   GRADE_STRAPVSS
-static drop, ``VDD`` and ``VSS``                   1.87%, 1.53%     1.36%, 1.08%     GRADE_DROP
-left for the DSP's grid, ``VDD`` and ``VSS``       1.13%, 1.47%     1.64%, 1.92%     GRADE_LEFT
-=================================================  ===============  ===============  ===============
+=================================================  ======================  ======================  ======================
+figure, run 31                                     ``cd_estimator``        ``cd_estimator_l2``     ``cd_estimator_34g``
+=================================================  ======================  ======================  ======================
+workload power at TT (sign-off, ``power_mw``)      125.2 mW                108.9 mW                133.4 mW
+of it SRAM clock pins, kit view                    13.9 mW                 8.6 mW                  14.8 mW
+of it SRAM estimates                               92.0 mW                 85.0 mW                 97.8 mW
+idle power at TT                                   3.89 mW                 3.13 mW                 4.11 mW
+of it leakage, cells and SRAMs                     0.11, 2.19 mW           0.08, 1.93 mW           0.16, 2.19 mW
+of it the running tree                             1.50 mW                 1.02 mW                 1.65 mW
+of it the bus domain                               0.07 mW                 0.07 mW                 0.07 mW
+search alone, kit view                             35.8 mW                 22.8 mW                 38.1 mW
+search alone, with the SRAM estimates              127.8 mW                107.7 mW                135.9 mW
+step when a search starts, one block               123.9 mW                104.6 mW                131.8 mW
+                                                   (177 mA)                (149 mA)                (188 mA)
+step when both blocks start together               247.8 mW                209.2 mW                263.7 mW
+                                                   (354 mA)                (299 mA)                (377 mA)
+current into the block on the workload, each rail  178.8 mA                155.5 mA                190.6 mA
+current per M9 strap, ``VDD``                      0.9 to 17.9 mA          0.0 to 14.0 mA          1.3 to 17.9 mA
+current per M9 strap, ``VSS``                      0.1 to 23.1 mA          0.1 to 17.7 mA          0.1 to 23.1 mA
+static drop, ``VDD`` and ``VSS``                   1.87%, 1.42%            1.36%, 1.11%            1.98%, 1.50%
+left for the DSP's grid, ``VDD`` and ``VSS``       1.13%, 1.58%            1.64%, 1.89%            1.02%, 1.50%
+=================================================  ======================  ======================  ======================
 
 The step assumes that a search starts from idle and that the capture that
 precedes it draws no more than the search. The workload's average lies

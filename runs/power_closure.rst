@@ -8,8 +8,9 @@ commit 3cb280c with every run of the locked bench passing at both lane
 counts, 12,441 and 24,729 cycles. This record follows the three levels from
 that RTL through layout (run 30) to their sign-offs (run 31).
 
-Run 30 is the layout attempts in the working build folders, four threads
-each, at the commits named below. Each attempt was judged at the first
+Run 30 is the layout attempts in the working build folders and in
+clones of the grade, four threads each, between commits 3cb280c and
+a5969de. Each attempt was judged at the first
 global route and, once that was clear, by the clock report, the flow's own
 slack and a partial sign-off (``--only slack,electrical,power``).
 
@@ -74,7 +75,7 @@ change, four-lane                                        insertion (ps)  skew (p
 =======================================================  ==============  ==========
 first layout, 24 um gate copies                          242.1 to 326.4  84.3
 idle-gate copies fed from the tap nearest each           246.6 to 327.7  81.2
-every gate's copies fed so                               branches to 414 ps, dropped
+every gate's copies fed so                               up to 414.6     --
 16 um copies, as the grade has them                      243.7 to 324.3  80.7
 pads rounded to the nearest count, SRAM gates at 3 um    243.4 to 325.4  82.0
 SRAM lead 35 ps in place of 40                           255.3 to 326.6  71.3
@@ -146,3 +147,76 @@ its tree (insertion 327.7 ps, skew 72.4 ps) and the derivative improved
 (300.4 ps, 64.4 ps), and both routed with no overflow at all three draws.
 Their sign-offs were then run again, and their earlier record runs are
 superseded.
+
+Sign-off (run 31)
+-----------------
+
+Each level's ``make signoff LEVEL=... SIGNOFF_RECORD=--record`` ran in a
+clean checkout with an empty build folder and an empty home folder, at four
+threads: the four-lane block and the derivative at commit a5969de, the grade
+at commit dd80b73. Each built every stage from the RTL, ran the project's
+own checks, and gave SIGNOFF PASS with 28 checks in both modes (frozen,
+antenna, rebuilt, levels, faults and record not applicable), and its
+figures replaced the level's rows in ``runs/signoff.csv``. The earlier
+record runs of this release (commits b289280 and a0920ab) stopped at the
+scan-enable check, the hold-group table, the grade's seed check and its
+spare check, as told above, or were superseded by the pins.
+
+::
+
+    SIGNOFF PASS cd_estimator: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... power_mw=125.19 period_ns=0.941 setup_slack_ns=0.016073 hold_slack_ns=0.014023
+    SIGNOFF PASS cd_estimator_l2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... power_mw=108.87 period_ns=0.941 setup_slack_ns=0.04278 hold_slack_ns=0.016836
+    SIGNOFF PASS cd_estimator_34g: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... power_mw=133.44 period_ns=0.885 setup_slack_ns=0.025918 hold_slack_ns=0.01866
+
+The project's power checks then ran on each record's finished netlist and
+sign-off files (``make idle-power search-power sram-edges power-split
+POWER_BUILD=...`` at commit 1fdfc70), and ``make dropin-check`` compared
+each LEF with the previous release's (release 1.2's for the four-lane block
+and the grade, release 1.3's for the derivative): the same outline, 296
+signal pins with one shape each, and 50, 48 and 50 straps.
+
+=============================================  =====================  =====================  =====================
+figure, run 31 (release 1.4's in brackets)     four-lane              derivative             grade
+=============================================  =====================  =====================  =====================
+workload power at TT, sign-off                 125.2 mW (161.2)       108.9 mW (144.2)       133.4 mW (172.0)
+of it SRAM clock pins, kit view                13.9 mW (48.6)         8.6 mW                 14.8 mW
+idle power at TT, estimate                     3.89 mW (55.3)         3.13 mW (48.8)         4.11 mW (58.9)
+SRAM clock edges without chip enable           0 (3,149,476)          0 (5,024,620)          0 (3,149,476)
+setup at SS                                    +16.1 ps (+35.6)       +42.8 ps (+34.9)       +25.9 ps (+31.5)
+hold at SS, TT, FF, both modes                 +44.7, +27.3, +14.0    +41.6, +28.7, +16.8    +42.6, +29.2, +18.7
+gate enables, worst setup (SS) and hold (FF)   +163.7, +90.4 ps       +200.5, +91.2 ps       +135.2, +88.5 ps
+insertion, core sinks (SS)                     327.7 ps (310.1)       300.4 ps (333.5)       333.0 ps (323.7)
+skew with the SRAMs (SS)                       72.4 ps (72.6)         64.4 ps (61.7)         79.5 ps (66.7)
+port registers from their mean                 24.2 ps                25.8 ps                32.6 ps
+hold buffers                                   4.56% (4.24%)          5.30% (5.52%)          4.65% (4.65%)
+SLVT share                                     13.1% (22.6%)          13.9% (13.8%)          25.1% (30.3%)
+leakage at TT, sign-off                        2.30 mW (2.36)         2.01 mW                2.36 mW
+static drop, worst rail                        1.87% (2.24%)          1.36% (1.53%)          1.98% (2.38%)
+cells at synthesis (sign-off's count)          39,056 (39,747)        27,267 (26,858)        38,920 (38,594)
+spare reach, farthest cell                     37.3 um                37.7 um                39.9 um
+=============================================  =====================  =====================  =====================
+
+Every power target is met. The workload's saving is 36.0, 35.3 and 38.6 mW,
+of which the SRAM clock pins give 34.7 mW at four lanes. The idle power is
+the SRAMs' leakage in their kit views (2.19 mW at four lanes), the running
+tree (1.5 mW) and the bus domain (0.07 mW). The SLVT share and the leakage
+fell without a repair confined to failing paths, which was not tried.
+Every figure that rests on the SRAMs is an estimate.
+
+Pictures of the finished layouts and of their first global routes:
+``runs/power_routing.png``, ``runs/power_congestion.png``,
+``runs/l2_power_routing.png``, ``runs/l2_power_congestion.png``,
+``runs/34g_power_routing.png`` and ``runs/34g_power_congestion.png``.
+
+What was not checked
+--------------------
+
+- The gating checks compare RTL alone; the SRAM edge count and the power
+  checks ran on the finished netlists without cell delays.
+- The grade's skew and spare reach keep 0.5 ps and 0.1 um. Its closure runs
+  showed how far both move with small changes of placement.
+- The grade's routed ECO pads the clock pins of early port registers, as in
+  release 1.4; ordering the chains after the tree was not tried.

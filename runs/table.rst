@@ -41,6 +41,10 @@ run    commit    stage reached     WNS     TNS     hold    overflow  DRC    area
 28     f634748   release 1.4, l2   +34.9   0       +14.7   0         0      4,926       release.rst
 28     f634748   release 1.4       +35.6   0       +12.1   0         0      6,944       release.rst
 29     b289280   1.4, power base   --      --      --      --        --     --          power_baseline.rst
+30     a5969de   1.5, closure      --      --      --      0         --     --          power_closure.rst
+31     a5969de   1.5, record       +16.1   0       +14.0   0         0      6,897       power_closure.rst
+31     a5969de   1.5, l2 record    +42.8   0       +16.8   0         0      5,001       power_closure.rst
+31     dd80b73   1.5, 34g record   +25.9   0       +18.7   0         0      6,949       power_closure.rst
 =====  ========  ================  ======  ======  ======  ========  =====  ==========  =================
 
 Run 1 is the synthesis tool's estimate of the layout, and its hold figure is
