@@ -177,9 +177,10 @@ def test_cases(figures):
         generator = os.path.join(HERE, "generate_cases.py")
         if os.system(f"{sys.executable} {generator} --out {scratch} > /dev/null") != 0:
             return False
-        # The own checks' inputs and the spare check's small layout share the
-        # folder, each with a writer of its own.
-        compare = filecmp.dircmp(folder, scratch, ignore=["checks", "spares"])
+        # The own checks' inputs, the spare check's small layout, the gating
+        # checks' cases and the power checks' writer share the folder, each
+        # with a writer of its own.
+        compare = filecmp.dircmp(folder, scratch, ignore=["checks", "spares", "gating", "power"])
         stale = compare.left_only + compare.right_only + compare.diff_files
         for name in compare.common_dirs:
             sub = compare.subdirs[name]
