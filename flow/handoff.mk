@@ -341,6 +341,10 @@ flat-timing-fails: $(FLAT_WRAPPER) $(FLAT_GATE_LIBS)/ff.log
 	! $(call FLAT_RUN,func,ff,,$(FLAT_BAD)/unclocked.sdc,=$(HANDOFF_DIR)/$(TOP).spef,$(FLAT_BAD)/unclocked.tsv,$(FLAT_BAD)/unclocked.log)
 	grep -q 'FLAT-FAIL: unconstrained endpoints, unclocked registers or loops' $(FLAT_BAD)/unclocked.log
 	grep -q 'u_axi_lite_slave.active' $(FLAT_BAD)/unclocked.log
+	{ cat $(HANDOFF_FUNC_SDC); echo 'set_case_analysis 0 [get_pins {CAP0.u_ram/clk}]'; } > $(FLAT_BAD)/sram_unclocked.sdc
+	! $(call FLAT_RUN,func,ff,,$(FLAT_BAD)/sram_unclocked.sdc,=$(HANDOFF_DIR)/$(TOP).spef,$(FLAT_BAD)/sram_unclocked.tsv,$(FLAT_BAD)/sram_unclocked.log)
+	grep -q 'FLAT-FAIL: unconstrained endpoints, unclocked registers or loops' $(FLAT_BAD)/sram_unclocked.log
+	grep -q 'CAP0.u_ram/clk (held at 0)' $(FLAT_BAD)/sram_unclocked.log
 
 # DROP-IN CHECK
 # A level that replaces the four-lane block in the DSP must keep its LEF's

@@ -169,8 +169,16 @@ if {!$found} {
 with_output_to_variable setup_log {
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 }
+# In shift mode test_mode holds every chip enable low, so each SRAM's clock
+# gate stays shut and the macro's pins are unclocked. Only SRAM pins are
+# allowed so, and only in that mode.
+proc sram_pin {name} {
+  set cell [get_cells -quiet [join [lrange [split $name /] 0 end-1] /]]
+  expr {[llength $cell] && [string match fakeram_* [get_property $cell ref_name]]}
+}
 set misses {}
 set spare_pins 0
+set sram_pins 0
 foreach line [split $setup_log "\n"] {
   set item [string trim $line]
   if {$item eq "" || [regexp {^Warning: There (are|is) [0-9]+ (unconstrained endpoints?|unclocked register/latch pins?)\.$} $item]} {
@@ -178,6 +186,8 @@ foreach line [split $setup_log "\n"] {
   }
   if {[string match "${spare_prefix}*" [lindex [split $item /] end-1]]} {
     incr spare_pins
+  } elseif {$mode eq "shift" && [sram_pin $item]} {
+    incr sram_pins
   } else {
     lappend misses $item
   }
@@ -199,6 +209,8 @@ foreach pin [all_registers -clock_pins] {
   }
   if {[string match "${spare_prefix}*" [lindex [split $name /] end]]} {
     incr spare_registers
+  } elseif {$mode eq "shift" && $value eq "0" && [sram_pin [get_full_name $pin]]} {
+    incr sram_pins
   } else {
     lappend misses "unclocked register [get_full_name $pin] (held at [expr {$value in {0 1} ? $value : {no clock}}])"
   }
@@ -210,7 +222,7 @@ if {[llength $misses]} {
   }
   flat_fail "unconstrained endpoints, unclocked registers or loops"
 }
-puts "flat: $spare_pins pins of spare cells listed by check_setup, $spare_registers spare registers unclocked"
+puts "flat: $spare_pins pins of spare cells listed by check_setup, $spare_registers spare registers unclocked, $sram_pins SRAM pins unclocked behind shut gates"
 
 # SLACK BY LINE
 # Paths inside a block start at its own registers and SRAMs and end inside
