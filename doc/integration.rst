@@ -604,3 +604,12 @@ for the earlier releases, so the DSP's grid from its bumps to the straps
 takes what is left of the 3% on each rail. The drop fell with the power
 (release 1.2 left the DSP 0.76% on ``VDD``), and the straps that carry
 most still lie over the working stores and the twiddle tables.
+
+The views of release 1.5 were written by ``make handoff`` in run 32 from
+each level's released layout, one corner a session, and checked there:
+296 LEF pins with no miss, 1,156 Liberty arcs a corner within 8 ps of the
+layout (the worst within 1.13 ps at four lanes, 1.09 ps at two and 1.12 ps
+in the grade), no deviation listed, and the FF view read at SS refused.
+Each LEF equals its previous release's. In shift mode the SRAM clock gates
+stay shut, so the SRAMs' pins have no clock in the shift views and in flat
+timing of that mode.

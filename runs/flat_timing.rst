@@ -336,3 +336,26 @@ each bad case: a missing SPEF for ``u_line1``, hold cut by 80 ps in each
 mode (``hold inside u_line0 -51.6 ps, under 10``) and an unclocked
 register.
 
+
+Release 1.5
+-----------
+
+``make flat-timing flat-timing-fails`` ran on run 32's views of each level,
+in its release clone, at commit f33fd36, which lets the check take the SRAM
+pins that shift mode leaves unclocked behind their shut clock gates, in that
+mode alone. Its first try, at the release commit, stopped on those pins.
+Inside each block the two instances equal the block alone to 0.0 ps at
+every corner and in both modes, and every failure case failed, among them
+an SRAM clock held in functional mode.
+
+=====================  ===================  ======================  ======================
+level                  setup inside, SS     hold inside, SS/TT/FF   hold from the ports, FF
+=====================  ===================  ======================  ======================
+``cd_estimator``       +11.6 ps             +45.0, +29.8, +19.0     +13.3 ps
+``cd_estimator_l2``    +33.4 ps             +43.9, +29.5, +20.8     +13.5 ps
+``cd_estimator_34g``   +18.7 ps             +43.0, +29.9, +19.2     +26.1 ps
+=====================  ===================  ======================  ======================
+
+The hold figures are the worst of both modes. Setup inside the four-lane
+block reads 4.5 ps under sign-off's +16.1 ps, from the two extractions, as
+the block alone shows. Every caveat of the earlier sections applies.

@@ -145,6 +145,67 @@ two-instance wrapper with every endpoint constrained in both tools. Two more
 draws of the DRC deck on the same layout (seeds 2 and 3, in the working tree)
 were clean, and the overlap of the draws was not measured.
 
+Release 1.5
+===========
+
+Release 1.5 is commit 3fe5f74. It is the power recovery of all three
+blocks (``runs/power_baseline.rst``, ``runs/power_closure.rst``): each
+SRAM's clock behind a gate of its own, and the idle stop. Function, ports,
+registers, ID, cycle counts, outlines, macros, pins and straps are those of
+each level's previous release.
+
+Run 32 is the release run of all three levels at commit 3fe5f74, each
+in a clean clone of its own beside the other two, where the lock is judged,
+with an empty build folder and an empty home folder, on four threads each:
+``make signoff SIGNOFF_RECORD=--release``, ``make signoff
+LEVEL=cd_estimator_l2 SIGNOFF_RECORD=--release`` and ``make signoff
+LEVEL=cd_estimator_34g SIGNOFF_RECORD=--release``, then ``make handoff
+handoff-fails`` with the same ``LEVEL``. Each built every stage from the
+RTL, ran the project's own checks and gave SIGNOFF PASS with the release
+bars, 29 checks each. The whole make run took 44 minutes for the four-lane
+block, 39 for the derivative and 45 for the grade, beside each other, and
+each hand-off under a minute. The synthesized netlists, finished DEFs and
+SPEFs are those of run 31 at every level:
+
+=====================  =============  =============  =============  ===============  ===============
+level                  1_synth.v      6_final.def    SPEF           record           same as
+=====================  =============  =============  =============  ===============  ===============
+``cd_estimator``       da0eec72072c   c6a25c136b1e   2571e2ce24e0   17 of 17         run 31
+``cd_estimator_l2``    5427f77e8f32   b78c8803c7a7   713cf2ab378b   16 of 16         run 31
+``cd_estimator_34g``   343fae8402ed   bfcc5c927199   5840e1af68e9   16 of 16         run 31
+=====================  =============  =============  =============  ===============  ===============
+
+The four-lane block's sign-off in run 32 (excerpt):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rtl          7 of 7 items passed, 1129 s
+           note: not a full proof: 822 of 19354 compare points rest on 20000 random cycles
+   PASS  ir           2 of 2 items passed, 1400 s
+   PASS  drc          3 of 3 items passed, 2296 s
+           note: the deck ran on 112 of the die's 560 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 2429 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cd_estimator: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The derivative's and the grade's gave the same verdict, with their records
+at 16 of 16 and their random compare points at 344 of 15,242 and 833 of
+19,354.
+
+The hand-off checks passed at every level: 296 LEF pins with no miss, 1,156
+Liberty arcs a corner with no miss at 8 ps (the worst arc within 1.13,
+1.09 and 1.12 ps of the layout), the FF view read at SS refused with 922,
+1,005 and 905 misses, and the DSP's grid landed on every M9 strap of both
+instances in the wrapper. Each LEF equals its previous release's (``make
+dropin-check``, run 31).
+
+CI (``.ci/run``, a clean clone of commit 3fe5f74 with an empty home
+folder) passed in 949 s beside run 32. Its first try, on commit 7118416,
+stopped in the model's test of the case files, which took the gating and
+power checks' folders for stale cases. Commit 3fe5f74 leaves them out, and
+run 32 was started again on it; the runs on 7118416 were stopped.
+
 Release 1.4
 ===========
 

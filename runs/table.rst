@@ -45,6 +45,9 @@ run    commit    stage reached     WNS     TNS     hold    overflow  DRC    area
 31     a5969de   1.5, record       +16.1   0       +14.0   0         0      6,897       power_closure.rst
 31     a5969de   1.5, l2 record    +42.8   0       +16.8   0         0      5,001       power_closure.rst
 31     dd80b73   1.5, 34g record   +25.9   0       +18.7   0         0      6,949       power_closure.rst
+32     3fe5f74   release 1.5, 34g  +25.9   0       +18.7   0         0      6,949       release.rst
+32     3fe5f74   release 1.5, l2   +42.8   0       +16.8   0         0      5,001       release.rst
+32     3fe5f74   release 1.5       +16.1   0       +14.0   0         0      6,897       release.rst
 =====  ========  ================  ======  ======  ======  ========  =====  ==========  =================
 
 Run 1 is the synthesis tool's estimate of the layout, and its hold figure is
