@@ -177,3 +177,50 @@ because the weight draws the same dense windows again. As for release 1.2, marke
 stock rules were only counted, the SRAMs are black boxes, and 320 windows
 with 25.5% of the signal wire were in no draw.
 
+
+Release 1.5 (run 32)
+--------------------
+
+Each level's release 1.5 layout got four further draws, seeds 4 to 7, with
+``make -j 2 drc-draws DRC_SEEDS="4 5 6 7"`` and the level's ``LEVEL``, two
+draws at a time on two cores each, in the clean clones of run 31, whose
+finished DEFs the release run repeated byte for byte. The grade's draws ran
+at commit dd80b73 on ``6_final.def`` sha256 bfcc5c927199:
+
+.. code-block:: text
+
+    seed  drc   seconds windows  new wire % markers  stock in cuts  rules of the markers
+       4  pass     1380     112  112   40.2       0  59320   76413  none
+       5  pass     1506     112   57   43.0       0  61933   80430  none
+       6  pass     1606     112   33   42.2       0  60699   78679  none
+       7  pass     1629     112   23   41.2       0  60531   78519  none
+
+   union: 225 of the die's 560 windows (40.2%), 71.3% of the signal wire (458,136 of 642,557 um)
+   left out: 335 windows, 287 of them with signal wire; the most in 20,10 (3,854 um; the die's most: 5,227 um)
+
+The four-lane block's draws ran at commit a5969de on ``6_final.def`` sha256
+c6a25c136b1e, and the derivative's on b78c8803c7a7:
+
+.. code-block:: text
+
+    cd_estimator
+    seed  drc   seconds windows  new wire % markers  stock in cuts  rules of the markers
+       4  pass     1485     112  112   37.6       0  57660   74287  none
+       5  pass     1583     112   58   38.4       0  60389   78319  none
+       6  pass     1278     112   40   37.0       0  56922   74442  none
+       7  pass     1326     112   21   38.9       0  60711   78301  none
+    union: 231 of the die's 560 windows (41.2%), 68.7% of the signal wire (432,888 of 629,767 um)
+
+    cd_estimator_l2
+    seed  drc   seconds windows  new wire % markers  stock in cuts  rules of the markers
+       4  pass     1308      99   99   41.8       0  46672   62292  none
+       5  pass     1309      99   56   46.8       0  47680   63753  none
+       6  pass     1126      99   32   48.9       0  47628   63821  none
+       7  pass     1133      99   19   48.1       0  48609   65219  none
+    union: 206 of the die's 494 windows (41.7%), 75.3% of the signal wire (318,853 of 423,656 um)
+
+No draw had a marker in a rule that sign-off judges, at any level. Besides
+these four, each release run judged one draw of its own (seed 0), which was
+clean. About 58% of each die's windows, with 25 to 31% of the signal wire,
+were in none of the four further draws; the stock rules were only counted,
+and the SRAMs are black boxes.
