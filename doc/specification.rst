@@ -314,6 +314,93 @@ idle power                                    6 mW or less    6 mW or less    6 
 SRAM clock edges without a chip enable        none            none            none
 ============================================  ==============  ==============  ==============
 
+SRAM accesses
+~~~~~~~~~~~~~
+
+An SRAM's chip enable is high only in a cycle that reads or writes it, and
+its clock gate passes exactly those edges. The number of such cycles, and of
+those with the write enable high as well, is fixed by the events at the
+ports. Each hypothesis gives the SRAMs these cycles for each of its blocks
+``b``:
+
+=======================  ==============  =========  =========
+SRAM, each               lanes           enabled    written
+=======================  ==============  =========  =========
+CAPb and CAPb+1          4 and 2         512        0
+WS0, WS1                 4 and 2         6,016      3,072
+WS2, WS3                 4 and 2         5,632      2,816
+WS4, WS5                 4 and 2         5,888      3,072
+WS6, WS7                 4 and 2         5,632      2,816
+TW0 to TW3               4               12,288     0
+TW0, TW1                 2               24,576     0
+=======================  ==============  =========  =========
+
+The other events give the same at both lane counts:
+
+=============================================  ===========================  =======  =======
+event                                          SRAM, each                   enabled  written
+=============================================  ===========================  =======  =======
+accepted beat ``k`` of a capture (0 to 1,279)  CAP of ``k`` / 256, rounded  1        1
+                                               down
+MEM_DATA0 to 3 read answered OKAY              by memory ``m`` of           1        0
+                                               MEM_ADDRESS: CAPm for 0 to
+                                               4, WS(m - 5) for 5 to 12,
+                                               none for 13 to 15
+TWIDDLE read answered OKAY                     TW0                          1        0
+TWIDDLE write of an odd entry answered OKAY    every twiddle table          1        1
+=============================================  ===========================  =======  =======
+
+No other event reaches an SRAM. Register accesses, an even TWIDDLE entry
+(which is only staged), a MEM_DATA write and every transfer answered SLVERR
+make no access. Loading the twiddle table takes 512 writes, 256 of them odd,
+so it gives each table 256 cycles, all written. A beat that is accepted is
+written, even the last one before a core reset. A MEM_DATA read takes
+MEM_ADDRESS as it stands after the bus edge that hands the read to the
+register file, so a write on that edge counts.
+
+The hypothesis figures follow from Schedule. In each block every
+polarization makes 23 passes of 256 word pairs at 4 lanes, the chirp pass
+512. Pass 1 reads the capture word pair of CAPb and CAPb+1 once a pair, so
+each is read 2 x 256 times a block. Every later pass reads the half that the
+pass before wrote, both SRAMs of the pair in a butterfly pass and the one of
+the point's bank in the chirp pass, and every pass writes the other half in
+the same way. Half A is thus written by the 12 odd passes (3,072 cycles) and
+read by the 11 even ones (2,816), half B the reverse, written 2,816 times and
+read 2,816 times. The cost's X reads in Y's pass 23 read one of WS0 and WS1
+for each of the 256 word pairs, 128 each. Every lane reads its twiddle table
+in every cycle of a pass, 12,288 cycles a block. At two lanes a word pair
+takes two cycles, but the stores are read in the first and written in the
+second, once a pair, so only the twiddle tables double.
+
+A search that ends has H hypotheses of B blocks, B being BLOCKS + 1 when it
+starts. H is the whole part of (N - 6) / (12,288 B + 40), with 24,576 B at
+two lanes, where N is the search's length as Sizes and margins counts it.
+The golden steps, rounds, bound and final compares add at most 859 cycles,
+so they never reach another hypothesis. EVALUATIONS reads H once the search
+has ended.
+
+A core reset that ends a search leaves every access that the schedule has
+made up to it. The transform of hypothesis ``h`` of the grid starts on the
+edge ``S + 25 + h (12,288 B + 40)`` (24,576 B at two lanes), ``S`` being the
+edge that starts the search: the sequencer leaves IDLE on ``S + 2``, and
+EVALUATE, CHIRP and LAUNCH take 22 cycles, after which the transform sees
+its start in the first cycle of WAIT. We number the cycles of the transform
+from 0, the one that begins on its start edge. From cycle 0 it issues one
+word pair a cycle, in the order of Schedule and block after block, and at
+two lanes each pair in two cycles, the stores read in the first and written
+in the second. A pair issued in cycle ``c`` reads its working-store or
+capture words in cycle ``c + 1``, every lane's twiddle table in cycle
+``c + 2``, and writes its working-store words in cycle ``c + 9``, in which
+the cost's X read of Y's pass 23 falls too. Word pair ``k`` of a pass (0 to
+255, to 511 in the chirp pass) uses both SRAMs of each half it reads or
+writes, except in the chirp pass, which uses bank ``parity(k)`` alone. The
+cost's X read for pair ``k`` takes WS1 when exactly one of ``k < 128`` and
+``parity(k) = 1`` holds, and WS0 otherwise. A core reset starts on the bus
+edge ``R`` after the one that takes the hold (interface specification,
+section Reset), and it stops the stores after the cycle that ends on edge
+``R + 1``. The rule covers a core reset within the grid. One that falls in
+the golden section or the search's last steps has no figure here.
+
 Units
 -----
 
