@@ -227,9 +227,12 @@ ci-function:
 ci-model:
 	python3 model/test_model.py --quick
 
-# The clock gating checks at both lane counts and their failure cases
+# The clock gating checks at every level and their failure cases at both
+# lane counts. A sub-make takes LEVEL from the environment, where make gating
+# would run one level only, so each level is named.
 ci-gating:
-	$(MAKE) --no-print-directory gating gating-fails
+	$(foreach level,$(GATING_LEVELS),$(MAKE) --no-print-directory gating-level LEVEL=$(level) &&) true
+	$(foreach level,$(GATING_FAIL_LEVELS),$(MAKE) --no-print-directory gating-fails LEVEL=$(level) &&) true
 
 # CI stops at placement: the stages after it run in make signoff.
 ci-layout: synth place layout-check layout-check-fails constrained-check constrained-check-fails port-buffers-fails equiv

@@ -1,45 +1,42 @@
 # CLOCK GATING
 # The locked bench on the gated RTL beside a copy whose idle gates are forced
 # open, over every run of the level's design file, and the small bench of the
-# gates in reset, idle and shift. Without LEVEL on the command line (or in
-# the environment) both lane counts run.
-GATING_LEVELS ?= cd_estimator cd_estimator_l2
+# gates in reset, idle and shift. Each SRAM's enable counts must be those that
+# the figures of the specification's SRAM accesses give for the events at the
+# ports. Without LEVEL on the command line (or in the environment) every
+# level runs.
+GATING_LEVELS ?= cd_estimator cd_estimator_l2 cd_estimator_34g
+# the grade's RTL is the four-lane block's, so its failure cases add nothing
+GATING_FAIL_LEVELS ?= cd_estimator cd_estimator_l2
 GATING_BUILD ?= $(BUILD)/gating
 GATING_CASES := tests/cases/gating
 GATING_RTL ?= $(CHECK_RTL)
-# each run's cycles with chip enable and write enable at every SRAM
-GATING_COUNTS ?= $(GATING_CASES)/enable_counts_$(LEVEL).tsv
-# a short run with a capture, a search and a core reset, for the bad inputs
+GATING_FIGURES ?= checks/sram_accesses.tsv
+# a short run with a capture, a search and a core reset
 SAMPLES_RUN := '+test=samples +seed=1'
 GATING_SIMULATOR = --simulator '$(call sim_command,$(CHECK_SIM_RTL))'
-GATING_RUN = python3 checks/gating_check.py --level $(LEVEL) --design $(DESIGN_JSON) $(GATING_SIMULATOR)
-GATING_CHECK = $(GATING_RUN) --counts $(GATING_COUNTS)
+GATING_CHECK = python3 checks/gating_check.py --level $(LEVEL) --design $(DESIGN_JSON) --lanes $(LANE_COUNT) \
+  --figures $(GATING_FIGURES) $(GATING_SIMULATOR)
 # $(1) the RTL files
 gating_sources = --sources $(1) $(CHECK_RTL_MODELS) $(CHECK_BENCH_FILES)
 
-.PHONY: gating gating-level gating-fails gating-counts gating-counts-level
+.PHONY: gating gating-level gating-fails gating-accesses
 
 ifeq ($(origin LEVEL),file)
 gating:
 	$(foreach level,$(GATING_LEVELS),$(MAKE) --no-print-directory gating-level LEVEL=$(level) &&) true
-gating-counts:
-	$(foreach level,$(GATING_LEVELS),$(MAKE) --no-print-directory gating-counts-level LEVEL=$(level) &&) true
 else
 gating: gating-level
-gating-counts: gating-counts-level
 endif
 
 gating-level:
 	@test -n "$(CHECK_BENCH_FILES)" || { echo "gating: no bench in $(DESIGN_JSON)"; exit 1; }
 	$(GATING_CHECK) $(call gating_sources,$(GATING_RTL)) --work $(GATING_BUILD)/rtl
 
-# ENABLE COUNT TABLES
-# Rewritten from the committed RTL and bench after a change that moves an
-# SRAM access, then committed with that change.
-gating-counts-level:
+# The enable counts of the short run alone, for sign-off's faults
+gating-accesses:
 	@test -n "$(CHECK_BENCH_FILES)" || { echo "gating: no bench in $(DESIGN_JSON)"; exit 1; }
-	python3 checks/enable_counts.py --level $(LEVEL) --design $(DESIGN_JSON) $(GATING_SIMULATOR) \
-	  $(call gating_sources,$(GATING_RTL)) --work $(GATING_BUILD)/counts --out $(GATING_COUNTS)
+	$(GATING_CHECK) $(call gating_sources,$(GATING_RTL)) --work $(GATING_BUILD)/accesses --runs $(SAMPLES_RUN) --no-scan
 
 # BAD INPUTS
 # Each copy in tests/cases/gating stands in for its RTL file, and the checks
@@ -58,18 +55,24 @@ define gating_shut
 	  --runs $(SAMPLES_RUN) --plusargs +gating_shut=$(1) --no-scan,$(2),$(GATING_BUILD)/fails/shut_$(1).txt)
 endef
 
-# $(1) the case, $(2) the sed script that damages the level's table, none
-# for a missing table, $(3) the message
-define gating_table
+# $(1) the case, $(2) the run, $(3) the check's own options, $(4) the message,
+# whose commas are written $(gating_comma)
+gating_comma := ,
+define gating_figures
+	$(call expect_failure,$(GATING_CHECK) $(3) $(call gating_sources,$(GATING_RTL)) --work $(GATING_BUILD)/fails/$(1) \
+	  --runs $(2) --no-scan,$(4),$(GATING_BUILD)/fails/$(1).txt)
+endef
+
+# $(1) the case, $(2) the sed script that damages a copy of the figure table
+define gating_figure_copy
 	@mkdir -p $(GATING_BUILD)/fails
-	$(if $(2),sed '$(2)' $(GATING_COUNTS) > $(GATING_BUILD)/fails/$(1).tsv,rm -f $(GATING_BUILD)/fails/$(1).tsv)
-	$(if $(2),! cmp -s $(GATING_COUNTS) $(GATING_BUILD)/fails/$(1).tsv)
-	$(call expect_failure,$(GATING_RUN) --counts $(GATING_BUILD)/fails/$(1).tsv $(call gating_sources,$(GATING_RTL)) \
-	  --work $(GATING_BUILD)/fails/$(1) --runs +test=twiddle --no-scan,$(3),$(GATING_BUILD)/fails/$(1).txt)
+	sed '$(2)' $(GATING_FIGURES) > $(GATING_BUILD)/fails/$(1).tsv
+	! cmp -s $(GATING_FIGURES) $(GATING_BUILD)/fails/$(1).tsv
 endef
 
 # twenty-one damaged copies of the RTL, each idle gate held shut for two
-# edges that its enable asked for, then four damaged count tables
+# edges that its enable asked for, then two figures raised by one, the figure
+# table missing, with a line that does not parse and without an event
 gating-fails:
 	$(call gating_mutant,rtl/register_file.sv,register_file_no_read_pipeline.sv,+test=twiddle,mismatches with the reference)
 	$(call gating_mutant,rtl/register_file.sv,register_file_writes_only.sv,+test=twiddle,mismatches with the reference)
@@ -96,7 +99,10 @@ gating-fails:
 	$(call gating_shut,bank_address,mismatches with the reference)
 	$(call gating_shut,capture,mismatches with the reference)
 	$(call gating_shut,register_file,mismatches with the reference)
-	$(call gating_table,table_missing,,cannot read the enable count table)
-	$(call gating_table,table_unparsed,s/^+test=twiddle\tWS0\t[0-9]*/+test=twiddle\tWS0\tmany/,unparsed line: +test=twiddle)
-	$(call gating_table,table_no_sram,/^+test=twiddle\tWS4\t/d,WS4 has no row in)
-	$(call gating_table,table_no_run,/^+test=twiddle\t/d,the run has no rows in)
+	$(call gating_figures,figure_twiddle_read,+test=twiddle,--figure twiddle_read:TW0:2:0,enable counts: TW0 chip enable high in 809 cycles$(gating_comma) 1$(gating_comma)356 by the rules)
+	$(call gating_figures,figure_block,$(SAMPLES_RUN),--figure block:WS0:6017:3072,enable counts: WS0 chip enable high in 6$(gating_comma)016 cycles$(gating_comma) 6$(gating_comma)017 by the rules)
+	$(call gating_figures,figures_missing,+test=twiddle,--figures $(GATING_BUILD)/fails/absent.tsv,cannot read the figure table)
+	$(call gating_figure_copy,figures_unparsed,s/^twiddle_pair\t2\tTW0 TW1\t1/twiddle_pair\t2\tTW0 TW1\tone/)
+	$(call gating_figures,figures_unparsed,+test=twiddle,--figures $(GATING_BUILD)/fails/figures_unparsed.tsv,unparsed line: twiddle_pair)
+	$(call gating_figure_copy,figures_no_event,/^twiddle_read\t/d)
+	$(call gating_figures,figures_no_event,+test=twiddle,--figures $(GATING_BUILD)/fails/figures_no_event.tsv,the rules do not give this run's counts)

@@ -630,6 +630,54 @@ module gating_tb;
     end
   end
 
+  // PORT EVENTS
+  // What the SRAM access rules are applied to, read at the design's ports
+  // alone and printed with the core edge that sampled them: accepted beats,
+  // low samples of rst_n, estimate_valid, and on bus edges the handshakes,
+  // the responses as they appear and low samples of s_axi_aresetn. A bus
+  // edge is one after a core cycle with axi_phase high.
+  longint port_edge = 0;
+  bit     port_bus_before = 1'b1;
+  bit     port_irregular = 1'b0;
+  bit     port_bvalid = 1'b0;
+  bit     port_rvalid = 1'b0;
+
+  always @(posedge bench.dut.clk) begin
+    bit bus;
+
+    port_edge++;
+    bus = bench.dut.axi_phase === 1'b1;
+    if (bus == port_bus_before && !port_irregular) begin
+      port_irregular = 1'b1;
+      $display("gating port: %0d irregular", port_edge);
+    end
+    port_bus_before = bus;
+
+    if (bench.dut.rst_n !== 1'b1)
+      $display("gating port: %0d rst_n %0d", port_edge, bus);
+    if (bench.dut.sample_valid === 1'b1 && bench.dut.sample_ready === 1'b1)
+      $display("gating port: %0d beat", port_edge);
+    if (bench.dut.estimate_valid === 1'b1)
+      $display("gating port: %0d estimate_valid", port_edge);
+
+    if (bus) begin
+      if (bench.dut.s_axi_aresetn !== 1'b1)
+        $display("gating port: %0d aresetn", port_edge);
+      if (bench.dut.s_axi_awvalid === 1'b1 && bench.dut.s_axi_awready === 1'b1)
+        $display("gating port: %0d aw %03h", port_edge, bench.dut.s_axi_awaddr);
+      if (bench.dut.s_axi_wvalid === 1'b1 && bench.dut.s_axi_wready === 1'b1)
+        $display("gating port: %0d w %08h %h", port_edge, bench.dut.s_axi_wdata, bench.dut.s_axi_wstrb);
+      if (bench.dut.s_axi_arvalid === 1'b1 && bench.dut.s_axi_arready === 1'b1)
+        $display("gating port: %0d ar %03h", port_edge, bench.dut.s_axi_araddr);
+      if (bench.dut.s_axi_bvalid === 1'b1 && !port_bvalid)
+        $display("gating port: %0d b %0d", port_edge, bench.dut.s_axi_bresp);
+      if (bench.dut.s_axi_rvalid === 1'b1 && !port_rvalid)
+        $display("gating port: %0d r %0d %08h", port_edge, bench.dut.s_axi_rresp, bench.dut.s_axi_rdata);
+      port_bvalid = bench.dut.s_axi_bvalid === 1'b1;
+      port_rvalid = bench.dut.s_axi_rvalid === 1'b1;
+    end
+  end
+
   // FORCED SHUT WINDOW
   // +gating_shut=UNIT holds the output of the gated copy's idle gate in that
   // unit low, once the gate has passed +gating_shut_at edges outside core
