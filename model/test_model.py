@@ -178,9 +178,9 @@ def test_cases(figures):
         if os.system(f"{sys.executable} {generator} --out {scratch} > /dev/null") != 0:
             return False
         # The own checks' inputs, the spare check's small layout, the gating
-        # checks' cases and the power checks' writer share the folder, each
-        # with a writer of its own.
-        compare = filecmp.dircmp(folder, scratch, ignore=["checks", "spares", "gating", "power"])
+        # checks' cases, the power checks' writer and sign-off's fault patches
+        # share the folder, each with a writer of its own.
+        compare = filecmp.dircmp(folder, scratch, ignore=["checks", "spares", "gating", "power", "faults"])
         stale = compare.left_only + compare.right_only + compare.diff_files
         for name in compare.common_dirs:
             sub = compare.subdirs[name]

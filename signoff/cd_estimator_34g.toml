@@ -32,3 +32,18 @@ reason = "scan flops are swapped in and stitched into 16 chains by placement, af
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "byte-address bits below the 32-bit register word, which the interface ignores"
+
+# Two survivors of the mutant draw that the locked bench cannot see: each adds
+# SRAM reads that change no result, and the enable counts of the gating check
+# must catch it on a short run of its own.
+[[fault]]
+name = "ws4_extra_read"
+patch = "tests/cases/faults/ws4_read.patch"
+command = "make gating-accesses LEVEL=cd_estimator_34g"
+says = "enable counts: WS4 chip enable high in"
+
+[[fault]]
+name = "cap4_enabled_in_search"
+patch = "tests/cases/faults/cap4_search.patch"
+command = "make gating-accesses LEVEL=cd_estimator_34g"
+says = "enable counts: CAP4 chip enable high in"
