@@ -227,9 +227,8 @@ proc branch_window {branch corner} {
 # Pads every branch until the middles of their windows meet that of the
 # latest, SRAMs lead ahead of it. A pad's delay is guessed first and then
 # taken from what the last round's pads gave.
-proc balance_branches {branches corner pad_cell unit lead rounds} {
+proc balance_branches {branches corner pad_cell unit lead rounds {target ""} {floor_registers 0}} {
   set added {}
-  set target ""
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     set middles {}
@@ -251,7 +250,10 @@ proc balance_branches {branches corner pad_cell unit lead rounds} {
         set gained [expr {$middle - [dict get $added $key before]}]
         set unit_here [expr {max(4.0, $gained / [dict get $added $key count])}]
       }
-      set count [expr {int(floor(($aim - $middle) / $unit_here + 0.5))}]
+      # Copies balanced on their own stop short of the aim rather than pass
+      # it, since the SRAMs lead them anyway.
+      set half [expr {$floor_registers && [dict get $branch kind] ne "sram" ? -0.3 : 0.5}]
+      set count [expr {int(floor(($aim - $middle) / $unit_here + $half))}]
       if {$count > 0} {
         pad_branch $key [dict get $branch root] $count $pad_cell
         dict set added $key [list before $middle count $count]
@@ -263,6 +265,142 @@ proc balance_branches {branches corner pad_cell unit lead rounds} {
       break
     }
   }
+}
+
+# The clock gates below a branch root, through buffers and inverters
+proc branch_copies {branch} {
+  set copies {}
+  set nets [list [[root_output [dict get $branch root]] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {![$term isInputSignal]} {
+          continue
+        }
+        if {[string match ICG* $master] && [[$term getMTerm] getName] eq "CLK"} {
+          lappend copies $inst
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $copies
+}
+
+# Takes every pad of the balance out of the tree again
+proc strip_pads {} {
+  set block [ord::get_db_block]
+  set pads [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clock_pad_*]
+  foreach name $pads {
+    set pad [$block findInst $name]
+    set input [[$pad findITerm A] getNet]
+    set output [[$pad findITerm Y] getNet]
+    foreach term [$output getITerms] {
+      if {[$term getInst] ne $pad} {
+        $term disconnect
+        $term connect $input
+      }
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output
+  }
+  return [llength $pads]
+}
+
+# Balances each copy of a clock gate as a branch of its own. Pads go in
+# twice: the first pass shows where the copies stand once their pads load
+# the tree, and the second aims below the latest copy that took no pad of
+# its own in the first by the given margin.
+proc balance_copies {branches corner pad_cell unit lead rounds below} {
+  set split [balance_copies_at $branches $corner $pad_cell $unit $lead $rounds ""]
+  estimate_parasitics -placement
+  set natural {}
+  set block [ord::get_db_block]
+  dict for {key branch} $split {
+    if {[dict get $branch kind] eq "sram" || [$block findInst clock_pad_${key}_0] ne "NULL"} {
+      continue
+    }
+    lassign [branch_window $branch $corner] early late
+    lappend natural [expr {($early + $late) / 2}]
+  }
+  set latest [tcl::mathfunc::max {*}$natural]
+  puts [format "clock: %d pads taken out, the latest copy without a pad stands at %.1f ps" [strip_pads] $latest]
+  balance_copies_at $branches $corner $pad_cell $unit $lead $rounds [expr {$latest - $below}]
+}
+
+# The pads that all copies below one root need go in at that root first, as
+# many as its latest copy needs to reach the aim, so that the copies share
+# them, and each copy then takes the rest at its own clock pin.
+proc balance_copies_at {branches corner pad_cell unit lead rounds target} {
+  set split {}
+  set parents {}
+  dict for {key branch} $branches {
+    set copies [expr {[dict get $branch kind] eq "gate" ? [branch_copies $branch] : {}}]
+    if {[llength $copies] < 2} {
+      dict set split $key $branch
+      continue
+    }
+    set index 0
+    foreach copy $copies {
+      dict set split ${key}_copy$index [list root $copy kind gate name [$copy getName]]
+      dict lappend parents $key ${key}_copy$index
+      incr index
+    }
+  }
+  estimate_parasitics -placement
+  set middles {}
+  dict for {key branch} $split {
+    lassign [branch_window $branch $corner] early late
+    dict set middles $key [expr {($early + $late) / 2}]
+  }
+  if {$target eq ""} {
+    set target [tcl::mathfunc::max {*}[dict values [dict filter $middles script {key value} {
+      expr {[dict get $split $key kind] ne "sram"}
+    }]]]
+  }
+  set shared 0
+  set parents_added {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set moved 0
+    dict for {key members} $parents {
+      set latest [tcl::mathfunc::max {*}[lmap member $members {dict get $middles $member}]]
+      set unit_here $unit
+      if {[dict exists $parents_added $key]} {
+        lassign [dict get $parents_added $key] before count
+        set unit_here [expr {max(4.0, ($latest - $before) / $count)}]
+      }
+      set count [expr {int(floor(($target - $latest) / $unit_here))}]
+      if {$count > 0} {
+        pad_branch $key [dict get $branches $key root] $count $pad_cell
+        if {![dict exists $parents_added $key]} {
+          dict set parents_added $key [list $latest $count]
+        } else {
+          lassign [dict get $parents_added $key] before total
+          dict set parents_added $key [list $before [expr {$total + $count}]]
+        }
+        incr moved $count
+      }
+    }
+    incr shared $moved
+    if {!$moved} {
+      break
+    }
+    estimate_parasitics -placement
+    dict for {key members} $parents {
+      foreach member $members {
+        lassign [branch_window [dict get $split $member] $corner] early late
+        dict set middles $member [expr {($early + $late) / 2}]
+      }
+    }
+  }
+  puts [format "clock: %d pads shared at the roots of gate copies, aiming at %.1f ps" $shared $target]
+  balance_branches $split $corner $pad_cell $unit $lead $rounds $target 1
+  return $split
 }
 
 # Instances of the clock network below a net, clock gates included

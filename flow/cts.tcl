@@ -214,6 +214,13 @@ foreach pair $sram_gates {
   $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
   $gate setLocation [dbu [expr {$x + 3 * $side}]] [dbu $y]
   $gate setPlacementStatus PLACED
+  # A level may give each gate a buffer of its own at the tap, so that the
+  # wire up to the SRAM loads that buffer rather than the spine.
+  if {[info exists sram_gate_root]} {
+    set feed [clock_net clock_sram_feed_$key]
+    clock_buffer clock_sram_root_$key $sram_gate_root $tap_x [expr {$spine_y + 2 * $row_height}] $tap_net $feed
+    set tap_net $feed
+  }
   [$gate findITerm CLK] connect $tap_net
   [[$gate findITerm GCLK] getNet] setSigType CLOCK
   # The tie cell of the gate's test input was placed beside the gate's old
@@ -239,7 +246,16 @@ set pad_cell BUFx2_ASAP7_75t_L
 if {![info exists sram_lead]} {
   set sram_lead 40.0
 }
-balance_branches $branches ss $pad_cell 20.0 $sram_lead 3
+# A level may balance each copy of a large clock gate on its own, where the
+# copies of one gate spread too far for one pad count at their common root.
+if {[info exists balance_gate_copies] && $balance_gate_copies} {
+  if {![info exists copy_aim_below]} {
+    set copy_aim_below 0.0
+  }
+  set branches [balance_copies $branches ss $pad_cell 20.0 $sram_lead 3 $copy_aim_below]
+} else {
+  balance_branches $branches ss $pad_cell 20.0 $sram_lead 3
+}
 report_branches $branches ss
 
 # The tree is kept as built by the repairs below

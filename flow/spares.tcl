@@ -224,7 +224,7 @@ proc spare_fill {centres width height} {
 # Creates every cluster with its tie cells and nets, inputs tied and outputs
 # open, each cell placed near its cluster's centre for the legalizer
 proc insert_spares {} {
-  global spare_prefix spare_cluster spare_tie spare_tie_fanout spare_rows spare_clusters
+  global spare_prefix spare_cluster spare_tie spare_tie_fanout spare_rows spare_clusters spare_corridor_clusters
   set db [ord::get_db]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -280,7 +280,13 @@ proc insert_spares {} {
   set number 0
   set core_lx [expr {[$core_box xMin] / double($dbu)}]
   set core_ly [expr {[$core_box yMin] / double($dbu)}]
-  foreach centre [spare_fill [spare_grid $cluster_width $cluster_height] $cluster_width $cluster_height] {
+  # A level may add clusters inside a corridor, where cells that only the
+  # corridor holds are otherwise out of reach.
+  set centres [spare_grid $cluster_width $cluster_height]
+  if {[info exists spare_corridor_clusters]} {
+    lappend centres {*}$spare_corridor_clusters
+  }
+  foreach centre [spare_fill $centres $cluster_width $cluster_height] {
     lassign $centre x y
     set first_row [expr {int(round(($y - $cluster_height / 2.0 - $core_ly) / $row_height))}]
     set nets {}

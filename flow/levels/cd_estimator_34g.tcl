@@ -48,6 +48,21 @@ set pin_table flow/levels/cd_estimator_34g_pins.tsv
 # was 66.7 ps, and insertion 323.7 ps.
 set gate_cell_size 16.0
 
+# CLOCK BALANCE
+# The copies of a lane gate stand up to 165 um apart below one branch root,
+# so one pad count at that root left release 1.5's copies of lane 2 between
+# 253.5 and 317.6 ps at SS and those of the sequencer's gate up to 333.0 ps.
+# Each copy is balanced on its own, and the copies aim 10 ps below the
+# latest one without a pad, because the routed tree gives those long
+# unpadded branches about 12 ps less than placement's estimate and the pad
+# chains a few ps more. The SRAMs lead by 30 ps, since the registers no
+# longer spread around the aim. Each SRAM gate has a buffer of its own at
+# its tap, which drives the wire up to the gate.
+set balance_gate_copies 1
+set copy_aim_below 10.0
+set sram_lead 30.0
+set sram_gate_root BUFx4_ASAP7_75t_SL
+
 # PORT REGISTERS
 # Sign-off allows the registers on port paths 5% of the period from their
 # mean arrival, 44.25 ps at 885 ps. With the gate copies above, the last
@@ -57,30 +72,6 @@ set gate_cell_size 16.0
 set port_register_window 30.0
 set port_pad_cell BUFx2_ASAP7_75t_L
 set port_pad_delay 19.0
-
-# CLOSURE STUDY
-# The attempts that the grade's closure compared, which LAYOUT_CLOSURE
-# selects in place of the settings below. Their spare count is left open.
-set closure_study {
-  density_60  {place_density 0.60 spare_count_open 1}
-  pin_room_45 {pin_edge_room 4.5 spare_count_open 1}
-  pin_room_60 {pin_edge_room 6.0 spare_count_open 1}
-  open        {spare_count_open 1}
-  routes_95   {place_routing_target 0.95 spare_count_open 1}
-  routes_90   {place_routing_target 0.90 spare_count_open 1}
-  band_10_60  {store_edge_band {10.0 60} spare_count_open 1}
-  band_20_70  {store_edge_band {20.0 70} spare_count_open 1}
-  gates_24    {gate_cell_size 24.0 spare_count_open 1}
-  gates_12    {gate_cell_size 12.0 spare_count_open 1}
-}
-if {[info exists ::env(LAYOUT_CLOSURE)]} {
-  dict for {name value} [dict get $closure_study $::env(LAYOUT_CLOSURE)] {
-    set $name $value
-  }
-}
-if {![info exists spare_count_open]} {
-  set spare_clusters 112
-}
 
 # HOLD REPAIR
 # The four-lane block's guards, 320 ps at FF and 260 ps at TT, protect the
@@ -99,3 +90,35 @@ set store_edge_band {6.0 75}
 # above, a scan output's buffer in the south corridor ended 41.1 um from the
 # nearest cluster.
 set spare_fill_reach 31.0
+# Clusters inside the corridors, under WS2 and WS6 in the south one and under
+# WS3 in the north one. Only the corridor holds the port buffers there, and
+# release 1.5's output5155 ended 39.9 um from the nearest cluster above it.
+set spare_corridor_clusters {{127.5 7.0} {231.0 7.0} {124.0 189.5}}
+
+# CLOSURE STUDY
+# The attempts that the grade's closure compared, and the two layouts of
+# release 1.6 that show the tree's margin under a changed placement
+# (routes_93, routes_97), which LAYOUT_CLOSURE puts over the settings above.
+# Their spare count is left open, so none of them can be signed off.
+set closure_study {
+  density_60  {place_density 0.60 spare_count_open 1}
+  pin_room_45 {pin_edge_room 4.5 spare_count_open 1}
+  pin_room_60 {pin_edge_room 6.0 spare_count_open 1}
+  open        {spare_count_open 1}
+  routes_95   {place_routing_target 0.95 spare_count_open 1}
+  routes_90   {place_routing_target 0.90 spare_count_open 1}
+  band_10_60  {store_edge_band {10.0 60} spare_count_open 1}
+  band_20_70  {store_edge_band {20.0 70} spare_count_open 1}
+  gates_24    {gate_cell_size 24.0 spare_count_open 1}
+  gates_12    {gate_cell_size 12.0 spare_count_open 1}
+  routes_93   {place_routing_target 0.93 spare_count_open 1}
+  routes_97   {place_routing_target 0.97 spare_count_open 1}
+}
+if {[info exists ::env(LAYOUT_CLOSURE)]} {
+  dict for {name value} [dict get $closure_study $::env(LAYOUT_CLOSURE)] {
+    set $name $value
+  }
+}
+if {![info exists spare_count_open]} {
+  set spare_clusters 109
+}
