@@ -376,3 +376,16 @@ port-buffers-fails: $(LAYOUT_RESULTS)/4_place.odb
 	grep -H '^input sample_valid drives .*, no buffer or inverter$$' $(PORT_BUFFERS_BAD)/sample_valid.log
 	$(call port_buffers_remove,s_axi_rvalid)
 	grep -H '^output s_axi_rvalid shares its driver .* with ' $(PORT_BUFFERS_BAD)/s_axi_rvalid.log
+
+# MARGIN LAYOUTS
+# The level again under closure study names that change its placement, each
+# in a folder of its own from the level's synthesized netlist, with its
+# routing picture. They show how far the tree's figures move with the
+# placement, and their open spare count keeps any of them from sign-off.
+MARGIN_LAYOUTS ?= routes_93 routes_97
+.PHONY: margin-layouts
+margin-layouts: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
+	$(foreach name,$(MARGIN_LAYOUTS),LAYOUT_CLOSURE=$(name) $(MAKE) --no-print-directory \
+	  final layout-views clock-report-final routing-picture \
+	  FLOW_DIR=$(BUILD)/margin/$(name)/flow STAMPS=$(BUILD)/margin/$(name)/stamps \
+	  LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) PICTURE_PREFIX=$(PICTURE_PREFIX)margin_$(name)_ &&) true
