@@ -261,6 +261,6 @@ ci-grade:
 	$(MAKE) --no-print-directory ci-placed ci-function LEVEL=$(CI_GRADE) CI_FUNCTION_CHECKS=$(CI_GRADE_CHECKS)
 
 ci-placed: synth place layout-check layout-check-fails constrained-check equiv
-	$(MAKE) --no-print-directory check-spares SPARES_DEF=$(FLOW_DIR)/4_place.def \
+	$(MAKE) --no-print-directory check-spares check-spares-fails SPARES_DEF=$(FLOW_DIR)/4_place.def \
 	  SPARES_NETLIST=$(FLOW_DIR)/4_place.v SPARES_CHAINS=$(FLOW_DIR)/scan_chains.txt
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.def --out $(CI_OUT)/early

@@ -191,9 +191,10 @@ SPARES_FAILS ?= $(CHECKS_BUILD)/spares_fails
 SPARES_CASE := tests/cases/spares
 SPARE_CHECK = python3 checks/spare_check.py --settings $(SPARES_SETTINGS) --lef $(CHECK_LEFS)
 # the one file of SPARES_SETTINGS that sets $(1)
-spares_holder = $(shell grep -l '^set $(1) ' $(SPARES_SETTINGS))
+spares_holder = $(shell grep -l '^ *set $(1) ' $(SPARES_SETTINGS))
 SPARES_COUNT_FILE = $(call spares_holder,spare_clusters)
 SPARES_RECIPE_FILE = $(call spares_holder,spare_cluster)
+SPARES_SPOTS_FILE = $(call spares_holder,spare_corridor_clusters)
 BREAK_SPARES = python3 checks/break_spares.py --def $(SPARES_DEF) --netlist $(SPARES_NETLIST) \
   --chains $(SPARES_CHAINS) --settings $(SPARES_SETTINGS)
 # $(1) the damaged copy's folder under SPARES_FAILS
@@ -225,7 +226,7 @@ check-spares-fails:
 	$(call expect_failure,$(SPARE_CHECK) $(call spares_copy,scan),spare_0_flop_0 is the first flop of scan chain,$(SPARES_FAILS)/scan.txt)
 	$(BREAK_SPARES) --damage moved --cell spare_0_xor2_0 --out $(SPARES_FAILS)/moved
 	$(call expect_failure,$(SPARE_CHECK) $(call spares_copy,moved),spare_0_xor2_0 lies in the soft placement blockage,$(SPARES_FAILS)/moved.txt)
-	sed '/^set spare_clusters /d' $(SPARES_COUNT_FILE) > $(SPARES_FAILS)/no_count.tcl
+	sed 's/^\( *\)set spare_clusters /\1set spare_clusters_removed /' $(SPARES_COUNT_FILE) > $(SPARES_FAILS)/no_count.tcl
 	sed -E 's/^( *flop +[A-Za-z0-9_]+) +[0-9]+ *$$/\1 two/' $(SPARES_RECIPE_FILE) > $(SPARES_FAILS)/garbled.tcl
 	! cmp -s $(SPARES_RECIPE_FILE) $(SPARES_FAILS)/garbled.tcl
 	grep -h '^set spare_reach ' $(SPARES_SETTINGS) > $(SPARES_FAILS)/again.tcl
@@ -237,6 +238,19 @@ check-spares-fails:
 	  --def $(SPARES_DEF) --netlist $(SPARES_NETLIST) --chains $(SPARES_CHAINS),spare_reach is set in both,$(SPARES_FAILS)/again.txt)
 	$(call expect_failure,$(SPARE_CHECK) --def $(SPARES_FAILS)/absent.def --netlist $(SPARES_NETLIST) \
 	  --chains $(SPARES_CHAINS),cannot read,$(SPARES_FAILS)/absent.txt)
+	$(if $(SPARES_SPOTS_FILE),$(spares_spot_cases))
+
+# A level with clusters at corridor spots: its settings without the spots, so
+# that those clusters stand in a corridor, and with a spot that is no pair
+define spares_spot_cases
+	sed '/^set spare_corridor_clusters /d' $(SPARES_SPOTS_FILE) > $(SPARES_FAILS)/no_spots.tcl
+	sed 's/^set spare_corridor_clusters .*/set spare_corridor_clusters {{127.5 south}}/' $(SPARES_SPOTS_FILE) \
+	  > $(SPARES_FAILS)/bad_spot.tcl
+	$(call expect_failure,$(patsubst $(SPARES_SPOTS_FILE),$(SPARES_FAILS)/no_spots.tcl,$(SPARE_CHECK)) --def $(SPARES_DEF) \
+	  --netlist $(SPARES_NETLIST) --chains $(SPARES_CHAINS),corridor,$(SPARES_FAILS)/no_spots.txt)
+	$(call expect_failure,$(patsubst $(SPARES_SPOTS_FILE),$(SPARES_FAILS)/bad_spot.tcl,$(SPARE_CHECK)) --def $(SPARES_DEF) \
+	  --netlist $(SPARES_NETLIST) --chains $(SPARES_CHAINS),cannot parse spare_corridor_clusters,$(SPARES_FAILS)/bad_spot.txt)
+endef
 
 # The small layout in tests/cases/spares, the same as its generator writes,
 # passes and fails on each damage. With one cluster gone its cells beyond the

@@ -19,6 +19,8 @@ import layout_settings  # noqa: E402
 # within about 3.5 um of their mean, and the room lets the legalizer shift a
 # cell by a few sites or a row.
 SPREAD_ROOM = 2.0
+# how far a cluster's legalized centre may stand from its corridor spot
+CORRIDOR_SPOT_ROOM = 3.0
 PHYSICAL_CLASSES = {"CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL"}
 PLACED = {"PLACED", "FIXED", "FIRM", "COVER"}
 CONSTANT = re.compile(r"^\d*'[bB][01]$")
@@ -45,6 +47,14 @@ def read_settings(paths):
         settings[name] = found[name]
     # a split stack may have a corridor of its own at the north end
     north = found.get("north_corridor", found["south_corridor"])
+    # spots inside a corridor that the level sets aside for clusters
+    spots = []
+    if "spare_corridor_clusters" in found:
+        value, path, line = found["spare_corridor_clusters"]
+        pairs = re.findall(r"\{\s*([-0-9.]+)\s+([-0-9.]+)\s*\}", value)
+        if not pairs or re.sub(r"\{\s*[-0-9.]+\s+[-0-9.]+\s*\}", "", value).strip(" {}\n") :
+            raise CheckError(f"{path}:{line}: cannot parse spare_corridor_clusters '{value.strip()}' (x y pairs)")
+        spots = [(float(x), float(y)) for x, y in pairs]
 
     def number_of(name, kind, setting=None):
         value, path, line = setting or settings[name]
@@ -90,6 +100,7 @@ def read_settings(paths):
         "halo": number_of("macro_halo", float),
         "corridor": number_of("south_corridor", float),
         "north_corridor": number_of("north_corridor", float, north),
+        "corridor_spots": spots,
     }
 
 
@@ -562,6 +573,12 @@ def check_placement(check, settings, layout, lef, clusters, spread_bound):
         points = [centre(box) for box in boxes.values()]
         middle = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
         centres[number] = middle
+
+        # A cluster at one of the level's corridor spots may stand in that
+        # corridor and its soft blockage, and nowhere else that is kept out.
+        if any(abs(middle[0] - x) + abs(middle[1] - y) <= CORRIDOR_SPOT_ROOM for x, y in settings["corridor_spots"]):
+            areas = defaultdict(list, {area: names for area, names in areas.items()
+                                       if not area.endswith("corridor") and not area.startswith("in the soft ")})
 
         # one line a cluster and area
         for area, names in areas.items():

@@ -665,6 +665,12 @@ tie low         TIELOx1_ASAP7_75t_R     2
 - Two stretches of the south corridor, under WS2 and under WS4, have no room
   for a cluster nearer than 37.3 and 36.2 um at placement. The stores, their
   pin-edge margins and the corridor itself surround them.
+- A level may list spots inside a corridor where a cluster is placed anyway.
+  The grade lists three, under WS2 and WS6 in the south corridor and under WS3
+  in the north one, because its port buffers there ended up to 39.9 um from a
+  cluster in release 1.5. A cluster whose legalized centre lies within 3 um of
+  a listed spot may stand in that corridor and its soft blockage. Every other
+  keep-out still holds for it, and any other cluster in a corridor fails.
 - Every input is tied low through a tie cell of its own cluster, never to a
   rail, with at most 16 inputs on one tie cell, so the 25 inputs of a cluster
   take two. Outputs are left open.
