@@ -97,7 +97,19 @@ set setup_slack [corner_slack $corner max]
 unset_case_analysis [get_ports {scan_en test_mode}]
 set setup_pass [expr {$corner eq "ss" && !$port_pass && $setup_slack < $setup_target}]
 set worst [corner_slack $corner min]
-if {!$port_pass && !$setup_pass && $worst >= $target} {
+# SLEW AT SS
+# A level that sets eco_slew_margin has the drivers over the slew limit at
+# SS mended in the last pass: the hold passes see only their own corner's
+# delays, and a driver that the FF pass sized down can pass FF and fail at
+# SS on a long net.
+set slew_violators 0
+if {$corner eq "ss" && !$port_pass && [info exists eco_slew_margin]} {
+  with_output_to_variable slew_text {report_check_types -max_slew -violators -digits 1}
+  set slew_violators [regexp -all {VIOLATED} $slew_text]
+  puts "eco: $slew_violators pins over the slew limit at ss"
+}
+set slew_pass [expr {$slew_violators > 0}]
+if {!$port_pass && !$setup_pass && !$slew_pass && $worst >= $target} {
   puts [format "eco: %s worst hold slack %.1f ps meets %d ps, no change" $corner $worst $target]
   file copy -force $results/$input.odb $results/$output.odb
   file copy -force $results/$input.def $results/$output.def
@@ -132,6 +144,12 @@ if {$setup_pass} {
     -setup_margin $setup_target
   unset_case_analysis [get_ports {scan_en test_mode}]
   puts [format "eco: ss setup mended from %.1f ps" $setup_slack]
+}
+
+if {$slew_pass} {
+  repair_design -slew_margin $eco_slew_margin
+  with_output_to_variable slew_text {report_check_types -max_slew -violators -digits 1}
+  puts "eco: [regexp -all {VIOLATED} $slew_text] pins over the slew limit at ss after repair"
 }
 
 # SCAN INPUTS LEFT UNDER THE TARGET

@@ -95,6 +95,14 @@ set spare_fill_reach 31.0
 # release 1.5's output5155 ended 39.9 um from the nearest cluster above it.
 set spare_corridor_clusters {{127.5 7.0} {231.0 7.0} {124.0 189.5}}
 
+# SLEW AT SS
+# The FF hold pass sized three capture write-data drivers (rebuffer933, 940
+# and 941, each driving one bit to all five capture SRAMs) from BUFx5 down
+# to BUFx2, which left 382 to 394 ps at SS against the 320 ps limit in the
+# first record run of release 1.6. The last pass mends any driver over the
+# limit at SS, with 10% of margin for sign-off's own extraction.
+set eco_slew_margin 10
+
 # CLOSURE STUDY
 # The attempts that the grade's closure compared, and the two layouts of
 # release 1.6 that show the tree's margin under a changed placement
@@ -122,3 +130,4 @@ if {[info exists ::env(LAYOUT_CLOSURE)]} {
 if {![info exists spare_count_open]} {
   set spare_clusters 109
 }
+
