@@ -132,7 +132,9 @@ dict for {term count} $port_pads {
       -buffer_name port_pad_${name}_$pad -net_name port_pad_net_${name}_$pad
   }
 }
-if {!$port_pass} {
+# A pass run for slew alone leaves hold as it is: the repair pads narrow
+# endpoints even where none fails.
+if {!$port_pass && !($slew_pass && !$setup_pass && $worst >= $target)} {
   set guard [dict get $hold_setup_guard $corner]
   repair_timing -hold -skip_pin_swap -hold_margin [expr {$target + 4}] -setup_margin $guard
 }
