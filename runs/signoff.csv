@@ -16,18 +16,18 @@ cd_estimator,timed_endpoints,25441
 cd_estimator,wire_length_um,629767
 cd_estimator_34g,bench_hypothesis_cycles,12441
 cd_estimator_34g,bench_lanes,4
-cd_estimator_34g,cell_area_um2,6948.54
+cd_estimator_34g,cell_area_um2,6961.35
 cd_estimator_34g,core_area_um2,52039.8
 cd_estimator_34g,die_area_um2,54058.3
 cd_estimator_34g,excepted_endpoints,0
 cd_estimator_34g,exceptions,5
-cd_estimator_34g,hold_slack_ns,0.01866
+cd_estimator_34g,hold_slack_ns,0.017588
 cd_estimator_34g,period_ns,0.885
-cd_estimator_34g,power_mw,133.443
-cd_estimator_34g,setup_slack_ns,0.025918
+cd_estimator_34g,power_mw,133.678
+cd_estimator_34g,setup_slack_ns,0.021305
 cd_estimator_34g,synth_cells,38920
-cd_estimator_34g,timed_endpoints,25427
-cd_estimator_34g,wire_length_um,642557
+cd_estimator_34g,timed_endpoints,25423
+cd_estimator_34g,wire_length_um,647473
 cd_estimator_l2,bench_hypothesis_cycles,24729
 cd_estimator_l2,bench_lanes,2
 cd_estimator_l2,cell_area_um2,5000.77
