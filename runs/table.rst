@@ -48,6 +48,14 @@ run    commit    stage reached     WNS     TNS     hold    overflow  DRC    area
 32     3fe5f74   release 1.5, 34g  +25.9   0       +18.7   0         0      6,949       release.rst
 32     3fe5f74   release 1.5, l2   +42.8   0       +16.8   0         0      5,001       release.rst
 32     3fe5f74   release 1.5       +16.1   0       +14.0   0         0      6,897       release.rst
+33     25140bf   1.6, tree study   --      --      --      --        --     --          34g_margins.rst
+34     b956ab1   1.6, 34g record   +21.3   0       +17.6   0         0      6,961       34g_margins.rst
+35     4d9ddcd   1.6, margin 93    +18.6   0       +16.0   0         --     --          34g_margins.rst
+35     4d9ddcd   1.6, margin 97    +10.7   0       +19.2   0         --     --          34g_margins.rst
+36     10a28cc   release 1.6, 34g  +21.3   0       +17.6   0         0      6,961       release.rst
+36     10a28cc   release 1.6, l2   +42.8   0       +16.8   0         0      5,001       release.rst
+36     10a28cc   release 1.6       +16.1   0       +14.0   0         0      6,897       release.rst
+37     b956ab1   1.6, 34g again    +21.3   0       +17.6   0         0      6,961       34g_margins.rst
 =====  ========  ================  ======  ======  ======  ========  =====  ==========  =================
 
 Run 1 is the synthesis tool's estimate of the layout, and its hold figure is
@@ -96,3 +104,20 @@ each from a clean checkout with the release bars, followed by each level's
 hand-off; it has a row for each level. Run 29 measures the idle power, the SRAM clock
 edges of the workload and the split of sign-off's workload power on run
 28's three layouts, the baseline of release 1.5; it changes no layout.
+
+Runs 30 and 31 are release 1.5's closure and record runs, and run 32 its
+release run. Run 33 is release 1.6's study of the grade's clock tree on
+release 1.5's netlist, in a scratch worktree from commit 25140bf, each
+attempt judged at the tree stage and the promising ones through routing,
+with the flow's figures; the chosen settings routed without overflow, and
+the attempt with a fill reach of 27 um overflowed on 2 gcell edges.
+Run 34 is the grade's whole sign-off with ``--record`` at commit b956ab1
+from a clean checkout; its first try, at commit b95885b, failed the
+electrical check alone (``runs/34g_margins.rst``, The slew pass). Run 35
+is the grade's two margin layouts, with the flow's slacks and hold at FF,
+never signed off. Run 36 is release 1.6's run of all three levels at
+commit 10a28cc, each from a clean checkout with the release bars, followed
+by each level's hand-off; it has a row for each level. Run 37 repeated run
+34 in a new clean checkout after the machine's restart had emptied the
+build disk, for the integration notes and the DRC draws, and gave the
+same netlist, DEF and sign-off figures.
