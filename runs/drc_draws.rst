@@ -224,3 +224,61 @@ these four, each release run judged one draw of its own (seed 0), which was
 clean. About 58% of each die's windows, with 25 to 31% of the signal wire,
 were in none of the four further draws; the stock rules were only counted,
 and the SRAMs are black boxes.
+
+
+Release 1.6 (runs 34 and 37)
+----------------------------
+
+Release 1.6 lays the grade out again (``runs/34g_margins.rst``). Its new
+layout got four further draws, seeds 4 to 7, with ``make -j 2 drc-draws
+LEVEL=cd_estimator_34g DRC_SEEDS="4 5 6 7"``, two draws at a time on two
+cores each, in run 37's clean clone at commit b956ab1, on ``6_final.def``
+sha256 e47348958f6f, the DEF of runs 34, 36 and 37. The draws of seeds 4
+to 7 on the main working tree's build of the same DEF, made before the
+machine was restarted, gave the same counts of windows, new windows and
+union, the same wire share and no marker; their folders were lost with
+the build disk, so the table below is run 37's:
+
+.. code-block:: text
+
+    seed  drc   seconds windows  new wire % markers  stock in cuts  rules of the markers
+       4  pass     1468     112  112   38.9       0  60837   78285  none
+       5  pass     1648     112   57   42.6       0  63347   81932  none
+       6  pass     1427     112   34   41.2       0  61311   79507  none
+       7  pass     1443     112   25   41.3       0  61739   80001  none
+
+   union: 228 of the die's 560 windows (40.7%), 71.0% of the signal wire (459,422 of 647,473 um)
+   left out: 332 windows, 292 of them with signal wire; the most in 20,10 (3,827 um; the die's most: 5,304 um)
+
+No draw had a marker in a rule that sign-off judges. Each sign-off of the
+layout (runs 34, 36 and 37) judged its own draw of seed 0 as well, which was
+clean.
+
+Release 1.5's grade layout was built again at its commit 3fe5f74 in a clean
+clone (``make layout`` and its GDS; ``6_final.def`` sha256 bfcc5c927199,
+the released one), and its draws of seeds 4 to 7 were run again there for
+their window lists, since the earlier folders were gone. They gave release
+1.5's table above again: 112, 57, 33 and 23 new windows, the same wire
+shares, 225 windows in all, no marker.
+
+The two layouts share the die and its window grid, so the union is taken
+by window position: a window in it was judged on one layout or both, not
+necessarily on the new one. ``checks/drc_draws.py`` refuses draws of two
+DEFs in one table, so the union was taken from the two tables' window
+lists by a one-off script outside the project:
+
+.. code-block:: text
+
+   release 1.5, seeds 4 to 7:  225 windows
+   release 1.6, seeds 4 to 7:  228 windows
+   both:                       221 windows
+   either:                     232 of the die's 560 windows (41.4%),
+                               71.8% of the new layout's signal wire (464,857 of 647,473 um)
+
+The weight draws by shapes, and the two layouts differ little outside the
+tree, so the same seed draws nearly the same windows on both: 221 of the
+228 windows judged on the new layout had been judged on the old one, and
+the union grew by 7 windows. Further draws on other seeds, not the same
+seeds on another layout, would widen it. As before, the stock rules were
+only counted, the SRAMs are black boxes, and 328 windows with 28.2% of the
+new layout's signal wire were in no draw.
