@@ -613,3 +613,98 @@ in the grade), no deviation listed, and the FF view read at SS refused.
 Each LEF equals its previous release's. In shift mode the SRAM clock gates
 stay shut, so the SRAMs' pins have no clock in the shift views and in flat
 timing of that mode.
+
+
+34 GBd grade, release 1.6
+-------------------------
+
+Release 1.6 lays the grade out again from its release 1.5 netlist, with a
+clock tree designed for margin (``runs/34g_margins.rst``). The module,
+ports, pins, straps, outline, function, registers, ID and cycle counts do
+not change, and the four-lane block and the derivative keep release 1.5's
+layouts, so the notes above stand for them. ``make dropin-check
+LEVEL=cd_estimator_34g`` with ``DROPIN_REFERENCE`` set to release 1.5's
+grade LEF (rebuilt at commit 3fe5f74) finds the same outline, the same 296
+signal pins with one shape each and the same 50 straps on two supplies,
+so the LEF is still release 1.2's.
+
+The figures below come from run 37, which repeated the grade's record run
+34 at commit b956ab1 in a clean clone after a machine restart had emptied
+the build disk, and gave the same netlist (343fae8402ed), DEF
+(e47348958f6f) and sign-off figures. In that clone, after the sign-off,
+``make handoff handoff-fails``, ``sram-edges``, ``idle-power``,
+``search-power``, ``power-split``, ``strap-current``, ``dropin-check``,
+``flat-timing`` and ``flat-timing-fails``, each with
+``LEVEL=cd_estimator_34g``, all ended with exit 0. Every SRAM figure rests
+on the kit's typical-only view or on the specification's estimates, so
+every power, current and drop below is an estimate.
+
+==================================================  ==============  ==============  ==============  ===========
+figure                                              SS              TT              FF              source
+==================================================  ==============  ==============  ==============  ===========
+mean arrival at the core registers, balance to it   315.6 ps        242.7 ps        203.2 ps        hand-off
+mean arrival at the bus registers                   318.6 ps        241.2 ps        198.8 ps        hand-off
+insertion to core sinks with SRAMs, min to max      296.6 to 332.0  219.4 to 254.0  175.4 to 218.2  hand-off
+insertion to bus sinks, at most                     324.0 ps        247.4 ps        205.5 ps        hand-off
+skew over core sinks with SRAMs                     35.4 ps         34.6 ps         42.8 ps         hand-off
+view against layout, worst arc                      0.85 ps         0.53 ps         0.46 ps         hand-off
+worst setup and hold slack, functional mode         +21.3, +43.0    +219.9, +28.8   +260.1, +17.6   sign-off
+worst hold slack, shift mode                        +43.0           +28.8           +18.4           sign-off
+==================================================  ==============  ==============  ==============  ===========
+
+The DSP balances its ``clk`` pin against 315.6 ps at SS, 13.7 ps later
+than against release 1.4's grade (301.9 ps), since the tree now pads the
+early gate copies up towards the late ones (``runs/34g_margins.rst``). Every
+Liberty arc of the views lies within 0.85 ps of the layout (1,156 arcs a
+corner, no miss at 8 ps, no deviation listed), the FF view read at SS was
+refused with 967 misses, and the DSP's grid landed on all 100 M9 straps of
+the two instances in the wrapper.
+
+=================================================  ======================  ======================
+figure                                             release 1.6             release 1.5 (run 31)
+=================================================  ======================  ======================
+workload power at TT (sign-off, ``power_mw``)      133.7 mW                133.4 mW
+of it SRAM clock pins, kit view                    14.8 mW                 14.8 mW
+of it SRAM estimates                               97.8 mW                 97.8 mW
+of it registers, logic, clock tree                 5.7, 7.4, 4.7 mW        --
+idle power at TT                                   4.34 mW                 4.11 mW
+of it leakage, cells and SRAMs                     0.15, 2.19 mW           0.16, 2.19 mW
+of it the running tree                             1.90 mW                 1.65 mW
+of it the bus domain                               0.07 mW                 0.07 mW
+search alone, kit view                             38.4 mW                 38.1 mW
+search alone, with the SRAM estimates              136.2 mW                135.9 mW
+step when a search starts, one block               131.9 mW (188 mA)       131.8 mW (188 mA)
+step when both blocks start together               263.7 mW (377 mA)       263.7 mW (377 mA)
+current into the block on the workload, each rail  191.0 mA                190.6 mA
+current per M9 strap, ``VDD``                      1.3 to 17.9 mA          1.3 to 17.9 mA
+current per M9 strap, ``VSS``                      0.1 to 23.0 mA          0.1 to 23.1 mA
+static drop, ``VDD`` and ``VSS``                   1.98%, 1.93%            1.98%, 1.50%
+left for the DSP's grid, ``VDD`` and ``VSS``       1.02%, 1.07%            1.02%, 1.50%
+SRAM clock edges without chip enable               0 of 1,265,152 enabled  0
+=================================================  ======================  ======================
+
+The figures are taken as in section Power of release 1.5: the workload
+power is sign-off's with the SRAM estimates (6.38 and 3.72 mW an active
+macro at 885 ps), the idle and search figures the project's own at TT on
+the finished netlist, the search figure with the estimates of the 17
+active macros added (97.8 mW), the step the search's figure less the idle
+one, and the currents at the 0.7 V of TT. The running tree while the block
+waits draws 0.25 mW more than release 1.5's; the new tree has more pads
+above the idle gates, but the split was not measured pad by pad. The ``VSS`` drop rose by 0.43 points, and the
+DSP's grid now has 1.07% of the 3% on ``VSS``, close to the 1.02% on
+``VDD``; the worst point was not traced. The straps that carry most still
+lie over the working stores and the twiddle tables (x of 111 to 243 um,
+12 to 23 mA on ``VSS``). The SRAM edge count gave 133 edges with an
+unknown chip enable at the start of the run, which it does not judge, and
+no edge without one.
+
+Flat timing of two grades in the wrapper (``make flat-timing
+LEVEL=cd_estimator_34g`` on these views) equals the grade alone to 0.0 ps
+inside each block in both modes, with every endpoint constrained: setup
++14.2 ps at SS in functional mode (7.1 ps under run 37's sign-off, from
+the two extractions), hold +44.4, +29.4 and +18.5 ps at SS, TT and FF.
+The check's column headed sign-off still quotes release 1.4's grade
+figures (+31.5 ps setup at SS, set in ``flow/handoff.mk``), not run 37's;
+that column is only printed, the check compares the blocks with the block
+alone, and the figure is listed as open. ``make flat-timing-fails`` failed
+on each of its bad inputs. Every caveat of the views above applies.

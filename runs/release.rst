@@ -145,6 +145,57 @@ two-instance wrapper with every endpoint constrained in both tools. Two more
 draws of the DRC deck on the same layout (seeds 2 and 3, in the working tree)
 were clean, and the overlap of the draws was not measured.
 
+Release 1.6
+===========
+
+Release 1.6 is commit 10a28cc. It lays the 34 GBd grade out again from
+its release 1.5 netlist with a clock tree designed for margin, and holds
+each SRAM's accesses to the specification's figures per event
+(``runs/34g_margins.rst``; Verification, section Clock gating checks).
+The RTL, the testbench and its cases, the four-lane block's and the
+derivative's layouts, and every level's ports, pins, straps and outline
+are those of release 1.5.
+
+Run 36 is the release run of all three levels at commit 10a28cc, each in
+a clean clone of its own beside the other two, where the lock is judged,
+with an empty build folder and an empty home folder, on four threads each:
+``make signoff SIGNOFF_RECORD=--release`` with ``LEVEL`` unset,
+``cd_estimator_l2`` and ``cd_estimator_34g``, then ``make handoff
+handoff-fails`` with the same ``LEVEL``. Each built every stage from the
+RTL, ran the project's own checks and gave SIGNOFF PASS with the release
+bars, 30 checks each (the faults check now counts, with both faults
+caught), and each hand-off passed. The make runs took 2,603 s for the
+four-lane block, 2,338 s for the derivative and 2,684 s for the grade,
+beside each other. The netlists, DEFs and SPEFs:
+
+=====================  =============  =============  =============  ===============  ===============
+level                  1_synth.v      6_final.def    SPEF           record           same as
+=====================  =============  =============  =============  ===============  ===============
+``cd_estimator``       da0eec72072c   c6a25c136b1e   2571e2ce24e0   17 of 17         run 31
+``cd_estimator_l2``    5427f77e8f32   b78c8803c7a7   713cf2ab378b   16 of 16         run 31
+``cd_estimator_34g``   343fae8402ed   e47348958f6f   4bbae4f18891   16 of 16         run 34
+=====================  =============  =============  =============  ===============  ===============
+
+The grade's netlist is release 1.5's and its DEF and SPEF are new. Run 36's
+folders and logs were on the build disk, which a restart of the machine
+emptied after the run; its verdicts, check counts, times and hashes above
+were read from them before then, and no longer stand as files. Run 37
+repeated the grade's record run 34 at commit b956ab1 in a clean clone
+afterwards, with the same hashes and sign-off figures, and its sign-off
+excerpt is in ``runs/34g_margins.rst`` (Sign-off). The four-lane block's
+and the derivative's layouts are run 31's, whose excerpts are under
+Release 1.5 above.
+
+The hand-off checks passed at every level in run 36. For the grade, run 37
+repeated them: 296 LEF pins with no miss, 1,156 Liberty arcs a corner with
+no miss at 8 ps (the worst within 0.85 ps of the layout), the FF view read
+at SS refused with 967 misses, the DSP's grid on all 100 M9 straps of both
+instances, and its LEF equal to release 1.5's (``make dropin-check``).
+
+CI (``.ci/run``, a clean clone of commit 10a28cc with an empty home
+folder) passed in 811 s, after the restart; the result of an earlier CI
+run of the same commit, started beside run 36, was lost with the restart.
+
 Release 1.5
 ===========
 
