@@ -323,3 +323,34 @@ P5     lesser      An idle target of 5 mW lies within the estimate's error.    T
                                                                                figure is split into leakage, running tree and
                                                                                bus domain.
 =====  ==========  ==========================================================  ===============================================  ===========================================
+
+Margins before tape-out
+-----------------------
+
+A reading of the plan for release 1.6 (the grade's tree designed for margin,
+and SRAM accesses checked against the specification), against the
+requirements, the locked limits and bench, sign-off's rules for benches and
+mutants, and the released flow and count tables. It found three serious
+faults and three lesser ones, and the plan was changed for each.
+
+=====  ==========  ==========================================================  ===============================================  ===========================================
+id     severity    failing case                                                fix                                              covered by
+=====  ==========  ==========================================================  ===============================================  ===========================================
+M1     serious     No bench edit can catch the two survivors. Sign-off         The bench stays locked. The count check stays    sign-off's faults check at every level
+                   forbids a bench that looks inside the design, and no port   in the lockstep check, and each survivor is a    (``ws4_extra_read``,
+                   shows an extra working-store read or CAP4 enabled in a      fault of each level's sign-off configuration.    ``cap4_enabled_in_search``)
+                   search.
+M2     serious     A formula of the case alone misses most runs' counts: two   The specification gives counts per event, and    ``make gating`` at both lane counts and
+                   seeds write CAP1 304 and 305 times, a reset mid-search and  the check takes its events from the ports.       in the grade; the figure cases of
+                   twiddle loading differ by lane count and table.                                                              ``make gating-fails``
+M3     serious     A fix in the shared tree scripts moves the four-lane and    Every change is a setting of the grade's level   the rebuild of both levels through routing
+                   derivative trees, which CI cannot see before sign-off.      file, and both levels are rebuilt through        with run 31's hashes (``runs/34g_margins``)
+                                                                               routing after any change under ``flow/``.
+M4     lesser      Sign-off's own skew figure counts other sinks and can read  Both figures are given, with their sinks,         ``runs/34g_margins``, section Two measures
+                   higher than the project's, so a 5 ps margin on one may be   extraction and derate; the margin is held on
+                   none on the other.                                          the project's measure, the specification's.
+M5     lesser      Margin layouts held only to the limits would pass a tree    Both margin layouts must meet the margin rule.   ``make margin-layouts`` (run 35)
+                   that spends its margin.
+M6     lesser      The release run's record check compares with run 31's       The grade is signed off with ``--record`` at     run 34; the integration notes of the grade
+                   grade rows, and the notes would describe the old layout.    its candidate commit and its notes redone.
+=====  ==========  ==========================================================  ===============================================  ===========================================
