@@ -372,6 +372,14 @@ and the project's own checks in the same make run:
    scan chains: 16, 357 to 358 flops
    hold groups: 0 groups under 10 ps
 
+After the sign-off, ``make revision-test revision-test-fails
+LEVEL=cd_estimator_34g`` in run 37's clone raised the metal revision on a
+copy of the finished database in 99 s: 1 bit changed, 2 pins moved, 2
+nets routed again, every cell kept, the ID read back as 0xCDE1_0104, and
+the flow's timing unchanged by it (setup +12.3 ps at SS, hold +18.5 ps at
+FF, on the flow's own extraction); it failed on the moved cell and on the
+unchanged revision.
+
 Its record check is not applicable, since ``--record`` writes the record:
 14 figures of the grade replaced release 1.5's rows of
 ``runs/signoff.csv`` (commit 10a28cc). The netlist is release 1.5's
