@@ -43,10 +43,12 @@ R + 6      RVALID, RDATA and RRESP (bus edge)
 =========  =========================================================
 
 AWREADY and WREADY are low while a write is held or its response is
-waiting, and ARREADY is low from an accepted read to its RREADY. A twiddle
-word is written on the core edge after the bus edge on which its odd entry
-acts, and a memory read is issued one edge later, so the register file's own
-memory accesses never meet.
+waiting, and ARREADY is low from an accepted read to its RREADY. Otherwise
+all three are high, outside either reset, so an idle slave takes a transfer
+on the first bus edge on which it is offered. A twiddle word is written on
+the core edge after the bus edge on which its odd entry acts, and a memory
+read is issued one edge later, so the register file's own memory accesses
+never meet.
 
 Registers
 ---------
@@ -56,10 +58,12 @@ Bits outside a register's field read as 0, so GRID_START reads back as its
 cases open, which we resolve as follows:
 
 - A write to a read-only register (ID, STATUS, ESTIMATE, EVALUATIONS,
-  LAST_DISPERSION, LAST_COST, BEST_COST or MEM_DATA) is ignored with OKAY,
-  while idle. MEM_DATA is refused like every memory access while capturing
-  or searching.
-- A write of CONTROL with neither bit set is accepted and does nothing.
+  LAST_DISPERSION, LAST_COST, BEST_COST or MEM_DATA) with all four strobes
+  is ignored with OKAY, while idle. MEM_DATA is refused like every memory
+  access while capturing or searching.
+- A write of CONTROL with neither bit set is accepted and does nothing while
+  idle; while capturing or searching it gets SLVERR, as every CONTROL write
+  does.
 - MEM_ADDRESS memory numbers 13 to 15 select no memory. MEM_DATA then reads as
   0 with OKAY.
 
@@ -68,8 +72,11 @@ values for 1550 nm and 64 GSa/s.
 
 CONTROL with both bits set starts the capture, and the search starts in the
 cycle after the capture's last write. STATUS shows busy without a gap
-between the two, and shows searching from then on. The record is marked
-invalid when a capture starts and valid when its last beat is written.
+between the two, and shows searching from then on. Busy and searching fall
+on the edge that raises ``estimate_valid``, and capturing on the edge that
+writes the last beat. Accesses that busy refuses are taken from the next
+edge. The record is marked invalid when a capture starts and valid when its
+last beat is written.
 
 Core reset
 ----------
@@ -79,8 +86,8 @@ the next bus edge takes, or the bus edge itself when ``rst_n`` is low on it.
 That bus edge raises ``bus_hold``, which holds AWREADY, WREADY and ARREADY
 low from then on. ``core_reset`` rises on the following bus edge, so the core
 flops reset on every core edge of the next bus cycle. At each later bus edge
-``core_reset`` stays high if ``rst_n`` was sampled low at any edge of the
-bus cycle just ended, and otherwise falls together with ``bus_hold``.
+``core_reset`` stays high if ``rst_n`` was sampled low on that bus edge or
+on the core edge before it, and otherwise falls together with ``bus_hold``.
 From release 1.1 ``bus_hold`` is clocked by ``axi_clk`` with the same
 bus-edge enable, so it changes on the same edges, and the tables below hold
 for both releases.
@@ -159,10 +166,12 @@ into registered 32-bit halves that are combined in the next cycle. Ties go to th
 both on the grid and in the final choice, and the grid minimum stays a
 candidate while ``(m - a) mod 2^20 <= (b - a) mod 2^20``.
 
-LAST_DISPERSION, LAST_COST and the internal count of evaluations change at
-the end of each hypothesis. ESTIMATE, BEST_COST and EVALUATIONS are loaded
-together on the edge that raises ``estimate_valid`` for one cycle and sets
-IRQ_STATUS.DONE. A clear of DONE on that same edge loses to the new event.
+LAST_DISPERSION, LAST_COST and the internal count of evaluations change on
+the edge that samples the transform's ``done``, which ends WAIT. ESTIMATE,
+BEST_COST and EVALUATIONS are loaded together on the edge that raises
+``estimate_valid`` for one cycle. IRQ_STATUS.DONE is set on the next edge,
+on which ``estimate_irq`` rises, and a clear of DONE acting on that edge
+loses to the new event.
 
 Memory owners
 -------------

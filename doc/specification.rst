@@ -846,10 +846,11 @@ and the flops loading at the edge named.
 2 to 5                                    2                       4                    8
 ========================================  ======================  ===================  ============
 
-The core reset lasts one bus cycle, and another for each bus cycle in which
-``rst_n`` is sampled low. A transfer whose address and data were taken before
-the hold completes, and the first transfer after the reset can be accepted at
-the bus edge after the one that ends it. The bench runs ``reset_bus`` and
+The core reset lasts one bus cycle, and another for each later bus edge at
+which ``rst_n`` was sampled low on that edge or on the core edge before it.
+A transfer whose address and data were taken before the hold completes, and
+the first transfer after the reset can be accepted at the bus edge after the
+one that ends it. The bench runs ``reset_bus`` and
 ``reset_core`` check this sequence at the ports.
 
 Two-lane derivative

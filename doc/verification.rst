@@ -215,10 +215,11 @@ run              checks                                                      rev
                  strobes, writes to read-only registers, byte addresses,     reads, a second start and
                  a write and a read of one register at one bus edge;         parameter writes in a
                  CONTROL, parameter, MEM_DATA and TWIDDLE accesses during    search; an IRQ_STATUS
-                 capture and search (SLVERR, reads 0, no effect, the         clear on the edge on which
-                 estimate still right) with status reads allowed; an         a search ends
-                 IRQ_STATUS clear aimed at the edge on which a search ends
-                 (DONE stays set), and DONE of a SEARCH on an odd edge.
+                 capture and search (SLVERR, reads 0, no effect, the         clear acting on the edge
+                 estimate still right) with status reads allowed; an         that sets DONE
+                 IRQ_STATUS clear aimed at the edge that sets DONE, one
+                 after ``estimate_valid`` (DONE stays set), and DONE of a
+                 SEARCH on an odd edge.
 ``twiddle``      Table read back, MEM_ADDRESS memories 13 to 15 (MEM_DATA    R8, R6 (staging gate),        0.04
                  reads 0 with OKAY, a MEM_DATA write ignored, the table      no address for one table
                  unchanged and read from TW0), a matched pair and a second
@@ -237,12 +238,13 @@ run              checks                                                      rev
 The clear in ``conflicts`` is aimed as follows. With CAPTURE and SEARCH the
 search starts after the capture's last write, so the bench measures the
 delay from the last beat to ``estimate_irq`` in one search, and in a second
-one holds the last beat back until the search will end on a bus edge. The
-clear's own delay from acceptance to ``estimate_irq`` is measured beforehand.
-A search started by SEARCH alone sets DONE on an odd core edge with this
-RTL, since its length is even unless the bound of 32 rounds ends it, so no
-bus request can meet the end of the case's search. This holds at both lane
-counts, because the passes add an even number of cycles at either, and
+one holds the last beat back until the edge that sets DONE, one after
+``estimate_valid``, will be a bus edge. The clear's own delay from
+acceptance to ``estimate_irq`` is measured beforehand. A search started by
+SEARCH alone sets DONE on an odd core edge with this RTL, since its length
+is even unless the bound of 32 rounds ends it, so no clear can act on the
+edge that sets DONE in the case's search. This holds at both lane counts,
+because the passes add an even number of cycles at either, and
 ``conflicts`` checks it on the case's SEARCH.
 
 The runs for ``bench.plusargs`` are ``+test=workload``, ``+test=single``,
