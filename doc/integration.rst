@@ -162,14 +162,19 @@ edges of both fall on the same ``clk`` edges. A bus clock one core cycle off
 sees every handshake on the wrong edge. The views time the bus pins against
 ``clk``, so the DSP gives paths between its bus clock and the blocks' bus
 pins a two-cycle setup and a one-cycle hold multicycle, as the wrapper's SDC
-does:
+does, with its own instance names for ``u_line0`` and ``u_line1``:
 
 .. code-block:: tcl
 
-   set_multicycle_path -setup 2 -end -from [get_clocks bus_clk] -to [get_clocks clk]
-   set_multicycle_path -hold 1 -end -from [get_clocks bus_clk] -to [get_clocks clk]
-   set_multicycle_path -setup 2 -start -from [get_clocks clk] -to [get_clocks bus_clk]
-   set_multicycle_path -hold 1 -start -from [get_clocks clk] -to [get_clocks bus_clk]
+   set bus_pins [get_pins {u_line0/s_axi_* u_line1/s_axi_*}]
+   set_multicycle_path -setup 2 -end -from [get_clocks bus_clk] -through $bus_pins -to [get_clocks clk]
+   set_multicycle_path -hold 1 -end -from [get_clocks bus_clk] -through $bus_pins -to [get_clocks clk]
+   set_multicycle_path -setup 2 -start -from [get_clocks clk] -through $bus_pins -to [get_clocks bus_clk]
+   set_multicycle_path -hold 1 -start -from [get_clocks clk] -through $bus_pins -to [get_clocks bus_clk]
+
+No other path of the DSP may take them: the blocks sample and launch their
+bus pins on bus edges alone, while a path of the DSP's own logic between the
+two clocks keeps one core cycle.
 
 No clock of the block is asynchronous to another, and the block has no
 synchronizer.

@@ -18,12 +18,15 @@ set_clock_uncertainty -setup 30 [get_clocks bus_clk]
 set_clock_uncertainty -hold 8 [get_clocks bus_clk]
 
 # The views time the bus pins against clk, so a bus path to or from the
-# blocks would get one core cycle. It has a whole bus cycle, and hold stays on
-# the bus edge that launches it.
-set_multicycle_path -setup 2 -end -from [get_clocks bus_clk] -to [get_clocks clk]
-set_multicycle_path -hold 1 -end -from [get_clocks bus_clk] -to [get_clocks clk]
-set_multicycle_path -setup 2 -start -from [get_clocks clk] -to [get_clocks bus_clk]
-set_multicycle_path -hold 1 -start -from [get_clocks clk] -to [get_clocks bus_clk]
+# blocks would get one core cycle. It has a whole bus cycle, since the blocks
+# sample and launch their bus pins on bus edges alone, and hold stays on the
+# bus edge that launches it. Only the paths through the blocks' bus pins take
+# it: a path of the DSP's own between its two clocks keeps one core cycle.
+set bus_pins [get_pins {u_line0/s_axi_* u_line1/s_axi_*}]
+set_multicycle_path -setup 2 -end -from [get_clocks bus_clk] -through $bus_pins -to [get_clocks clk]
+set_multicycle_path -hold 1 -end -from [get_clocks bus_clk] -through $bus_pins -to [get_clocks clk]
+set_multicycle_path -setup 2 -start -from [get_clocks clk] -through $bus_pins -to [get_clocks bus_clk]
+set_multicycle_path -hold 1 -start -from [get_clocks clk] -through $bus_pins -to [get_clocks bus_clk]
 
 # MODE
 set_case_analysis 0 [get_ports test_mode]
