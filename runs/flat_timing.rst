@@ -359,3 +359,43 @@ level                  setup inside, SS     hold inside, SS/TT/FF   hold from th
 The hold figures are the worst of both modes. Setup inside the four-lane
 block reads 4.5 ps under sign-off's +16.1 ps, from the two extractions, as
 the block alone shows. Every caveat of the earlier sections applies.
+
+
+Bus multicycles on the bus pins alone (run 38)
+----------------------------------------------
+
+From commit a9bc72b the bus multicycles of the two-instance wrapper's SDC
+(``checks/handoff/pair/cd_estimator_pair.sdc``), and the lines the
+integration notes give the DSP, take only the paths through the blocks'
+``s_axi_*`` pins. Before, they named the two clocks alone, so a DSP path
+between its bus clock and its core clock that never reaches a block got
+two core cycles too.
+
+Run 38 built each level in a clean checkout of commit b2262c9 with an empty
+build folder (``make layout gds layout-views``, then ``make handoff-views
+flat-timing handoff-check``), at four threads. The netlists, DEFs and
+SPEFs had the release hashes: run 31's for the four-lane block and the
+derivative, run 34's for the grade. Each clone then took commit a9bc72b,
+its flat-timing folder was emptied, since the check does not read the
+changed SDC and make would have kept its results, and ``make flat-timing
+handoff-check`` ran again.
+
+- Flat timing: at each level, in both modes, the reports and all twelve
+  tables a level are the same before and after but for the sessions'
+  times. The flat SDC (``cd_estimator_pair_flat.sdc``) has no bus
+  multicycle, since each instance gets its own ``axi_clk`` there. Inside
+  each block: setup at SS +11.6, +33.4 and +14.2 ps, hold at FF +19.0,
+  +20.8 and +18.5 ps (four lanes, two lanes, grade), as in the Release 1.5
+  section and run 37.
+- ``make handoff-check`` passed at each level after the change, with the
+  mended interface table that its LEF check reads (commit 19c6584). Its
+  pair check reads the changed SDC with the Liberty views, found no
+  warning and every endpoint constrained; it does not judge slack.
+- A scratch timing session, not kept in the project, read the wrapper with
+  each level's SS view, plus one DSP flop on a bus clock at the wrapper's
+  port feeding one on ``clk``, under the SDC before and after. The DSP
+  path was captured at 1,882 ps before and 941 ps after (1,770 and 885 ps
+  for the grade), and the 412 setup and hold slacks through the bus pins
+  of both instances were the same under both SDCs at each level, so the
+  multicycles still reach every bus pin path, the input pins as endpoints
+  included.

@@ -56,6 +56,7 @@ run    commit    stage reached     WNS     TNS     hold    overflow  DRC    area
 36     10a28cc   release 1.6, l2   +42.8   0       +16.8   0         0      5,001       release.rst
 36     10a28cc   release 1.6       +16.1   0       +14.0   0         0      6,897       release.rst
 37     b956ab1   1.6, 34g again    +21.3   0       +17.6   0         0      6,961       34g_margins.rst
+38     a9bc72b   bus multicycles   --      --      --      --        --     --          flat_timing.rst
 =====  ========  ================  ======  ======  ======  ========  =====  ==========  =================
 
 Run 1 is the synthesis tool's estimate of the layout, and its hold figure is
@@ -110,14 +111,17 @@ release run. Run 33 is release 1.6's study of the grade's clock tree on
 release 1.5's netlist, in a scratch worktree from commit 25140bf, each
 attempt judged at the tree stage and the promising ones through routing,
 with the flow's figures; the chosen settings routed without overflow, and
-the attempt with a fill reach of 27 um overflowed on 2 gcell edges.
-Run 34 is the grade's whole sign-off with ``--record`` at commit b956ab1
-from a clean checkout; its first try, at commit b95885b, failed the
-electrical check alone (``runs/34g_margins.rst``, The slew pass). Run 35
-is the grade's two margin layouts, with the flow's slacks and hold at FF,
-never signed off. Run 36 is release 1.6's run of all three levels at
-commit 10a28cc, each from a clean checkout with the release bars, followed
-by each level's hand-off; it has a row for each level. Run 37 repeated run
-34 in a new clean checkout after the machine's restart had emptied the
-build disk, for the integration notes and the DRC draws, and gave the
-same netlist, DEF and sign-off figures.
+the attempt with a fill reach of 27 um overflowed on 2 gcell edges. Run 34
+is the grade's whole sign-off with ``--record`` at commit b956ab1 from a
+clean checkout; its first try, at commit b95885b, failed the electrical
+check alone (``runs/34g_margins.rst``, The slew pass). Run 35 is the grade's
+two margin layouts, with the flow's slacks and hold at FF, never signed off.
+Run 36 is release 1.6's run of all three levels at commit 10a28cc, each from
+a clean checkout with the release bars, followed by each level's hand-off;
+it has a row for each level. Run 37 repeated run 34 in a new clean checkout
+after the machine's restart had emptied the build disk, for the integration
+notes and the DRC draws, and gave the same netlist, DEF and sign-off
+figures. Run 38 rebuilt all three layouts in clean checkouts at commit
+b2262c9, with the release hashes, and ran flat timing and the hand-off's
+checks before and after the bus multicycles were limited to the blocks' bus
+pins (commit a9bc72b); it has one row and signs nothing off.
